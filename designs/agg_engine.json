@@ -1,0 +1,82 @@
+{
+  "top": "agg_engine",
+  "files": [
+    "rtl/agg_pkg.sv",
+    "rtl/agg_clock_gate.sv",
+    "rtl/agg_sync.sv",
+    "rtl/agg_reset_sync.sv",
+    "rtl/agg_reset_stretch.sv",
+    "rtl/agg_regfile.sv",
+    "rtl/agg_fp32_align.sv",
+    "rtl/agg_fp32_add.sv",
+    "rtl/agg_fp32_normalize.sv",
+    "rtl/agg_bf16_round.sv",
+    "rtl/agg_slice.sv",
+    "rtl/agg_ring_node.sv",
+    "rtl/agg_ring_crossing.sv",
+    "rtl/agg_ring.sv",
+    "rtl/agg_ingress.sv",
+    "rtl/agg_slot_state.sv",
+    "rtl/agg_registers.sv",
+    "rtl/agg_dispatch.sv",
+    "rtl/agg_collector.sv",
+    "rtl/agg_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "agg_engine_tb",
+    "files": [
+      "tb/agg_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/agg_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/agg_engine/config.mk",
+    "sdc": [
+      "constraints/agg_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flits_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
