@@ -1,0 +1,207 @@
+=========================
+Mapocho-AGG Design Review
+=========================
+
+1. Review
+=========
+
+The implementation plan was reviewed before design work by reviewers who had
+no part in it and were given only the Mapocho-AGG Requirements and the plan.
+They worked concrete cases through it and reported the faults that they could
+show, each with its failing case. Findings R1 to R13 are those of the
+Mapocho-AGG Plan Review. A second reading of the plan gave R14 to R16. Each
+finding held, and its fix is in the Mapocho-AGG Implementation Plan, whose
+sections the table names.
+
+Each finding has the severity given when it was found. The runs that cover
+it are named as testbench runs, Murphi models, sign-off checks or flow runs,
+and their results are recorded in the runs table.
+
+2. Findings
+===========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The master writes the 16 masks of one engine on 16 consecutive ring
+       cycles. The first write holds the crossing for six to eight ring
+       cycles, so the frames behind it are lost or overwrite the held data,
+       and 13 masks stay zero. Writes had no response, so the master could
+       not tell.
+     - Serious
+     - Every access, writes included, is answered by a response with a
+       status. Nodes do not take responses, the master keeps one access
+       outstanding for each engine, and a busy node answers busy
+       (section 3.7).
+     - ``agg_engine_tb +test=ring``, with back-to-back frames to one node and
+       all 16 masks written, checking each response.
+   * - R2
+     - Group 1 leaves slot 5 with copy 0 closed, and group 2 starts at parity
+       0 and is dropped as closed without end. A delayed retransmission of group
+       1 can also reach copy 0 after group 2 has reopened it and be taken as
+       the write of a new round, so a later sum holds stale data.
+     - Serious
+     - Sender property 3. A slot changes group only through a slot clear
+       sent while no packet of the slot is in flight, and the senders then
+       start at parity 0 (section 3.2).
+     - The Murphi message model with a second group and slot clear.
+       ``agg_engine_tb +test=handover``, with a late copy before and after
+       the clear.
+   * - R3
+     - A ring reset clears the held address and data while the core's
+       synchronized request is high, so the core writes 0x0000 to mask 0. A
+       core reset clears the read data after the ring has seen the
+       acknowledge, so 0x0000 returns as good data. A short core reset clears
+       the core's request synchronizer while the ring holds the request, so a
+       slot clear is replayed after traffic resumes.
+     - Serious
+     - The holding flops have no reset, and each side copies them on the
+       first synchronized request or acknowledge. The internal core reset
+       lasts at least 16 core cycles, and the core's request detector is
+       armed only after it has seen the request low (sections 3.8 and 6.2).
+     - ``agg_engine_tb +test=handshake_reset``, with each reset alone in each
+       phase of an access, including a write that waits for a head.
+       ``agg_engine_tb +test=core_reset`` and ``+test=ring_reset``, with an
+       access in the first cycle after each reset.
+   * - R4
+     - Round 4 of slot 3 is open on copy 0 with copy 1 closed, and a core
+       reset opens both copies. A late copy of round 3 is taken on copy 1 as
+       a write. Round 4 completes without reopening copy 1, and round 5 emits
+       the sum of one rank's round 5 and another's round 3.
+     - Serious
+     - Sender property 3 also covers reuse after a core reset or a slot
+       clear (section 3.2).
+     - The Murphi message model with core reset and slot clear as events.
+       Its counterexample as ``agg_engine_tb +test=core_reset``.
+   * - R5
+     - The engine draws about 230 mW on 0.103 mm2, about 4 W/mm2 over the
+       macro rows. Scaled from a measured case of the kit (1.6 W/mm2 with
+       50 um bumps), a 40 um bump checkerboard gives about 4.7% with point
+       sources and 2.3% with pad sources, above the engine's 2.0% of the
+       first split.
+     - Serious
+     - The split is 0.5% for the slice and 2.5% for the engine. Bumps are
+       given as pads with a source point on every M9 strap under them, the
+       M8 and M9 straps are wide, and IR drop is run early on the placed
+       engine, with a 30 um pitch as the fallback (section 9).
+     - The sign-off IR check at both levels. An early IR run on the placed
+       engine.
+   * - R6
+     - A vertical M7 spine from mid-column reaches slice 0 about 272 um
+       further than slice 4, which is about 150 ps at SS, and the top's port
+       registers inherit that spread.
+     - Serious
+     - A trunk to the centre of the slice clock pins and a balanced binary
+       tree on M7 with repeaters in the channels. The top's flops are
+       balanced to the common arrival, and the spread between slices must
+       stay below 15 ps (section 8).
+     - The sign-off clock check at the engine. The spread of arrivals from
+       the flat timing script at both corners.
+   * - R7
+     - The mask of group 3 shrinks from {0, 1, 2} to {0, 1} while copy 0 of
+       slot 5 holds {0, 1}. Rank 2 is dropped as not a member and repeats are
+       duplicates, so the round never completes.
+     - Moderate
+     - A mask may change only while none of the group's rounds is open, and
+       such a round stays open until a slot clear (section 3.3).
+     - ``agg_engine_tb +test=mask_change``, which shrinks a mask mid-round,
+       sees the round stay open and then clears the slot.
+   * - R8
+     - With 48 slots ``in_slot`` and ``req_row`` are a bit short and the
+       closed flags overlap the bitmaps. With 24 slots ``in_slot`` = 27 reads
+       state out of range.
+     - Moderate
+     - Widths follow ``$clog2(NUM_SLOTS)``, the register map is laid out for
+       64 slots, and a slot not below ``NUM_SLOTS`` is dropped and counted.
+       Eight macros a slice allow at most 32 slots (sections 1, 3.4 and 5).
+     - ``agg_engine_tb +test=length``, with an out-of-range slot. An
+       elaboration of the RTL at 24 slots besides the planned 32.
+   * - R9
+     - ``core_rst_n`` falls just after an edge, a synchronously reset
+       ``in_ready`` is still high on the next edge, and the arbiter counts a
+       transfer that the reset discards. Frames sent to a ring node in reset
+       are lost.
+     - Moderate
+     - ``in_ready`` is cleared asynchronously by the core reset. The ring is
+       reset as a whole, nodes ignore frames and drive ``ring_out_valid`` low
+       in reset, and the master waits four ring cycles after the release
+       (sections 3.8 and 6.3).
+     - ``agg_engine_tb +test=core_reset`` and ``+test=ring_reset``, with the
+       reset one cycle after a transfer, no flit taken, and the first flit
+       after the release taken.
+   * - R10
+     - Two 3-flit packets for one slot, the first with a gap in
+       ``in_valid``, put flit 2 of the second packet three cycles behind
+       flit 2 of the first. The second reads stale data and overwrites the
+       first's sum.
+     - Moderate
+     - After the last flit of a packet of L flits, L below four, ``in_ready``
+       is low for 4 - L cycles (section 3.6).
+     - ``agg_engine_tb +test=short_packets``, with 2-flit and 3-flit packets
+       with gaps back to back on one slot. ``agg_slice_tb +test=forwarding``
+       at distances 4, 5 and 6.
+   * - R11
+     - An input of 0xFFC1 or 0x7F81 in a group of one comes out as 0x7FC0,
+       which contradicts "unchanged".
+     - Minor
+     - The input is returned unchanged except that a NaN becomes the
+       canonical quiet NaN (section 3.5).
+     - ``agg_engine_tb +test=nan``, ``agg_slice_tb +test=corners`` and the
+       NaN cases of the reference model.
+   * - R12
+     - A clock gate enabled by valid is closed during reset, so a gated
+       ``out_valid`` is not clocked and stays unknown after reset.
+     - Minor
+     - Only data registers are gated, and each gate's enable includes the
+       synchronized reset (section 6.4).
+     - The four-state simulation after reset, with no control output
+       unknown. ``agg_slice_tb +test=reset``.
+   * - R13
+     - The plan gave 46,000 and 34,000 cells as limits, while the size check
+       of sign-off allows 1.5 times the locked planned-size setting.
+     - Minor
+     - The plan states the estimates, the locked settings and the factor of
+       the size check (section 10.6).
+     - The sign-off size check at both levels, with the counts recorded
+       against the estimates.
+   * - R14
+     - A slot is handed to another group after an odd number of rounds.
+       Copy 0 is closed, the new group's senders start at parity 0, and each
+       packet is dropped as closed, so the slot hangs.
+     - Serious
+     - A completed slot clear, with its done response received, is required
+       before any handover. It is sent once no packet of the old group is in
+       flight and before the new group's first packet (section 3.2).
+     - ``agg_engine_tb +test=handover``, handing over after one round with
+       the clear and after three rounds. The Murphi message model.
+   * - R15
+     - Ring responses do not identify the answering engine. With accesses
+       outstanding at several engines, two responses for one address cannot
+       be told apart.
+     - Moderate
+     - A response starts with hop count 0 at the answering node, and each
+       later node decrements it modulo 16, so the master derives the node
+       from the hop count (section 3.7).
+     - ``agg_engine_tb +test=ring``. A response entering with hop count h
+       leaves with h - 1 modulo 16, the node's own response leaves with hop
+       count 0, and a write or read with hop count 1 passes with hop count 0
+       and is not taken.
+   * - R16
+     - An emitting packet of more than eight flits leaves its result without
+       ``out_last``, and the egress joins it to the next result.
+     - Moderate
+     - ``out_last`` is set on the result flit whose input had ``in_last`` or
+       on flit index 7, whichever comes first (section 3.6).
+     - ``agg_engine_tb +test=length``. A nine-flit emitting packet of a
+       one-member group, followed by another group's result, gives a first
+       result of eight flits with ``out_last`` on flit 7, a length count of
+       1, and an intact next result.

@@ -1,0 +1,368 @@
+===================================
+Mapocho-AGG Interface Specification
+===================================
+
+1. Design
+=========
+
+``agg_engine`` takes contribution flits at its west edge and drives result
+flits at its east edge, both on ``core_clk``, and is configured through the
+ring at its north edge on ``ring_clk``. Each of its eight ``agg_slice``
+instances takes requests on its west edge and drives results on its east
+edge. Every input of one interface is sampled on the same rising edge of its
+clock, and each output is driven from a register. The function behind the
+ports is specified in the Mapocho-AGG Implementation Plan, section 3.
+
+Widths are given with S for ``SLOT_BITS``, which is ``$clog2(NUM_SLOTS)``, and
+with R for ``ROW_BITS``, which is S + 4. With 32 slots S is 5 and R is 9.
+
+2. Engine ports
+===============
+
+The ports of ``agg_engine`` are listed in the following table.
+
+==================  ===  =====  ================  ============  =========================================================================
+Port                Dir  Width  Edge              Clock         Description
+==================  ===  =====  ================  ============  =========================================================================
+``core_clk``        in   1      West, mid-column  Source        Core clock
+``core_rst_n``      in   1      West, mid-column  None          Core reset, active low, asynchronous at the pin
+``in_valid``        in   1      West, mid-column  ``core_clk``  A flit is offered
+``in_ready``        out  1      West, mid-column  ``core_clk``  The flit is taken at an edge where ``in_valid`` and ``in_ready`` are high
+``in_data``         in   512    West, at slice k  ``core_clk``  32 BF16 elements, bits 64k+63 to 64k for slice k
+``in_last``         in   1      West, mid-column  ``core_clk``  Last flit of the packet
+``in_slot``         in   S      West, mid-column  ``core_clk``  Slot
+``in_parity``       in   1      West, mid-column  ``core_clk``  Round parity, which selects the copy
+``in_rank``         in   4      West, mid-column  ``core_clk``  Sending rank
+``in_group``        in   4      West, mid-column  ``core_clk``  Group of the slot
+``out_valid``       out  1      East, mid-column  ``core_clk``  A result flit is driven, without backpressure
+``out_data``        out  512    East, at slice k  ``core_clk``  32 BF16 sums, bits 64k+63 to 64k from slice k
+``out_last``        out  1      East, mid-column  ``core_clk``  Last flit of the result
+``out_slot``        out  S      East, mid-column  ``core_clk``  ``in_slot`` of the emitting packet
+``out_parity``      out  1      East, mid-column  ``core_clk``  ``in_parity`` of the emitting packet
+``out_group``       out  4      East, mid-column  ``core_clk``  ``in_group`` of the emitting packet
+``ring_clk``        in   1      North             Source        Ring clock
+``ring_rst_n``      in   1      North             None          Ring reset, active low, asynchronous at the pin
+``ring_in_valid``   in   1      North             ``ring_clk``  A frame arrives from the previous node
+``ring_in_data``    in   32     North             ``ring_clk``  Frame (section 4)
+``ring_out_valid``  out  1      North             ``ring_clk``  A frame leaves for the next node
+``ring_out_data``   out  32     North             ``ring_clk``  Frame (section 4)
+``scan_en``         in   1      South             None          Scan enable, 1 in shift mode and 0 in functional mode
+``scan_in``         in   9      South             Per chain     Chain k for k from 0 to 7 on ``core_clk``, chain 8 on ``ring_clk``
+``scan_out``        out  9      South             Per chain     Chain outputs, as ``scan_in``
+==================  ===  =====  ================  ============  =========================================================================
+
+Element i of a slice's 64 bits is bits 16i+15 to 16i of that slice's field,
+so BF16 element j of the flit is ``in_data[16j+15:16j]``, in ``out_data`` the
+same. The sideband (``in_last`` aside) must be constant over a packet, and the
+head's values decide for the packet. ``out_data``, ``out_last`` and the
+``out_`` sideband are defined only while ``out_valid`` is high, and
+``ring_out_data`` only while ``ring_out_valid`` is high.
+
+In the RTL the four chains of slice k run in series from ``scan_in[k]`` to
+``scan_out[k]``, and ``scan_out`` reads 0 because the flops are stitched into
+chains in layout. The chain order after stitching is given in the Mapocho-AGG
+Implementation Plan, section 6.1.
+
+3. Slice ports
+==============
+
+The ports of ``agg_slice`` are listed in the following table.
+
+==================  ===  =====  =============  ============  =============================================
+Port                Dir  Width  Edge           Clock         Description
+==================  ===  =====  =============  ============  =============================================
+``core_clk``        in   1      South, centre  Source        Core clock
+``core_rst_n``      in   1      West           ``core_clk``  Reset, active low, synchronous
+``req_valid``       in   1      West           ``core_clk``  A request is sampled
+``req_accumulate``  in   1      West           ``core_clk``  Accumulate onto the row, otherwise write it
+``req_emit``        in   1      West           ``core_clk``  Also send the result
+``req_row``         in   R      West           ``core_clk``  Row {copy, slot, flit index}
+``req_data``        in   64     West           ``core_clk``  Four BF16 lanes, lane i in bits 16i+15 to 16i
+``rsp_valid``       out  1      East           ``core_clk``  A result is driven
+``rsp_data``        out  64     East           ``core_clk``  Four BF16 sums, lane i in bits 16i+15 to 16i
+``scan_en``         in   1      South          None          Scan enable
+``scan_in``         in   4      South          ``core_clk``  Four chains
+``scan_out``        out  4      South          ``core_clk``  Four chains, 0 in the RTL
+==================  ===  =====  =============  ============  =============================================
+
+The request fields are decoded as listed in the following table.
+``req_accumulate``, ``req_emit``, ``req_row`` and ``req_data`` are ignored
+while ``req_valid`` is low.
+
+=============  ==================  ============  ========================================
+``req_valid``  ``req_accumulate``  ``req_emit``  Operation
+=============  ==================  ============  ========================================
+0              Any                 Any           None
+1              0                   0             Write the row with the input
+1              1                   0             Accumulate the input onto the row
+1              0                   1             Write the row and send the rounded input
+1              1                   1             Accumulate and send the rounded sum
+=============  ==================  ============  ========================================
+
+``rsp_data`` is defined only while ``rsp_valid`` is high. A request without
+``req_emit`` gives no ``rsp_valid``.
+
+4. Ring frames
+==============
+
+A frame is one 32-bit word, valid while ``ring_in_valid`` or
+``ring_out_valid`` is high. Its fields are listed in the following table.
+
+=====  =========  =======================================================
+Bits   Field      Content
+=====  =========  =======================================================
+31:30  Operation  00 none, 01 write, 10 read, 11 response
+29:26  Hop count  Decremented at each node, a write or read is taken at 0
+25:24  Status     Responses only, 00 done, 01 busy, 10 core in reset
+23:16  Address    Register address (section 5)
+15:0   Data       Write data, or the read data of a response
+=====  =========  =======================================================
+
+The master sends writes and reads with status 00. Status 11 is not used. A
+response carries the address of its access, and its data are the read data of
+a read that is done and 0 otherwise.
+
+A node handles each input slot as listed in the following table. A pending
+answer is the done answer of a completed access, or the core-in-reset answer
+of an abandoned one.
+
+==============================  =================================================================================================
+Input slot                      Output slot one ring cycle later
+==============================  =================================================================================================
+Idle                            The pending answer, if there is one, otherwise idle
+Operation 00                    Discarded, and the slot carries the pending answer if there is one
+Write or read, hop count not 0  The frame with the hop count decremented modulo 16
+Write or read, hop count 0      Taken. A busy or core-in-reset answer in this slot, or else the slot is free for a pending answer
+Response                        The frame with the hop count decremented modulo 16
+==============================  =================================================================================================
+
+A taken access is answered as listed in the following table, in the order of
+the rows.
+
+===================================  ================================
+Node state when the access is taken  Answer
+===================================  ================================
+The node sees the core in reset      Core in reset, at once
+The node is busy                     Busy, at once
+Otherwise                            Done, once the access is applied
+===================================  ================================
+
+The node is busy from taking an access until its done answer has been sent
+and it has seen the acknowledge of the crossing low. A master that sends its
+next access at once after a done answer can therefore be answered busy, and
+it then repeats the access. Forwarded frames keep their slots, and answers
+do not delay them. The time from taking an access to its done answer is not
+fixed, because it includes two synchronizers in each direction and the wait
+for a core cycle without a head at T1 or T2.
+
+A response leaves the answering node with hop count 0, and each later node
+decrements it. With the master placed before engine 0 on a ring of four
+engines, the master reaches engine n with hop count n, and a response from
+engine n reaches the master with hop count n - 3 modulo 16. A write or read
+that no node takes returns to the master.
+
+5. Registers
+============
+
+The registers have 8-bit addresses and 16-bit data, and are listed in the
+following table. The reset values are those after a core reset, and a ring
+reset leaves the registers as they are. Bits that the table does not name
+read 0.
+
+==============  ===============================  ===========  ======  =========================================================================
+Address         Register                         Access       Reset   Data
+==============  ===============================  ===========  ======  =========================================================================
+0x00 + g        Mask of group g, g from 0 to 15  Read, write  0x0000  Bit r is set when rank r is a member
+0x10            Slot clear                       Write        None    Bits 5:0 give the slot, ignored if not below ``NUM_SLOTS``, reads 0
+0x18            Closed drops                     Read, clear  0x0000  Packets dropped because their copy was closed
+0x19            Duplicate drops                  Read, clear  0x0000  Packets dropped because their rank bit was set
+0x1A            Not-a-member drops               Read, clear  0x0000  Packets dropped because their rank is not in the mask
+0x1B            Length drops                     Read, clear  0x0000  Flits dropped because their index was 8 or more
+0x1C            Slot-out-of-range drops          Read, clear  0x0000  Packets dropped because ``in_slot`` was not below ``NUM_SLOTS``
+0x40 + s        Closed flags of slot s           Read         0x0000  Bit 0 copy 0 closed, bit 1 copy 1 closed, 0 for s not below ``NUM_SLOTS``
+0x80 + 64c + s  Bitmap of copy c of slot s       Read         0x0000  Bit r set when rank r has contributed, 0 for s not below ``NUM_SLOTS``
+Other           None                             None         None    A write has no effect and a read returns 0
+==============  ===============================  ===========  ======  =========================================================================
+
+A slot clear opens both copies of the slot with empty bitmaps. A write of any
+data to a counter clears it. A counter saturates at 0xFFFF. A write to a
+read-only register has no effect. Every access that the node takes and passes
+to the core is answered done, whatever its address.
+
+6. Port timing
+==============
+
+The port delays of the engine are listed in the following table. They are
+given against the rising edge of the port's clock, with the minimum delays at
+0. Each port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+=============  =====  ============  ===========  ============
+Ports          Mode   Clock         Input delay  Output delay
+=============  =====  ============  ===========  ============
+``in_``        func   ``core_clk``  0.50 ns      0.50 ns
+``out_``       func   ``core_clk``  None         0.56 ns
+``ring_in_``   func   ``ring_clk``  2.0 ns       None
+``ring_out_``  func   ``ring_clk``  None         2.0 ns
+``scan_``      shift  Per chain     4.0 ns       4.0 ns
+=============  =====  ============  ===========  ============
+
+The port budgets of the slice, and their single revision, are given in the
+Mapocho-AGG Implementation Plan, section 10.5.
+
+The timing of transfers at the ports is listed in the following table, with t
+the edge that samples the input.
+
+========================================================  ==========================================================================================
+Event at edge t                                           Timing
+========================================================  ==========================================================================================
+Flit transferred on ``in_``                               Its result flit, if any, is registered on ``out_`` at edge t+11
+Request sampled on ``req_``                               Its result, if ``req_emit``, is registered on ``rsp_`` at edge t+6
+Last flit of a packet of L flits, L below 4, transferred  ``in_ready`` is low at edges t+1 to t+4-L, the next flit is taken at t+5-L at the earliest
+Frame sampled on ``ring_in_``                             Its output slot (section 4) is registered on ``ring_out_`` at edge t
+========================================================  ==========================================================================================
+
+A flit has a result flit when it is one of flits 0 to 7 of an emitting
+packet. Apart from the short-packet hold ``in_ready`` is high, and there is no
+other backpressure. A result flit follows its input flit by a fixed 11 cycles,
+so gaps in ``in_valid`` within an emitting packet appear as gaps in
+``out_valid`` within its result.
+
+7. Reset behaviour
+==================
+
+The behaviour of each port in reset is listed in the following table.
+
+==================  ================================================================  =======================================================
+Ports               During a core reset                                               During a ring reset
+==================  ================================================================  =======================================================
+``in_ready``        Low as soon as ``core_rst_n`` falls, without waiting for an edge  Not affected
+``in_`` inputs      Not taken                                                         Not affected
+``out_valid``       Low from the first edge of the internal reset                     Not affected
+``ring_in_``        Forwarded and taken as usual, accesses answered core in reset     Ignored
+``ring_out_valid``  Not affected                                                      Low from the first ring edge after ``ring_rst_n`` falls
+``req_``            Ignored at each edge that samples ``core_rst_n`` low              Not affected
+``rsp_valid``       Low from the first edge that samples ``core_rst_n`` low           Not affected
+==================  ================================================================  =======================================================
+
+After the release of ``core_rst_n`` at the pin, ``in_ready`` rises no earlier
+than 18 core cycles later, because of the two-flop synchronizer and the
+16-cycle stretch. The exact count depends on where the release falls against
+the clock, so a testbench waits for ``in_ready``. The first flit after a core
+reset is taken at the first edge with ``in_valid`` and ``in_ready`` high. It
+is dropped as not a member unless its group's mask has been written since the
+reset.
+
+The slice takes a request at the first edge that samples ``core_rst_n`` high.
+After a ring reset the master sends no frame for four ring cycles. An access
+taken within four ring cycles after ``in_ready`` rises can still be answered
+core in reset, because the node sees the core reset through a two-flop
+synchronizer, and the master then repeats it.
+
+8. Requests that meet
+=====================
+
+8.1 Rows of the slices
+----------------------
+
+The outcome of two requests for one row is listed in the following table, by
+the distance in cycles between the edges that sample them. The distance is the
+same at the engine's ``in_`` port and at the slice's ``req_`` port.
+
+=========  ==========================================================================================================
+Distance   Outcome
+=========  ==========================================================================================================
+1 to 3     Cannot occur at the engine, because of the short-packet hold. At the slice the result is undefined
+4          The later accumulate takes the earlier sum from R
+5          The later accumulate takes the earlier sum from W, and the macro read on the edge of the write is not used
+6 or more  The later accumulate reads the earlier sum from the macro
+Any        A later write ignores the earlier sum and stores its input
+=========  ==========================================================================================================
+
+8.2 Slot state and registers
+----------------------------
+
+The outcomes where requests meet on the slot state or the registers are
+listed in the following table. T1 and T2 are the slot-state edges of the
+Mapocho-AGG Implementation Plan, section 4.1.
+
+=============================================  =======================================================================================================================
+Requests                                       Outcome
+=============================================  =======================================================================================================================
+Two heads of one slot                          At least four cycles apart, so the later head sees the state that the earlier one wrote
+Head and a late copy of the previous round     The late copy arrives before the round completes and is dropped as closed, given the sender properties
+Ring access and a head                         Applied at an edge with no head at T1 or T2, within two core cycles. A head sees all of the old state or all of the new
+Slot clear and packets of that slot            Flits after a head keep the head's decision. Heads after the clear see both copies open and empty
+Mask write and heads of that group             Heads after the write use the new mask. An open round may then stay open until a slot clear
+Counter clear and an increment on one edge     The counter reads 1
+Counter read and an increment on one edge      The read returns the count before the increment
+Drop of a head and length drops in one packet  Both are counted, the reason once and the length once for each flit from index 8
+Two register accesses                          Cannot meet, because the master keeps one access outstanding for each engine
+Results of two packets                         Leave in the order of their packets, without interleaving
+=============================================  =======================================================================================================================
+
+8.3 Ring frames
+---------------
+
+The outcomes where frames meet at one node are listed in the following table.
+
+====================================================  ===========================================================================
+Requests                                              Outcome
+====================================================  ===========================================================================
+Two accesses for one node on consecutive ring cycles  The first is taken, the second is answered busy in its own slot
+A pending answer and forwarded frames                 The forwarded frames keep their slots, and the answer waits for a free slot
+Responses of different engines                        Reach the master in any order, each identified by its hop count
+An access for another node and a pending answer       The access is forwarded, and the answer waits
+====================================================  ===========================================================================
+
+8.4 Resets and ring accesses
+----------------------------
+
+A ring access passes through the phases listed in the following table.
+
+=====  ============================================================================
+Phase  State
+=====  ============================================================================
+P0     Idle, no access in the node
+P1     Access taken, request raised, not yet copied by the core
+P2     Copied by the core, not yet applied
+P3     Applied, acknowledge raised, not yet seen by the ring side
+P4     Read data copied by the ring side, request lowered, done answer not yet sent
+P5     Done answer sent, acknowledge still high
+=====  ============================================================================
+
+The outcome of a reset in each phase is listed in the following table. With
+both resets asserted the access has the effect given for the core reset, and
+no answer is sent.
+
+=====  =============================================================================================================  =================================================================================================
+Phase  Core reset alone                                                                                               Ring reset alone
+=====  =============================================================================================================  =================================================================================================
+P0     Accesses taken during the reset are answered core in reset                                                     Frames during the reset are lost, and ``ring_out_valid`` is low
+P1     Not applied, answered core in reset. The core arms its detector only after the request is low                  Applied if the core had already seen the request, otherwise not, and the order is free. No answer
+P2     Not applied, answered core in reset                                                                            Applied, no answer
+P3     Applied, then cleared with the core state. Answered done or core in reset, whichever the ring side sees first  Applied, no answer
+P4     Answered done, with the data read before the reset                                                             Applied, no answer
+P5     No further effect                                                                                              No further effect
+=====  =============================================================================================================  =================================================================================================
+
+In all phases the core copies the correct address and data, because the
+holding flops have no reset. After a ring reset the node answers busy until
+it sees the acknowledge low, so that a late acknowledge of an old access is
+not taken for a new one. The master, which is reset with the ring, then has no
+access outstanding. It reads back or repeats what it needs, and it repeats a
+slot clear only under the sender properties of the Mapocho-AGG Implementation
+Plan, section 3.2.
+
+8.5 Resets and traffic
+----------------------
+
+The outcome of each reset against traffic is listed in the following table.
+
+===========================  ==================================================================================================================
+Reset                        Outcome
+===========================  ==================================================================================================================
+Core reset, engine           Flits and results in flight are lost. A result being sent stops without ``out_last``, and the receiver discards it
+Core reset, slice            Requests in flight are lost, and the macro contents are not defined afterwards
+Core reset after a transfer  A flit taken at the last edge before the reset is lost, and no flit is taken at the next edge
+Ring reset                   No effect on ``in_`` or ``out_``
+===========================  ==================================================================================================================

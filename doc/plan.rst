@@ -1,0 +1,649 @@
+===============================
+Mapocho-AGG Implementation Plan
+===============================
+
+1. Design
+=========
+
+Mapocho-AGG is the in-network reduction engine of one 16-port quadrant of the
+collective switch, and the chip carries four of them. It takes BF16
+contributions as a stream of 512-bit flits, adds the contributions of a group
+in FP32 slot by slot, and sends the sum on in BF16 once the last member of the
+group has contributed. It is built in ASAP7 for 800 MHz.
+
+The engine ``agg_engine`` is a column of eight identical hardened slices
+``agg_slice`` (instances ``u_slice_0`` to ``u_slice_7``), with the logic of the
+top along their west and east sides. Each slice owns 64 bits of each flit,
+which are four BF16 lanes, and keeps its 128-bit FP32 segment of each row in
+eight ``fakeregfile_128x64`` macros. The top keeps the slot state and the
+group masks in flops, contains the node of the configuration ring, and carries
+requests to the slices and results away from them. The engine takes one flit
+per core cycle, which is 410 Gb/s.
+
+The names in the following table are fixed, because the sign-off limits use
+them.
+
+================  =====================================================
+Item              Names
+================  =====================================================
+Levels            ``agg_slice``, ``agg_engine``
+Clocks            ``core_clk``, ``ring_clk``
+Modes             ``func``, ``shift``
+Sizing parameter  ``NUM_SLOTS`` in ``agg_pkg``
+Bench figures     ``FIGURE flits_per_cycle``, ``FIGURE latency_cycles``
+================  =====================================================
+
+The sizes of the design are listed in the following table. All widths
+follow from ``NUM_SLOTS``.
+
+=================  ======  ================================================
+Parameter          Value   Derivation
+=================  ======  ================================================
+``NUM_SLOTS``      32      Planned size, 24 to 32 keep eight macros a slice
+``SLOT_BITS`` (S)  5       ``$clog2(NUM_SLOTS)``
+``ROW_BITS``       9       S + 4, for the row {copy, slot, flit index}
+Ranks, groups      16, 16  One bit each in a bitmap or mask
+Slices             8       64 bits each, 512 bits a flit
+Flits in a packet  1 to 8  Further flits are dropped (section 3.6)
+=================  ======  ================================================
+
+2. Interfaces
+=============
+
+The engine has one interface on each edge, as listed in the following table.
+Their ports, registers, timing and reset behaviour are specified in the
+Mapocho-AGG Interface Specification.
+
+=========  ===========================  =====  ============  ======================================================
+Interface  Ports                        Edge   Clock         Use
+=========  ===========================  =====  ============  ======================================================
+Ingress    ``in_``                      West   ``core_clk``  Contribution flits and their sideband, valid and ready
+Egress     ``out_``                     East   ``core_clk``  Result flits, without backpressure
+Ring       ``ring_in_``, ``ring_out_``  North  ``ring_clk``  Configuration frames
+Scan       ``scan_``                    South  Both          Nine scan chains in shift mode
+=========  ===========================  =====  ============  ======================================================
+
+Each slice takes its requests (``req_``) on its west edge and drives its
+results (``rsp_``) on its east edge. Its clock and scan ports are on its south
+edge.
+
+3. Function
+===========
+
+3.1 Slot state
+--------------
+
+For each slot and each of its two copies the top keeps a 16-bit arrival
+bitmap and a closed flag. It also keeps a 16-bit membership mask for each of
+the 16 groups. Bit r of a bitmap or mask stands for rank r, and ``in_parity``
+selects the copy.
+
+The first flit of a packet (the head) decides the operation for all flits of
+the packet. A head that is not dropped (section 3.4) sets its rank bit in the
+bitmap. If the bitmap was empty the packet writes its rows, otherwise it
+accumulates onto them. If the new bitmap equals the mask of ``in_group`` the
+packet also emits, and its sums go out as the result. The copy is then closed,
+and if the other copy is closed it is reopened with an empty bitmap.
+
+Each flit addresses the row {copy, slot, flit index} in the slices, and the
+head has flit index 0. After a core reset both copies of each slot are open and
+empty and all masks are zero, so contributions are dropped until a mask is
+written.
+
+3.2 Sender properties
+---------------------
+
+The reopen rule is correct only while the senders keep the following three
+properties. They are requirements on the ranks, the ingress arbiter and the
+ring master.
+
+1. A rank sends round r+1 of a slot only after it has received the result of
+   round r.
+2. The ingress arbiter keeps the packets of each rank in order.
+3. A slot is given to another group only after a slot clear of that slot has
+   completed, which is when its done response has been received. The clear is
+   sent once no packet of the old group for that slot is in flight, and before
+   the first packet of the new group. Traffic resumes after a core reset only
+   once no packet sent before the reset is in flight. After a core reset or a
+   slot clear the senders start at parity 0.
+
+With these properties a late copy of round r-1 reaches the engine before the
+same rank's contribution to round r, and so before round r can complete. Its
+copy is still closed at that point, and the late copy is dropped. Without the
+slot clear, a slot handed over after an odd number of rounds would keep copy 0
+closed, and the new group's packets at parity 0 would be dropped without end.
+
+3.3 Mask changes
+----------------
+
+The mask of a group may be written only while none of its rounds is open. A
+round that is open when its mask changes may never complete, because a rank
+outside the new mask is dropped as not a member and a rank already counted is
+dropped as a duplicate. Such a round stays open until its slot is cleared.
+
+3.4 Drop rules
+--------------
+
+A head is checked against the reasons in the following table, in order. The
+first reason that holds drops the packet and increments the counter of that
+reason once for the packet. The counters are 16 bits wide and saturate, and
+their addresses are given in the Mapocho-AGG Interface Specification,
+section 5.
+
+========  ===========================================  =================
+Priority  Reason                                       Counter
+========  ===========================================  =================
+1         ``in_slot`` is not below ``NUM_SLOTS``       Slot out of range
+2         Rank bit is not in the mask of ``in_group``  Not a member
+3         Copy is closed                               Closed
+4         Rank bit is already set in the bitmap        Duplicate
+========  ===========================================  =================
+
+A dropped packet sends no request to the slices and leaves the slot state
+unchanged. Duplicates and closed copies make retransmissions idempotent.
+
+3.5 Arithmetic
+--------------
+
+Each slice widens its four BF16 lanes to FP32 exactly, by appending 16 zero
+bits. An accumulate adds the widened input to the stored FP32 row and writes
+the sum back. A write adds the widened input to -0.0 (0x80000000) in the same
+adder. Because x + (-0.0) equals x for every x other than a NaN, signed zeros
+included, a write stores the input unchanged except that a NaN becomes
+canonical. The sums are taken in arrival order, and the reference model
+follows the same order.
+
+The adder implements IEEE 754 binary32 addition with round to nearest even,
+with the following choices:
+
+* Subnormal inputs and results are kept, without flushing to zero.
+* Every NaN result is the canonical quiet NaN 0x7FC00000, which is also the
+  result of adding infinities of opposite sign.
+* Overflow gives infinity.
+
+An emitting packet rounds each FP32 sum to BF16, to nearest even on the upper
+16 bits. A NaN becomes 0x7FC0, and rounding may overflow to infinity. For a
+group of one member the result is therefore the input, except that a NaN
+becomes 0x7FC0.
+
+The contributions of one round must have the same length. Rows beyond the
+length of the round's write are not defined in the sum.
+
+3.6 Packet length and out_last
+------------------------------
+
+A packet has one to eight flits and its last flit carries ``in_last``. Packets
+of fewer than four flits are followed by a pause. After the last flit of a
+packet of L flits, with L below four, ``in_ready`` is low for 4 - L cycles.
+Two flits for one row, and two heads, are then at least four cycles apart,
+gaps in ``in_valid`` included. Packets of L flits below four therefore run at
+L/4 flit per cycle.
+
+Flits with index 8 and above are dropped whatever the head's decision, and
+the length counter counts each of them. A result is sent for flits 0 to 7 of
+an emitting packet. ``out_last`` is set on the result flit whose input had
+``in_last`` or on flit index 7, whichever comes first. A result therefore has
+at most eight flits and ends with ``out_last``, also when its packet was too
+long.
+
+3.7 Configuration ring
+----------------------
+
+The ring master and the four engines of the chip form one ring on
+``ring_clk``, which carries one 32-bit frame per cycle. A frame holds an
+operation (write, read or response), a hop count, a status (done, busy or core
+in reset), a register address and data. The field layout and codes are given
+in the Mapocho-AGG Interface Specification, section 4.
+
+A node takes a write or read whose hop count is 0. It forwards any other write
+or read, and all responses, with the hop count decremented modulo 16, and it
+discards a frame that carries no operation. Each taken access is answered by
+exactly one response. A response starts at the answering node with hop count
+0 and the later nodes decrement it like any forwarded frame, so the master
+derives the answering node from the hop count it receives. The response
+carries the address of the access and, for a read that is done, the read
+data.
+
+The master keeps at most one access outstanding for each engine. A node is
+busy from taking an access until its done answer has been sent and the
+crossing is idle again, and an access taken while the node is busy is answered
+busy. An access taken while the node sees the core in reset is answered core
+in reset. A busy or core-in-reset answer leaves in the output slot of the frame
+that it answers. A done answer leaves in the first output slot after
+completion that no forwarded frame or other answer needs.
+
+Register accesses are applied in a core cycle with no head at T1 or T2, so a
+head sees either all of the old state or all of the new.
+
+3.8 Reset of one clock domain
+-----------------------------
+
+Each reset is asserted asynchronously at its pin and released through a
+synchronizer in its domain.
+
+A core reset alone clears the slot state (both copies of each slot open and
+empty), the masks, the counters, the pipelines and the valid flops, in the top
+and in the slices. The stretcher holds the internal reset for 16 core cycles
+after the synchronizer releases, so it lasts at least that long however short
+the pulse at the pin, and the ring side always sees it. ``in_ready`` is low
+while the internal reset is active. Flits and results in flight are lost, and
+the macro contents are left as they are. The ring keeps running. The node
+answers core in reset to each access that it takes while it sees the core in
+reset, and abandons with the same answer an access whose acknowledge it has
+not seen. The core side accepts a new request only after it has seen the
+request low, so an access is not replayed.
+
+A ring reset alone stops the ring node. The node ignores frames, drives
+``ring_out_valid`` low and drops its request to the core. The core keeps
+running with its masks and slot state. An access that the core has already
+copied is completed without a response, and no other is made. The ring is
+reset as a whole, and the master waits four ring cycles after the release
+before it sends a frame.
+
+The outcome of each reset against each phase of a ring access is given in the
+Mapocho-AGG Interface Specification, section 8.
+
+4. Pipelines
+============
+
+4.1 Engine pipeline
+-------------------
+
+The engine pipeline is listed in the following table, with edges counted from
+the edge that captures a flit at the west pins.
+
+=========  ==========  ==============================================================================================
+Edge       Unit        Action
+=========  ==========  ==============================================================================================
+T0         Ingress     Flit data registered beside each slice, control and sideband at mid-column, flit index counted
+T1         Slot state  Head reads the bitmap and closed flag of its copy and the mask of its group
+T2         Slot state  Decision registered and state written, for a head only
+T3         Dispatch    Request registered beside the west edge of each slice
+T4 to T10  Slice       Slice edges S0 to S6
+T11        Collector   Result registered beside the east edge of each slice, driving ``out_``
+=========  ==========  ==============================================================================================
+
+Flits after the head reuse the head's decision. ``out_valid``, ``out_last``
+and the result sideband travel with the request through registers of the top
+from T3 to T11. A head writes the state at T2, and the next head reads it at
+T1 at least three edges later, so the slot state needs no forwarding.
+
+4.2 Slice pipeline
+------------------
+
+The slice pipeline is listed in the following table.
+
+====  ==========================================================================================================================================
+Edge  Action
+====  ==========================================================================================================================================
+S0    Request registered at the west edge
+S1    Read address sampled by the two macros of the selected bank, for an accumulate only, and input widened and registered
+S2    Operand registered, -0.0 in all lanes for a write and from R, W or the bank's read data for an accumulate
+S3    Adder stage 1 (exponent compare, swap, alignment shift, sticky bit)
+S4    Adder stage 2 (add, leading-zero count)
+S5    Adder stage 3 (normalize, round to FP32) into the result register R, which holds valid, row, emit and sum
+S6    Macro write sampled from R, W registered with the valid flag, row and sum just written, ``rsp_`` registered with the BF16 sum when R emits
+====  ==========================================================================================================================================
+
+4.3 Forwarding
+--------------
+
+Two requests for one row are at least four cycles apart. For an accumulate,
+the operand comes from the source given in the following table, by the
+distance to the previous request for the same row. R is checked before W, so
+the younger source wins.
+
+=========  ========================================================  ================
+Distance   Earlier sum at the later request's S2 edge                Operand
+=========  ========================================================  ================
+1 to 3     Cannot occur at the engine, undefined at the slice        None
+4          In R                                                      R
+5          In W, written to the macro on the edge of the later read  W
+6 or more  In the macro                                              Bank's read data
+=========  ========================================================  ================
+
+At distance 5 the macro reads and writes the same row on one edge, and the
+read data are not used. A write takes no forwarded data, since its operand is
+-0.0.
+
+5. Memories
+===========
+
+Each slice holds 512 rows of 128 bits, which are two copies of 32 slots of
+eight flits, with four FP32 lanes in a row. They are stored in eight
+``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits, 8.36 um by
+33.6 um, all pins on the west edge on M4), which form four banks of two. The
+mapping is listed in the following table.
+
+============  ===========================================================================
+Item          Mapping
+============  ===========================================================================
+Bank b        ``req_row[ROW_BITS-1 -: 2]``, which is {copy, slot[4]} for 32 slots
+Address       ``req_row[6:0]``
+Macro 2b      Lanes 0 and 1 of bank b, lane 0 in bits 31:0 and lane 1 in bits 63:32
+Macro 2b+1    Lanes 2 and 3 of bank b, lane 2 in bits 31:0 and lane 3 in bits 63:32
+Read enable   Both macros of the addressed bank, for an accumulate only
+Write enable  Both macros of the bank of R's row while R is valid, with the mask all ones
+Clocks        ``rclk`` and ``wclk`` both on ``core_clk``
+============  ===========================================================================
+
+The macro is used through the wrapper ``agg_regfile``. The kit ships no
+simulation model with these pins, so the project keeps its own, with the pins
+of the LEF view. It writes on ``wclk`` while ``wen_in`` is high, registers its
+read data on ``rclk`` while ``ren_in`` is high and holds them otherwise. When a
+row is read on the edge that writes it, the model returns the bitwise inverse
+of the old word, so a missing forward shows in any simulator.
+
+The Liberty view of the macro is typical only. The figures that rest on it
+are estimates, and sign-off derates the macro by 10%. ``NUM_SLOTS`` from 24
+to 32 keeps eight macros in a slice. More slots would need more macros than
+the 64 of the engine, so the design is planned at 32 slots.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+The clocks of each mode are listed in the following table. ``core_clk`` and
+``ring_clk`` are asynchronous to each other.
+
+=========  ============  ============  ===========
+Mode       ``core_clk``  ``ring_clk``  ``scan_en``
+=========  ============  ============  ===========
+``func``   1.25 ns       4.0 ns        0
+``shift``  10 ns         10 ns         1
+=========  ============  ============  ===========
+
+In shift mode the engine has nine chains. Chain k, for k from 0 to 7, runs on
+``core_clk`` through the core flops of the top beside slice k and then through
+the four chains of slice k. Chain 8 runs on ``ring_clk`` through the flops of
+the ring domain. No chain mixes clocks.
+
+6.2 Ring crossing
+-----------------
+
+Ring accesses cross to the core through a four-phase request and acknowledge
+pair, each synchronized by ``agg_sync``. The ring side holds the operation,
+address and write data in flops without reset, stable while the request is
+high. The core side copies them in the first cycle in which it sees the
+synchronized request and acts on its copy. It waits for a cycle with no head
+at T1 or T2, puts the read data in flops without reset, raises the
+acknowledge, and lowers it once it sees the request low. The ring side copies
+the read data in the first cycle in which it sees the synchronized
+acknowledge and then lowers the request. After a core reset the request
+detector of the core is armed only once it has seen the request low.
+
+Inside the core the crossing drives the register file with ``reg_valid`` (a
+one-cycle pulse), ``reg_write``, ``reg_addr[7:0]`` and ``reg_wdata[15:0]``.
+The register file answers with a one-cycle ``reg_done`` and
+``reg_rdata[15:0]``. The number of cycles between the two is not fixed,
+because the register file waits for a cycle without a head at T1 or T2. Heads
+are at least four cycles apart, so that wait is at most two cycles.
+
+6.3 Resets
+----------
+
+Both reset pins are active low. Each goes through ``agg_reset_sync`` in its
+clock domain, which asserts asynchronously and releases synchronously, and the
+core reset then goes through the stretcher ``agg_reset_stretch``. The slices
+receive the internal core reset through a registered copy for each slice.
+
+The flops use synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset. The reset synchronizers and ``in_ready`` are the
+exceptions. ``in_ready`` is cleared asynchronously by the output of the core
+reset synchronizer, so that no flit is taken on the edge after the reset
+asserts. Data flops that need no reset have none.
+
+6.4 Clock gates
+---------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``agg_clock_gate``, with the
+test enable on ``scan_en``. They gate data registers only, which are the
+following:
+
+* In the slice, the widened input, the operand, the adder stages and W.
+* In the top, the T0 to T3 data registers and the data of the collector.
+
+Valid and control flops are not gated. The enable of each gate includes the
+synchronized reset, so that no gated flop misses a reset.
+
+7. Floorplan
+============
+
+7.1 Slice
+---------
+
+The slice core is about 156 um wide and 62 um high at 53% utilization
+(section 10.6), routed on M1 to M6, and its data flow from west to east. The
+eight macros stand along the north edge in four face-to-face pairs. In each
+pair the west macro is MY and the east macro R0, so the pins of both face the
+one channel between them. The adders sit below the macros, the request
+registers along the west edge and the result registers along the east edge.
+The pins are placed by interface, as listed in the following table.
+
+========================  =============
+Pins                      Edge
+========================  =============
+``req_``, ``core_rst_n``  West
+``rsp_``                  East
+``core_clk``              South, centre
+``scan_``                 South
+========================  =============
+
+7.2 Engine
+----------
+
+The engine stacks the eight slices in one column, all R0, with ``u_slice_0``
+at the south. The channels between slices are at most 12 um wide and planned
+at 8 um. A west strip of about 20 um holds the T0 to T3 registers of each
+slice at the height of that slice, the slot state and dispatch at mid-column,
+and the ring node at the north end. An east strip of about 10 um holds the
+collector. The engine is routed on M1 to M7, with M8 and M9 for power.
+
+The pins are placed by interface, as listed in the following table. The
+``in_data`` and ``out_data`` pins for slice k lie at the height of slice k, so
+the data run straight across the column. Only the 12 control bits of the
+request (``req_valid``, ``req_accumulate``, ``req_emit``, ``req_row``) fan out
+from mid-column, to a T3 register beside each slice up to about 280 um away.
+
+==========================================================  =======================
+Pins                                                        Edge
+==========================================================  =======================
+``in_data`` bits of slice k                                 West, at slice k
+``in_`` control and sideband, ``core_clk``, ``core_rst_n``  West, mid-column
+``out_data`` bits of slice k                                East, at slice k
+``out_`` control and sideband                               East, mid-column
+``ring_``                                                   North, at the ring node
+``scan_``                                                   South
+==========================================================  =======================
+
+8. Clock structure
+==================
+
+``core_clk`` enters at mid-column on the west edge. A trunk takes it to the
+centre of the eight slice clock pins, and a balanced binary tree on M7 above
+the slices, with repeaters in the channels, gives each pin the same wire
+length. Its branches are about 140 um to the centre of each half of the
+column, 70 um to each pair of slices and 35 um to each slice pin, at a slice
+pitch of 70 um. Each slice has its own tree from its pin at the centre of its
+south edge.
+
+The flops of the top are balanced to the common arrival inside the slices,
+which includes the insertion delay of the slice. Sign-off holds the registers
+on the engine's port paths near the mean arrival (for ASAP7, 5% of the period
+or 30 ps), and the balance keeps the registers on both sides of each slice
+port at one arrival. Flat timing with parasitics at both corners checks this
+balance and reports the spread of arrivals between slices, which must stay
+below 15 ps.
+
+``ring_clk`` enters at the north edge beside the ring node and clocks only the
+flops of the ring domain there.
+
+9. Power
+========
+
+The power grid of each level is listed in the following table.
+
+======  ======  ============================================================================
+Level   Layers  Structure
+======  ======  ============================================================================
+Slice   M1, M2  Stock rails
+Slice   M5, M6  Straps, M5 over the M4 supply pins of the macros, supply pins exported on M6
+Engine  M7      Straps over the slices
+Engine  M8, M9  Mesh of wide straps
+Engine  M9      VDD and VSS bumps in a 40 um checkerboard
+======  ======  ============================================================================
+
+Each bump is given to sign-off as its pad, with a source point on every M9
+strap under it. The static IR drop limit of 3% per rail is split as 0.5% for
+the slice and 2.5% for the engine, because their drops add. Each macro is
+counted at 2 mW.
+
+The expected power at the typical corner is about 25 mW for a slice and
+230 mW for the engine, which is about 2.2 W/mm2 over the engine and about
+4 W/mm2 over the macro rows. These figures are estimates. IR drop is run on the
+placed engine early. If it reads above the engine's 2.5%, the bump pitch
+becomes 30 um and the integration notes state it.
+
+10. Budgets
+===========
+
+10.1 Summary
+------------
+
+The budgets are listed in the following table and derived in the sections
+after it.
+
+==================  ===========================================================================  =======
+Item                Budget                                                                       Section
+==================  ===========================================================================  =======
+Core clock          1.25 ns, setup uncertainty 40 ps, hold uncertainty 8 ps, 5% OCV              10.2
+Corners             Setup at SS 0.63 V 100 C, hold at SS and FF                                  10.2
+Latency             Slice 6 cycles of 7, engine 11 cycles of 14                                  10.2
+Accumulator loop    Four cycles, adder of at most three stages                                   10.3
+Macro read          218 ps clock to output, 240 ps with the 10% derate, setup 50 ps, hold 50 ps  10.4
+Slice ports, first  Inputs 0.50 ns max and 0.05 ns min, outputs 0.50 ns max and 0.00 ns min      10.5
+Cells               Slice 23,000 and top 17,000 estimated, locked settings 46,000 and 34,000     10.6
+Size check          1.5 times the locked setting, 69,000 and 51,000                              10.6
+SLVT                At most 32% of the cells at each level                                       10.6
+Utilization         Slice 53%                                                                    10.6
+==================  ===========================================================================  =======
+
+The engine's port delays are given in the Mapocho-AGG Interface
+Specification, section 6, the IR drop split in section 9 and the clock spread
+in section 8.
+
+10.2 Clock and latency
+----------------------
+
+The core clock, uncertainties, OCV and corners are those of the Mapocho-AGG
+Requirements. A slice request registered at S0 on edge t gives its result at
+S6 on edge t+6, which is 6 cycles against the limit of 7. A flit captured at
+T0 gives its result at T11, which is 11 cycles against the limit of 14. The
+workload runs of the benches measure both latencies, and their figures are
+recorded in the runs table.
+
+10.3 Accumulator loop
+---------------------
+
+Another rank's packet can address the same rows four cycles behind, so the
+sum of a flit must reach the operand register of a flit four cycles behind
+it. A flit registered at S0 on edge t reaches S2 on edge t+2 and R on edge
+t+5. The flit four cycles behind registers its operand at S2 on edge t+6, one
+edge after R. The loop from S2 through the adder into R and back to S2 is
+therefore four registers long, and the adder can have at most three stages
+(S3 to S5). A fourth stage would load R on the same edge as the later operand,
+and the loop could not close.
+
+10.4 Macro read path
+--------------------
+
+The typical Liberty view gives 218 ps from clock to read data, which the 10%
+derate makes 240 ps. The read address is sampled at S1, and the read data pass
+through the bank multiplexer and the forwarding select into the operand
+register at S2. These leave 1.25 - 0.24 - 0.04 = 0.97 ns for the two
+multiplexers and the setup of the operand register. The macro needs 50 ps of
+setup and 50 ps of hold on its inputs, which are the S1 read address and the
+S6 write from R. These figures are estimates.
+
+10.5 Slice port budgets
+-----------------------
+
+Both sides of each slice port are registers next to the pin. The T3 register
+beside the west edge drives ``req_`` into S0, and S6 drives ``rsp_`` into the
+T11 collector register beside the east edge. Because these registers sit at
+the height of their slice, the port paths are alike for all eight slices, and
+one set of port delays serves them all although the end slices sit half a
+column from the dispatch point. The long fan-out from mid-column falls inside
+the top, between T2 and T3.
+
+The first budget set is listed in the following table.
+
+========  ============  =======  =======
+Ports     Constraint    Max      Min
+========  ============  =======  =======
+``req_``  Input delay   0.50 ns  0.05 ns
+``rsp_``  Output delay  0.50 ns  0.00 ns
+========  ============  =======  =======
+
+With 0.50 ns outside the slice, each port path keeps 1.25 - 0.50 - 0.04 =
+0.71 ns inside it. The ``req_`` pins feed the S0 flops and the ``rsp_`` flops
+drive their pins without logic between, and the outside part of each path is
+as short, so the first set leaves slack on both sides. The minimum input delay
+of 0.05 ns is the least delay that the top must give from its clock to the
+``req_`` pins at FF. The minimum output delay of 0.00 ns leaves the hold of
+the collector register to the top. Flat timing with parasitics checks both
+sides within the 15 ps spread of section 8. The budgets are revised once,
+from flat timing of the routed levels, and both sets are recorded in the runs
+table with the reason for each change.
+
+10.6 Cells, SLVT and size
+-------------------------
+
+The estimates are 23,000 cells for a slice and 17,000 for the logic of the
+top, which make 201,000 placed cells in the engine. The locked planned-size settings are
+twice the estimates (46,000 and 34,000), because the synthesis settings alone
+move the count by about half, and the size check of sign-off allows 1.5 times
+the setting. SLVT cells may be at most 32% of the cells at each level, which
+a script of the project measures.
+
+The sizes of the slice and the engine are derived in the following table.
+
+====================  ===========  ================================================
+Quantity              Value        Derivation
+====================  ===========  ================================================
+Slice cell area       2,875 um2    23,000 cells of about 0.125 um2
+Slice macro area      2,247 um2    8 macros of 8.36 um by 33.6 um
+Slice core area       9,700 um2    5,122 um2 at 53% utilization
+Slice core            156 x 62 um  9,700 um2 at an aspect ratio of 2.5 to 1
+Engine column height  552 um       8 slices of 62 um and 7 channels of 8 um
+Engine width          186 um       20 um west strip, 156 um slice, 10 um east strip
+Engine area           0.103 mm2    186 um by 552 um
+====================  ===========  ================================================
+
+11. Verification and sign-off
+=============================
+
+The specification and a Python reference model come before the RTL. Two Murphi
+models check the slot protocol. The message model holds two ranks, one slot,
+both copies, retransmission, loss, a second group, slot clear and core reset.
+The pipeline model follows the slot state cycle by cycle with the forwarding
+of the slice. The slice has its own testbench, and the engine's testbench is
+written from the specification by another author. The workload run of the
+engine prints ``FIGURE flits_per_cycle`` and ``FIGURE latency_cycles``, and
+that of the slice prints ``FIGURE latency_cycles``. Throughput must be one flit
+per cycle with packets of four to eight flits.
+
+Sign-off runs at each level. The project's scripts cover scan shift
+through each chain, a four-state simulation in which no control output is
+unknown after reset, flat timing across both levels at both corners with the
+worst boundary slack of each instance, and the utilization, SLVT share,
+channel width, pin sides and macro orientation. The runs and their figures are
+recorded in the runs table.
+
+12. Model checking results
+==========================
+
+This section is filled from the model runs. No model run is recorded yet, so
+no finding and no reduction of either model is stated here.
