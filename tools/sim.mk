@@ -1,0 +1,36 @@
+# ============================================================================
+# sim.mk : testbench runs in poppy and Verilator
+# ============================================================================
+POPPY     ?= /usr/local/bin/poppy
+VERILATOR ?= /usr/local/bin/verilator
+FLOW_HOME ?= /opt/orfs/flow
+
+# Kit models of the clock gate cell and the latch primitive that it uses
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+SIM_DIR        ?= build/sim
+SLICE_TESTS    ?= workload forwarding corners reset vectors
+ENGINE_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(p.split("=",1)[1].split()[0] for p in json.load(open("designs/agg_engine.json"))["bench"]["plusargs"]))')
+
+# $(call sim_runs,FILELIST,TOP,TESTS,FOLDER)
+# Each run must end with BENCH PASS; any other last line fails the target.
+define sim_runs
+@mkdir -p $(4)
+@for test in $(3); do \
+  $(POPPY) sim -f $(1) $(KIT_CELL_MODELS) --top $(2) +test=$$test +period_ns=1.25 > $(4)/$$test.log 2>&1; \
+  status=$$?; \
+  last=$$(tail -n 1 $(4)/$$test.log); \
+  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+    echo "sim: $(2) +test=$$test FAIL (exit $$status, see $(4)/$$test.log)"; exit 1; \
+  fi; \
+  echo "sim: $(2) +test=$$test PASS"; \
+done
+endef
+
+.PHONY: sim-slice sim-engine
+sim-slice:
+	$(call sim_runs,tb/agg_slice.f,agg_slice_tb,$(SLICE_TESTS),$(SIM_DIR)/agg_slice)
+
+sim-engine:
+	$(call sim_runs,tb/agg_engine.f,agg_engine_tb,$(ENGINE_TESTS),$(SIM_DIR)/agg_engine)

@@ -1,0 +1,29 @@
+# ============================================================================
+# tools.mk : tool paths and command lines
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+GATESYN      ?= /usr/local/bin/gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+OPENROAD     ?= /usr/local/bin/openroad
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# The layout flow runs on the place-and-route tool
+export OPENROAD_EXE = $(LAYPNR)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Slow corner cells of each threshold listed, macro views last
+SYNTH_THREADS    ?= 8
+SYNTH_VT         ?= RVT LVT
+SYNTH_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SYNTH_DONT_USE   ?= DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# $(call synthesize,TOP,SDC,NETLIST,REPORT_PREFIX,FILES)
+synthesize = PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+  SYNTH_VT='$(SYNTH_VT)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
