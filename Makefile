@@ -1,0 +1,110 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of Mapocho-AGG
+# ============================================================================
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/equiv.mk
+
+NUM_CORES ?= 8
+KLAYOUT   ?= klayout
+PYTHON    ?= python3
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates: the
+# stamp file is rewritten only when the hash of its inputs moves.
+STAMPS = build/stamps
+FORCE:
+
+# $(call content_stamp,INPUTS)
+define content_stamp
+@mkdir -p $(@D)
+@cat $(1) | sha256sum > $@.new
+@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+SLICE_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/agg_slice.json"))["files"]))')
+SLICE_WORK    = build/flow/agg_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/agg_slice/base
+SLICE_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/agg_slice/config.mk \
+                WORK_HOME=$(CURDIR)/$(SLICE_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+                -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
+SLICE_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(STAMPS)/slice_synth: FORCE
+	$(call content_stamp,$(SLICE_FILES) constraints/agg_slice_*.sdc tools/synth.tcl tools/tools.mk)
+
+$(STAMPS)/slice_layout: FORCE
+	$(call content_stamp,flow/agg_slice/* flow/common/*)
+
+$(SLICE_WORK)/synth/agg_slice.v: $(STAMPS)/slice_synth
+	mkdir -p $(SLICE_WORK)/synth $(SLICE_RESULTS)
+	$(call synthesize,agg_slice,constraints/agg_slice_func.sdc,$@,$(SLICE_WORK)/synth/agg_slice,$(SLICE_FILES)) \
+	  > $(SLICE_WORK)/synth/agg_slice.log 2>&1 || { tail -n 20 $(SLICE_WORK)/synth/agg_slice.log; exit 1; }
+	cp $@ $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/agg_slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	rm -f $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
+
+$(SLICE_RESULTS)/3_place.def: $(SLICE_WORK)/synth/agg_slice.v $(STAMPS)/slice_layout
+	rm -f $(SLICE_RESULTS)/2_*.odb $(SLICE_RESULTS)/3_*.odb
+	$(SLICE_FLOW) place > $(SLICE_WORK)/place.log 2>&1 || { tail -n 30 $(SLICE_WORK)/place.log; exit 1; }
+	test -s $@
+
+$(SLICE_RESULTS)/3_3_place_gp.def: $(SLICE_RESULTS)/3_place.def
+
+# Constraints, macros and supplies of the globally placed slice. The shift
+# mode's endpoints behind clock gates with the test enable held high are not
+# propagated by the open timer, so that mode's constraints are held by the
+# sign-off command's early run instead.
+CHECK_LIBS = $(wildcard $(foreach group,AO OA INVBUF SIMPLE SEQ,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_SS_*.lib*)) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: slice-synth slice-place slice-check slice-picture slice-placed-check
+slice-synth: $(SLICE_WORK)/synth/agg_slice.v
+slice-place: $(SLICE_RESULTS)/3_place.def
+
+slice-placed-check: $(SLICE_RESULTS)/3_3_place_gp.def
+	CHECK_LEFS="$(SLICE_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" CHECK_DEF=$(SLICE_RESULTS)/3_3_place_gp.def \
+	  CHECK_SDC=constraints/agg_slice_func.sdc $(OPENROAD) -no_init -exit scripts/check_placed.tcl \
+	  > $(SLICE_WORK)/check_placed.log 2>&1 || { grep -E '^FAIL|check_placed' $(SLICE_WORK)/check_placed.log; exit 1; }
+	grep -E '^(constraints|macros|supplies|check_placed):' $(SLICE_WORK)/check_placed.log
+
+slice-check: $(SLICE_RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/3_place.def \
+	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS))
+
+slice-picture: $(SLICE_RESULTS)/3_place.def
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd lefs="$(SLICE_LEFS)" -rd def=$(SLICE_RESULTS)/3_place.def \
+	  -rd png=doc/images/agg_slice_placed.png
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: test function early
+test: function slice-place slice-placed-check slice-check equiv-slice early
+
+function:
+	signoff run signoff/agg_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_slice_function
+	signoff run signoff/agg_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_engine_function
+
+early: $(SLICE_RESULTS)/3_place.def
+	signoff run signoff/agg_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(NUM_CORES) --out build/signoff/ci_slice_early
+
+# ----------------------------------------------------------------------------
+# Simulation and models
+# ----------------------------------------------------------------------------
+.PHONY: sim model
+sim: sim-slice sim-engine
+
+model:
+	model/run_models.sh build/model

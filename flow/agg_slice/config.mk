@@ -1,0 +1,78 @@
+# ============================================================================
+# config.mk : layout settings of the slice
+# ============================================================================
+# Run from the project root, which the constraints are sourced from.
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow/agg_slice
+COMMON_DIR   := $(PROJECT_ROOT)/flow/common
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = agg_slice
+export DESIGN_NICKNAME = agg_slice
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow/agg_slice
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/agg_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/agg_clock_gate.sv \
+                       $(PROJECT_ROOT)/rtl/agg_regfile.sv \
+                       $(wildcard $(PROJECT_ROOT)/rtl/agg_fp32_*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/agg_bf16_*.sv) \
+                       $(PROJECT_ROOT)/rtl/agg_slice.sv
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/agg_slice_func.sdc
+
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/agg_slice.v
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Cells and corners
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT = RVT LVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Typical view for power and for the timing view of that corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns its own list after this file is read.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Height to width 0.4 gives the 2.5 to 1 rectangle.
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.4
+export CORE_MARGIN       = 2
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(COMMON_DIR)/save_floorplan.tcl
+
+# Keep-out around each macro, as rows cut by the tap cell step
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.66
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/save_placement.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

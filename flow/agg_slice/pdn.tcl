@@ -1,0 +1,41 @@
+# ============================================================================
+# pdn.tcl : slice power grid
+# ============================================================================
+# Rails on M1 and M2, straps on M5 and M6, and M5 straps across each macro's
+# M4 supply pins. The slice's supply pins are its M6 straps.
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# The halo, as wide as the keep-out of the rows, keeps the core straps clear
+# of the pin edge.
+define_pdn_grid -name macro -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+
+add_pdn_stripe -grid macro -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
+
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
