@@ -86,7 +86,7 @@ equiv-slice: $(EQUIV_SLICE_NETLIST)
 # Engine after synthesis
 # ----------------------------------------------------------------------------
 # Each slice is a black box, compared at its pins.
-EQUIV_ENGINE_NETLIST ?= build/flow_engine/synth/agg_engine.v
+EQUIV_ENGINE_NETLIST ?= $(ENGINE_WORK)/synth/agg_engine.v
 
 equiv-engine: $(EQUIV_ENGINE_NETLIST)
 	$(call equiv_check,designs/agg_engine.json,$(EQUIV_DIR)/agg_engine,$(EQUIV_ENGINE_NETLIST), \

@@ -1,0 +1,51 @@
+# ============================================================================
+# engine.mk : engine synthesis, slice views and engine layout
+# ============================================================================
+# Read after tools.mk.
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+ENGINE_WORK    ?= $(CURDIR)/build/flow_engine/agg_engine
+ENGINE_RESULTS  = $(ENGINE_WORK)/results/asap7/agg_engine/base
+ENGINE_CONFIG  ?= $(CURDIR)/flow/agg_engine/config.mk
+ENGINE_CORES   ?= 4
+
+# Slice views come from the slice's placed database
+SLICE_PLACED   ?= $(CURDIR)/build/flow/agg_slice/results/asap7/agg_slice/base/3_place.odb
+SLICE_VIEWS    ?= $(CURDIR)/build/views/agg_slice
+SLICE_CORNERS   = SS FF TT
+
+ENGINE_FILES = rtl/agg_pkg.sv rtl/agg_sync.sv rtl/agg_reset_sync.sv rtl/agg_reset_stretch.sv \
+               rtl/agg_clock_gate.sv rtl/agg_ingress.sv rtl/agg_slot_state.sv rtl/agg_registers.sv \
+               rtl/agg_ring_node.sv rtl/agg_ring_crossing.sv rtl/agg_ring.sv rtl/agg_dispatch.sv \
+               rtl/agg_collector.sv rtl/agg_engine.sv
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+# $(call slice_view,CORNER): one corner's Liberty (and at SS the LEF), in a
+# place-and-route session of its own
+slice_view = ABSTRACT_CORNER=$(1) ABSTRACT_DB='$(SLICE_PLACED)' ABSTRACT_DIR='$(SLICE_VIEWS)' \
+  ABSTRACT_SDC=constraints/agg_slice_func.sdc PLATFORM_DIR='$(PLATFORM_DIR)' \
+  $(LAYPNR) -exit -threads $(ENGINE_CORES) flow/agg_slice_abstract/abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Engine synthesis
+# ----------------------------------------------------------------------------
+# The slice is a hardened block, seen through its slow-corner view.
+ENGINE_SYNTH_LIBS = $(SYNTH_MACRO_LIBS) $(SLICE_VIEWS)/agg_slice_ss.lib
+
+# $(call synthesize_engine,NETLIST,REPORT_PREFIX)
+synthesize_engine = PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS='$(ENGINE_CORES)' \
+  SYNTH_VT='$(SYNTH_VT)' SYNTH_MACRO_LIBS='$(ENGINE_SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  $(GATESYN) tools/synth.tcl agg_engine constraints/agg_engine_func.sdc $(1) $(2) $(ENGINE_FILES)
+
+# ----------------------------------------------------------------------------
+# Engine layout
+# ----------------------------------------------------------------------------
+# The flow starts from the synthesized netlist, so its own synthesis is
+# skipped by marking the netlist and constraints as current.
+ENGINE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(ENGINE_WORK) SLICE_VIEWS=$(SLICE_VIEWS) NUM_CORES=$(ENGINE_CORES) OPENROAD_EXE=$(LAYPNR) \
+  -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
