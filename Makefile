@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/engine.mk
 include tools/equiv.mk
 
 NUM_CORES ?= 8
@@ -88,17 +89,66 @@ slice-picture: $(SLICE_RESULTS)/3_place.def
 	  -rd png=doc/images/agg_slice_placed.png
 
 # ----------------------------------------------------------------------------
+# Engine
+# ----------------------------------------------------------------------------
+# The engine sees each slice through its LEF and one timing view a corner,
+# written from the slice's placed database.
+$(STAMPS)/slice_views: $(SLICE_RESULTS)/3_place.def FORCE
+	$(call content_stamp,$(SLICE_RESULTS)/3_place.def flow/agg_slice_abstract/abstract.tcl constraints/agg_slice_*.sdc)
+
+$(SLICE_VIEWS)/agg_slice.lef: $(STAMPS)/slice_views
+	mkdir -p $(SLICE_VIEWS)
+	$(foreach corner,$(SLICE_CORNERS),$(call slice_view,$(corner)) > $(SLICE_VIEWS)/abstract_$(corner).log 2>&1 \
+	  || { tail -n 20 $(SLICE_VIEWS)/abstract_$(corner).log; exit 1; };)
+	test -s $@
+
+$(STAMPS)/engine_synth: FORCE
+	$(call content_stamp,$(ENGINE_FILES) constraints/agg_engine_*.sdc tools/synth.tcl tools/tools.mk tools/engine.mk)
+
+$(ENGINE_WORK)/synth/agg_engine.v: $(STAMPS)/engine_synth $(SLICE_VIEWS)/agg_slice.lef
+	mkdir -p $(ENGINE_WORK)/synth $(ENGINE_RESULTS)
+	$(call synthesize_engine,$@,$(ENGINE_WORK)/synth/agg_engine) > $(ENGINE_WORK)/synth/agg_engine.log 2>&1 \
+	  || { tail -n 20 $(ENGINE_WORK)/synth/agg_engine.log; exit 1; }
+	cp $@ $(ENGINE_RESULTS)/1_2_yosys.v
+	cp constraints/agg_engine_func.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
+	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc
+
+$(STAMPS)/engine_layout: FORCE
+	$(call content_stamp,flow/agg_engine/* flow/common/*)
+
+$(ENGINE_RESULTS)/3_place.def: $(ENGINE_WORK)/synth/agg_engine.v $(STAMPS)/engine_layout
+	rm -f $(ENGINE_RESULTS)/2_*.odb $(ENGINE_RESULTS)/3_*.odb
+	$(ENGINE_FLOW) place > $(ENGINE_WORK)/place.log 2>&1 || { tail -n 30 $(ENGINE_WORK)/place.log; exit 1; }
+	test -s $@
+
+ENGINE_LEFS = $(SLICE_LEFS) $(SLICE_VIEWS)/agg_slice.lef
+
+.PHONY: engine-synth engine-place engine-check engine-picture
+engine-synth: $(ENGINE_WORK)/synth/agg_engine.v
+engine-place: $(ENGINE_RESULTS)/3_place.def
+
+engine-check: $(ENGINE_RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/3_place.def \
+	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS))
+
+engine-picture: $(ENGINE_RESULTS)/3_place.def
+	PICTURE_RESOLUTION=0.35 PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/3_place.def \
+	  PICTURE_PNG=doc/images/agg_engine_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/agg_engine/picture.tcl > $(ENGINE_WORK)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test function early
-test: function slice-place slice-placed-check slice-check equiv-slice early
+test: function slice-place slice-placed-check slice-check equiv-slice equiv-engine early
 
 function:
 	signoff run signoff/agg_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_slice_function
 	signoff run signoff/agg_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_engine_function
 
-early: $(SLICE_RESULTS)/3_place.def
+early: $(SLICE_RESULTS)/3_place.def $(ENGINE_WORK)/synth/agg_engine.v
 	signoff run signoff/agg_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(NUM_CORES) --out build/signoff/ci_slice_early
+	signoff run signoff/agg_engine.toml --early $(ENGINE_WORK)/synth/agg_engine.v -j $(NUM_CORES) --out build/signoff/ci_engine_early
 
 # ----------------------------------------------------------------------------
 # Simulation and models

@@ -1,0 +1,82 @@
+# ============================================================================
+# config.mk : layout settings of the engine
+# ============================================================================
+# Run from the project root, which the constraints are sourced from.
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(FLOW_DIR)/../..)
+COMMON_DIR   := $(PROJECT_ROOT)/flow/common
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = agg_engine
+export DESIGN_NICKNAME = agg_engine
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow_engine
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/agg_engine_func.sdc
+
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/agg_engine.v
+
+# Slice views, one Liberty file a corner
+export SLICE_VIEWS ?= $(WORK_HOME)/views
+export SLICE_LEF    = $(SLICE_VIEWS)/agg_slice.lef
+
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/agg_slice_ss.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Cells and corners
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT = RVT LVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/agg_slice_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/agg_slice_ff.lib
+
+# The platform assigns its own list after this file is read.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The slices stand in one column with a channel below, between and above
+# them. The west strip holds the ingress and dispatch registers, the slot
+# state and the ring node, the east strip the collector. The outline follows
+# from the slice's own size.
+export ENGINE_SLICES      = 8
+export ENGINE_CHANNEL     = 8.0
+export ENGINE_WEST_STRIP  = 20.0
+export ENGINE_EAST_STRIP  = 10.0
+export ENGINE_MARGIN      = 2.0
+
+export DIE_AREA  = $(shell tclsh $(FLOW_DIR)/outline.tcl $(SLICE_LEF) die)
+export CORE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl $(SLICE_LEF) core)
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
+
+export MACRO_PLACE_HALO   = 2 1
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/save_placement.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,183 @@
+# ============================================================================
+# scan_stitch.tcl : engine scan chains stitched by location
+# ============================================================================
+# A first placement gives the flop locations. Chains 0 to 7 run on core_clk:
+# chain k takes the engine's flops nearest slice k in height, from scan_in[k]
+# through them into the first chain of slice k, and the slice's fourth chain
+# leaves on scan_out[k]. Chain 8 takes the ring_clk flops from scan_in[8] to
+# scan_out[8]. Each next flop is the nearest one left, and a synchronizer's
+# second stage always follows its first, so that no first stage ends a chain
+# or feeds any flop but its own second stage. QN of each flop feeds SI of the
+# next. The flops with an asynchronous clear have no scan twin and stay out.
+
+source [file dirname [info script]]/column.tcl
+source [file dirname [info script]]/netlist.tcl
+
+set block [ord::get_db_block]
+
+global_placement -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Netlist helpers
+# ----------------------------------------------------------------------------
+proc output_net {flop} {
+  set output [$flop findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+    $output connect $net
+  }
+  return $net
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A tie cell, and the buffers behind it, that drive nothing else
+proc remove_tie {net} {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    set inst  [$driver getInst]
+    set input [$inst findITerm A]
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      utl::error FLW 914 "[$net getName] is driven by [$inst getName], not a tie"
+    }
+    set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    if {$input_net ne "NULL"} {
+      remove_tie $input_net
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Nearest neighbour order from a start point; a first stage brings its second
+proc chain_order {flops start} {
+  set second {}
+  foreach flop $flops {
+    if {[regexp {^(.*_sync\.stage)1(.*)$} [$flop getName] -> head tail]} {
+      dict set second [$flop getName] "${head}2$tail"
+    }
+  }
+  set followers [dict values $second]
+  set left {}
+  foreach flop $flops {
+    if {[$flop getName] ni $followers} {
+      lappend left [concat [centre_of $flop] [list $flop]]
+    }
+  }
+  set order {}
+  lassign $start x y
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach entry $left {
+      lassign $entry flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y flop
+    set left [lreplace $left $best $best]
+    lappend order $flop
+    if {[dict exists $second [$flop getName]]} {
+      set flop [[ord::get_db_block] findInst [dict get $second [$flop getName]]]
+      lappend order $flop
+      lassign [centre_of $flop] x y
+    }
+  }
+  return $order
+}
+
+# SI of each flop in turn from the given net; returns the last output net
+proc thread_chain {net order} {
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop]
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Flops by clock and slice
+# ----------------------------------------------------------------------------
+set slices [slice_instances]
+set centres {}
+foreach slice $slices {
+  lappend centres [lindex [centre_of $slice] 1]
+  set core_flops([$slice getName]) {}
+}
+
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port [$inst findITerm CLK]]
+  if {$clock eq "ring_clk"} {
+    lappend ring_flops $inst
+  } elseif {$clock eq "core_clk"} {
+    set y [lindex [centre_of $inst] 1]
+    set nearest 0
+    for {set index 1} {$index < [llength $centres]} {incr index} {
+      if {abs($y - [lindex $centres $index]) < abs($y - [lindex $centres $nearest])} {
+        set nearest $index
+      }
+    }
+    lappend core_flops([[lindex $slices $nearest] getName]) $inst
+  } else {
+    utl::error FLW 912 "Scan flop [$inst getName] has no clock port behind it"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chains 0 to 7 on core_clk
+# ----------------------------------------------------------------------------
+# The port net reaches the slice's first chain directly in the netlist, and
+# the engine's flops go between them.
+set chain 0
+foreach slice $slices {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set slice_input [$slice findITerm "scan_in\[0\]"]
+  set net [$port getNet]
+  $slice_input disconnect
+  set order [chain_order $core_flops([$slice getName]) [pin_centre $port]]
+  $slice_input connect [thread_chain $net $order]
+  utl::info FLW 913 "Scan chain $chain: [llength $order] engine flops, then [$slice getName]"
+  incr chain
+}
+
+# ----------------------------------------------------------------------------
+# Chain 8 on ring_clk
+# ----------------------------------------------------------------------------
+# The RTL leaves scan_in[8] unread and ties scan_out[8] low. The tie goes,
+# and the last flop drives the port.
+set port [$block findBTerm "scan_in\[$chain\]"]
+set net [$port getNet]
+if {$net eq "NULL"} {
+  set net [odb::dbNet_create $block "scan_in_$chain"]
+  $port connect $net
+}
+set order [chain_order $ring_flops [pin_centre $port]]
+set last [thread_chain $net $order]
+
+set port [$block findBTerm "scan_out\[$chain\]"]
+set port_net [$port getNet]
+$port disconnect
+remove_tie $port_net
+$port connect $last
+utl::info FLW 913 "Scan chain $chain: [llength $order] ring flops"
