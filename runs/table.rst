@@ -4,11 +4,12 @@ Runs table
 
 Each run that decided something is listed in the following table, with the
 commit whose files made it. Slack is in ps at SS for setup and at FF for
-hold. Cells are standard cells placed, without macros.
+hold. Area is the cell area that the run reports, macros and slices included.
 
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
 Run    Commit     Level           Stage                WNS       TNS    Hold     Overflow  DRC    Area um2
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
 R01    a8a7f85    both            synthesis            --        --     --       --        --     2,983
 R02    a8d73df    ``agg_slice``   detailed placement   +70.6     0      -1.1     --        --     3,222
+R03    1484b3e    ``agg_engine``  detailed placement   +178.2    0      +6.2     --        --     54,098
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
