@@ -31,7 +31,7 @@ FP32_EDGES = [
 
 
 # =============================================================================
-# Helpers
+# Exact references and inputs
 # =============================================================================
 def numpy_sums(left, right):
     with numpy.errstate(all="ignore"):
