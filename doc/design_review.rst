@@ -5,13 +5,13 @@ Mapocho-AGG Design Review
 1. Review
 =========
 
-The implementation plan was reviewed before design work by reviewers who had
-no part in it and were given only the Mapocho-AGG Requirements and the plan.
-They worked concrete cases through it and reported the faults that they could
-show, each with its failing case. Findings R1 to R13 are those of the
-Mapocho-AGG Plan Review. A second reading of the plan gave R14 to R16. Each
-finding held, and its fix is in the Mapocho-AGG Implementation Plan, whose
-sections the table names.
+The Mapocho-AGG Implementation Plan was reviewed before design work by
+reviewers who had no part in it and were given only the Mapocho-AGG
+Requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show, each with its failing case. Findings R1 to
+R13 are those of the Mapocho-AGG Plan Review. A second reading of the plan
+gave R14 to R16. Each finding held, and its fix is in the Mapocho-AGG Engine
+Specification, whose sections the table names.
 
 Each finding has the severity given when it was found. The runs that cover
 it are named as testbench runs, Murphi models, sign-off checks or flow runs,
@@ -123,7 +123,9 @@ The findings are listed in the following table.
      - Widths follow ``$clog2(NUM_SLOTS)``, the register map is laid out for
        64 slots, and a slot not below ``NUM_SLOTS`` is dropped and counted.
        Eight macros a slice allow at most 32 slots (sections 1, 3.4 and 5).
-     - ``agg_engine_tb +test=length``, with an out-of-range slot. An
+     - ``agg_engine_tb +test=length``, which checks that the slot-out-of-range
+       counter stays 0, because a 5-bit ``in_slot`` cannot be out of range at
+       32 slots. The register map of the reference model at 24 slots. An
        elaboration of the RTL at 24 slots besides the planned 32.
    * - R9
      - ``core_rst_n`` falls just after an edge, a synchronously reset

@@ -11,7 +11,7 @@ ring at its north edge on ``ring_clk``. Each of its eight ``agg_slice``
 instances takes requests on its west edge and drives results on its east
 edge. Every input of one interface is sampled on the same rising edge of its
 clock, and each output is driven from a register. The function behind the
-ports is specified in the Mapocho-AGG Implementation Plan, section 3.
+ports is specified in the Mapocho-AGG Engine Specification, section 3.
 
 Widths are given with S for ``SLOT_BITS``, which is ``$clog2(NUM_SLOTS)``, and
 with R for ``ROW_BITS``, which is S + 4. With 32 slots S is 5 and R is 9.
@@ -61,7 +61,7 @@ head's values decide for the packet. ``out_data``, ``out_last`` and the
 In the RTL the four chains of slice k run in series from ``scan_in[k]`` to
 ``scan_out[k]``, and ``scan_out`` reads 0 because the flops are stitched into
 chains in layout. The chain order after stitching is given in the Mapocho-AGG
-Implementation Plan, section 6.1.
+Engine Specification, section 6.1.
 
 3. Slice ports
 ==============
@@ -147,13 +147,25 @@ The node is busy                     Busy, at once
 Otherwise                            Done, once the access is applied
 ===================================  ================================
 
+The node is one register stage, so every frame that it forwards or sends
+leaves one ring cycle after the input slot that it occupies. Forwarded frames
+keep their slots, and answers never delay or drop them. Accesses sent to one
+node on consecutive ring cycles are answered in their own slots. The first is
+taken and the others are answered busy, so of 16 writes sent back to back one
+is answered done and 15 busy.
+
 The node is busy from taking an access until its done answer has been sent
-and it has seen the acknowledge of the crossing low. A master that sends its
-next access at once after a done answer can therefore be answered busy, and
-it then repeats the access. Forwarded frames keep their slots, and answers
-do not delay them. The time from taking an access to its done answer is not
-fixed, because it includes two synchronizers in each direction and the wait
-for a core cycle without a head at T1 or T2.
+and it has seen the acknowledge of the crossing low. At the func clocks the
+acknowledge is seen low one or two ring cycles after the done answer, so an
+access in the slot right behind the done answer is answered busy. A master
+that sends its next access at once after a done answer must therefore expect
+a busy answer, and it then repeats the access.
+
+The time from taking an access to its done answer is not fixed, because it
+includes two synchronizers in each direction and the wait for a core cycle
+without a head in the T0 or T1 registers. At the func clocks the done answer
+leaves 5 to 7 ring cycles after the access was sampled, when the output slot
+is free.
 
 A response leaves the answering node with hop count 0, and each later node
 decrements it. With the master placed before engine 0 on a ring of four
@@ -207,7 +219,7 @@ Ports          Mode   Clock         Input delay  Output delay
 =============  =====  ============  ===========  ============
 
 The port budgets of the slice, and their single revision, are given in the
-Mapocho-AGG Implementation Plan, section 10.5.
+Mapocho-AGG Engine Specification, section 10.5.
 
 The timing of transfers at the ports is listed in the following table, with t
 the edge that samples the input.
@@ -237,26 +249,46 @@ Ports               During a core reset                                         
 ==================  ================================================================  =======================================================
 ``in_ready``        Low as soon as ``core_rst_n`` falls, without waiting for an edge  Not affected
 ``in_`` inputs      Not taken                                                         Not affected
-``out_valid``       Low from the first edge of the internal reset                     Not affected
+``out_valid``       Low from the second core edge after ``core_rst_n`` falls          Not affected
 ``ring_in_``        Forwarded and taken as usual, accesses answered core in reset     Ignored
 ``ring_out_valid``  Not affected                                                      Low from the first ring edge after ``ring_rst_n`` falls
 ``req_``            Ignored at each edge that samples ``core_rst_n`` low              Not affected
 ``rsp_valid``       Low from the first edge that samples ``core_rst_n`` low           Not affected
 ==================  ================================================================  =======================================================
 
-After the release of ``core_rst_n`` at the pin, ``in_ready`` rises no earlier
-than 18 core cycles later, because of the two-flop synchronizer and the
-16-cycle stretch. The exact count depends on where the release falls against
-the clock, so a testbench waits for ``in_ready``. The first flit after a core
-reset is taken at the first edge with ``in_valid`` and ``in_ready`` high. It
-is dropped as not a member unless its group's mask has been written since the
-reset.
+The internal core reset is asserted at the first core edge after
+``core_rst_n`` falls and released at the 16th core edge after its synchronizer
+releases. It therefore lasts at least 17 core cycles, which is its length for
+a pulse that ends before the next core edge. ``in_ready`` rises on the edge
+that releases the internal reset, which is the 18th core edge after
+``core_rst_n`` rises at the earliest. The exact count depends on where the
+release falls against the clock, so a testbench waits for ``in_ready``. The
+first flit after a core reset is taken at the first edge with ``in_valid`` and
+``in_ready`` high. It is dropped as not a member unless its group's mask has
+been written since the reset. The slice takes a request at the first edge that
+samples ``core_rst_n`` high.
 
-The slice takes a request at the first edge that samples ``core_rst_n`` high.
-After a ring reset the master sends no frame for four ring cycles. An access
-taken within four ring cycles after ``in_ready`` rises can still be answered
-core in reset, because the node sees the core reset through a two-flop
-synchronizer, and the master then repeats it.
+The first access after a core reset must be sampled after the ring has seen
+the release. The node sees the internal reset through a synchronizer, and its
+indication clears at the third or fourth ring edge after the internal reset
+ends. An access sampled earlier is answered core in reset and must be sent
+again. An access sampled from then on is taken and answered done.
+
+After a ring reset the master sends no frame for four ring cycles after
+``ring_rst_n`` rises, counting the first rising edge of ``ring_clk`` after the
+release as edge 1. Frames sampled at edges 1 and 2 are ignored. Accesses
+sampled at edges 3 and 4 are answered busy, because the synchronizers of the
+crossing show the state of the core only from edge 5. An access sampled at
+edge 5 or later is taken, unless the node still sees high the acknowledge of
+an access from before the reset. The node then answers busy until it sees the
+acknowledge low, so that a late acknowledge is not taken for the answer to a
+new access. An access that the core copied before the reset and is still
+completing does not make the node busy, and the new access waits in the
+crossing until the core has finished the old one.
+
+If ``ring_rst_n`` is low from time zero, so that no falling edge is seen,
+``ring_out_valid`` is unknown in a four-state simulation until the second edge
+of ``ring_clk``.
 
 8. Requests that meet
 =====================
@@ -282,15 +314,15 @@ Any        A later write ignores the earlier sum and stores its input
 ----------------------------
 
 The outcomes where requests meet on the slot state or the registers are
-listed in the following table. T1 and T2 are the slot-state edges of the
-Mapocho-AGG Implementation Plan, section 4.1.
+listed in the following table. T0 to T2 are the edges of the engine pipeline
+in the Mapocho-AGG Engine Specification, section 4.1.
 
 =============================================  =======================================================================================================================
 Requests                                       Outcome
 =============================================  =======================================================================================================================
 Two heads of one slot                          At least four cycles apart, so the later head sees the state that the earlier one wrote
 Head and a late copy of the previous round     The late copy arrives before the round completes and is dropped as closed, given the sender properties
-Ring access and a head                         Applied at an edge with no head at T1 or T2, within two core cycles. A head sees all of the old state or all of the new
+Ring access and a head                         Applied in a core cycle with no head in the T0 or T1 registers, after a wait of at most two cycles. A head sees all of the old state or all of the new
 Slot clear and packets of that slot            Flits after a head keep the head's decision. Heads after the clear see both copies open and empty
 Mask write and heads of that group             Heads after the write use the new mask. An open round may then stay open until a slot clear
 Counter clear and an increment on one edge     The counter reads 1
@@ -309,6 +341,8 @@ The outcomes where frames meet at one node are listed in the following table.
 Requests                                              Outcome
 ====================================================  ===========================================================================
 Two accesses for one node on consecutive ring cycles  The first is taken, the second is answered busy in its own slot
+A done answer and an access in the next slot          The access is answered busy, because the acknowledge is not yet seen low
+An access while the node sees the core in reset       Answered core in reset in its own slot, also while the node is busy
 A pending answer and forwarded frames                 The forwarded frames keep their slots, and the answer waits for a free slot
 Responses of different engines                        Reach the master in any order, each identified by its hop count
 An access for another node and a pending answer       The access is forwarded, and the answer waits
@@ -317,41 +351,58 @@ An access for another node and a pending answer       The access is forwarded, a
 8.4 Resets and ring accesses
 ----------------------------
 
-A ring access passes through the phases listed in the following table.
+A ring access passes through the four phases of the handshake listed in the
+following table. The crossing is idle before phase 1 and after phase 4.
 
-=====  ============================================================================
-Phase  State
-=====  ============================================================================
-P0     Idle, no access in the node
-P1     Access taken, request raised, not yet copied by the core
-P2     Copied by the core, not yet applied
-P3     Applied, acknowledge raised, not yet seen by the ring side
-P4     Read data copied by the ring side, request lowered, done answer not yet sent
-P5     Done answer sent, acknowledge still high
-=====  ============================================================================
+=====  =======  ===========  =============================================================================
+Phase  Request  Acknowledge  State of the access
+=====  =======  ===========  =============================================================================
+1      High     Low          Taken and not yet acknowledged, including the wait for a cycle without a head
+2      High     High         Applied, acknowledge not yet seen by the ring side
+3      Low      High         Read data copied by the ring side, done answer pending or sent
+4      Low      Low          Ended on the core side, done answer possibly still waiting for a free slot
+=====  =======  ===========  =============================================================================
 
-The outcome of a reset in each phase is listed in the following table. With
-both resets asserted the access has the effect given for the core reset, and
-no answer is sent.
+The outcome of a reset in each phase is listed in the following table.
 
-=====  =============================================================================================================  =================================================================================================
-Phase  Core reset alone                                                                                               Ring reset alone
-=====  =============================================================================================================  =================================================================================================
-P0     Accesses taken during the reset are answered core in reset                                                     Frames during the reset are lost, and ``ring_out_valid`` is low
-P1     Not applied, answered core in reset. The core arms its detector only after the request is low                  Applied if the core had already seen the request, otherwise not, and the order is free. No answer
-P2     Not applied, answered core in reset                                                                            Applied, no answer
-P3     Applied, then cleared with the core state. Answered done or core in reset, whichever the ring side sees first  Applied, no answer
-P4     Answered done, with the data read before the reset                                                             Applied, no answer
-P5     No further effect                                                                                              No further effect
-=====  =============================================================================================================  =================================================================================================
+=====  ========================================================================================================  ======================================================================
+Phase  Core reset alone                                                                                          Ring reset alone
+=====  ========================================================================================================  ======================================================================
+Idle   Accesses taken while the node sees the core in reset are answered core in reset                           Frames are ignored without an answer, and ``ring_out_valid`` is low
+1      Not applied. The node drops the request and answers core in reset                                         Made if the core has copied the request, otherwise not made. No answer
+2      Applied. Answered done if the ring side sees the acknowledge no later than the reset, else core in reset  Applied, no answer
+3      Applied, answered done                                                                                    Applied. The done answer is lost if it has not left
+4      No effect                                                                                                 Applied. The done answer is lost if it has not left
+=====  ========================================================================================================  ======================================================================
+
+A core-in-reset answer of phase 1 leaves in the first free output slot, and a
+done answer of phase 2 carries the read data of the access. At the func clocks
+the core copies a request within three core cycles of its rise, which is
+before a ring reset can drop it, so an access of phase 1 is always made. A
+write applied before a core reset is cleared with the rest of the core state.
+With both resets asserted the access has the effect given for the core reset,
+and no answer is sent.
 
 In all phases the core copies the correct address and data, because the
-holding flops have no reset. After a ring reset the node answers busy until
-it sees the acknowledge low, so that a late acknowledge of an old access is
-not taken for a new one. The master, which is reset with the ring, then has no
-access outstanding. It reads back or repeats what it needs, and it repeats a
-slot clear only under the sender properties of the Mapocho-AGG Implementation
-Plan, section 3.2.
+holding flops have no reset, so no access is corrupted. After a core reset
+the request detector is armed only by a low request seen at least two core
+cycles after the reset ends, so a request still held high is not taken again
+and no access is made twice.
+
+An access that a ring reset leaves without an answer was made at most once.
+The master, which is reset with the ring, then has no access outstanding. It
+reissues each unanswered access that it needs, or reads the register back. A
+reissued mask write or read has no further effect. A reissued counter clear
+also clears the counts made since the first one, and a slot clear is reissued
+only under the sender properties of the Mapocho-AGG Engine Specification,
+section 3.2. An access answered core in reset has no lasting effect, and it
+is sent again once the ring has seen the release (section 7).
+
+The crossing was run without error with the core period from 0.25 to 2.4
+times the ring period. At 3.2 times (core 4.0 ns, ring 1.25 ns) a ring reset
+a few core cycles before the core completes a long access lets that late
+acknowledge answer the next access, with the old read data, and the new
+access is not made. Neither mode is near that ratio.
 
 8.5 Resets and traffic
 ----------------------

@@ -1,6 +1,6 @@
-===============================
-Mapocho-AGG Implementation Plan
-===============================
+================================
+Mapocho-AGG Engine Specification
+================================
 
 1. Design
 =========
@@ -9,7 +9,9 @@ Mapocho-AGG is the in-network reduction engine of one 16-port quadrant of the
 collective switch, and the chip carries four of them. It takes BF16
 contributions as a stream of 512-bit flits, adds the contributions of a group
 in FP32 slot by slot, and sends the sum on in BF16 once the last member of the
-group has contributed. It is built in ASAP7 for 800 MHz.
+group has contributed. It is built in ASAP7 for 800 MHz. This specification
+follows the Mapocho-AGG Implementation Plan, and it settles the points that
+the plan leaves open (section 12.4).
 
 The engine ``agg_engine`` is a column of eight identical hardened slices
 ``agg_slice`` (instances ``u_slice_0`` to ``u_slice_7``), with the logic of the
@@ -102,16 +104,18 @@ ring master.
 2. The ingress arbiter keeps the packets of each rank in order.
 3. A slot is given to another group only after a slot clear of that slot has
    completed, which is when its done response has been received. The clear is
-   sent once no packet of the old group for that slot is in flight, and before
-   the first packet of the new group. Traffic resumes after a core reset only
-   once no packet sent before the reset is in flight. After a core reset or a
-   slot clear the senders start at parity 0.
+   sent once no contribution and no result of that slot is in flight, and
+   before the first packet of the new group. After a core reset the masks are
+   written only once no contribution and no result of their slots sent before
+   the reset is in flight. After a core reset or a slot clear the senders start
+   at parity 0.
 
 With these properties a late copy of round r-1 reaches the engine before the
 same rank's contribution to round r, and so before round r can complete. Its
 copy is still closed at that point, and the late copy is dropped. Without the
 slot clear, a slot handed over after an odd number of rounds would keep copy 0
 closed, and the new group's packets at parity 0 would be dropped without end.
+A lost result is recovered by the senders as given in section 12.4.
 
 3.3 Mask changes
 ----------------
@@ -205,15 +209,18 @@ carries the address of the access and, for a read that is done, the read
 data.
 
 The master keeps at most one access outstanding for each engine. A node is
-busy from taking an access until its done answer has been sent and the
-crossing is idle again, and an access taken while the node is busy is answered
-busy. An access taken while the node sees the core in reset is answered core
-in reset. A busy or core-in-reset answer leaves in the output slot of the frame
-that it answers. A done answer leaves in the first output slot after
+busy from taking an access until its done answer has been sent and it has
+seen the acknowledge of the crossing low, and an access taken while the node
+is busy is answered busy. An access taken while the node sees the core in
+reset is answered core in reset. A busy or core-in-reset answer leaves in the
+output slot of the frame that it answers. A done answer leaves in the first output slot after
 completion that no forwarded frame or other answer needs.
 
-Register accesses are applied in a core cycle with no head at T1 or T2, so a
-head sees either all of the old state or all of the new.
+The register file applies each access in a core cycle in which neither the
+T0 registers nor the T1 registers hold a head. The edge that ends that cycle
+applies a mask write or slot clear, and no head is read into the T1 registers
+or has its state written at T2 on that edge. A head therefore sees all of the
+old state or all of the new.
 
 3.8 Reset of one clock domain
 -----------------------------
@@ -223,10 +230,13 @@ synchronizer in its domain.
 
 A core reset alone clears the slot state (both copies of each slot open and
 empty), the masks, the counters, the pipelines and the valid flops, in the top
-and in the slices. The stretcher holds the internal reset for 16 core cycles
-after the synchronizer releases, so it lasts at least that long however short
-the pulse at the pin, and the ring side always sees it. ``in_ready`` is low
-while the internal reset is active. Flits and results in flight are lost, and
+and in the slices. The internal reset is asserted at the first core edge
+after the synchronizer output falls, and the stretcher releases it at the 16th
+core edge after the synchronizer releases. It therefore lasts at least 17 core
+cycles, which is its length for a pulse at the pin that ends before the next
+core edge, and the ring side always sees it. ``in_ready`` is cleared
+asynchronously as soon as ``core_rst_n`` falls and rises on the edge that
+releases the internal reset. Flits and results in flight are lost, and
 the macro contents are left as they are. The ring keeps running. The node
 answers core in reset to each access that it takes while it sees the core in
 reset, and abandons with the same answer an access whose acknowledge it has
@@ -238,10 +248,11 @@ A ring reset alone stops the ring node. The node ignores frames, drives
 running with its masks and slot state. An access that the core has already
 copied is completed without a response, and no other is made. The ring is
 reset as a whole, and the master waits four ring cycles after the release
-before it sends a frame.
+before it sends a frame. An access that the reset left without an answer was
+made at most once, and the master reissues it if it is needed.
 
 The outcome of each reset against each phase of a ring access is given in the
-Mapocho-AGG Interface Specification, section 8.
+Mapocho-AGG Interface Specification, section 8.4.
 
 4. Pipelines
 ============
@@ -290,8 +301,9 @@ S6    Macro write sampled from R, W registered with the valid flag, row and sum 
 
 Two requests for one row are at least four cycles apart. For an accumulate,
 the operand comes from the source given in the following table, by the
-distance to the previous request for the same row. R is checked before W, so
-the younger source wins.
+distance to the previous request for the same row. R is checked before W. The
+two never hold the same row at once (section 12.4), so the order cannot be
+observed.
 
 =========  ========================================================  ================
 Distance   Earlier sum at the later request's S2 edge                Operand
@@ -368,18 +380,21 @@ pair, each synchronized by ``agg_sync``. The ring side holds the operation,
 address and write data in flops without reset, stable while the request is
 high. The core side copies them in the first cycle in which it sees the
 synchronized request and acts on its copy. It waits for a cycle with no head
-at T1 or T2, puts the read data in flops without reset, raises the
-acknowledge, and lowers it once it sees the request low. The ring side copies
-the read data in the first cycle in which it sees the synchronized
-acknowledge and then lowers the request. After a core reset the request
-detector of the core is armed only once it has seen the request low.
+in the T0 or T1 registers (section 3.7), puts the read data in flops without
+reset, raises the acknowledge, and lowers it once it sees the request low. The
+ring side copies the read data in the first cycle in which it sees the
+synchronized acknowledge and then lowers the request. After a core reset the
+request detector of the core is armed only by a low request seen at least
+two core cycles after the reset ends, because its synchronizer reads 0 until
+then. A request held high across the reset is therefore not taken again.
 
 Inside the core the crossing drives the register file with ``reg_valid`` (a
 one-cycle pulse), ``reg_write``, ``reg_addr[7:0]`` and ``reg_wdata[15:0]``.
 The register file answers with a one-cycle ``reg_done`` and
 ``reg_rdata[15:0]``. The number of cycles between the two is not fixed,
-because the register file waits for a cycle without a head at T1 or T2. Heads
-are at least four cycles apart, so that wait is at most two cycles.
+because the register file waits for a cycle without a head in the T0 or T1
+registers. Heads are at least four cycles apart, so that wait is at most two
+cycles.
 
 6.3 Resets
 ----------
@@ -626,11 +641,11 @@ Engine area           0.103 mm2    186 um by 552 um
 =============================
 
 The specification and a Python reference model come before the RTL. Two Murphi
-models check the slot protocol. The message model holds two ranks, one slot,
-both copies, retransmission, loss, a second group, slot clear and core reset.
-The pipeline model follows the slot state cycle by cycle with the forwarding
-of the slice. The slice has its own testbench, and the engine's testbench is
-written from the specification by another author. The workload run of the
+models check the slot protocol. One follows the messages between the ranks and
+the engine, and the other follows the slot state and the forwarding of the
+slice cycle by cycle. Their results are given in section 12. The slice has its
+own testbench, and the engine's testbench is written from the specification by
+another author. The workload run of the
 engine prints ``FIGURE flits_per_cycle`` and ``FIGURE latency_cycles``, and
 that of the slice prints ``FIGURE latency_cycles``. Throughput must be one flit
 per cycle with packets of four to eight flits.
@@ -645,5 +660,234 @@ recorded in the runs table.
 12. Model checking results
 ==========================
 
-This section is filled from the model runs. No model run is recorded yet, so
-no finding and no reduction of either model is stated here.
+12.1 Runs
+---------
+
+Both Murphi models are checked by rumur with deadlock detection on stuck
+states, and the C that it generates is compiled with ``-O2 -mcx16``. The
+command ``make model`` first runs the 18 tests of the reference model, which
+pass in 3.4 s, and then each model with a limit of five minutes. The results
+on a host of 15 threads are listed in the following table. A pass means that
+no error was found, that every cover was hit and that the liveness property
+holds.
+
+==============  ======  =========  ===========  ==========  ======
+Model           Result  States     Rules fired  Wall time   Memory
+==============  ======  =========  ===========  ==========  ======
+Message model   Pass    518,089    2,771,700    6 to 8 s    30 MB
+Pipeline model  Pass    3,989,444  15,792,400   54 to 60 s  262 MB
+==============  ======  =========  ===========  ==========  ======
+
+The pipeline model spends about half of its time in the liveness check, which
+runs on one thread, so it stays within the limit on any host with two or more
+cores. ``make model`` was seen to fail with rumur missing from the path, with a
+fault planted in the message model and with the limit cut to 5 s.
+
+12.2 Message model
+------------------
+
+The message model holds ranks 0 and 1 and one slot with both copies. A first
+group {0, 1} runs one to three rounds, and after a handover a second group
+({1} or {0, 1}, chosen at the start) runs three rounds. Each rank sends
+through its own link of depth 3, which keeps order but can lose any packet,
+and retransmits without limit. The ranks are not ordered against each other.
+Results can be lost. Core resets, time-outs and result losses are events with
+a budget of two each. The engine acts on each packet at once, and packets
+carry round tags instead of sums.
+
+The model checks that no copy holds contributions of two rounds, that a
+result holds every member of its round, that each rank receives only the
+result that it waits for, that the two copies are never closed at once, and
+that every planned round can complete.
+
+The model leaves out the pipeline timing, which is in the pipeline model,
+slots out of range and length errors. Masks change only by a core reset and
+the rewrite after it, so a mask change in an open round (section 3.3) is not
+covered. The ring is reliable and carries one access at a time, without busy
+answers, ring reset or replay. A link holds at most three packets, so at most
+three late copies of a rank are in flight.
+
+12.3 Pipeline model
+-------------------
+
+The pipeline model moves one core edge for each rule through T0 to T3 and the
+slice edges S0 to S6, with R, W and the macro. Packets have one to eight
+flits with gaps anywhere, ``in_ready`` follows the short-packet hold, and a
+slot clear or a mask write can arrive from the ring in any cycle. The model
+checks that heads are at least four cycles apart, that the slot state after
+each head matches a serial order of the heads and the ring writes, that every
+accumulate reads the latest sum of its row, and that the pipeline drains and
+each ring access completes.
+
+The model has one slot and one group of two ranks, and a mask write toggles
+rank 1 only. It has no core reset, counters, ring reads, length errors,
+``out_`` or ``rsp_`` path or data values. The timing of the ring crossing is
+not modelled. A first version, which kept every row and every flit, passed 170
+million states and did not finish in 15 minutes. It was replaced by the
+following reduction.
+
+* One row is observed for each start state, and 16 start states cover every
+  copy and flit index.
+* T3 and the slice keep only requests of the observed row. T0 to T2 keep only
+  heads and flits of the observed row. No other row can match the observed
+  row in a forwarding compare or in the macro's same-row conflict, and only
+  heads touch the slot state.
+* Data are replaced by versions. Each request counts the later requests of
+  its row that have entered S0, and an accumulate must read the version just
+  before its own.
+
+12.4 Decisions
+--------------
+
+The following points, which the Mapocho-AGG Implementation Plan (sections 3,
+4 and 6) leaves open, were decided while the models were written.
+
+1. A lost result is not recovered by retransmission. The round's copy closed
+   when it emitted, so the retransmitted contribution, already counted, is
+   dropped as closed, and the engine cannot send a result again. The senders
+   recover by a time-out. They stop, wait until no contribution and no result
+   of the slot is in flight, clear the slot, and restart at parity 0 with the
+   lowest round for which some member has no result. A member that already
+   holds that result receives it again and discards it. A time-out without a
+   loss is safe by the same steps (case M5).
+2. Before a slot clear, for a handover or for a restart, no contribution and
+   no result of the slot is in flight (cases M2 and M4).
+3. After a core reset the masks are zero, so late packets from before the
+   reset are dropped as not a member. The masks are written only once no
+   contribution and no result of their slots is in flight, and the senders
+   then start at parity 0 without a slot clear (case M3).
+4. A ring write or slot clear is applied in a core cycle with no head in the
+   T0 or T1 registers, which is a cycle with no head about to be read at T1
+   or written at T2 (case P3). Register reads wait for the same cycle. The
+   wait is at most two cycles, which the pipeline model asserts.
+5. The T2 write of a bitmap is the T1 copy with the rank bit set. The T1
+   registers also hold the closed flag of the other copy, which the reopen
+   test uses at T2. The pipeline model reads that flag from the state at T2
+   instead, which gives the same result because neither a head nor a ring
+   write can change it between T1 and T2.
+6. Under the four-cycle rule R and W never hold the same row at once, so the
+   priority of the younger source cannot be observed, and no testbench can
+   cover it. The pipeline model passes with the priority swapped (3,989,444
+   states).
+
+The pipeline model also passes with mask writes applied on any edge and only
+slot clears held (3,927,820 states), because a head uses its T1 copy of the
+mask. The RTL holds both.
+
+12.5 Counterexamples
+--------------------
+
+Each case was found by planting the fault of its row in a copy of a model
+from which the covers had been removed, so that an assertion, an invariant or
+the liveness check alone caught it. The cases are listed in the following
+table, stated at the engine ports and registers with BF16 values in
+hexadecimal. Group 1 has mask 0x0003 and group 2 mask 0x0002 wherever the
+case uses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 20 55
+
+   * - Case
+     - Fault
+     - Caught by
+     - Case at the ports
+   * - M1
+     - Handover without the slot clear
+     - Liveness, 485,675 states
+     - Ranks 0 and 1 send round 0 of group 1 on slot 5 at parity 0, and one
+       result leaves. Rank 1 then sends for group 2 at parity 0 three times.
+       Each packet is dropped as closed, 0x18 reads 3 and 0x45 reads 1. After
+       a slot clear of slot 5 the same packet is a write that emits. The same
+       holds after three rounds.
+   * - M2
+     - Slot clear while a packet of the old group is in flight
+     - "A result for a rank that waits for none", 4,792 states
+     - Rank 0 sends 1.0 and rank 1 sends 2.0 for group 1 on slot 5 at parity
+       0 (result 0x4040). Slot 5 is cleared, and a late copy of rank 0's
+       packet is then a write. Rank 1 sends 3.0 for group 2 at parity 0,
+       which accumulates without a result (bitmap 0x0003 against mask
+       0x0002), and a repeat is a duplicate (0x19 reads 1). Group 2's round
+       never completes.
+   * - M3
+     - Masks written after a core reset while packets are in flight
+     - "A second result before the first was taken", 2,914 states
+     - Round 0 of group 1 on slot 5 as in M2, then a core reset. A late copy
+       of rank 0's packet is dropped as not a member (0x1A reads 1). After the
+       mask is written, another late copy of rank 0's packet (1.0) is a
+       write. Rank 1 starts round 1 at parity 0 with 3.0, and the result is
+       0x4080, which mixes two rounds. Rank 0's packet of round 1 is then
+       dropped as closed (0x18 reads 1).
+   * - M4
+     - Senders restarted while a result is in flight
+     - Same assertion as M3, about 10,000 states
+     - A result of round 0 that left before a core reset is still on its way
+       when the ranks restart round 0, so they receive two results of round
+       0.
+   * - M5
+     - Lost result without the time-out
+     - Liveness, 95,270 states
+     - Round 0 of group 1 on slot 5 as in M2, with the result lost on the
+       way to rank 1. Rank 0 sends 3.0 for round 1 at parity 1, which is a
+       write. Both retransmissions of round 0 by rank 1 are dropped as closed
+       (0x18 reads 2), and round 1 never completes. With the recovery of
+       section 12.4, round 0 gives 0x4040 again, and round 1 with 3.0 and
+       4.0 gives 0x40E0.
+   * - M6
+     - Other copy not reopened
+     - "Never both copies closed", 7,077 states
+     - None. The case shows that the model checks the copy flip.
+   * - P1
+     - No forwarding from W
+     - "An accumulate reads a stale sum", 785,872 states
+     - Rank 0 sends four flits for group 1 on slot 3 at parity 0 on cycles 0,
+       2, 3 and 4. Rank 1 sends four flits from cycle 5. Flit 0 meets at
+       distance 5 and must take its operand from W, because the macro read
+       on that edge returns the inverted word. The other flits meet at
+       distance 4. Every result lane is the sum of the two inputs.
+   * - P2
+     - No forwarding from R
+     - Same assertion as P1, 374,330 states
+     - Rank 0 sends four flits on cycles 0 to 3 and rank 1 four flits from
+       cycle 4, so every row meets at distance 4.
+   * - P3
+     - Ring write held for a head in the T1 or T2 registers instead of the
+       T0 or T1 registers
+     - "A head and a ring write on one edge match neither serial order",
+       38,540 states
+     - Rank 1 sends a one-flit packet for group 1 on slot 3 at parity 1, a
+       write with bitmap 0x0002. A slot clear of slot 3 is pending when rank
+       0's head at parity 1 is captured at T0, and the fault applies the
+       clear on the edge that reads the head into T1. The head accumulates
+       and emits, and at T2 writes bitmap 0x0003 and closes copy 1 over the
+       clear. From the ring a testbench sweeps the clear over about sixteen
+       core cycles around the head and accepts two outcomes only: no result
+       with 0xC3 reading 0x0001 and 0x43 reading 0 (clear first), or one
+       result of the sum with 0xC3 and 0x43 reading 0 (head first).
+   * - P4
+     - Short-packet hold one cycle short
+     - "Heads are at least four cycles apart", 573 states, and without that
+       invariant the stale-sum assertion, 576,430 states
+     - Rank 1 sends a three-flit packet on cycles 0 to 2, and rank 0 sends
+       its packet for the same slot and parity as early as ``in_ready``
+       allows. ``in_ready`` is low on cycle 3 only, and the sums are right.
+       The same holds for two-flit packets (low for two cycles) and one-flit
+       packets (low for three cycles), with and without gaps.
+
+12.6 Weak points
+----------------
+
+The observed-row reduction rests on the argument of section 12.3 and was not
+checked by the tool. The liveness property is the form that rumur supports,
+which is that a complete state can be reached from every state. A hang in a
+state that still has a reset or a time-out left in its budget is therefore
+hidden, but it is found in the states where the budget is spent, as cases M1
+and M5 show. The pipeline model accepts both serial orders only when a ring
+write lands on a head's T1 edge. On a T2 edge its state write gives the ring
+priority, so a conflict there would not be flagged, although under decision 4
+neither can occur.
+
+The reference model works per flit in arrival order and has no cycle timing,
+so the engine testbench takes latency, ``in_ready`` and the ring from this
+specification. Its FP32 cross-check depends on the host's arithmetic keeping
+subnormals, which its fixed cases check independently.
