@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.py : picture of a placed DEF
+# layout_picture.py : picture of a placed or routed DEF
 # ============================================================================
 # klayout -zz -r scripts/layout_picture.py -rd lefs="A.lef .." -rd def=X.def -rd png=X.png
 #   [-rd size=WIDTHxHEIGHT]
@@ -11,6 +11,9 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
+
+# Signal wires of a routed DEF would hide the grid, so only supply wires are drawn
+options.lefdef_config.produce_routing = False
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -1,24 +1,48 @@
 # ============================================================================
-# abstract.tcl : slice LEF and one corner's timing view
+# abstract.tcl : routed slice views of one corner
 # ============================================================================
-# Run once for each corner, in a session of its own (VIEW_CORNER = slow,
-# typical or fast): with several corners loaded, every view would get the slow corner's
-# clock to output. The LEF is written with the slow view.
+# Run once for each corner, in a session of its own (VIEW_CORNER = SS, TT or
+# FF): with several corners loaded, every view would get the slow corner's
+# clock to output. The LEF is written with the SS view.
 
 set corner $::env(VIEW_CORNER)
-set stage  $::env(ABSTRACT_SOURCE)
+set name   agg_slice_[string tolower $corner]
+set views  $::env(VIEWS_DIR)
+file mkdir $views
 
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+set libraries [dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
+foreach library $::env($libraries) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/$stage.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the three files hold the same
+# wires and differ only in name.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/$name.spef
+read_spef $views/$name.spef
+
+# ----------------------------------------------------------------------------
+# Constraints without the port driver, against the built tree
+# ----------------------------------------------------------------------------
+# The driver's delay would count into every arc of the view. The port loads
+# that the constraints set are timed only once the parasitics are read again.
 set ::block_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $views/$name.spef
 
-write_timing_model -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set insertion [mean_clock_arrival core_clk]
+utl::info FLW 920 [format "Mean register clock arrival at %s: %.1f ps" $corner $insertion]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_timing_model -library_name $name -cell_name agg_slice $views/$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/agg_slice.lef
 }

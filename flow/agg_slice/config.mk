@@ -76,3 +76,8 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/report_placed.tcl
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+include $(FLOW_DIR)/clock_tree.mk $(FLOW_DIR)/routing.mk $(FLOW_DIR)/finishing.mk
