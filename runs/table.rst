@@ -12,5 +12,5 @@ Run    Commit     Level           Stage                WNS       TNS    Hold    
 R01    a8a7f85    both            synthesis            --        --     --       --        --     2,983
 R02    a8d73df    ``agg_slice``   detailed placement   +70.6     0      -1.1     --        --     3,222
 R03    1484b3e    ``agg_engine``  detailed placement   +178.2    0      +6.2     --        --     54,098
-R04    --         ``agg_slice``   GDS, signed off      +54.2     0      +10.3    0         0      3,283
+R04    47ffc60    ``agg_slice``   GDS, signed off      +54.2     0      +10.3    0         0      3,283
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
