@@ -50,19 +50,39 @@
   "bench": {
     "top": "agg_engine_tb",
     "files": [
+      "tb/agg_engine_tb_float.sv",
+      "tb/agg_engine_tb_model.sv",
+      "tb/agg_engine_tb_traffic.sv",
+      "tb/agg_engine_tb_monitor.sv",
+      "tb/agg_engine_tb_driver.sv",
+      "tb/agg_engine_tb_ring_master.sv",
+      "tb/agg_engine_tb_traffic_runs.sv",
+      "tb/agg_engine_tb_ring_runs.sv",
+      "tb/agg_engine_tb_reset_runs.sv",
       "tb/agg_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flip",
+      "+test=handover",
+      "+test=mask_change",
+      "+test=short_packets",
+      "+test=length",
+      "+test=nan",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=handshake_reset"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/agg_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "agg_slice"
   ],
   "platform": "asap7",
   "flow": {

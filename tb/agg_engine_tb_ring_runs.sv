@@ -1,0 +1,199 @@
+// ============================================================================
+// agg_engine_tb_ring_runs.sv : runs on ring frames and the register map
+// ============================================================================
+`timescale 1ns / 1ps
+
+module agg_engine_tb_ring_runs;
+
+  import agg_pkg::*;
+  import agg_engine_tb_model::*;
+  import agg_engine_tb_traffic::*;
+
+  // ==========================================================================
+  // Shorthands
+  // ==========================================================================
+  task automatic send(input int slot, input logic parity, input int rank, input int group, input int length,
+                      input int outcome);
+    agg_engine_tb.driver.send(slot, parity, rank, group, length, outcome);
+  endtask
+
+  task automatic quiet();
+    agg_engine_tb.wait_engine_quiet();
+  endtask
+
+  task automatic check(input logic [7:0] address);
+    agg_engine_tb.ring.check_register(address);
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [15:0] data);
+    agg_engine_tb.ring.write_register(address, data);
+  endtask
+
+  task automatic check_slot(input int slot);
+    check(ADDRESS_CLOSED + 8'(slot));
+    check(ADDRESS_BITMAP + 8'(slot));
+    check(ADDRESS_BITMAP + 8'd64 + 8'(slot));
+  endtask
+
+  function automatic logic [31:0] frame_of(input logic [1:0] op, input logic [3:0] hop, input logic [1:0] status,
+                                           input logic [7:0] address, input logic [15:0] data);
+    return {op, hop, status, address, data};
+  endfunction
+
+  // ==========================================================================
+  // Ring
+  // ==========================================================================
+  task automatic run_ring();
+    logic [15:0][7:0]  addresses;
+    logic [15:0][15:0] values;
+    logic [15:0][1:0]  statuses;
+    logic [15:0]       remaining;
+    logic [1:0]        status;
+    logic [15:0]       value;
+    int                count;
+    int                bursts;
+    int                taken;
+
+    // All 16 masks on consecutive ring cycles, repeated until each is done.
+    // The node may see the core in reset for a few cycles after in_ready rises.
+    agg_engine_tb.ring.wait_edges(8);
+    for (int group = 0; group < NUM_GROUPS; group++) begin
+      plan_mask[group] = '0;
+      while ($countones(plan_mask[group]) < 3) begin
+        plan_mask[group][random_below(NUM_RANKS)] = 1'b1;
+      end
+    end
+    remaining = '1;
+    bursts    = 0;
+    while ((remaining != '0) && (bursts < 40)) begin
+      count = 0;
+      for (int group = 0; group < NUM_GROUPS; group++) begin
+        if (remaining[group]) begin
+          addresses[count] = 8'(group);
+          values[count]    = plan_mask[group];
+          count++;
+        end
+      end
+      agg_engine_tb.ring.burst_write(count, addresses, values, statuses);
+      taken = 0;
+      for (int index = 0; index < count; index++) begin
+        if (statuses[index] == RING_STATUS_DONE) begin
+          taken++;
+          register_write(addresses[index], values[index]);
+          remaining[addresses[index][3:0]] = 1'b0;
+        end else if (statuses[index] != RING_STATUS_BUSY) begin
+          report_miss($sformatf("burst frame for %h answered with status %b", addresses[index], statuses[index]));
+        end
+      end
+      if ((taken > 1) || ((bursts == 0) && ((taken != 1) || (statuses[0] != RING_STATUS_DONE)))) begin
+        report_miss($sformatf("burst %0d of %0d frames had %0d taken", bursts, count, taken));
+      end
+      bursts++;
+    end
+    $display("ring: 16 masks written in %0d bursts", bursts);
+    for (int group = 0; group < group_count; group++) begin
+      check(8'(group));
+    end
+
+    // Traffic that leaves counters, closed flags and open bitmaps
+    plan_late_percent      = 20;
+    plan_duplicate_percent = 20;
+    for (int slot = 0; slot < NUM_GROUPS; slot++) begin
+      plan_slot(slot, slot);
+    end
+    fork
+      agg_engine_tb.driver.run_plan(core_cycle + 1000000);
+      begin
+        repeat (1500) @(negedge agg_engine_tb.core_clk);
+        agg_engine_tb.driver.stop = 1'b1;
+      end
+    join
+    send(20, 1'b0, pick_rank(~plan_mask[0]), 0, 9, OUTCOME_MEMBER);
+    quiet();
+
+    // Every address, then writes that must change nothing, then every address
+    for (int address = 0; address < 256; address++) begin
+      check(8'(address));
+    end
+    for (int address = 8'h11; address < 256; address++) begin
+      if ((address < ADDRESS_COUNTERS) ||
+          ((address >= ADDRESS_COUNTERS + NUM_COUNTERS) && (address < ADDRESS_CLOSED)) ||
+          ((address >= ADDRESS_CLOSED) && (address % 3 == 0))) begin
+        write(8'(address), 16'hFFFF);
+      end
+    end
+    write(ADDRESS_SLOT_CLEAR, 16'h003F);
+    write(ADDRESS_SLOT_CLEAR, 16'(NUM_SLOTS));
+    for (int address = 0; address < 256; address++) begin
+      check(8'(address));
+    end
+
+    // Counters cleared by a write of any data
+    for (int counter = 0; counter < counter_count; counter++) begin
+      if ((counter != OUTCOME_RANGE) && (drop_counter[counter] == '0)) begin
+        report_miss($sformatf("counter %0d never counted in the ring run", counter));
+      end
+      write(ADDRESS_COUNTERS + 8'(counter), 16'(next_random()));
+      check(ADDRESS_COUNTERS + 8'(counter));
+    end
+
+    // Slot clear with the upper data bits set
+    for (int slot = 0; slot < group_count; slot++) begin
+      if ((slot_bitmap[0][slot] != '0) || (slot_bitmap[1][slot] != '0)) begin
+        write(ADDRESS_SLOT_CLEAR, 16'hFFC0 | 16'(slot));
+        check_slot(slot);
+        break;
+      end
+    end
+
+    // Hop counts: a response passes decremented, a write or read with hop
+    // count 1 passes to engine 1, one that no node takes comes back, and
+    // operation 00 is discarded
+    agg_engine_tb.ring.inject(frame_of(RING_OP_RESPONSE, 4'd0, RING_STATUS_DONE, 8'h55, 16'h1234), 1'b1,
+                              frame_of(RING_OP_RESPONSE, 4'd12, RING_STATUS_DONE, 8'h55, 16'h1234));
+    agg_engine_tb.ring.inject(frame_of(RING_OP_RESPONSE, 4'd7, RING_STATUS_BUSY, 8'h02, 16'h0000), 1'b1,
+                              frame_of(RING_OP_RESPONSE, 4'd3, RING_STATUS_BUSY, 8'h02, 16'h0000));
+    agg_engine_tb.ring.inject(frame_of(RING_OP_READ, 4'd1, RING_STATUS_DONE, 8'h02, 16'h0000), 1'b1,
+                              frame_of(RING_OP_RESPONSE, 4'd14, RING_STATUS_DONE, 8'h02, 16'h0000));
+    agg_engine_tb.ring.inject(frame_of(RING_OP_WRITE, 4'd1, RING_STATUS_DONE, 8'h03, 16'hDEAD), 1'b1,
+                              frame_of(RING_OP_RESPONSE, 4'd14, RING_STATUS_DONE, 8'h03, 16'h0000));
+    agg_engine_tb.ring.inject(frame_of(RING_OP_WRITE, 4'd5, RING_STATUS_DONE, 8'h04, 16'hDEAD), 1'b1,
+                              frame_of(RING_OP_WRITE, 4'd1, RING_STATUS_DONE, 8'h04, 16'hDEAD));
+    agg_engine_tb.ring.inject(frame_of(2'b00, 4'd0, RING_STATUS_DONE, 8'h04, 16'hBEEF), 1'b0, '0);
+    agg_engine_tb.ring.inject(frame_of(2'b00, 4'd3, RING_STATUS_DONE, 8'h04, 16'hBEEF), 1'b0, '0);
+    agg_engine_tb.ring.wait_quiet();
+    for (int group = 2; group < 5; group++) begin
+      check(8'(group));
+    end
+
+    // Forwarded frames keep their slots while the done answer waits
+    fork
+      agg_engine_tb.ring.access(RING_OP_READ, 8'h05, 16'h0000, status, value);
+      begin
+        @(agg_engine_tb.ring.frame_sampled);
+        for (int index = 0; index < 24; index++) begin
+          agg_engine_tb.ring.inject(frame_of(RING_OP_RESPONSE, 4'd9, RING_STATUS_DONE, 8'(index), 16'(index)), 1'b1,
+                                    frame_of(RING_OP_RESPONSE, 4'd5, RING_STATUS_DONE, 8'(index), 16'(index)));
+        end
+      end
+    join
+    agg_engine_tb.expect_value("status of the read behind forwarded frames", status, RING_STATUS_DONE);
+    agg_engine_tb.expect_value("mask 5 read behind forwarded frames", value, group_mask[5]);
+    agg_engine_tb.ring.wait_quiet();
+    agg_engine_tb.expect_value("core-in-reset answers without a core reset", agg_engine_tb.ring.reset_answers, 0);
+    agg_engine_tb.check_state();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // The run has a process of its own, which keeps the compiled bench small
+  initial begin
+    wait (agg_engine_tb.run_started === 1'b1);
+    if (agg_engine_tb.test_name == "ring") begin
+      run_ring();
+      agg_engine_tb.finish_run();
+    end
+  end
+
+endmodule
