@@ -245,8 +245,8 @@ sizes:
 test: function slice-place slice-placed-check slice-check equiv-slice equiv-engine early engine-place engine-check dft sizes
 
 function:
-	signoff run signoff/agg_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_slice_function
-	signoff run signoff/agg_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_engine_function
+	signoff run signoff/agg_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_slice_function
+	signoff run signoff/agg_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_engine_function
 
 early: $(SLICE_RESULTS)/3_place.def $(ENGINE_WORK)/synth/agg_engine.v
 	signoff run signoff/agg_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(NUM_CORES) --out build/signoff/ci_slice_early
