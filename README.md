@@ -11,8 +11,10 @@ the configuration ring.
 
 <img src="doc/images/agg_engine_placed.png" alt="agg_engine placed" height="360">
 
-The design is **not signed off**. Both levels are placed at 1.25 ns; the
-clock trees, routing, GDS and the whole sign-off runs are still open.
+The design is **not signed off**. `agg_slice` has passed its whole sign-off
+(SIGNOFF PASS, run R04). `agg_engine` is placed at 1.25 ns from committed
+scripts; its clock tree, routing, GDS and whole sign-off are still open, and
+its mutant score stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,14 +25,15 @@ of its files.
 |---|---|---|---|
 | Core clock at SS, placed, slice | 1.25 ns, WNS no worse than -62 ps | +70.6 ps | R02, a8d73df |
 | Core clock at SS, placed, engine | 1.25 ns, WNS no worse than -62 ps | +178.2 ps | R03, 1484b3e |
-| Throughput | 1.0 flit per cycle | see below | engine bench `+test=workload` |
+| Throughput | 1.0 flit per cycle | 1.000 | engine bench `+test=workload`, 99a8b6a |
 | Latency, slice port to port | at most 7 cycles | 6 | slice bench `+test=workload` |
-| Latency, engine pin to pin | at most 14 cycles | see below | engine bench `+test=workload` |
+| Latency, engine pin to pin | at most 14 cycles | 11 | engine bench `+test=workload`, 99a8b6a |
 | Slice outline | about 2.5 to 1, 53% | 2.51 to 1, 53.4% at floorplan, 56.8% placed | R02, a8d73df |
 | Channels between slices | at most 12 um | 8.67 um | R03, 1484b3e |
 | SLVT share | at most 32% | 0% at both levels | R02, R03 |
 | Cells, slice / engine's own | 46,000 / 34,000 settings (x1.5) | 5,704 / 12,936 | R01, a8a7f85 |
-| Routing, IR drop, DRC, LVS, hold at FF | limits of the specification | not run yet | |
+| Slice sign-off (timing, routing, DRC, LVS, IR) | every limit | SIGNOFF PASS, setup +54.2 ps, hold +10.3 ps, IR 0.30% | R04, 47ffc60 |
+| Engine routing, IR drop, DRC, LVS | limits of the specification | not landed yet | |
 
 ## Status
 
@@ -40,8 +43,11 @@ both levels, both testbenches, the constraints of both modes, synthesis and
 placement of both levels with scan chains and clock gates, equivalence of the
 placed slice and the synthesized engine with the RTL.
 
-Open: clock trees, routing, GDS, views for hand-off, the whole sign-off of
-each level, flat timing across both levels, coverage in CI, RTL freeze.
+Also closed: the slice's clock tree, routing, GDS and whole sign-off.
+
+Open: the engine's clock tree, routing, GDS and whole sign-off, the hand-off
+views, flat timing across both levels, the engine's mutant score (25 of 30,
+in `signoff/pending`), RTL freeze.
 
 ## Using it
 
@@ -60,7 +66,7 @@ step.
 | `make model` | The reference model's test and both protocol models (needs rumur) |
 | `make dft` | Scan shift through every chain and the four-state reset check of both levels |
 
-`make test` runs `signoff run --only lock,design,bench,mutants` at both
+`make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the slice through placement with the checks of its constraints,
 macros, supplies, floorplan and scan, equivalence of the placed slice and
 the synthesized engine with the RTL, `signoff run --early` at both levels,
