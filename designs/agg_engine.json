@@ -75,7 +75,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=handshake_reset"
+      "+test=handshake_reset",
+      "+test=arith"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,9 +16,9 @@ module agg_engine_tb;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam int     QUIET_EDGES     = LATENCY + 4;
 
-  localparam string RUN_NAMES [11] = '{
+  localparam string RUN_NAMES [12] = '{
     "workload", "flip", "handover", "mask_change", "short_packets", "length", "nan", "ring", "core_reset",
-    "ring_reset", "handshake_reset"
+    "ring_reset", "handshake_reset", "arith"
   };
 
   // ==========================================================================

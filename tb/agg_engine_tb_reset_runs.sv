@@ -6,6 +6,7 @@
 module agg_engine_tb_reset_runs;
 
   import agg_pkg::*;
+  import agg_engine_tb_float::*;
   import agg_engine_tb_model::*;
   import agg_engine_tb_traffic::*;
 
@@ -51,6 +52,23 @@ module agg_engine_tb_reset_runs;
                                            input logic [7:0] address, input logic [15:0] data);
     return {op, hop, status, address, data};
   endfunction
+
+  // One value in every lane of every flit
+  task automatic send_value(input int slot, input logic parity, input int rank, input int group, input int length,
+                            input int outcome, input logic [15:0] value);
+    make_packet(slot, parity, rank, group, length, VALUES_NORMAL, outcome);
+    for (int index = 0; index < length; index++) begin
+      packet_data[index] = {LANES{value}};
+    end
+    agg_engine_tb.driver.send_packet();
+  endtask
+
+  task automatic expect_counter(input int counter, input logic [15:0] expected);
+    logic [15:0] value;
+
+    agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(counter), value);
+    agg_engine_tb.expect_value($sformatf("counter %h", ADDRESS_COUNTERS + 8'(counter)), value, expected);
+  endtask
 
   // Not-a-member heads every four cycles, which delay register accesses
   task automatic run_dropped_heads();
@@ -175,6 +193,28 @@ module agg_engine_tb_reset_runs;
       plan_slot(slot, slot % 3);
     end
     agg_engine_tb.driver.run_plan(core_cycle + 1000);
+    quiet();
+
+    // Mask written again while a late packet from before the reset is still
+    // in flight: the late packet opens round 1, which then mixes two rounds
+    send_value(5, 1'b0, 0, 3, 4, OUTCOME_WRITE, 16'h3F80);
+    send_value(5, 1'b0, 1, 3, 4, ACCUMULATE_EMIT, 16'h4000);
+    quiet();
+    agg_engine_tb.expect_value("round 0 before the reset", fp32_to_bf16(row_sum[0][5][0][0]), 16'h4040);
+    agg_engine_tb.between_edges();
+    agg_engine_tb.core_reset_pulse(0.4);
+    agg_engine_tb.wait_core_ready();
+    send_value(5, 1'b0, 0, 3, 4, OUTCOME_MEMBER, 16'h3F80);
+    quiet();
+    expect_counter(OUTCOME_MEMBER, 16'd1);
+    group_of(3, 16'h0003);
+    send_value(5, 1'b0, 0, 3, 4, OUTCOME_WRITE, 16'h3F80);
+    send_value(5, 1'b0, 1, 3, 4, ACCUMULATE_EMIT, 16'h4040);
+    quiet();
+    agg_engine_tb.expect_value("round 1 mixed with round 0", fp32_to_bf16(row_sum[0][5][0][0]), 16'h4080);
+    send_value(5, 1'b0, 0, 3, 4, OUTCOME_CLOSED, 16'h4040);
+    quiet();
+    expect_counter(OUTCOME_CLOSED, 16'd1);
     agg_engine_tb.check_state();
   endtask
 

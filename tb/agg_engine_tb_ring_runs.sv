@@ -181,7 +181,66 @@ module agg_engine_tb_ring_runs;
     agg_engine_tb.expect_value("mask 5 read behind forwarded frames", value, group_mask[5]);
     agg_engine_tb.ring.wait_quiet();
     agg_engine_tb.expect_value("core-in-reset answers without a core reset", agg_engine_tb.ring.reset_answers, 0);
+    run_clear_sweep();
     agg_engine_tb.check_state();
+  endtask
+
+  // ==========================================================================
+  // Slot clear against the head that completes a round
+  // ==========================================================================
+  // The clear is swept over the head of rank 0 one core cycle at a time. The
+  // reference applies the clear only when its answer arrives, which can be
+  // after the design applied it, so the result is optional here and the slot
+  // is read back. Only the two serial orders are accepted: clear first (no
+  // result, rank 0's packet is a write) or head first (one result, and the
+  // clear leaves the slot empty).
+  localparam int SWEEP_SLOT   = 27;
+  localparam int SWEEP_GROUP  = 13;
+  localparam int SWEEP_DELAYS = 24;
+
+  task automatic run_clear_sweep();
+    longint      results;
+    logic [15:0] bitmap;
+    logic [15:0] closed;
+    int          orders [2];
+
+    write(8'(SWEEP_GROUP), 16'h0003);
+    orders[0] = 0;
+    orders[1] = 0;
+    for (int delay = 0; delay < SWEEP_DELAYS; delay++) begin
+      send(SWEEP_SLOT, 1'b1, 1, SWEEP_GROUP, 1, OUTCOME_WRITE);
+      results = result_flits_seen;
+      fork
+        write(ADDRESS_SLOT_CLEAR, 16'(SWEEP_SLOT));
+        begin
+          repeat (delay) @(negedge agg_engine_tb.core_clk);
+          send(SWEEP_SLOT, 1'b1, 0, SWEEP_GROUP, 1, OUTCOME_ANY);
+          foreach (expected_results[index]) begin
+            expected_results[index].optional = 1'b1;
+          end
+        end
+      join
+      quiet();
+      agg_engine_tb.ring.read_register(ADDRESS_BITMAP + 8'd64 + 8'(SWEEP_SLOT), bitmap);
+      agg_engine_tb.ring.read_register(ADDRESS_CLOSED + 8'(SWEEP_SLOT), closed);
+      if ((result_flits_seen == results) && (bitmap == 16'h0001) && (closed == 16'h0000)) begin
+        orders[0]++;
+      end else if ((result_flits_seen == results + 1) && (bitmap == 16'h0000) && (closed == 16'h0000)) begin
+        orders[1]++;
+      end else begin
+        report_miss($sformatf("clear %0d cycles from the head: %0d result flits, bitmap %h, closed %h", delay,
+                              result_flits_seen - results, bitmap, closed));
+      end
+      slot_bitmap[1][SWEEP_SLOT] = bitmap;
+      slot_closed[0][SWEEP_SLOT] = closed[0];
+      slot_closed[1][SWEEP_SLOT] = closed[1];
+      write(ADDRESS_SLOT_CLEAR, 16'(SWEEP_SLOT));
+    end
+    $display("ring: slot clear against a head in %0d trials: %0d clear first, %0d head first", SWEEP_DELAYS,
+             orders[0], orders[1]);
+    if ((orders[0] == 0) || (orders[1] == 0)) begin
+      report_miss("slot clear sweep did not reach both orders");
+    end
   endtask
 
   // ==========================================================================

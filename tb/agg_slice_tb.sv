@@ -912,6 +912,142 @@ module agg_slice_tb;
     end
   endfunction
 
+  // Sticky bit at each position below the round bit, for each shift from 3
+  // to 25, in every lane. S holds its leading bit, the bit under test and at
+  // most one bit near the rounding point. L is added, then L and the leading
+  // bit of S are taken off again, which leaves the rounding of S + L in the
+  // upper half where the BF16 result shows it. Variants in order: L + S with
+  // the guard bit set, L - S in the binade of L, L - S one binade lower, and
+  // L - S just below a power of two.
+  localparam int STICKY_TERMS = 6;
+  localparam int STICKY_CASES = 276;
+
+  function automatic logic sticky_operands(input int variant, input int distance, input int position,
+                                           input int exponent, output logic [31:0] stored,
+                                           output logic [31:0] last);
+    int near;
+    last = {1'b1, 8'(exponent), 23'd0};
+    case (variant)
+      0: begin
+        near = distance - 1;
+        last = {1'b0, 8'(exponent), 23'd0};
+      end
+      1: begin
+        near = distance - 1;
+        last = {1'b1, 8'(exponent), 7'h01, 16'd0};
+      end
+      2: near = distance - 2;
+      default: near = 23;
+    endcase
+    if (near > 23)
+      return 1'b0;
+    stored = {1'b0, 8'(exponent - distance), 23'd0};
+    if (near < 23)
+      stored[near] = 1'b1;
+    stored[position] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [15:0] sticky_result(input logic [31:0] stored, input logic [31:0] last);
+    logic [31:0] sum;
+    sum = fp32_add(stored, last);
+    sum = fp32_add(sum, last ^ FP32_NEG_ZERO);
+    sum = fp32_add(sum, {!stored[31], stored[30:23], 23'd0});
+    return bf16_round(sum);
+  endfunction
+
+  // Terms in request order, -0.0 in front, and the expected result
+  function automatic void sticky_chain(input int distance, input int position,
+                                       output logic [15:0] terms [STICKY_TERMS], output logic [15:0] result);
+    logic [31:0] stored;
+    logic [31:0] last;
+    logic [31:0] without;
+    logic        found;
+    logic        flip;
+    int          exponent;
+    int          count;
+
+    flip = 1'((distance + position) % 2);
+    exponent = 120 + (distance + position) % 16;
+    found = 1'b0;
+    for (int variant = 0; (variant < 4) && !found; variant++) begin
+      if (sticky_operands(variant, distance, position, exponent, stored, last)) begin
+        without = stored;
+        without[position] = 1'b0;
+        found = sticky_result(stored, last) != sticky_result(without, last);
+      end
+    end
+    if (!found)
+      bench_fault($sformatf("no sticky case for shift %0d position %0d", distance, position));
+    stored[31] = flip;
+    last[31] = last[31] ^ flip;
+    result = sticky_result(stored, last);
+
+    for (int step = 0; step < STICKY_TERMS; step++)
+      terms[step] = 16'h8000;
+    count = 0;
+    for (int index = 0; index < 23; index++)
+      count += stored[index];
+    count = STICKY_TERMS - 4 - count;
+    terms[count] = {flip, stored[30:23], 7'd0};
+    for (int index = 22; index >= 0; index--) begin
+      if (stored[index]) begin
+        count++;
+        terms[count] = {flip, 8'(int'(stored[30:23]) - 23 + index), 7'd0};
+      end
+    end
+    terms[STICKY_TERMS - 3] = last[31:16];
+    terms[STICKY_TERMS - 2] = last[31:16] ^ 16'h8000;
+    terms[STICKY_TERMS - 1] = {!flip, stored[30:23], 7'd0};
+  endfunction
+
+  // Chain c gives lane l the case (c + 69 l) modulo the case count, on rows
+  // that the table leaves free
+  function automatic void plan_sticky();
+    int          offsets [16];
+    int          gaps [4] = '{4, 5, 6, 7};
+    int          shifts [STICKY_CASES];
+    int          positions [STICKY_CASES];
+    logic [15:0] terms [STICKY_TERMS];
+    logic [15:0] result;
+    logic [63:0] operand [STICKY_TERMS];
+    logic [63:0] known;
+    int          count;
+    int          item;
+    int          first;
+
+    count = 0;
+    for (int shift = 3; shift <= 25; shift++) begin
+      for (int position = 0; position <= shift - 3; position++) begin
+        shifts[count] = shift;
+        positions[count] = position;
+        count++;
+      end
+    end
+    for (int index = 0; index < 16; index++)
+      offsets[index] = 0;
+    for (int chain = 0; chain < STICKY_CASES; chain++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        item = (chain + 69 * lane) % STICKY_CASES;
+        sticky_chain(shifts[item], positions[item], terms, result);
+        for (int step = 0; step < STICKY_TERMS; step++)
+          operand[step][16*lane +: 16] = terms[step];
+        known[16*lane +: 16] = result;
+      end
+      for (int step = 1; step < STICKY_TERMS; step++)
+        offsets[step] = offsets[step-1] + gaps[(chain + step) % 4];
+      first = place_chain(ROW_BITS'((chain < 170) ? 3 * chain + 2 : 3 * (chain - 170)), offsets, STICKY_TERMS);
+      if (first < 0)
+        bench_fault("sticky cases do not fit the plan");
+      for (int step = 0; step < STICKY_TERMS; step++) begin
+        plan_data[first + offsets[step]] = operand[step];
+        plan_fixed[first + offsets[step]] = 1'b1;
+      end
+      plan_known_mask[first + offsets[STICKY_TERMS-1]] = 4'hF;
+      plan_known[first + offsets[STICKY_TERMS-1]] = known;
+    end
+  endfunction
+
   // ==========================================================================
   // Reference model vectors
   // ==========================================================================
@@ -986,6 +1122,7 @@ module agg_slice_tb;
       add_stream(PHASE_PLAN, 0, MIX_WORKLOAD, 20, 100, 0, 5);
     end else if (test == "corners") begin
       plan_table();
+      plan_sticky();
       add_phase(PHASE_POOL, 8);
       add_stream(PHASE_PLAN, 0, MIX_CORNER, 20, 100, 0, 5);
       add_phase(PHASE_POOL, 6);
