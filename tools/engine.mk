@@ -1,5 +1,5 @@
 # ============================================================================
-# engine.mk : engine synthesis, slice views and engine layout
+# engine.mk : engine synthesis and engine layout
 # ============================================================================
 # Read after tools.mk.
 
@@ -9,26 +9,16 @@
 ENGINE_WORK    ?= $(CURDIR)/build/flow_engine/agg_engine
 ENGINE_RESULTS  = $(ENGINE_WORK)/results/asap7/agg_engine/base
 ENGINE_CONFIG  ?= $(CURDIR)/flow/agg_engine/config.mk
-ENGINE_CORES   ?= 4
+# A fixed thread count keeps the layout the same from one machine to the next
+ENGINE_CORES    = 8
 
-# Slice views come from the slice's placed database
-SLICE_PLACED   ?= $(CURDIR)/build/flow/agg_slice/results/asap7/agg_slice/base/3_place.odb
-SLICE_VIEWS    ?= $(CURDIR)/build/views/agg_slice
-SLICE_CORNERS   = SS FF TT
+# Slice views come from the routed slice (the Makefile's slice-views)
+SLICE_VIEWS    ?= $(CURDIR)/build/views/agg_slice_routed
 
 ENGINE_FILES = rtl/agg_pkg.sv rtl/agg_sync.sv rtl/agg_reset_sync.sv rtl/agg_reset_stretch.sv \
                rtl/agg_clock_gate.sv rtl/agg_ingress.sv rtl/agg_slot_state.sv rtl/agg_registers.sv \
                rtl/agg_ring_node.sv rtl/agg_ring_crossing.sv rtl/agg_ring.sv rtl/agg_dispatch.sv \
                rtl/agg_collector.sv rtl/agg_engine.sv
-
-# ----------------------------------------------------------------------------
-# Slice views
-# ----------------------------------------------------------------------------
-# $(call slice_view,CORNER): one corner's Liberty (and at SS the LEF), in a
-# place-and-route session of its own
-slice_view = ABSTRACT_CORNER=$(1) ABSTRACT_DB='$(SLICE_PLACED)' ABSTRACT_DIR='$(SLICE_VIEWS)' \
-  ABSTRACT_SDC=constraints/agg_slice_func.sdc PLATFORM_DIR='$(PLATFORM_DIR)' \
-  $(LAYPNR) -exit -threads $(ENGINE_CORES) flow/agg_slice_abstract/abstract.tcl
 
 # ----------------------------------------------------------------------------
 # Engine synthesis
