@@ -58,8 +58,8 @@ SLICE_PLACE_FILES  = flow/agg_slice/config.mk flow/agg_slice/pins.tcl flow/agg_s
 SLICE_CTS_FILES    = flow/agg_slice/clock_tree.mk flow/agg_slice/clock_prepare.tcl flow/agg_slice/clock_repair.tcl \
                      constraints/agg_slice_layout.sdc
 SLICE_ROUTE_FILES  = flow/agg_slice/routing.mk flow/agg_slice/route_layers.tcl \
-                     flow/agg_slice/save_global_route.tcl flow/agg_slice/save_detail_route.tcl
-SLICE_FINISH_FILES = flow/agg_slice/finishing.mk flow/agg_slice/save_fill.tcl flow/agg_slice/report_final.tcl
+                     flow/common/save_global_route.tcl flow/common/save_detail_route.tcl
+SLICE_FINISH_FILES = flow/agg_slice/finishing.mk flow/common/save_fill.tcl flow/common/report_final.tcl
 
 $(STAMPS)/slice_layout: FORCE
 	$(call content_stamp,$(SLICE_PLACE_FILES))
@@ -148,12 +148,12 @@ $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v: $(SLICE_RESULTS)/6_fina
 SLICE_ROUTED_VIEWS = build/views/agg_slice_routed
 
 $(STAMPS)/slice_routed_views: FORCE
-	$(call content_stamp,flow/agg_slice/abstract.tcl $(SLICE_SDC))
+	$(call content_stamp,flow/common/abstract.tcl $(SLICE_SDC))
 
 $(SLICE_ROUTED_VIEWS)/agg_slice.lef: $(SLICE_RESULTS)/6_final.gds $(STAMPS)/slice_routed_views
 	rm -rf $(SLICE_ROUTED_VIEWS)
 	mkdir -p $(SLICE_ROUTED_VIEWS)
-	$(foreach corner,SS TT FF,$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/agg_slice/abstract.tcl \
+	$(foreach corner,SS TT FF,$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(SLICE_ROUTED_VIEWS) \
 	  > $(SLICE_WORK)/views_$(corner).log 2>&1 || { tail -n 20 $(SLICE_WORK)/views_$(corner).log; exit 1; };)
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_ROUTED_VIEWS)/agg_slice.v
@@ -174,21 +174,12 @@ slice-routed-picture: $(SLICE_RESULTS)/6_final.def
 # ----------------------------------------------------------------------------
 # Engine
 # ----------------------------------------------------------------------------
-# The engine sees each slice through its LEF and one timing view a corner,
-# written from the slice's placed database.
-$(STAMPS)/slice_views: $(SLICE_RESULTS)/3_place.def FORCE
-	$(call content_stamp,$(SLICE_RESULTS)/3_place.def flow/agg_slice_abstract/abstract.tcl constraints/agg_slice_*.sdc)
-
-$(SLICE_VIEWS)/agg_slice.lef: $(STAMPS)/slice_views
-	mkdir -p $(SLICE_VIEWS)
-	$(foreach corner,$(SLICE_CORNERS),$(call slice_view,$(corner)) > $(SLICE_VIEWS)/abstract_$(corner).log 2>&1 \
-	  || { tail -n 20 $(SLICE_VIEWS)/abstract_$(corner).log; exit 1; };)
-	test -s $@
-
+# The engine sees each slice through the routed slice's LEF and one timing
+# view a corner (slice-views).
 $(STAMPS)/engine_synth: FORCE
 	$(call content_stamp,$(ENGINE_FILES) constraints/agg_engine_*.sdc tools/synth.tcl tools/tools.mk tools/engine.mk)
 
-$(ENGINE_WORK)/synth/agg_engine.v: $(STAMPS)/engine_synth $(SLICE_VIEWS)/agg_slice.lef
+$(ENGINE_WORK)/synth/agg_engine.v: $(STAMPS)/engine_synth $(SLICE_ROUTED_VIEWS)/agg_slice.lef
 	mkdir -p $(ENGINE_WORK)/synth $(ENGINE_RESULTS)
 	$(call synthesize_engine,$@,$(ENGINE_WORK)/synth/agg_engine) > $(ENGINE_WORK)/synth/agg_engine.log 2>&1 \
 	  || { tail -n 20 $(ENGINE_WORK)/synth/agg_engine.log; exit 1; }
@@ -196,8 +187,29 @@ $(ENGINE_WORK)/synth/agg_engine.v: $(STAMPS)/engine_synth $(SLICE_VIEWS)/agg_sli
 	cp constraints/agg_engine_func.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
 	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc
 
+# Each stage of the layout reruns when its own settings and hooks change
+ENGINE_PLACE_FILES  = flow/agg_engine/config.mk flow/agg_engine/outline.tcl flow/agg_engine/column.tcl \
+                      flow/agg_engine/netlist.tcl flow/agg_engine/pins.tcl flow/agg_engine/macros.tcl \
+                      flow/agg_engine/regions.tcl flow/agg_engine/pdn.tcl flow/agg_engine/bumps.tcl \
+                      flow/agg_engine/scan_stitch.tcl flow/common/scan_swap.tcl flow/common/save_placement.tcl \
+                      flow/common/report_placed.tcl
+ENGINE_CTS_FILES    = flow/agg_engine/clock_tree.mk flow/agg_engine/clock_prepare.tcl flow/agg_engine/clock_repair.tcl
+ENGINE_ROUTE_FILES  = flow/agg_engine/routing.mk flow/agg_engine/route_layers.tcl \
+                      flow/common/save_global_route.tcl flow/common/save_detail_route.tcl
+ENGINE_FINISH_FILES = flow/agg_engine/finishing.mk flow/common/save_fill.tcl flow/agg_engine/supply_layers.tcl \
+                      flow/agg_engine/report_final.tcl flow/common/report_final.tcl
+
 $(STAMPS)/engine_layout: FORCE
-	$(call content_stamp,flow/agg_engine/* flow/common/*)
+	$(call content_stamp,$(ENGINE_PLACE_FILES))
+
+$(STAMPS)/engine_cts: FORCE
+	$(call content_stamp,$(ENGINE_CTS_FILES))
+
+$(STAMPS)/engine_route: FORCE
+	$(call content_stamp,$(ENGINE_ROUTE_FILES))
+
+$(STAMPS)/engine_finish: FORCE
+	$(call content_stamp,$(ENGINE_FINISH_FILES))
 
 $(ENGINE_RESULTS)/3_place.def: $(ENGINE_WORK)/synth/agg_engine.v $(STAMPS)/engine_layout
 	rm -f $(ENGINE_RESULTS)/2_*.odb $(ENGINE_RESULTS)/3_*.odb
@@ -218,6 +230,156 @@ engine-picture: $(ENGINE_RESULTS)/3_place.def
 	PICTURE_RESOLUTION=0.35 PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/3_place.def \
 	  PICTURE_PNG=doc/images/agg_engine_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/agg_engine/picture.tcl > $(ENGINE_WORK)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Engine : clock tree, routing, GDS and views
+# ----------------------------------------------------------------------------
+$(ENGINE_RESULTS)/4_cts.def: $(ENGINE_RESULTS)/3_place.def $(STAMPS)/engine_cts
+	rm -f $(ENGINE_RESULTS)/4_*.odb
+	$(ENGINE_FLOW) do-cts > $(ENGINE_WORK)/cts.log 2>&1 || { tail -n 30 $(ENGINE_WORK)/cts.log; exit 1; }
+	test -s $@
+
+$(ENGINE_RESULTS)/5_1_grt.def: $(ENGINE_RESULTS)/4_cts.def $(STAMPS)/engine_route
+	rm -f $(ENGINE_RESULTS)/5_*.odb
+	$(ENGINE_FLOW) do-5_1_grt > $(ENGINE_WORK)/grt.log 2>&1 || { tail -n 30 $(ENGINE_WORK)/grt.log; exit 1; }
+	test -s $@
+
+$(ENGINE_RESULTS)/5_2_route.def: $(ENGINE_RESULTS)/5_1_grt.def
+	rm -f $(ENGINE_RESULTS)/5_2_*.odb
+	$(ENGINE_FLOW) do-5_2_route > $(ENGINE_WORK)/route.log 2>&1 || { tail -n 30 $(ENGINE_WORK)/route.log; exit 1; }
+	test -s $@
+
+# Fill cells, the final database, DEF and netlist, then the GDS merged with
+# the slices' own
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_2_route.def $(STAMPS)/engine_finish
+	rm -f $(ENGINE_RESULTS)/5_3_*.odb $(ENGINE_RESULTS)/5_route.* $(ENGINE_RESULTS)/6_*
+	$(ENGINE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(ENGINE_WORK)/finish.log 2>&1 \
+	  || { tail -n 30 $(ENGINE_WORK)/finish.log; exit 1; }
+	test -s $(ENGINE_RESULTS)/6_final.def
+	test -s $@
+
+$(ENGINE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.v: $(ENGINE_RESULTS)/6_final.gds
+
+# Hand-off views of the routed engine, each corner's Liberty and parasitics
+# in a session of its own, from the constraints without the port driver
+ENGINE_VIEWS = build/views/agg_engine
+ENGINE_SDC   = constraints/agg_engine_common.sdc constraints/agg_engine_func.sdc constraints/agg_engine_shift.sdc
+
+$(STAMPS)/engine_views: FORCE
+	$(call content_stamp,flow/common/abstract.tcl $(ENGINE_SDC))
+
+$(ENGINE_VIEWS)/agg_engine.lef: $(ENGINE_RESULTS)/6_final.gds $(STAMPS)/engine_views
+	rm -rf $(ENGINE_VIEWS)
+	mkdir -p $(ENGINE_VIEWS)
+	$(foreach corner,SS TT FF,$(ENGINE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) \
+	  > $(ENGINE_WORK)/views_$(corner).log 2>&1 || { tail -n 20 $(ENGINE_WORK)/views_$(corner).log; exit 1; };)
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/agg_engine.v
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS)/agg_engine.gds
+	cp $(ENGINE_SDC) $(ENGINE_VIEWS)/
+	test -s $(ENGINE_VIEWS)/agg_engine_ff.lib
+	test -s $@
+
+.PHONY: engine-cts engine-grt engine-route engine-views engine-routed-picture
+engine-cts: $(ENGINE_RESULTS)/4_cts.def
+engine-grt: $(ENGINE_RESULTS)/5_1_grt.def
+engine-route: $(ENGINE_RESULTS)/6_final.gds
+engine-views: $(ENGINE_VIEWS)/agg_engine.lef
+
+engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
+	PICTURE_RESOLUTION=0.35 PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/6_final.def \
+	  PICTURE_PNG=doc/images/agg_engine_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/agg_engine/picture.tcl > $(ENGINE_WORK)/routed_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Flat timing of both levels
+# ----------------------------------------------------------------------------
+# Each corner and mode is timed in a session of its own, from the routed
+# netlists and extracted parasitics of the slice and the engine. They are
+# not rebuilt here: the script fails on any that is missing.
+STA      ?= sta
+FLAT_DIR  = build/flat
+FLAT_RUNS = SS_func SS_shift FF_func FF_shift
+
+FLAT_SLICE_NETLIST  ?= $(SLICE_ROUTED_VIEWS)/agg_slice.v
+FLAT_SLICE_SPEF_SS  ?= $(SLICE_ROUTED_VIEWS)/agg_slice_ss.spef
+FLAT_SLICE_SPEF_FF  ?= $(SLICE_ROUTED_VIEWS)/agg_slice_ff.spef
+FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+FLAT_ENGINE_SPEF_SS ?= $(ENGINE_RESULTS)/6_final.spef
+FLAT_ENGINE_SPEF_FF ?= $(ENGINE_RESULTS)/6_final.spef
+
+# Cell views of both thresholds at one corner, the macro's typical view last
+FLAT_CELL_LIBS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+                 SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+flat_libs = $(foreach vt,RVT LVT,$(foreach name,$(FLAT_CELL_LIBS),\
+              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1),$(name)))) \
+            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+flat_corner = $(word 1,$(subst _, ,$*))
+flat_mode   = $(word 2,$(subst _, ,$*))
+
+$(FLAT_DIR)/table_%.txt: FORCE
+	@mkdir -p $(FLAT_DIR)
+	FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode) FLAT_LIBS="$(strip $(call flat_libs,$(flat_corner)))" \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(flat_corner)) \
+	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF_$(flat_corner)) \
+	  FLAT_REPORT=$(FLAT_DIR)/report_$*.txt FLAT_TABLE=$@ \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$*.log 2>&1 \
+	  || { grep -E '^Error' $(FLAT_DIR)/flat_$*.log | tail -n 5; echo "flat: $* did not run"; exit 1; }
+	test -s $@
+
+$(FLAT_DIR)/summary.txt: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/table_$(run).txt)
+	cat $^ > $@
+
+# Fails when any boundary path of a slice misses or is not timed
+.PHONY: flat
+flat: $(FLAT_DIR)/summary.txt
+	@cat $<
+	@! grep -q '^boundary .*FAIL' $<
+
+# ----------------------------------------------------------------------------
+# Final layout checks
+# ----------------------------------------------------------------------------
+# The floorplan and scan targets on the routed layouts of both levels, and
+# the engine's bump sources in its sign-off configuration against its
+# layout.
+.PHONY: final-checks bump-sources
+final-checks: $(SLICE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/6_final.def \
+	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/6_final.def \
+	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) || status=1; \
+	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
+	exit $$status
+
+# Rewrites the sources from the routed engine after a change of the bumps
+bump-sources: $(ENGINE_RESULTS)/6_final.def
+	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/agg_engine.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Builds both levels to GDS and their views, then runs the sign-off command
+# on the slice and on the engine, and the project's own checks. Every step
+# runs, and the target fails if any of them fails.
+SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft flat
+
+.PHONY: views signoff $(SIGNOFF_STEPS)
+views: slice-views engine-views
+
+signoff: views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-slice: slice-views
+	signoff run signoff/agg_slice.toml -j $(NUM_CORES) --out build/signoff/agg_slice
+
+signoff-engine: engine-views
+	signoff run signoff/agg_engine.toml -j $(NUM_CORES) --out build/signoff/agg_engine
 
 # ----------------------------------------------------------------------------
 # Slot counts

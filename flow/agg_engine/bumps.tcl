@@ -1,7 +1,7 @@
 # ============================================================================
 # bumps.tcl : supply bumps as M9 pins
 # ============================================================================
-# Bumps stand on a 40 um checkerboard centred on the die, VDD where the row
+# Bumps stand on a 30 um checkerboard centred on the die, VDD where the row
 # and column indices add up to an even number and VSS elsewhere. Each bump
 # becomes a pin of its net on every M9 strap of that net under its 16 um pad,
 # so the bumps are the grid's only feed points.
@@ -11,7 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer M9]
 
-set bump_pitch [expr {round(40.0 * $dbu)}]
+set bump_pitch [expr {round(30.0 * $dbu)}]
 set pad_half   [expr {round(8.0 * $dbu)}]
 
 set columns [expr {([$die dx] - 2 * $pad_half) / $bump_pitch + 1}]

@@ -45,10 +45,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # The slices stand in one column with a channel below, between and above
 # them. The west strip holds the ingress and dispatch registers, the slot
 # state and the ring node, the east strip the collector. The outline follows
-# from the slice's own size.
+# from the slice's own size. Channels step on a 2.16 um grid, so 10 um gives
+# 10.83 um. With 8.67 um channels and a 20 um strip, global routing
+# overflowed at the channel mouths beside the slot state at mid-column.
 export ENGINE_SLICES      = 8
-export ENGINE_CHANNEL     = 8.0
-export ENGINE_WEST_STRIP  = 20.0
+export ENGINE_CHANNEL     = 10.0
+export ENGINE_WEST_STRIP  = 22.0
 export ENGINE_EAST_STRIP  = 10.0
 export ENGINE_MARGIN      = 2.0
 
@@ -80,3 +82,8 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/report_placed.tcl
 # M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+include $(FLOW_DIR)/clock_tree.mk $(FLOW_DIR)/routing.mk $(FLOW_DIR)/finishing.mk

@@ -2,9 +2,9 @@
 # scan_stitch.tcl : engine scan chains stitched by location
 # ============================================================================
 # A first placement gives the flop locations. Chains 0 to 7 run on core_clk:
-# chain k takes the engine's flops nearest slice k in height, from scan_in[k]
-# through them into the first chain of slice k, and the slice's fourth chain
-# leaves on scan_out[k]. Chain 8 takes the ring_clk flops from scan_in[8] to
+# chain k enters the first chain of slice k from scan_in[k], and from the
+# slice's fourth chain runs through the engine's flops nearest slice k in
+# height to scan_out[k]. Chain 8 takes the ring_clk flops from scan_in[8] to
 # scan_out[8]. Each next flop is the nearest one left, and a synchronizer's
 # second stage always follows its first, so that no first stage ends a chain
 # or feeds any flop but its own second stage. QN of each flop feeds SI of the
@@ -147,17 +147,29 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Chains 0 to 7 on core_clk
 # ----------------------------------------------------------------------------
-# The port net reaches the slice's first chain directly in the netlist, and
-# the engine's flops go between them.
+# The port net reaches the slice's first chain as in the RTL, so the slice's
+# inputs stay as they were. The engine's flops go between the slice's fourth
+# chain and scan_out[k], starting next to the slice's scan pins.
 set chain 0
 foreach slice $slices {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set slice_input [$slice findITerm "scan_in\[0\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
-  $slice_input disconnect
-  set order [chain_order $core_flops([$slice getName]) [pin_centre $port]]
-  $slice_input connect [thread_chain $net $order]
-  utl::info FLW 913 "Scan chain $chain: [llength $order] engine flops, then [$slice getName]"
+  set slice_output [$slice findITerm "scan_out\[3\]"]
+  if {$net eq "NULL" || [$slice_output getNet] ne $net} {
+    utl::error FLW 915 "scan_out\[$chain\] is not driven by [$slice getName]/scan_out\[3\]"
+  }
+  # The net keeps the port's name only if it keeps the port, so the slice's
+  # output moves to a net of its own.
+  $port disconnect
+  $slice_output disconnect
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block "[$slice getName]_scan_out"]
+  $slice_output connect $net
+  set box [$slice_output getBBox]
+  set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set order [chain_order $core_flops([$slice getName]) $start]
+  $port connect [thread_chain $net $order]
+  utl::info FLW 913 "Scan chain $chain: [$slice getName], then [llength $order] engine flops"
   incr chain
 }
 

@@ -8,6 +8,6 @@
 # rails. The decap cells have first-metal shapes that can break spacing to
 # the wires already routed.
 export FILL_CELLS        = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-export POST_FILLCELL_TCL = $(FLOW_DIR)/save_fill.tcl
+export POST_FILLCELL_TCL = $(COMMON_DIR)/save_fill.tcl
 
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/report_final.tcl

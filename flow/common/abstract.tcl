@@ -1,12 +1,13 @@
 # ============================================================================
-# abstract.tcl : routed slice views of one corner
+# abstract.tcl : routed block views of one corner
 # ============================================================================
 # Run once for each corner, in a session of its own (VIEW_CORNER = SS, TT or
 # FF): with several corners loaded, every view would get the slow corner's
 # clock to output. The LEF is written with the SS view.
 
 set corner $::env(VIEW_CORNER)
-set name   agg_slice_[string tolower $corner]
+set design $::env(DESIGN_NAME)
+set name   ${design}_[string tolower $corner]
 set views  $::env(VIEWS_DIR)
 file mkdir $views
 
@@ -36,13 +37,15 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $views/$name.spef
 
-set insertion [mean_clock_arrival core_clk]
-utl::info FLW 920 [format "Mean register clock arrival at %s: %.1f ps" $corner $insertion]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  utl::info FLW 920 [format "Mean %s register arrival at %s: %.1f ps" $clock_name $corner [mean_clock_arrival $clock_name]]
+}
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-write_timing_model -library_name $name -cell_name agg_slice $views/$name.lib
+write_timing_model -library_name $name -cell_name $design $views/$name.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/agg_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

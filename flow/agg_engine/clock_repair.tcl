@@ -1,0 +1,247 @@
+# ============================================================================
+# clock_repair.tcl : slice clock tree, balance, then timing repair
+# ============================================================================
+source [file dirname [info script]]/column.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm core_clk] getNet]
+set tree_cell $::env(ENGINE_SLICE_TREE_BUFFER)
+
+# ----------------------------------------------------------------------------
+# Slice clock tree
+# ----------------------------------------------------------------------------
+# Every slice clock pin is at the middle of its slice's south edge, so the
+# eight pins stand on one line, one pitch apart, and buffers can stand only
+# in the channels below them. Every buffer sits the same distance below its
+# slice, and the wires between them cross the slices on M7. From the pins
+# up, level by level:
+#   leaf     channel k, drives the pin of slice k
+#   pair     channel m, drives the leaves of m-1 and m+1 (m = 1, 2, 5, 6)
+#   repeater channel r, drives one pair across one slice
+#   half     channel 3 drives pairs 1 and 5, channel 4 pairs 2 and 6, each
+#            through a repeater one pitch away
+#   root     channel 4, drives both halves one pitch away
+#   trunk    at the core_clk pin, drives the root along channel 4
+# The halves stand half a pitch either side of the pins' line, so the root
+# reaches one across slice 3 and the other along the channel. Pairs 1 and 5
+# stand a side step east of the pins' line and their leaves half a step, and
+# pairs 2 and 6 and their leaves as far west. Every pin then sees the same
+# length of wire, and no wire but its own runs down the pins' line.
+foreach slice [slice_instances] {
+  [$slice findITerm core_clk] connect $clock_net
+}
+
+set master  [slice_master]
+set pin_box [[lindex [[$master findMTerm core_clk] getMPins] 0] getBBox]
+set pin_x   [expr {[lindex [slice_origin 0] 0] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pitch   [expr {[lindex [slice_origin 1] 1] - [lindex [slice_origin 0] 1]}]
+set core_x  [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set slices  [slice_instances]
+set side    8.0
+set low_x   [expr {$pin_x - $pitch / 2}]
+set high_x  [expr {$pin_x + $pitch / 2}]
+
+# Height of the tree's buffers in channel m, just below slice m
+proc tree_row {channel} {
+  expr {[lindex [slice_origin $channel] 1] - 2.0}
+}
+
+# A buffer of the given cell in front of the load pins; returns its name
+proc clock_buffer {cell name loads x y} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  lappend ::clock_buffers [get_name $inst]
+  return [get_name $inst]
+}
+
+set ::clock_buffers {}
+foreach slice $slices channel {0 1 2 3 4 5 6 7} {
+  set x [expr {$channel % 2 ? $pin_x - $side / 2 : $pin_x + $side / 2}]
+  set leaf($channel) [clock_buffer $tree_cell slice_clock_leaf_$channel [$slice getName]/core_clk \
+    $x [tree_row $channel]]
+}
+foreach channel {1 2 5 6} x [list [expr {$pin_x + $side}] [expr {$pin_x - $side}] [expr {$pin_x + $side}] [expr {$pin_x - $side}]] {
+  set loads [list $leaf([expr {$channel - 1}])/A $leaf([expr {$channel + 1}])/A]
+  set pair($channel) [clock_buffer $tree_cell slice_clock_pair_$channel $loads $x [tree_row $channel]]
+}
+foreach channel {2 4 3 5} target {1 5 2 6} x [list $low_x $low_x $high_x $high_x] {
+  set repeater($channel) [clock_buffer $tree_cell slice_clock_repeater_$channel $pair($target)/A $x [tree_row $channel]]
+}
+set half_low  [clock_buffer $tree_cell slice_clock_half_3 [list $repeater(2)/A $repeater(4)/A] $low_x [tree_row 3]]
+set half_high [clock_buffer $tree_cell slice_clock_half_4 [list $repeater(3)/A $repeater(5)/A] $high_x [tree_row 4]]
+set root  [clock_buffer $tree_cell slice_clock_root [list $half_low/A $half_high/A] $low_x [tree_row 4]]
+set trunk [clock_buffer $tree_cell slice_clock_trunk $root/A [expr {$core_x + 1.0}] [tree_row 4]]
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+# The registers inside a slice are clocked later than its pin by the
+# slice's own insertion delay, which its timing view gives as the earliest
+# and latest clock tree path against the slew at the pin. Their mean is the
+# common arrival that the engine's registers are balanced to.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Earliest or latest clock tree path of a slice view as {slews delays}
+proc insertion_table {library kind} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set clock_pin [string first {pin("core_clk")} $text]
+  set path [string first ${kind}_clock_tree_path $text $clock_pin]
+  regexp -start $path {cell_rise\((\w+)\)[^"]*"([^"]*)"} $text -> template values
+  set table [string first "lu_table_template($template)" $text]
+  regexp -start $table {index_1\("([^"]*)"} $text -> index
+  list [split $index ,] [split $values ,]
+}
+
+proc interpolate {table at} {
+  lassign $table index values
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $at > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($at - $x0) * ($y1 - $y0) / ($x1 - $x0)}
+}
+
+# Midway between early and late of a timing report line
+proc midway {text pattern} {
+  regexp $pattern $text -> early late
+  expr {($early + $late) / 2.0}
+}
+
+# {pin arrival, common arrival inside} of a slice, in ps
+proc slice_arrival {slice scene} {
+  set pin [get_pins [$slice getName]/core_clk]
+  with_output_to_variable arrival_text [list report_arrival -scene $scene -digits 3 $pin]
+  with_output_to_variable slew_text [list report_slews -scenes $scene $pin]
+  set arrival [midway $arrival_text {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)}]
+  set slew [midway $slew_text {\^ ([-0-9.]+):([-0-9.]+)}]
+  set inside [expr {([interpolate $::insertion($scene,min) $slew] + [interpolate $::insertion($scene,max) $slew]) / 2.0}]
+  list $arrival [expr {$arrival + $inside}]
+}
+
+foreach scene {slow fast} view {ss ff} {
+  foreach kind {min max} {
+    set ::insertion($scene,$kind) [insertion_table $::env(SLICE_VIEWS)/agg_slice_$view.lib $kind]
+  }
+}
+
+# Common arrival in the slices less the engine's mean register arrival
+proc balance_gap {scene} {
+  set total 0.0
+  foreach slice [slice_instances] {
+    set total [expr {$total + [lindex [slice_arrival $slice $scene] 1]}]
+  }
+  expr {$total / [llength [slice_instances]] - [mean_clock_arrival core_clk $scene]}
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# The side that arrives early is delayed at its root, next to the core_clk
+# pin, until the engine's mean register arrival meets the common arrival in
+# the slices at the slow corner. A first buffer measures the step, and the
+# count that leaves the smallest gap stays.
+proc remove_clock_buffer {name} {
+  set inst   [[ord::get_db_block] findInst $name]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  set ::clock_buffers [lsearch -all -inline -not -exact $::clock_buffers $name]
+}
+
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock] && [$inst getName] ne $trunk} {
+    lappend register_roots [$inst getName]/[[$iterm getMTerm] getName]
+  }
+}
+
+set gap_before [balance_gap slow]
+set loads    [expr {$gap_before > 0 ? $register_roots : [list $trunk/A]}]
+set pad_cell [lindex $::env(CTS_BUF_LIST) 0]
+set pads     {}
+set count    1
+while {[llength $pads] < $count} {
+  set pad [clock_buffer $pad_cell clock_balance $loads [expr {$core_x + 3.0 + 2.0 * [llength $pads]}] [tree_row 4]]
+  lappend pads $pad
+  set loads [list $pad/A]
+  if {[llength $pads] == 1} {
+    estimate_parasitics -placement
+    set step  [expr {abs($gap_before - [balance_gap slow])}]
+    set count [expr {round(abs($gap_before) / $step)}]
+  }
+}
+if {$count == 0} {
+  remove_clock_buffer [lindex $pads 0]
+  set pads {}
+}
+
+detailed_placement
+foreach name $::clock_buffers {
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
+puts $report [format "Balance buffers: %d of %.1f ps each, gap before %+.1f ps at slow" [llength $pads] $step $gap_before]
+foreach scene {slow fast} {
+  set pins {}
+  puts $report "\n$scene: slice, pin arrival, common arrival inside (ps)"
+  foreach slice [slice_instances] {
+    lassign [slice_arrival $slice $scene] arrival inside
+    lappend pins $arrival
+    puts $report [format "  %-10s %7.1f %7.1f" [$slice getName] $arrival $inside]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+  set gap [balance_gap $scene]
+  puts $report [format "  engine register mean %.1f, gap %+.1f, slice pin spread %.1f" \
+    [mean_clock_arrival core_clk $scene] $gap $spread]
+  utl::info FLW 921 [format "Slice pin spread %.1f ps, slices' common arrival %+.1f ps from the registers' mean at %s" \
+    $spread $gap $scene]
+}
+close $report
+report_clock_skew -digits 1 >> $::env(REPORTS_DIR)/4_clock_tree.rpt
+report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/4_clock_tree.rpt
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+# Port delays now count from the registers' mean clock arrival, which the
+# balance buffers have moved.
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Each input and each slice result needs about 40 ps of hold at FF, which
+# one HB delay cell gives in place of three BUFx2. The HB cells are freed for
+# the hold repair alone: as plain buffers, on the scan enable's tree, they
+# broke the slew limit at SS.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+
+write_def $::env(RESULTS_DIR)/4_cts.def

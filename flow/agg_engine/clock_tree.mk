@@ -1,0 +1,21 @@
+# ============================================================================
+# clock_tree.mk : clock tree settings of the engine
+# ============================================================================
+# Read by config.mk. Kept apart so that a change here restarts the build at
+# the clock tree and not at placement.
+
+# The tree builder takes the engine's registers and clock gates, and the
+# ring_clk registers. The slices' own tree is built by hand afterwards.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export ENGINE_SLICE_TREE_BUFFER = BUFx16f_ASAP7_75t_R
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the constraints are read again
+# against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC         = $(PROJECT_ROOT)/constraints/agg_engine_func.sdc
+
+# Hold is repaired at the fast corner with this margin, in ps
+export HOLD_SLACK_MARGIN = -0.1
