@@ -30,9 +30,15 @@ set outside [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 # core_clk : request interface (west)
 # ----------------------------------------------------------------------------
-set request_ports [get_ports {core_rst_n req_valid req_accumulate req_emit req_row[*] req_data[*]}]
-set_input_delay {*}$outside -max 500 $request_ports
-set_input_delay {*}$outside -min 50  $request_ports
+# Second budget, from flat timing of the routed engine (run R07). The
+# engine's request registers launch at most 260 ps after the mean arrival at
+# SS and as early as 43 ps at FF, below the first budget's 50 ps.
+set request_ports [get_ports {req_valid req_accumulate req_emit req_row[*] req_data[*]}]
+set_input_delay {*}$outside -max 350 $request_ports
+set_input_delay {*}$outside -min 30  $request_ports
+
+set_input_delay {*}$outside -max 500 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 50  [get_ports core_rst_n]
 
 # ----------------------------------------------------------------------------
 # core_clk : response interface (east)

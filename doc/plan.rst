@@ -368,9 +368,11 @@ Mode       ``core_clk``  ``ring_clk``  ``scan_en``
 =========  ============  ============  ===========
 
 In shift mode the engine has nine chains. Chain k, for k from 0 to 7, runs on
-``core_clk`` through the core flops of the top beside slice k and then through
-the four chains of slice k. Chain 8 runs on ``ring_clk`` through the flops of
-the ring domain. No chain mixes clocks.
+``core_clk`` from ``scan_in[k]`` through the four chains of slice k and then
+through the core flops of the top beside slice k to ``scan_out[k]``. The slice
+is entered first, so its inputs are driven in layout as in the RTL. Chain 8
+runs on ``ring_clk`` through the flops of the ring domain. No chain mixes
+clocks.
 
 6.2 Ring crossing
 -----------------
@@ -610,8 +612,27 @@ of 0.05 ns is the least delay that the top must give from its clock to the
 ``req_`` pins at FF. The minimum output delay of 0.00 ns leaves the hold of
 the collector register to the top. Flat timing with parasitics checks both
 sides within the 15 ps spread of section 8. The budgets are revised once,
-from flat timing of the routed levels, and both sets are recorded in the runs
-table with the reason for each change.
+from flat timing of the routed levels.
+
+Flat timing of the routed engine with the first set (run R07) measured, from
+the mean register clock arrival, the latest ``req_`` arrival at 0.26 ns at SS
+and the earliest at 0.043 ns at FF. The outside part of the ``rsp_`` paths
+needed at most 0.42 ns at SS and at least -0.10 ns at FF. The second set,
+which the slice is closed to, is listed in the following table.
+
+========  ============  ================  ================  ==============================
+Ports     Constraint    Max               Min               Reason
+========  ============  ================  ================  ==============================
+``req_``  Input delay   0.50 to 0.35 ns   0.05 to 0.03 ns   The top launches 0.043 ns
+                                                            after the mean arrival at FF,
+                                                            below the first minimum. The
+                                                            maximum keeps 90 ps above the
+                                                            0.26 ns measured at SS.
+``rsp_``  Output delay  0.50 ns           0.00 ns           Unchanged. The measured 0.42
+                                                            and -0.10 ns lie inside it.
+========  ============  ================  ================  ==============================
+
+``core_rst_n`` and the scan ports keep their first budgets.
 
 10.6 Cells, SLVT and size
 -------------------------

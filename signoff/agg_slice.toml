@@ -28,16 +28,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chained after global placement"
 
-# Port budgets of the slice, first set
+# Port budgets of the slice
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Second budget of the request inputs, from flat timing (run R07)
 [[timing.port]]
 name = "req_*"
 modes = ["func", "shift"]
-input_ns = [0.05, 0.5]
+input_ns = [0.03, 0.35]
 
 [[timing.port]]
 name = "core_rst_n"
