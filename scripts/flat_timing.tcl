@@ -1,0 +1,400 @@
+# ============================================================================
+# flat_timing.tcl : engine and slices timed flat, one corner
+# ============================================================================
+# Run in sta from the project root with FLAT_CORNER, FLAT_MODE, FLAT_LIBS,
+# FLAT_SLICE_NETLIST, FLAT_SLICE_SPEF, FLAT_ENGINE_NETLIST, FLAT_ENGINE_SPEF,
+# FLAT_REPORT and FLAT_TABLE set. Exits 1 when an input can't be read.
+
+foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_SLICE_NETLIST FLAT_SLICE_SPEF
+              FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_REPORT FLAT_TABLE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat_timing: $name is not set"
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode   $::env(FLAT_MODE)
+set sdc    constraints/agg_engine_$mode.sdc
+
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF) \
+                $::env(FLAT_ENGINE_NETLIST) $::env(FLAT_ENGINE_SPEF) $sdc] {
+  if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
+    error "flat_timing: $file is missing or empty"
+  }
+}
+
+set report $::env(FLAT_REPORT)
+file mkdir [file dirname $report]
+close [open $report w]
+
+proc write_report {text} {
+  set channel [open $::report a]
+  puts $channel $text
+  close $channel
+}
+
+proc captured {script} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$status} { error $message }
+  return $text
+}
+
+proc dict_value {values key} {
+  expr {[dict exists $values $key] ? [dict get $values $key] : ""}
+}
+
+proc ps {value} {
+  if {$value eq ""} { return "--" }
+  format %.1f $value
+}
+
+write_report "Flat timing of agg_engine, corner $corner, mode $mode"
+write_report ""
+write_report [format "  %-16s %s" "Liberty" [join $::env(FLAT_LIBS) "\n                   "]]
+foreach {label name} {"Slice netlist" FLAT_SLICE_NETLIST "Slice SPEF" FLAT_SLICE_SPEF
+                      "Engine netlist" FLAT_ENGINE_NETLIST "Engine SPEF" FLAT_ENGINE_SPEF} {
+  set file $::env($name)
+  set written [clock format [file mtime $file] -format "%Y-%m-%d %H:%M:%S"]
+  write_report [format "  %-16s %s (written %s)" $label $file $written]
+}
+write_report [format "  %-16s %s" "Constraints" $sdc]
+
+# ----------------------------------------------------------------------------
+# Cells and netlists
+# ----------------------------------------------------------------------------
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_ENGINE_NETLIST)
+link_design agg_engine
+
+# Tap cells have no timing view and are the only cells allowed without one
+set missing {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  if {[get_property $cell liberty_cell] eq "" && ![string match TAPCELL* [get_property $cell ref_name]]} {
+    lappend missing "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+if {[llength $missing]} {
+  error "flat_timing: [llength $missing] cells have no timing view, first [lindex $missing 0]"
+}
+
+set slices [lsort -dictionary [lmap cell [get_cells u_slice_*] { get_full_name $cell }]]
+if {$slices ne {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}} {
+  error "flat_timing: the engine netlist holds the slices {$slices}"
+}
+foreach slice $slices {
+  set cell [get_cells $slice]
+  if {![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "agg_slice"} {
+    error "flat_timing: $slice is not linked to the slice netlist"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# A SPEF of another design reads with warnings alone, so its header is
+# checked, and every driver with a load must be annotated afterwards.
+proc spef_design {file} {
+  set channel [open $file r]
+  set design ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> design]} break
+    if {[string match "\*NAME_MAP*" $line] || [string match "\*D_NET*" $line]} break
+  }
+  close $channel
+  return $design
+}
+
+foreach {file design} [list $::env(FLAT_ENGINE_SPEF) agg_engine $::env(FLAT_SLICE_SPEF) agg_slice] {
+  set found [spef_design $file]
+  if {$found ne $design} {
+    error "flat_timing: $file holds the parasitics of '$found', not of $design"
+  }
+}
+
+read_spef $::env(FLAT_ENGINE_SPEF)
+foreach slice $slices {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+set text [captured { report_parasitic_annotation -report_unannotated }]
+set unannotated {}
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  error "flat_timing: [llength $unannotated] loaded drivers have no parasitics, first [lindex $unannotated 0]"
+}
+write_report [format "  %-16s %s" "Parasitics" "every driver with a load annotated"]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Port budgets refer to the mean register clock arrival, which the engine's
+# constraints find only once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Boundary slack of each slice
+# ----------------------------------------------------------------------------
+# Returns {slack arguments}, or an empty list where no timed path passes.
+# The path found is reported again from its arguments, because a path end
+# is freed by the next search.
+proc worst_through {side args} {
+  set ends [find_timing_paths {*}$args -path_delay $side -sort_by_slack -group_path_count 1]
+  if {![llength $ends]} { return {} }
+  list [get_property [lindex $ends 0] slack] [concat $args -path_delay $side]
+}
+
+# Late or early arrival of the rising clock edge, empty where none arrives
+proc arrival {pin side} {
+  set value [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e9} { return "" }
+  return $value
+}
+
+proc owner {name} {
+  expr {[regexp {^(u_slice_\d+)/} $name -> slice] ? $slice : "engine"}
+}
+
+# Register and macro pins by owner, a slice or the engine
+set clock_pins {}
+set data_pins {}
+set clock_of {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  dict lappend clock_pins [owner $cell] $pin
+  dict set clock_of $cell $pin
+}
+foreach pin [all_registers -data_pins] {
+  dict lappend data_pins [owner [get_full_name $pin]] $pin
+}
+
+# Registers on either side of a boundary that no clock edge reaches
+proc untimed_registers {pins} {
+  set untimed {}
+  foreach pin $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::clock_of $cell] && [arrival [dict get $::clock_of $cell] max] eq ""} {
+      dict set untimed $cell 1
+    }
+  }
+  dict size $untimed
+}
+
+set columns {req_setup req_hold rsp_setup rsp_hold other_setup other_hold inside_setup inside_hold}
+set failures {}
+set boundary_worst {}
+
+foreach slice $slices {
+  set request  [get_pins $slice/req_*]
+  set response [get_pins $slice/rsp_*]
+  set other    [get_pins [list $slice/core_rst_n $slice/scan_in* $slice/scan_out*]]
+
+  # Every request path ends in the slice, and naming its endpoints speeds the search
+  set searches [list req [list -through $request -to [dict get $data_pins $slice]] \
+                     rsp [list -through $response] other [list -through $other]]
+  foreach {column search} $searches {
+    foreach {check side} {setup max hold min} {
+      set result [worst_through $side {*}$search]
+      dict set slack $slice ${column}_$check [lindex $result 0]
+      if {$column in {req rsp} && ![llength $result]} {
+        lappend failures "$slice $column $check: no timed path"
+      } elseif {[llength $result] && [lindex $result 0] < 0} {
+        lappend failures "$slice $column $check [ps [lindex $result 0]] ps"
+      }
+      if {[llength $result] && ([dict_value $boundary_worst $check] eq ""
+          || [lindex $result 0] < [lindex [dict get $boundary_worst $check] 0])} {
+        dict set boundary_worst $check $result
+      }
+    }
+  }
+
+  foreach {check side} {setup max hold min} {
+    set result [worst_through $side -from [dict get $clock_pins $slice] -to [dict get $data_pins $slice]]
+    dict set slack $slice inside_$check [lindex $result 0]
+  }
+
+  set inputs  [get_pins [list $slice/req_* $slice/core_rst_n $slice/scan_in*]]
+  set outputs [get_pins [list $slice/rsp_* $slice/scan_out*]]
+  dict set slack $slice untimed [untimed_registers [concat \
+    [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to $outputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]]
+}
+
+write_report ""
+write_report "Boundary slack (ps): req is engine to slice through req_*, rsp is slice to engine"
+write_report "through rsp_*, other is core_rst_n and the scan ports, inside is within the slice."
+write_report "Untimed counts the registers next to the slice's ports that no clock edge reaches."
+write_report ""
+set heading [format "  %-10s" instance]
+foreach column [concat $columns untimed] {
+  append heading [format " %12s" $column]
+}
+set rows {}
+foreach slice $slices {
+  set line [format "  %-10s" $slice]
+  foreach column $columns {
+    append line [format " %12s" [ps [dict get $slack $slice $column]]]
+  }
+  append line [format " %12d" [dict get $slack $slice untimed]]
+  lappend rows $line
+}
+write_report $heading
+write_report [join $rows "\n"]
+
+# ----------------------------------------------------------------------------
+# Clock arrivals at the slices
+# ----------------------------------------------------------------------------
+# Edge-triggered registers of core_clk, macros left out. Those that the clock
+# reaches without a rising edge are counted apart.
+set register_pins {}
+set untimed {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64"} continue
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+  set name [owner [get_full_name $pin]]
+  if {[arrival $pin max] eq ""} {
+    dict incr untimed $name
+  } else {
+    dict lappend register_pins $name $pin
+  }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set arrivals {}
+foreach name [concat $slices engine] {
+  set late  [lmap pin [dict get $register_pins $name] { arrival $pin max }]
+  set early [lmap pin [dict get $register_pins $name] { arrival $pin min }]
+  dict set arrivals $name registers [llength $late]
+  dict set arrivals $name untimed [expr {[dict exists $untimed $name] ? [dict get $untimed $name] : 0}]
+  dict set arrivals $name late_mean [mean $late]
+  dict set arrivals $name late_min [tcl::mathfunc::min {*}$late]
+  dict set arrivals $name late_max [tcl::mathfunc::max {*}$late]
+  dict set arrivals $name early_mean [mean $early]
+  if {$name eq "engine"} continue
+
+  # The slice clock pin is hierarchical and has no timing node, so its
+  # arrival is read at the cells that the slice's clock port drives.
+  set entry {}
+  foreach pin [get_pins -of_objects [get_nets $name/core_clk]] {
+    if {[get_property $pin direction] eq "input"} { lappend entry $pin }
+  }
+  dict set arrivals $name pin_late [tcl::mathfunc::max {*}[lmap pin $entry { arrival $pin max }]]
+  dict set arrivals $name pin_early [tcl::mathfunc::min {*}[lmap pin $entry { arrival $pin min }]]
+}
+
+write_report ""
+write_report "Clock arrival (ps, rising edge of core_clk) at the slice clock pin and at the"
+write_report "registers of each slice and of the engine. Untimed registers get no edge."
+write_report ""
+write_report [format "  %-10s %9s %9s %10s %10s %9s %9s %9s %8s" instance \
+  pin_early pin_late regs_early regs_late regs_min regs_max registers untimed]
+foreach name [concat $slices engine] {
+  set values [dict get $arrivals $name]
+  write_report [format "  %-10s %9s %9s %10s %10s %9s %9s %9d %8d" $name \
+    [ps [dict_value $values pin_early]] [ps [dict_value $values pin_late]] \
+    [ps [dict get $values early_mean]] [ps [dict get $values late_mean]] \
+    [ps [dict get $values late_min]] [ps [dict get $values late_max]] \
+    [dict get $values registers] [dict get $values untimed]]
+}
+
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+set pin_spread      [spread [lmap slice $slices { dict get $arrivals $slice pin_late }]]
+set register_spread [spread [lmap slice $slices { dict get $arrivals $slice late_mean }]]
+set register_range  [spread [concat [lmap slice $slices { dict get $arrivals $slice late_min }] \
+                                    [lmap slice $slices { dict get $arrivals $slice late_max }]]]
+
+write_report ""
+write_report [format "  %-48s %8s ps" "Spread of late arrival at the slice pins" [ps $pin_spread]]
+write_report [format "  %-48s %8s ps" "Spread of mean late arrival at slice registers" [ps $register_spread]]
+write_report [format "  %-48s %8s ps" "Range of late arrival over all slice registers" [ps $register_range]]
+
+# ----------------------------------------------------------------------------
+# Engine's own paths
+# ----------------------------------------------------------------------------
+# Paths that start and end in the engine, at its registers or its ports, and
+# so cross no slice.
+set engine_from [concat [dict get $clock_pins engine] [all_inputs -no_clocks]]
+set engine_to   [concat [dict get $data_pins engine] [all_outputs]]
+
+set engine_setup [worst_through max -from $engine_from -to $engine_to]
+set engine_hold  [worst_through min -from $engine_from -to $engine_to]
+
+write_report ""
+write_report "Engine's own worst endpoints"
+set text [captured {
+  report_checks -path_delay max -from $engine_from -to $engine_to -group_path_count 10 \
+    -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -from $engine_from -to $engine_to -group_path_count 10 \
+    -endpoint_path_count 1 -format end -digits 1
+}]
+write_report $text
+
+# ----------------------------------------------------------------------------
+# Whole design
+# ----------------------------------------------------------------------------
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+set hold_tns  [total_negative_slack -min]
+
+write_report ""
+write_report "Whole design (ps)"
+write_report [format "  %-24s %10s" "Setup WNS" [ps $setup_wns]]
+write_report [format "  %-24s %10s" "Setup TNS" [ps $setup_tns]]
+write_report [format "  %-24s %10s" "Hold WNS" [ps $hold_wns]]
+write_report [format "  %-24s %10s" "Hold TNS" [ps $hold_tns]]
+
+# ----------------------------------------------------------------------------
+# Worst paths in full
+# ----------------------------------------------------------------------------
+write_report ""
+write_report "Worst boundary and engine paths"
+foreach result [list [dict_value $boundary_worst setup] [dict_value $boundary_worst hold] $engine_setup $engine_hold] {
+  if {[llength $result]} {
+    write_report [captured { report_checks {*}[lindex $result 1] -sort_by_slack -format full_clock_expanded -digits 1 }]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Summary rows
+# ----------------------------------------------------------------------------
+set status [expr {[llength $failures] ? "FAIL" : "PASS"}]
+write_report ""
+write_report "Boundary check: $status"
+foreach failure $failures {
+  write_report "  $failure"
+}
+
+set untimed_boundary [tcl::mathop::+ {*}[lmap slice $slices { dict get $slack $slice untimed }]]
+set table [concat [list "$corner $mode" $heading] $rows]
+lappend table [format "  engine's own paths: setup %s ps, hold %s ps" [ps [lindex $engine_setup 0]] [ps [lindex $engine_hold 0]]]
+lappend table [format "  clock spread: %s ps at the slice pins, %s ps between slice register means, %s ps over all slice registers" \
+  [ps $pin_spread] [ps $register_spread] [ps $register_range]]
+lappend table [format "  whole design: setup WNS %s ps, TNS %s ps, hold WNS %s ps, TNS %s ps" \
+  [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns]]
+lappend table "boundary $corner $mode: $status, $untimed_boundary boundary registers untimed[expr {[llength $failures] ? ", [join $failures {, }]" : ""}]"
+lappend table ""
+
+set channel [open $::env(FLAT_TABLE) w]
+puts $channel [join $table "\n"]
+close $channel
