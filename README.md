@@ -9,12 +9,17 @@ on when the last member of the group has contributed, at one flit per cycle
 top `agg_engine`, which keeps the slot state, the group masks and the node of
 the configuration ring.
 
-<img src="doc/images/agg_engine_placed.png" alt="agg_engine placed" height="360">
+<img src="doc/images/agg_engine_routed.png" alt="agg_engine routed" height="360">
 
-The design is **not signed off**. `agg_slice` has passed its whole sign-off
-(SIGNOFF PASS, run R04). `agg_engine` is placed at 1.25 ns from committed
-scripts; its clock tree, routing, GDS and whole sign-off are still open, and
-its mutant score stands in `signoff/pending`.
+Both levels are routed to GDS from committed scripts, and both gave SIGNOFF
+PASS in their whole sign-off (run R08, commit f93eb08), with the project's
+own checks (flat timing, scan shift, four-state reset, floorplan targets)
+passing on the same layouts. A whole `make signoff` from a clean checkout
+is listed under Status.
+
+RTL freeze: the RTL is frozen at commit a8a7f85, the last commit that
+changed `rtl/`. A later change of the RTL needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -23,31 +28,48 @@ of its files.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, placed, slice | 1.25 ns, WNS no worse than -62 ps | +70.6 ps | R02, a8d73df |
-| Core clock at SS, placed, engine | 1.25 ns, WNS no worse than -62 ps | +178.2 ps | R03, 1484b3e |
-| Throughput | 1.0 flit per cycle | 1.000 | engine bench `+test=workload`, 99a8b6a |
+| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +51.2 ps, hold +8.6 ps at FF | R08, f93eb08 |
+| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +182.2 ps, hold +2.2 ps at FF | R08, f93eb08 |
+| Flat timing, both levels, SS and FF, both modes | every boundary slack positive | worst boundary hold +15.3 ps, setup +322.2 ps; whole-design WNS +40.1 ps | R06, f93eb08 |
+| Clock spread between slices | below 15 ps | 3.5 ps at the pins, 3.7 ps between register means (SS) | R06, f93eb08 |
+| Throughput | 1.0 flit per cycle | 1.000 | engine bench `+test=workload` |
 | Latency, slice port to port | at most 7 cycles | 6 | slice bench `+test=workload` |
-| Latency, engine pin to pin | at most 14 cycles | 11 | engine bench `+test=workload`, 99a8b6a |
-| Slice outline | about 2.5 to 1, 53% | 2.51 to 1, 53.4% at floorplan, 56.8% placed | R02, a8d73df |
-| Channels between slices | at most 12 um | 8.67 um | R03, 1484b3e |
-| SLVT share | at most 32% | 0% at both levels | R02, R03 |
-| Cells, slice / engine's own | 46,000 / 34,000 settings (x1.5) | 5,704 / 12,936 | R01, a8a7f85 |
-| Slice sign-off (timing, routing, DRC, LVS, IR) | every limit | SIGNOFF PASS, setup +54.2 ps, hold +10.3 ps, IR 0.30% | R04, 47ffc60 |
-| Engine routing, IR drop, DRC, LVS | limits of the specification | not landed yet | |
+| Latency, engine pin to pin | at most 14 cycles | 11 | engine bench `+test=workload` |
+| Slice outline | about 2.5 to 1, 53% | 2.51 to 1, 57.7% routed | R08, f93eb08 |
+| Channels between slices | at most 12 um | 10.83 um | R08, f93eb08 |
+| SLVT share | at most 32% | 0% at both levels | R08, f93eb08 |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.19% | R08, f93eb08 |
+| Power at TT (estimate) | -- | slice 56.1 mW, engine 455.6 mW with its slices | R08, f93eb08 |
+| Mutants | 26 of 30 | slice 30 of 30, engine 29 of 30 | CI, 92bc351 |
+| Coverage, lines and branches | 90% | 100% at both levels | CI, 92bc351 |
+| Cells, slice / engine's own | 46,000 / 34,000 settings (x1.5) | 5,696 / 13,124 at synthesis | R08, f93eb08 |
+
+Power and IR drop rest on the register-file macro's typical-only view, so
+both are estimates.
 
 ## Status
 
 Closed: the specification, interface specification and review table
 (`doc/`), the protocol models (`make model`), the reference model, the RTL of
-both levels, both testbenches, the constraints of both modes, synthesis and
-placement of both levels with scan chains and clock gates, equivalence of the
-placed slice and the synthesized engine with the RTL.
+both levels, both testbenches with mutants and coverage in CI, the
+constraints of both modes, synthesis, scan, clock trees, routing and GDS of
+both levels, the hand-off views (`make views`), flat timing across both
+levels, the scan shift and four-state reset checks on the routed netlists,
+and the whole sign-off of both levels (SIGNOFF PASS, run R08).
 
-Also closed: the slice's clock tree, routing, GDS and whole sign-off.
+Open or weak:
 
-Open: the engine's clock tree, routing, GDS and whole sign-off, the hand-off
-views, flat timing across both levels, the engine's mutant score (25 of 30,
-in `signoff/pending`), RTL freeze.
+- Global routing of the engine ends with 5 gcell edges one or two tracks
+  over capacity, at the slices' clock pins; detailed routing leaves no
+  violation (run R05).
+- The engine's hold slack is +2.2 ps at FF in sign-off (+6.7 ps flat).
+- The engine's scan chains are uneven, 1,484 to 2,325 flops, because each
+  takes the engine flops nearest its slice.
+- Power and IR drop are estimates. Each macro counts at its Liberty power
+  plus the 2 mW of the limits, about 6.4 mW, where the requirements assume
+  2 mW (run R08).
+- The design has 58,641 placed cells against the plan's estimate of
+  201,000, from the RTL as written (run R01).
 
 ## Using it
 
@@ -62,13 +84,17 @@ step.
 |---|---|
 | `make test` | The test command of CI (below) |
 | `make slice-place`, `make engine-place` | Synthesis and layout of each level through detailed placement |
+| `make views` | Both levels to GDS and their hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC, GDS) in `build/views/` |
+| `make signoff` | `make views`, then the sign-off command on the slice and the engine, the floorplan and scan targets on the routed layouts, the scan and reset simulations and flat timing; fails if any of them fails |
+| `make flat` | Flat timing of both routed levels at SS and FF in both modes |
 | `make sim` | Both benches in the four-state simulator |
 | `make model` | The reference model's test and both protocol models (needs rumur) |
 | `make dft` | Scan shift through every chain and the four-state reset check of both levels |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the slice through placement with the checks of its constraints,
-macros, supplies, floorplan and scan, equivalence of the placed slice and
+macros, supplies, floorplan and scan and on to its routed views, from which
+the engine is built, equivalence of the placed slice and
 the synthesized engine with the RTL, `signoff run --early` at both levels,
 the engine through placement with its floorplan check, the scan and reset
 simulations, and an elaboration of the RTL at 24 and 48 slots.
