@@ -92,8 +92,12 @@ each net. The first record also had no row, and ``--record`` wrote one.
 
 The figures of the final layout are in run R08 and in the runs table.
 Global routing ends with 5 gcell edges one or two tracks over capacity on M2
-and M5, at the slices' clock pins, where the leaf nets of the slice clock
-tree enter the pin's gcell; detailed routing resolves them with no violation.
+and M5, at the clock pins of slices 5 and 6, where the leaf nets of the
+slice clock tree enter the pin's gcell; detailed routing resolves them with
+no violation. The gcell of each pin is half covered by the slice, and its
+vertical capacity is one track. Two changes of the leaves were tried and
+left the same 5 edges: each leaf right below its pin, and each leaf 3 um
+lower in the channel. Neither was kept.
 
 5. Not checked
 ==============
