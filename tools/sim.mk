@@ -28,9 +28,14 @@ define sim_runs
 done
 endef
 
-.PHONY: sim-slice sim-engine
+.PHONY: sim-slice sim-engine sim-ring-series
 sim-slice:
 	$(call sim_runs,tb/agg_slice.f,agg_slice_tb,$(SLICE_TESTS),$(SIM_DIR)/agg_slice)
 
 sim-engine:
 	$(call sim_runs,tb/agg_engine.f,agg_engine_tb,$(ENGINE_TESTS),$(SIM_DIR)/agg_engine)
+
+# Two engines with their ring nodes in series, outside the sign-off bench,
+# which holds one instance of the design
+sim-ring-series:
+	$(call sim_runs,tb/agg_ring_series.f,agg_ring_series_tb,series,$(SIM_DIR)/agg_ring_series)
