@@ -196,7 +196,10 @@ The findings are listed in the following table.
      - ``agg_engine_tb +test=ring``. A response entering with hop count h
        leaves with h - 1 modulo 16, the node's own response leaves with hop
        count 0, and a write or read with hop count 1 passes with hop count 0
-       and is not taken.
+       and is not taken. ``agg_ring_series_tb +test=series``, with two
+       engines in series: each takes only its own writes, the master places
+       every answer by its hop count, and with one engine in core reset the
+       two answers for one address are told apart.
    * - R16
      - An emitting packet of more than eight flits leaves its result without
        ``out_last``, and the egress joins it to the next result.

@@ -87,12 +87,12 @@ step.
 | `make views` | Both levels to GDS and their hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC, GDS) in `build/views/` |
 | `make signoff` | `make views`, then the sign-off command on the slice and the engine, the floorplan and scan targets on the routed layouts, the scan and reset simulations and flat timing; fails if any of them fails |
 | `make flat` | Flat timing of both routed levels at SS and FF in both modes |
-| `make sim` | Both benches in the four-state simulator |
+| `make sim` | Both benches, and the bench of two engines with their ring nodes in series, in the four-state simulator |
 | `make model` | The reference model's test and both protocol models (needs rumur) |
 | `make dft` | Scan shift through every chain and the four-state reset check of both levels |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the slice through placement with the checks of its constraints,
+levels, the bench of two engines in series, the slice through placement with the checks of its constraints,
 macros, supplies, floorplan and scan and on to its routed views, from which
 the engine is built, equivalence of the placed slice and
 the synthesized engine with the RTL, `signoff run --early` at both levels,
