@@ -146,7 +146,30 @@ levels. Each was run once on a bad input, and failed:
   net: ``rsp_valid checked for 64 cycles after reset, 64 unknown``,
   ``xcheck-slice netlist: FAIL``.
 
-5. Not checked
+
+
+5. Clean checkout
+=================
+
+``make signoff`` was then run on a fresh clone of commit 19f4695, whose
+layout scripts and constraints are those of f93eb08, with an empty build
+folder and an empty HOME. It rebuilt both levels from synthesis to GDS and
+views, ran both sign-offs without ``--record``, and then the floorplan
+targets, the bump sources, the scan and reset simulations and flat timing.
+It took 28 minutes and ended with ``signoff: every step passed``::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS agg_slice: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS agg_engine: 29 passed; not applicable: lock, frozen, antenna,
+    rebuilt, faults
+
+The record check found every main figure of both levels within 2% of
+``runs/signoff.csv``. The lock check was not applicable there, since the
+clone had no locked limits beside it to compare.
+
+6. Not checked
 ==============
 
 The DRC deck ran on 167 of the engine's 832 windows and on 36 of the slice's
@@ -155,5 +178,4 @@ register-file macros have no layout. Power and IR drop rest on the macro's
 typical-only view: the kit's view gives each macro about 4.4 mW at this
 activity, and the limits add 2 mW to it, so each macro counts at about
 6.4 mW where the requirements assume 2 mW. The drop analysis takes each
-slice's current in at the middle of its supply pins. A plain run without
-``--record`` was not repeated on these layouts.
+slice's current in at the middle of its supply pins.
