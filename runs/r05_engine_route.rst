@@ -87,17 +87,21 @@ table in DRC::
 The straps are now 0.544 um, the widest width that the table allows, two of
 each net. The first record also had no row, and ``--record`` wrote one.
 
+**Global-route overflow.** With the two pairs at 0.35 and 1.05 um either side
+of the line, global routing ended with 5 gcell edges one or two tracks over
+capacity on M2 and M5, at the clock pins of slices 5 and 6, where the leaf
+nets of the slice clock tree enter the pin's gcell. The slice's clock pin
+stands on the same line as the middle of its supply pins, so the inner pair
+of M7 straps covered the M7 tracks above the pins. Two changes of the leaves
+left the same 5 edges (each leaf right below its pin, and each leaf 3 um
+lower in the channel) and were not kept. The pairs now stand 0.75 and 1.5 um
+either side of the line, which leaves the pins' column free on M7, and
+global routing ends with no overflow.
+
 4. Result
 =========
 
 The figures of the final layout are in run R08 and in the runs table.
-Global routing ends with 5 gcell edges one or two tracks over capacity on M2
-and M5, at the clock pins of slices 5 and 6, where the leaf nets of the
-slice clock tree enter the pin's gcell; detailed routing resolves them with
-no violation. The gcell of each pin is half covered by the slice, and its
-vertical capacity is one track. Two changes of the leaves were tried and
-left the same 5 edges: each leaf right below its pin, and each leaf 3 um
-lower in the channel. Neither was kept.
 
 5. Not checked
 ==============
@@ -105,4 +109,3 @@ lower in the channel. Neither was kept.
 The slices' power enters the drop analysis at their pins' middles, not
 spread over the slice, so the figure rests on that model. Power counts each
 macro at its Liberty power plus the 2 mW that the limits add; see run R08.
-The global-route overflow above was not removed.

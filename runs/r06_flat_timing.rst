@@ -56,41 +56,41 @@ in ps.
 ============  =========  ========  =========  ========  ==========  =========
 SS, func      req setup  req hold  rsp setup  rsp hold  scan setup  scan hold
 ============  =========  ========  =========  ========  ==========  =========
-u_slice_0        +897.9     +80.6     +632.7     +78.9      +657.8      +89.8
-u_slice_1        +872.3     +94.9     +728.0     +45.4      +646.6      +97.8
-u_slice_2        +869.8     +85.8     +697.9     +53.5      +658.9      +87.2
-u_slice_3        +792.1     +92.8     +701.7     +50.6      +593.4     +126.9
-u_slice_4        +842.7    +106.1     +695.9     +58.5      +538.9     +119.4
-u_slice_5        +840.9     +98.0     +736.9    +119.3      +322.2     +114.3
-u_slice_6        +867.0     +81.2     +728.7    +112.6      +490.4     +102.4
-u_slice_7        +889.2     +83.9     +724.5    +121.9      +531.4     +137.2
+u_slice_0        +905.6     +68.8     +626.6     +65.7      +621.2      +89.7
+u_slice_1        +848.6    +106.3     +705.3     +62.8      +623.9     +120.3
+u_slice_2        +871.7     +78.4     +705.8     +46.2      +632.6     +112.9
+u_slice_3        +817.7     +82.2     +708.6     +43.0      +561.4     +124.2
+u_slice_4        +862.7     +89.4     +727.2     +65.3      +517.7     +125.2
+u_slice_5        +885.7     +76.0     +699.4     +47.1      +338.9     +124.8
+u_slice_6        +873.1     +76.0     +693.9     +59.5      +510.6     +117.8
+u_slice_7        +866.3     +93.1     +689.6     +53.1      +521.6     +130.5
 ============  =========  ========  =========  ========  ==========  =========
 
 ============  =========  ========  =========  ========  ==========  =========
 FF, func      req setup  req hold  rsp setup  rsp hold  scan setup  scan hold
 ============  =========  ========  =========  ========  ==========  =========
-u_slice_0       +1068.2     +19.3     +920.9     +34.0      +945.3      +24.1
-u_slice_1       +1061.2     +22.2     +968.5     +20.6      +946.5      +22.5
-u_slice_2       +1066.9     +15.8     +942.3     +32.7      +928.2      +15.3
-u_slice_3       +1025.9     +17.1     +944.1     +32.8      +861.3      +33.0
-u_slice_4       +1055.1     +20.2     +940.1     +39.1      +833.6      +31.2
-u_slice_5       +1051.5     +25.8     +976.5     +51.3      +726.7      +33.7
-u_slice_6       +1061.1     +20.0     +970.9     +50.3      +787.8      +25.5
-u_slice_7       +1065.0     +20.4     +970.7     +51.6      +796.5      +58.1
+u_slice_0       +1070.2     +17.8     +919.0     +25.3      +924.8      +23.9
+u_slice_1       +1053.8     +35.5     +957.5     +24.0      +929.0      +39.1
+u_slice_2       +1062.9     +18.9     +951.1     +23.6      +896.9      +35.2
+u_slice_3       +1030.7     +14.4     +953.0     +21.6      +845.4      +58.4
+u_slice_4       +1059.9     +16.3     +966.1     +32.6      +818.9      +33.3
+u_slice_5       +1060.8     +14.8     +951.8     +20.4      +731.3      +41.7
+u_slice_6       +1057.5     +17.6     +948.7     +27.1      +794.4      +36.1
+u_slice_7       +1049.4     +26.1     +948.4     +20.0      +787.1      +54.8
 ============  =========  ========  =========  ========  ==========  =========
 
-The worst request hold is +15.8 ps at FF, into ``u_slice_2``, and the worst
-hold of any boundary path +15.3 ps, on a scan input of the same instance.
-The worst boundary setup is +322.2 ps at SS, on the scan entry of
-``u_slice_5``, where the functional budget of ``scan_in`` outside the engine
-is 100 ps. In shift mode every instance is positive as well. The worst over
-the eight instances is shown in the following table, in ps.
+The worst request hold is +14.4 ps at FF, into ``u_slice_3``, and the worst
+hold of any boundary path is the same. The worst boundary setup is +338.9 ps
+at SS, on the scan entry of ``u_slice_5``, where the functional budget of
+``scan_in`` outside the engine is 100 ps. In shift mode every instance is
+positive as well. The worst over the eight instances is shown in the
+following table, in ps.
 
 =========  =========  ========  =========  ========  ==========  =========
 Shift      req setup  req hold  rsp setup  rsp hold  scan setup  scan hold
 =========  =========  ========  =========  ========  ==========  =========
-SS           +9605.3     +80.6    +9382.7    +284.9     +5181.6      +87.1
-FF           +9806.0     +15.8    +9670.9    +136.9     +5583.4      +15.3
+SS           +9616.3     +68.8    +9376.6    +299.8     +5192.1      +88.8
+FF           +9799.4     +17.6    +9669.0    +147.0     +5585.5      +22.9
 =========  =========  ========  =========  ========  ==========  =========
 
 The other figures are shown in the following table, in ps. Inside a slice
@@ -103,17 +103,18 @@ Figure                           SS func     SS shift    FF func     FF shift
 ===============================  ==========  ==========  ==========  ==========
 Inside a slice, setup            +40.1       +9391.6     +594.0      +9675.3
 Inside a slice, hold             +28.8       +50.7       +9.0        +15.9
-Engine's own paths, setup        +172.5      +581.9      +474.9      +932.5
-Engine's own paths, hold         +26.8       +30.1       +6.7        +9.9
-Whole design, setup WNS          +40.1       +581.9      +422.7      +932.5
-Whole design, hold WNS           +26.8       +30.1       +6.7        +9.9
+Engine's own paths, setup        +99.5       +575.6      +411.6      +928.2
+Engine's own paths, hold         +33.3       +39.5       +7.6        +11.6
+Whole design, setup WNS          +40.1       +575.6      +393.0      +928.2
+Whole design, hold WNS           +28.8       +39.5       +7.6        +11.6
 Setup and hold TNS               0           0           0           0
 ===============================  ==========  ==========  ==========  ==========
 
 The first run, on the layouts of the first budget set, passed as well. Its
 worst request hold was +13.8 ps at FF, its worst boundary setup +128.5 ps at
 SS (a scan output), the slice's inside setup +49.0 ps at SS, and the clock
-spread between slices 3.4 ps.
+spread between slices 3.4 ps. A run on the layout before the last change
+of the M7 straps (run R05) differed from the figures above by a few ps.
 
 3. Clock arrival
 ================
@@ -126,24 +127,24 @@ in ps, at those buffers and as the mean over each slice's 1,151 registers.
 ============  ==========  ============  ==========  ============
 Instance      SS pin      SS registers  FF pin      FF registers
 ============  ==========  ============  ==========  ============
-u_slice_0     280.2       456.5         163.7       256.0
-u_slice_1     277.1       453.2         161.8       253.9
-u_slice_2     280.3       456.6         163.8       256.0
-u_slice_3     277.1       453.3         161.9       254.0
-u_slice_4     280.5       456.9         164.3       256.6
-u_slice_5     277.2       453.4         162.0       254.1
-u_slice_6     279.7       456.0         163.6       255.9
-u_slice_7     277.3       453.5         162.0       254.1
-engine        --          441.6         --          234.7
+u_slice_0     281.3       457.6         164.4       256.7
+u_slice_1     278.7       454.9         162.9       255.0
+u_slice_2     281.2       457.5         164.4       256.6
+u_slice_3     278.8       454.9         162.9       255.0
+u_slice_4     282.0       458.3         165.1       257.4
+u_slice_5     278.2       454.4         162.3       254.4
+u_slice_6     281.8       458.1         164.9       257.2
+u_slice_7     278.4       454.6         162.4       254.5
+engine        --          451.2         --          242.2
 ============  ==========  ============  ==========  ============
 
-Between the slices the arrivals spread by 3.5 ps at the pins and 3.7 ps in
-the register means at SS, and by 2.5 and 2.7 ps at FF, in both modes,
+Between the slices the arrivals spread by 3.7 ps at the pins and 3.9 ps in
+the register means at SS, and by 2.8 and 3.0 ps at FF, in both modes,
 against the limit of 15 ps. The even slices are reached about 3 ps after the
-odd ones. Over all slice registers the late arrival ranges over 26.6 ps at
-SS and 13.3 ps at FF, which is mostly the skew inside each slice. The
-engine's registers stand 13 ps before the slices' mean at SS and 20 ps
-before it at FF.
+odd ones. Over all slice registers the late arrival ranges over 26.8 ps at
+SS and 13.5 ps at FF, which is mostly the skew inside each slice. The
+engine's registers stand 5 ps before the slices' mean at SS and 14 ps before
+it at FF.
 
 4. Failing runs
 ===============

@@ -1,19 +1,19 @@
 name,figure,value
 agg_engine,bench_flits_per_cycle,1
 agg_engine,bench_latency_cycles,11
-agg_engine,cell_area_um2,3025.76
+agg_engine,cell_area_um2,3023.15
 agg_engine,core_area_um2,79641.4
 agg_engine,die_area_um2,82543.7
 agg_engine,excepted_endpoints,192
 agg_engine,exceptions,10
-agg_engine,hold_slack_ns,0.00216
+agg_engine,hold_slack_ns,0.007262
 agg_engine,max_delays_ns,1.25
 agg_engine,period_ns,1.25
-agg_engine,power_mw,455.554
-agg_engine,setup_slack_ns,0.182235
+agg_engine,power_mw,455.549
+agg_engine,setup_slack_ns,0.099966
 agg_engine,synth_cells,13124
 agg_engine,timed_endpoints,20428
-agg_engine,wire_length_um,143228
+agg_engine,wire_length_um,141857
 agg_slice,bench_latency_cycles,6
 agg_slice,cell_area_um2,990.871
 agg_slice,core_area_um2,5676.17

@@ -28,21 +28,24 @@ define_pdn_grid -name core -voltage_domains CORE
 # each of its M6 supply pins. With one M7 strap of each net every 5.4 um,
 # that current crossed 1.2 um of a 0.288 um pin to the nearest strap, and the
 # drop reached 2.9%. Two VDD straps and two VSS straps now stand side by side
-# every 5.4 um, and one pair of them straddles the slices' middle line. The
-# straps stay at 0.544 um, the widest that the M7 width table allows.
+# every 5.4 um, VDD just west and VSS just east of the slices' middle line.
+# They keep 0.75 um off the line, because the slices' clock pins stand on it:
+# straps 0.35 um off it covered the M7 tracks above the pins, and global
+# routing overflowed there. The straps stay at 0.544 um, the widest that the
+# M7 width table allows.
 set dbu          [[ord::get_db_block] getDbUnitsPerMicron]
 set pin_box      [[lindex [[[slice_master] findMTerm VDD] getMPins] 0] getBBox]
 set pin_middle   [expr {[lindex [slice_origin 0] 0] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set core_x       [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
 set strap_width  0.544
-set strap_step   0.700
+set strap_step   0.750
 set strap_pitch  5.400
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
-foreach net {VDD VDD VSS VSS} step {-0.5 -1.5 0.5 1.5} {
+foreach net {VDD VDD VSS VSS} step {-1 -2 1 2} {
   set centre [expr {$pin_middle + $step * $strap_step}]
   set offset [expr {fmod($centre - $strap_width / 2 - $core_x + 2 * $strap_pitch, $strap_pitch)}]
   add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $strap_pitch -offset $offset -nets $net
