@@ -12,7 +12,9 @@ minutes). The engine takes each slice's power from the slice's own run, so
 the slice is signed off first. Both runs used the functional and shift modes
 of the configuration. The flat timing of run R06, the scan shift and
 four-state reset simulations (``make dft``) and the floorplan and scan
-targets (``make final-checks``) ran on the same layouts.
+targets (``make final-checks``) ran on the same layouts. The layouts are
+those of commit 0c59720. The slice was signed off on 40ea897, and the later
+commits did not change it.
 
 2. Verdicts
 ===========
@@ -57,36 +59,36 @@ Both levels gave SIGNOFF PASS. The verdict lines of the slice were::
 
 The verdict lines of the engine were::
 
+  N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
-  N/A   rebuilt      no [[rebuilt]] view is listed
-  PASS  size         2 of 2 items passed, 23 s
-  PASS  structure    6 of 6 items passed, 24 s
+  PASS  size         2 of 2 items passed, 24 s
+  PASS  structure    6 of 6 items passed, 28 s
+  PASS  design       14 of 14 items passed, 51 s
   N/A   antenna      the kit has no antenna rules
-  PASS  design       14 of 14 items passed, 58 s
-  PASS  rtl          6 of 6 items passed, 80 s
-  PASS  placement    4 of 4 items passed, 96 s
-  PASS  bench        16 of 16 items passed, 124 s
-  PASS  equiv        6 of 6 items passed, 124 s
-  PASS  coverage     3 of 3 items passed, 126 s
-  PASS  crossings    8 of 8 items passed, 129 s
-  PASS  electrical   13 of 13 items passed, 137 s
-  PASS  parasitics   3 of 3 items passed, 138 s
-  PASS  corners      11 of 11 items passed, 138 s
-  PASS  slack        48 of 48 items passed, 138 s
-  PASS  power        4 of 4 items passed, 195 s
-  PASS  grid         7 of 7 items passed, 244 s
-  PASS  lvs          7 of 7 items passed, 277 s
-  PASS  clocks       16 of 16 items passed, 294 s
-  PASS  constrained  19 of 19 items passed, 294 s
-  PASS  exceptions   3 of 3 items passed, 294 s
-  PASS  sdc          21 of 21 items passed, 295 s
-  PASS  macros       7 of 7 items passed, 332 s
-  PASS  routing      6 of 6 items passed, 414 s
-  PASS  gatesim      24 of 24 items passed, 430 s
-  PASS  ir           2 of 2 items passed, 448 s
-  PASS  mutants      2 of 2 items passed, 637 s
-  PASS  drc          3 of 3 items passed, 974 s
+  PASS  equiv        6 of 6 items passed, 58 s
+  PASS  rtl          6 of 6 items passed, 103 s
+  PASS  crossings    8 of 8 items passed, 138 s
+  PASS  placement    4 of 4 items passed, 142 s
+  PASS  coverage     3 of 3 items passed, 144 s
+  PASS  parasitics   3 of 3 items passed, 178 s
+  PASS  electrical   13 of 13 items passed, 180 s
+  PASS  slack        48 of 48 items passed, 181 s
+  PASS  bench        16 of 16 items passed, 181 s
+  PASS  corners      11 of 11 items passed, 185 s
+  PASS  grid         7 of 7 items passed, 227 s
+  PASS  power        4 of 4 items passed, 252 s
+  PASS  macros       7 of 7 items passed, 281 s
+  PASS  gatesim      24 of 24 items passed, 307 s
+  PASS  lvs          7 of 7 items passed, 313 s
+  PASS  constrained  19 of 19 items passed, 340 s
+  PASS  exceptions   3 of 3 items passed, 340 s
+  PASS  clocks       16 of 16 items passed, 340 s
+  PASS  sdc          21 of 21 items passed, 341 s
+  PASS  ir           2 of 2 items passed, 523 s
+  PASS  routing      6 of 6 items passed, 607 s
+  PASS  mutants      2 of 2 items passed, 768 s
+  PASS  drc          3 of 3 items passed, 1154 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        2 of 2 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -106,23 +108,26 @@ with extracted wires, propagated clocks and 5% OCV, worst over both modes.
 =============================  ==============  ==============
 Figure                         agg_slice       agg_engine
 =============================  ==============  ==============
-Worst setup slack, SS          +51.2 ps        +182.2 ps
-Worst hold slack, FF           +8.6 ps         +2.2 ps
-Clock skew                     19.9 ps         45.5 ps
-Port skew                      6.3 ps          24.3 ps
+Worst setup slack, SS          +51.2 ps        +100.0 ps
+Worst hold slack, FF           +8.6 ps         +7.3 ps
+Clock skew                     19.9 ps         30.7 ps
+Port skew                      6.3 ps          14.1 ps
 Router violations              0               0
 DRC beyond the stock rules     0               0
-Placed cells                   7,362           20,830 (58,641 with
+Placed cells                   7,362           20,913 (58,641 with
                                                the slices)
 Utilization                    57.7%           68.4%
 Power at TT (estimate)         56.1 mW         455.6 mW
-Static IR drop                 0.26%           2.19%
+Static IR drop                 0.26%           2.47%
 Mutants caught                 30 of 30        29 of 30
 Line and branch coverage       100%            100%
 =============================  ==============  ==============
 
-The engine's hold slack of +2.2 ps is at FF. Flat timing of the same
-layouts (run R06) reads +6.7 ps there for the whole design.
+The engine's IR drop of 2.47% leaves 0.03 points to its 2.5% share, and
+the two levels together drop 2.73% against the 3% of the requirements. An
+earlier layout, with the M7 straps 0.35 um off the slices' middle line,
+dropped 2.19% and overflowed global routing at the slice clock pins (run
+R05); it signed off with setup +182.2 ps and hold +2.2 ps.
 
 4. Own checks
 =============
@@ -151,12 +156,11 @@ levels. Each was run once on a bad input, and failed:
 5. Clean checkout
 =================
 
-``make signoff`` was then run on a fresh clone of commit 19f4695, whose
-layout scripts and constraints are those of f93eb08, with an empty build
-folder and an empty HOME. It rebuilt both levels from synthesis to GDS and
-views, ran both sign-offs without ``--record``, and then the floorplan
-targets, the bump sources, the scan and reset simulations and flat timing.
-It took 28 minutes and ended with ``signoff: every step passed``::
+``make signoff`` was then run on a fresh clone of commit 0c59720, with an
+empty build folder and an empty HOME. It rebuilt both levels from synthesis
+to GDS and views, ran both sign-offs without ``--record``, and then the
+floorplan targets, the bump sources, the scan and reset simulations and flat
+timing. It took 30 minutes and ended with ``signoff: every step passed``::
 
   PASS  record       15 of 15 items passed, 0 s
   SIGNOFF PASS agg_slice: 28 passed; not applicable: lock, frozen, antenna,

@@ -15,8 +15,8 @@ R02    a8d73df    ``agg_slice``   detailed placement   +70.6     0      -1.1    
 R03    1484b3e    ``agg_engine``  detailed placement   +178.2    0      +6.2     --        --     54,098
 R04    47ffc60    ``agg_slice``   GDS, signed off      +54.2     0      +10.3    0         0      3,283
 R05    --         ``agg_engine``  GDS, first sign-off  +93.0     0      +9.0     --        0      54,235
-R06    c015b00    both            flat timing, routed  +40.1     0      +6.7     --        --     --
+R06    0c59720    both            flat timing, routed  +40.1     0      +7.6     --        --     --
 R07    40ea897    ``agg_slice``   GDS, second budget   +51.2     0      +8.6     0         0      3,238
-R08    f93eb08    ``agg_slice``   GDS, signed off      +51.2     0      +8.6     0         0      3,238
-R08    f93eb08    ``agg_engine``  GDS, signed off      +182.2    0      +2.2     5         0      54,228
+R08    0c59720    ``agg_slice``   GDS, signed off      +51.2     0      +8.6     0         0      3,238
+R08    0c59720    ``agg_engine``  GDS, signed off      +100.0    0      +7.3     0         0      54,225
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========

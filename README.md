@@ -12,11 +12,11 @@ the configuration ring.
 <img src="doc/images/agg_engine_routed.png" alt="agg_engine routed" height="360">
 
 Both levels are routed to GDS from committed scripts, and both gave SIGNOFF
-PASS in their whole sign-off (run R08, commit f93eb08), with the project's
+PASS in their whole sign-off (run R08, commit 0c59720), with the project's
 own checks (flat timing, scan shift, four-state reset, floorplan targets)
 passing on the same layouts. `make signoff` on a fresh clone rebuilt both
-levels and repeated both verdicts and every own check in 28 minutes (run
-R08, commit 19f4695).
+levels and repeated both verdicts and every own check in 30 minutes (run
+R08, commit 0c59720).
 
 RTL freeze: the RTL is frozen at commit a8a7f85, the last commit that
 changed `rtl/`. A later change of the RTL needs a reason from a report, a
@@ -29,21 +29,22 @@ of its files.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +51.2 ps, hold +8.6 ps at FF | R08, f93eb08 |
-| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +182.2 ps, hold +2.2 ps at FF | R08, f93eb08 |
-| Flat timing, both levels, SS and FF, both modes | every boundary slack positive | worst boundary hold +15.3 ps, setup +322.2 ps; whole-design WNS +40.1 ps | R06, f93eb08 |
-| Clock spread between slices | below 15 ps | 3.5 ps at the pins, 3.7 ps between register means (SS) | R06, f93eb08 |
+| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +51.2 ps, hold +8.6 ps at FF | R08, 0c59720 |
+| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +100.0 ps, hold +7.3 ps at FF | R08, 0c59720 |
+| Flat timing, both levels, SS and FF, both modes | every boundary slack positive | worst boundary hold +14.4 ps, setup +338.9 ps; whole-design WNS +40.1 ps | R06, 0c59720 |
+| Clock spread between slices | below 15 ps | 3.7 ps at the pins, 3.9 ps between register means (SS) | R06, 0c59720 |
 | Throughput | 1.0 flit per cycle | 1.000 | engine bench `+test=workload` |
 | Latency, slice port to port | at most 7 cycles | 6 | slice bench `+test=workload` |
 | Latency, engine pin to pin | at most 14 cycles | 11 | engine bench `+test=workload` |
-| Slice outline | about 2.5 to 1, 53% | 2.51 to 1, 57.7% routed | R08, f93eb08 |
-| Channels between slices | at most 12 um | 10.83 um | R08, f93eb08 |
-| SLVT share | at most 32% | 0% at both levels | R08, f93eb08 |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.19% | R08, f93eb08 |
-| Power at TT (estimate) | -- | slice 56.1 mW, engine 455.6 mW with its slices | R08, f93eb08 |
+| Slice outline | about 2.5 to 1, 53% | 2.51 to 1, 57.7% routed | R08, 0c59720 |
+| Global-route overflow | none | 0 gcell edges at both levels | R05, R07, 0c59720 |
+| Channels between slices | at most 12 um | 10.83 um | R08, 0c59720 |
+| SLVT share | at most 32% | 0% at both levels | R08, 0c59720 |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.47%, 2.73% in all | R08, 0c59720 |
+| Power at TT (estimate) | -- | slice 56.1 mW, engine 455.5 mW with its slices | R08, 0c59720 |
 | Mutants | 26 of 30 | slice 30 of 30, engine 29 of 30 | CI, 92bc351 |
 | Coverage, lines and branches | 90% | 100% at both levels | CI, 92bc351 |
-| Cells, slice / engine's own | 46,000 / 34,000 settings (x1.5) | 5,696 / 13,124 at synthesis | R08, f93eb08 |
+| Cells, slice / engine's own | 46,000 / 34,000 settings (x1.5) | 5,696 / 13,124 at synthesis | R08, 0c59720 |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
@@ -60,10 +61,8 @@ and the whole sign-off of both levels (SIGNOFF PASS, run R08).
 
 Open or weak:
 
-- Global routing of the engine ends with 5 gcell edges one or two tracks
-  over capacity, at the slices' clock pins; detailed routing leaves no
-  violation (run R05).
-- The engine's hold slack is +2.2 ps at FF in sign-off (+6.7 ps flat).
+- The engine's IR drop of 2.47% is within 0.03 points of its 2.5% share
+  (run R08).
 - The engine's scan chains are uneven, 1,484 to 2,325 flops, because each
   takes the engine flops nearest its slice.
 - Power and IR drop are estimates. Each macro counts at its Liberty power
