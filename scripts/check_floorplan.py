@@ -25,7 +25,7 @@ ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 TARGETS = {
     "agg_slice": {
         "aspect": (2.25, 2.75),
-        "utilization_cap": 65.0,
+        "utilization": (52.0, 54.0),
         "sides": {
             "west": ["req_*", "core_rst_n"],
             "east": ["rsp_*"],
@@ -37,6 +37,7 @@ TARGETS = {
     },
     "agg_engine": {
         "aspect": None,
+        "utilization": None,
         "utilization_cap": 80.0,
         "sides": {
             "west": ["in_*", "core_clk", "core_rst_n"],
@@ -169,11 +170,15 @@ def check_utilization(report, design, sizes, settings, target):
             continue
         cell_area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * cell_area / (width * height)
-    floor = float(settings.get("CORE_UTILIZATION", "0"))
     report.item("lef", not missing, f"{len(missing)} masters without a LEF size" + (f": {sorted(missing)[:5]}" if missing else ""))
-    report.item("utilization", floor <= utilization <= target["utilization_cap"],
-                f"{utilization:.1f}% placed in a {width:.1f} x {height:.1f} um core "
-                f"(floorplan {floor:.0f}%, cap {target['utilization_cap']:.0f}%)")
+    shape = f"{utilization:.1f}% placed in a {width:.1f} x {height:.1f} um core"
+    if target["utilization"]:
+        low, high = target["utilization"]
+        report.item("utilization", low <= utilization <= high, f"{shape} (target {low:.0f}% to {high:.0f}%)")
+    else:
+        floor = float(settings.get("CORE_UTILIZATION", "0"))
+        report.item("utilization", floor <= utilization <= target["utilization_cap"],
+                    f"{shape} (floorplan {floor:.0f}%, cap {target['utilization_cap']:.0f}%)")
     if target["aspect"]:
         low, high = target["aspect"]
         report.item("aspect", low <= width / height <= high, f"{width / height:.2f} to 1 (target {low} to {high})")

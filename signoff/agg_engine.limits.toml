@@ -1,7 +1,7 @@
 # Mapocho-AGG engine top: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 26000
 
 [limits]
 ir_drop_pct = 2.5

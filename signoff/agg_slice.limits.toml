@@ -1,7 +1,7 @@
 # Mapocho-AGG slice: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 12000
 
 [limits]
 ir_drop_pct = 0.5
@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.040]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline that 53% utilization of the placed design gives, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 6650
+max = 6950

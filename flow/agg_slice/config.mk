@@ -47,10 +47,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Height to width 0.4 gives the 2.5 to 1 rectangle.
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.4
-export CORE_MARGIN       = 2
+# Sized from the placed design, with room for the hold buffers that the
+# clock tree stage adds: 2,294 sites by 184 rows, 2.49 to 1, inside margins
+# of about 2 um. The height is 25 steps of the engine's 2.16 um slice grid.
+export CORE_AREA = 2.052 2.16 125.928 51.84
+export DIE_AREA  = 0 0 127.98 54.0
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
