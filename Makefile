@@ -222,9 +222,10 @@ ENGINE_LEFS = $(SLICE_LEFS) $(SLICE_VIEWS)/agg_slice.lef
 engine-synth: $(ENGINE_WORK)/synth/agg_engine.v
 engine-place: $(ENGINE_RESULTS)/3_place.def
 
-engine-check: $(ENGINE_RESULTS)/3_place.def
+engine-check: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/3_place.def \
-	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS))
+	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
+	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def
 
 engine-picture: $(ENGINE_RESULTS)/3_place.def
 	PICTURE_RESOLUTION=0.35 PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/3_place.def \
@@ -348,7 +349,8 @@ final-checks: $(SLICE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/6_final.def \
 	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/6_final.def \
-	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) || status=1; \
+	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
+	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def || status=1; \
 	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
 	exit $$status
 

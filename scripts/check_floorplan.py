@@ -33,7 +33,8 @@ TARGETS = {
         },
         "centred": ["core_clk"],
         "chains": 4,
-        "balanced": True,
+        "balanced": 4,
+        "spread_max": 1,
     },
     "agg_engine": {
         "aspect": None,
@@ -47,7 +48,8 @@ TARGETS = {
         },
         "centred": [],
         "chains": 9,
-        "balanced": False,
+        "balanced": 8,
+        "deviation_max": 5.0,
         "channel_max_um": 12.0,
     },
 }
@@ -138,6 +140,12 @@ class Report:
 
     def item(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+class QuietReport(Report):
+    def item(self, name, passed, detail):
         if not passed:
             self.failures += 1
 
@@ -353,6 +361,7 @@ def check_chains(report, design, target):
 
     ports = sorted((pin for pin in design["pins"] if pin.startswith("scan_in")),
                    key=lambda name: int(re.search(r"\d+", name).group()))
+    block_chains = target.get("block_chains", {})
     seen = set()
     lengths = []
     problems = []
@@ -368,6 +377,12 @@ def check_chains(report, design, target):
                     problems.append(f"{inst}/{pin} is in two chains")
                     break
                 seen.add(stop[1])
+                inner = block_chains.get(components[inst][0], ())
+                position = int(re.search(r"\d+", pin).group())
+                if position >= len(inner):
+                    problems.append(f"no length known for {inst}/{pin}")
+                else:
+                    count += inner[position]
                 output = net_of.get((inst, pin.replace("scan_in", "scan_out")))
                 stop = next_stop(output) if output else ("none", f"{inst}/{pin}")
                 continue
@@ -391,12 +406,27 @@ def check_chains(report, design, target):
         problems.append(f"{len(plain)} flops without scan")
     if len(ports) != target["chains"]:
         problems.append(f"{len(ports)} chains, {target['chains']} wanted")
-    if target["balanced"] and lengths and max(lengths) - min(lengths) > 1:
-        problems.append(f"chain lengths {min(lengths)} to {max(lengths)}")
-    report.item("scan chains", not problems,
-                f"{len(ports)} chains of {', '.join(map(str, lengths))} flops, {len(flops)} scan flops"
-                + (f", {len(unscannable)} flops with asynchronous reset left out" if unscannable else "")
-                if not problems else "; ".join(problems[:4]))
+    summary = (f"{len(ports)} chains of {', '.join(map(str, lengths))} flops"
+               + (", block flops included" if block_chains else "") + f"; {len(flops)} scan flops"
+               + (f", {len(unscannable)} flops with asynchronous reset left out" if unscannable else ""))
+    report.item("scan chains", not problems, summary + "".join(f"; {problem}" for problem in problems[:4]))
+
+    balanced = lengths[:target["balanced"]]
+    span = f"chains 0 to {target['balanced'] - 1}"
+    if len(balanced) < target["balanced"] or not min(balanced):
+        report.item("chain balance", False,
+                    f"{span} wanted, {len(balanced)} found, shortest {min(balanced, default=0)}")
+    elif "spread_max" in target:
+        spread = max(balanced) - min(balanced)
+        report.item("chain balance", spread <= target["spread_max"],
+                    f"{span} of {min(balanced)} to {max(balanced)} flops (limit {target['spread_max']} apart)")
+    else:
+        mean = sum(balanced) / len(balanced)
+        deviation = 100.0 * max(abs(length - mean) for length in balanced) / mean
+        report.item("chain balance", deviation <= target["deviation_max"],
+                    f"{span} of {min(balanced)} to {max(balanced)} flops, up to {deviation:.1f}% from their mean "
+                    f"of {mean:.1f} (limit {target['deviation_max']:.0f}%)")
+    return lengths
 
 
 # ----------------------------------------------------------------------------
@@ -414,6 +444,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--block-def", action="append", default=[], metavar="MASTER=DEF",
+                        help="routed DEF of a hardened block, whose own chains count into the engine's")
     arguments = parser.parse_args()
 
     try:
@@ -422,6 +454,14 @@ def main():
         limits = tomllib.loads(Path(arguments.limits).read_text())
         sizes = read_lef_sizes(arguments.lef)
         design = read_def(arguments.def_file)
+        block_chains = {}
+        for entry in arguments.block_def:
+            master, path = entry.split("=", 1)
+            quiet = QuietReport()
+            block_chains[master] = check_chains(quiet, read_def(path), TARGETS[master])
+            if quiet.failures:
+                raise ValueError(f"the chains of {master} in {path} do not trace")
+        target = dict(target, block_chains=block_chains)
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"FAIL  input            {error}")
         return 1

@@ -3,8 +3,8 @@
 # ============================================================================
 # A first placement gives the flop locations. Chains 0 to 7 run on core_clk:
 # chain k enters the first chain of slice k from scan_in[k], and from the
-# slice's fourth chain runs through the engine's flops nearest slice k in
-# height to scan_out[k]. Chain 8 takes the ring_clk flops from scan_in[8] to
+# slice's fourth chain runs through its share of the engine's core_clk flops
+# to scan_out[k]. Chain 8 takes the ring_clk flops from scan_in[8] to
 # scan_out[8]. Each next flop is the nearest one left, and a synchronizer's
 # second stage always follows its first, so that no first stage ends a chain
 # or feeds any flop but its own second stage. QN of each flop feeds SI of the
@@ -61,12 +61,21 @@ proc remove_tie {net} {
   odb::dbNet_destroy $net
 }
 
+# Name of a synchronizer's second stage, given its first
+proc second_stage {flop} {
+  if {[regexp {^(.*_sync\.stage)1(.*)$} [$flop getName] -> head tail]} {
+    return "${head}2$tail"
+  }
+  return ""
+}
+
 # Nearest neighbour order from a start point; a first stage brings its second
 proc chain_order {flops start} {
   set second {}
   foreach flop $flops {
-    if {[regexp {^(.*_sync\.stage)1(.*)$} [$flop getName] -> head tail]} {
-      dict set second [$flop getName] "${head}2$tail"
+    set name [second_stage $flop]
+    if {$name ne ""} {
+      dict set second [$flop getName] $name
     }
   }
   set followers [dict values $second]
@@ -113,16 +122,10 @@ proc thread_chain {net order} {
 }
 
 # ----------------------------------------------------------------------------
-# Flops by clock and slice
+# Flops by clock
 # ----------------------------------------------------------------------------
-set slices [slice_instances]
-set centres {}
-foreach slice $slices {
-  lappend centres [lindex [centre_of $slice] 1]
-  set core_flops([$slice getName]) {}
-}
-
 set ring_flops {}
+set core_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -131,17 +134,57 @@ foreach inst [$block getInsts] {
   if {$clock eq "ring_clk"} {
     lappend ring_flops $inst
   } elseif {$clock eq "core_clk"} {
-    set y [lindex [centre_of $inst] 1]
-    set nearest 0
-    for {set index 1} {$index < [llength $centres]} {incr index} {
-      if {abs($y - [lindex $centres $index]) < abs($y - [lindex $centres $nearest])} {
-        set nearest $index
-      }
-    }
-    lappend core_flops([[lindex $slices $nearest] getName]) $inst
+    lappend core_flops $inst
   } else {
     utl::error FLW 912 "Scan flop [$inst getName] has no clock port behind it"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Core flops shared out by height
+# ----------------------------------------------------------------------------
+# The slot state and dispatch crowd the middle of the column, so the flops
+# nearest each slice would make the middle chains the longest. The flops are
+# sorted by height instead and cut into equal shares, and chain k takes the
+# k-th share from the bottom. The slices are alike, so the chains come out of
+# equal length. A second stage counts with its first, so a share can hold one
+# flop more than another.
+set followers {}
+foreach flop $core_flops {
+  set name [second_stage $flop]
+  if {$name ne ""} {
+    lappend followers $name
+  }
+}
+
+set units {}
+foreach flop $core_flops {
+  if {[$flop getName] in $followers} {
+    continue
+  }
+  set members [list $flop]
+  set name [second_stage $flop]
+  if {$name ne ""} {
+    set follower [$block findInst $name]
+    if {$follower eq "NULL"} {
+      utl::error FLW 916 "Synchronizer stage [$flop getName] has no second stage $name"
+    }
+    lappend members $follower
+  }
+  lappend units [list [lindex [centre_of $flop] 1] $members]
+}
+
+set slices [slice_instances]
+foreach slice $slices {
+  set share([$slice getName]) {}
+}
+set total [llength $core_flops]
+set taken 0
+foreach unit [lsort -integer -index 0 $units] {
+  set members [lindex $unit 1]
+  set slice [lindex $slices [expr {$taken * [llength $slices] / $total}]]
+  lappend share([$slice getName]) {*}$members
+  incr taken [llength $members]
 }
 
 # ----------------------------------------------------------------------------
@@ -167,7 +210,7 @@ foreach slice $slices {
   $slice_output connect $net
   set box [$slice_output getBBox]
   set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set order [chain_order $core_flops([$slice getName]) $start]
+  set order [chain_order $share([$slice getName]) $start]
   $port connect [thread_chain $net $order]
   utl::info FLW 913 "Scan chain $chain: [$slice getName], then [llength $order] engine flops"
   incr chain
