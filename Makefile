@@ -299,7 +299,7 @@ engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
 # netlists and extracted parasitics of the slice and the engine. They are
 # not rebuilt here: the script fails on any that is missing.
 STA      ?= sta
-FLAT_DIR  = build/flat
+FLAT_DIR ?= build/flat
 FLAT_RUNS = SS_func SS_shift FF_func FF_shift
 
 FLAT_SLICE_NETLIST  ?= $(SLICE_ROUTED_VIEWS)/agg_slice.v
@@ -328,14 +328,21 @@ $(FLAT_DIR)/table_%.txt: FORCE
 	  || { grep -E '^Error' $(FLAT_DIR)/flat_$*.log | tail -n 5; echo "flat: $* did not run"; exit 1; }
 	test -s $@
 
-$(FLAT_DIR)/summary.txt: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/table_$(run).txt)
+FLAT_TABLES = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/table_$(run).txt)
+
+$(FLAT_DIR)/summary.txt: $(FLAT_TABLES)
 	cat $^ > $@
 
-# Fails when any boundary path of a slice misses or is not timed
-.PHONY: flat
+# Fails when any boundary path of a slice misses or is not timed, after
+# writing the hand-off report and the port arrival table
+.PHONY: flat port-arrivals
 flat: $(FLAT_DIR)/summary.txt
 	@cat $<
-	@! grep -q '^boundary .*FAIL' $<
+	$(PYTHON) scripts/flat_reports.py --handoff $(FLAT_DIR)/handoff.txt \
+	  --arrivals $(FLAT_DIR)/port_arrivals.txt $(FLAT_TABLES)
+
+port-arrivals: $(FLAT_DIR)/summary.txt
+	$(PYTHON) scripts/flat_reports.py --arrivals $(FLAT_DIR)/port_arrivals.txt $(FLAT_TABLES)
 
 # ----------------------------------------------------------------------------
 # Final layout checks

@@ -12,9 +12,13 @@ arrival at the last point on the driving side of the boundary was taken from
 the timer and referred to the mean register clock arrival of
 ``at_mean_arrival``, late at SS for setup and early at FF for hold. For the
 ``rsp_`` paths, the part outside the slice was taken as what the boundary
-arrival may be before the capture register misses. The reading ran in sta
-with the flat script's set-up and was not kept as a script, since the
-budgets are revised once.
+arrival may be before the capture register misses. The reading first ran
+by hand in sta with the flat script's set-up. It is now written as a script
+(``make port-arrivals``, ``scripts/flat_reports.py`` over the tables of
+``scripts/flat_timing.tcl``), which writes every slice port of every
+instance beside its first and second budget. Its table on the layouts of
+commit 0c59720, the layouts of run R06, is kept as
+``runs/r07_port_arrivals.txt``.
 
 2. Measured
 ===========
@@ -30,6 +34,11 @@ Figure                     SS          FF          First budget
 ``rsp_`` outside, max      0.419       0.239       0.50 max
 ``rsp_`` outside, min      -0.210      -0.100      0.00 min
 =========================  ==========  ==========  =====================
+
+The script reads the same layouts as the hand reading, and gives the latest
+``req_`` arrival as 0.246 ns at SS and the earliest as 0.041 ns at FF, against
+0.260 and 0.043 ns by hand. The ``rsp_`` outside part is 0.385 ns at most at
+SS and -0.036 ns at least at FF.
 
 The engine launches ``req_`` as early as 43 ps after the mean arrival at FF,
 7 ps earlier than the first minimum, while the slice had been closed for hold
@@ -52,10 +61,23 @@ Ports     Constraint    Max             Min             Reason
                                                         measured 0.043 ns;
                                                         maximum 90 ps above
                                                         the measured 0.26 ns
-``rsp_``  Output delay  0.50            0.00            Measured inside it
+``rsp_``  Output delay  0.50            0.00            Unchanged
 ========  ============  ==============  ==============  =====================
 
 ``core_rst_n`` and the scan ports keep the first set.
+
+The ``rsp_`` minimum of 0.00 ns was kept in the belief that the measured
+outside minimum lay inside it. It does not. A minimum output delay below
+zero asks for more hold at the port, so the outside minimum of -0.10 ns by
+hand, and -0.036 ns by the script, is stricter than the budget by 36 to
+100 ps. The slice was therefore closed for hold at ``rsp_`` against a looser
+bound than the engine puts on it, and the boundary holds only because the
+slice's own clock to output delay covers it. Flat timing shows the ``rsp_``
+hold slack of every instance at +20 ps or more (run R06), so the single
+revision stands and the gap is listed as a weakness. The script's table also
+flags the ``core_rst_n`` minimum (0.039 ns against 0.05 ns), the functional
+``scan_in`` bounds and the shift ``scan_in`` maximum (up to 4.53 ns against
+4.0 ns). None of these boundaries fails in flat timing.
 
 4. Result
 =========
@@ -80,5 +102,6 @@ Flat timing with the second set is in run R06.
 5. Not checked
 ==============
 
-The second set was not tried against a later change of the engine. The
-``rsp_`` budgets and the reset and scan ports were not revised.
+The ``rsp_`` budgets and the reset and scan ports were not revised, so the
+flagged rows of the table above stand, with positive flat slack at every
+flagged boundary.

@@ -194,26 +194,35 @@ proc untimed_registers {pins} {
   dict size $untimed
 }
 
-set columns {req_setup req_hold rsp_setup rsp_hold other_setup other_hold inside_setup inside_hold}
+set groups  {req rsp reset scan_in scan_out}
+set columns {}
+foreach group [concat $groups inside] {
+  lappend columns ${group}_setup ${group}_hold
+}
 set failures {}
 set boundary_worst {}
 
-foreach slice $slices {
-  set request  [get_pins $slice/req_*]
-  set response [get_pins $slice/rsp_*]
-  set other    [get_pins [list $slice/core_rst_n $slice/scan_in* $slice/scan_out*]]
+# In shift mode the timer passes no clock edge through a clock gate whose
+# test enable is held at 1, which leaves the last register of every chain
+# without a clock, so scan_out alone may be untimed there.
+set required [expr {$mode eq "shift" ? {req rsp reset scan_in} : $groups}]
 
+foreach slice $slices {
   # Every request path ends in the slice, and naming its endpoints speeds the search
-  set searches [list req [list -through $request -to [dict get $data_pins $slice]] \
-                     rsp [list -through $response] other [list -through $other]]
-  foreach {column search} $searches {
+  set searches [list \
+    req      [list -through [get_pins $slice/req_*] -to [dict get $data_pins $slice]] \
+    rsp      [list -through [get_pins $slice/rsp_*]] \
+    reset    [list -through [get_pins $slice/core_rst_n]] \
+    scan_in  [list -through [get_pins $slice/scan_in*]] \
+    scan_out [list -through [get_pins $slice/scan_out*]]]
+  foreach {group search} $searches {
     foreach {check side} {setup max hold min} {
       set result [worst_through $side {*}$search]
-      dict set slack $slice ${column}_$check [lindex $result 0]
-      if {$column in {req rsp} && ![llength $result]} {
-        lappend failures "$slice $column $check: no timed path"
+      dict set slack $slice ${group}_$check [lindex $result 0]
+      if {![llength $result] && $group in $required} {
+        lappend failures "$slice $group $check: no timed path"
       } elseif {[llength $result] && [lindex $result 0] < 0} {
-        lappend failures "$slice $column $check [ps [lindex $result 0]] ps"
+        lappend failures "$slice $group $check [ps [lindex $result 0]] ps"
       }
       if {[llength $result] && ([dict_value $boundary_worst $check] eq ""
           || [lindex $result 0] < [lindex [dict get $boundary_worst $check] 0])} {
@@ -235,21 +244,21 @@ foreach slice $slices {
 }
 
 write_report ""
-write_report "Boundary slack (ps): req is engine to slice through req_*, rsp is slice to engine"
-write_report "through rsp_*, other is core_rst_n and the scan ports, inside is within the slice."
-write_report "Untimed counts the registers next to the slice's ports that no clock edge reaches."
+write_report "Boundary slack (ps) through each group of slice ports: req_*, rsp_*, core_rst_n,"
+write_report "scan_in* and scan_out*. Inside is within the slice. Untimed counts the registers"
+write_report "next to the slice's ports that no clock edge reaches."
 write_report ""
 set heading [format "  %-10s" instance]
 foreach column [concat $columns untimed] {
-  append heading [format " %12s" $column]
+  append heading [format " %14s" $column]
 }
 set rows {}
 foreach slice $slices {
   set line [format "  %-10s" $slice]
   foreach column $columns {
-    append line [format " %12s" [ps [dict get $slack $slice $column]]]
+    append line [format " %14s" [ps [dict get $slack $slice $column]]]
   }
-  append line [format " %12d" [dict get $slack $slice untimed]]
+  append line [format " %14d" [dict get $slack $slice untimed]]
   lappend rows $line
 }
 write_report $heading
@@ -303,16 +312,19 @@ write_report ""
 write_report "Clock arrival (ps, rising edge of core_clk) at the slice clock pin and at the"
 write_report "registers of each slice and of the engine. Untimed registers get no edge."
 write_report ""
-write_report [format "  %-10s %9s %9s %10s %10s %9s %9s %9s %8s" instance \
+set clock_heading [format "  %-10s %9s %9s %10s %10s %9s %9s %9s %8s" instance \
   pin_early pin_late regs_early regs_late regs_min regs_max registers untimed]
+set clock_rows {}
 foreach name [concat $slices engine] {
   set values [dict get $arrivals $name]
-  write_report [format "  %-10s %9s %9s %10s %10s %9s %9s %9d %8d" $name \
+  lappend clock_rows [format "  %-10s %9s %9s %10s %10s %9s %9s %9d %8d" $name \
     [ps [dict_value $values pin_early]] [ps [dict_value $values pin_late]] \
     [ps [dict get $values early_mean]] [ps [dict get $values late_mean]] \
     [ps [dict get $values late_min]] [ps [dict get $values late_max]] \
     [dict get $values registers] [dict get $values untimed]]
 }
+write_report $clock_heading
+write_report [join $clock_rows "\n"]
 
 proc spread {values} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
@@ -329,6 +341,218 @@ write_report [format "  %-48s %8s ps" "Spread of mean late arrival at slice regi
 write_report [format "  %-48s %8s ps" "Range of late arrival over all slice registers" [ps $register_range]]
 
 # ----------------------------------------------------------------------------
+# Port arrivals of each slice
+# ----------------------------------------------------------------------------
+# Each slice port is read as the slice's own budgets count it, from the mean
+# register arrival of that slice, late for max and early for min. An input
+# is read at the driver of its net outside the slice. An output is given as
+# the output delay at which the slice alone would see the required time that
+# the flat design puts on the output's driver.
+
+proc timed_value {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e9} { return "" }
+  return $value
+}
+
+# Leaf pins of one direction on the net inside a slice pin
+proc near_pins {pin direction} {
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {$net eq ""} {
+    error "flat_timing: no net inside [get_full_name $pin]"
+  }
+  set found {}
+  foreach other [get_pins -of_objects $net] {
+    if {![get_property $other is_hierarchical] && [get_property $other direction] eq $direction} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+# Leaf pins of one direction outside a slice pin. A scan chain leaves a
+# slice and enters it again at the next scan_in, so pins of slices on the
+# same net are followed inside.
+proc far_pins {pin direction} {
+  set name [get_full_name $pin]
+  set found {}
+  foreach net [get_nets -of_objects $pin] {
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      error "flat_timing: $name is wired straight to a port of the engine"
+    }
+    foreach other [get_pins -of_objects $net] {
+      if {[get_full_name $other] eq $name || [get_property $other direction] ne $direction} continue
+      if {[get_property $other is_hierarchical]} {
+        lappend found {*}[near_pins $other $direction]
+      } else {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+proc only_pin {pins what} {
+  if {[llength $pins] != 1} {
+    error "flat_timing: $what has [llength $pins] drivers"
+  }
+  lindex $pins 0
+}
+
+# Capture edge time and clock uncertainty of a path, read from its report
+# because the timer has no query for either
+proc capture_terms {terms side} {
+  set text [captured { report_checks {*}$terms -path_delay $side -format full -digits 3 }]
+  foreach line [split $text "\n"] {
+    regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock (\S+) \((?:rise|fall) edge\)\s*$} $line -> time clock
+    regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock uncertainty\s*$} $line -> uncertainty
+  }
+  if {![info exists clock] || ![info exists uncertainty]} {
+    error "flat_timing: no capture edge or clock uncertainty in the $side path of a slice output"
+  }
+  if {$clock ne "core_clk"} {
+    error "flat_timing: a $side path of a slice output is captured by $clock"
+  }
+  list $time $uncertainty
+}
+
+# Latest and earliest arrival of an input bit at its driver, empty if none
+proc input_arrival {driver} {
+  set late  [lsearch -all -inline -not [lmap rf {rise fall} { timed_value $driver arrival_max_$rf }] {}]
+  set early [lsearch -all -inline -not [lmap rf {rise fall} { timed_value $driver arrival_min_$rf }] {}]
+  list [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}] \
+       [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : ""}]
+}
+
+# Setup and hold required time at the driver of an output bit, each as
+# {required search}, from the worst path of each edge through the pins
+# beyond the port. Naming the endpoints keeps the search short.
+proc output_required {pin} {
+  set driver [get_full_name [only_pin [near_pins $pin output] [get_full_name $pin]]]
+  set receivers [far_pins $pin input]
+  set endpoints [get_fanout -from $receivers -endpoints_only -flat]
+  set required {max {} min {}}
+  if {![llength $endpoints]} { return $required }
+  foreach rf {rise fall} {
+    set search [list -to $endpoints -${rf}_through $receivers]
+    foreach side {max min} {
+      set ends [find_timing_paths {*}$search -path_delay $side -group_path_count 1]
+      if {![llength $ends]} continue
+      set slack [get_property [lindex $ends 0] slack]
+      set at ""
+      foreach point [get_property [lindex $ends 0] points] {
+        if {[get_full_name [get_property $point pin]] eq $driver} { set at [get_property $point arrival] }
+      }
+      if {$at eq ""} {
+        error "flat_timing: the $side path through [get_full_name $pin] misses its driver $driver"
+      }
+      set time [expr {$side eq "max" ? $at + $slack : $at - $slack}]
+      set worst [lindex [dict get $required $side] 0]
+      if {$worst eq "" || ($side eq "max" ? $time < $worst : $time > $worst)} {
+        dict set required $side [list $time $search]
+      }
+    }
+  }
+  return $required
+}
+
+# Worst bit of one port of one slice: {max max_bit min min_bit timed constant},
+# outputs as output delay = capture edge + uncertainty + mean arrival - required
+proc port_arrival {slice pins} {
+  set mean [dict create max [dict get $::arrivals $slice late_mean] min [dict get $::arrivals $slice early_mean]]
+  set worst {max {} min {}}
+  set timed 0
+  set constant 0
+
+  foreach pin $pins {
+    set bit [expr {[regexp {(\[\d+\])$} [get_full_name $pin] -> index] ? $index : "-"}]
+    if {[get_property $pin direction] eq "input"} {
+      set driver [only_pin [far_pins $pin output] [get_full_name $pin]]
+      if {[sta::pin_sim_logic_value $driver] in {0 1}} {
+        incr constant
+        continue
+      }
+      lassign [input_arrival $driver] late early
+      set values [dict create max $late min $early]
+    } else {
+      set values [dict create]
+      dict for {side found} [output_required $pin] {
+        if {[llength $found]} {
+          lassign $found required search
+          lassign [capture_terms $search $side] edge uncertainty
+          dict set values $side [expr {$edge + $uncertainty + [dict get $mean $side] - $required}]
+        } else {
+          dict set values $side ""
+        }
+      }
+    }
+    if {[dict get $values max] eq "" && [dict get $values min] eq ""} continue
+    incr timed
+
+    foreach side {max min} {
+      set value [dict get $values $side]
+      if {$value eq ""} continue
+      if {[get_property $pin direction] eq "input"} {
+        set value [expr {$value - [dict get $mean $side]}]
+      }
+      set current [lindex [dict get $worst $side] 0]
+      if {$current eq "" || ($side eq "max" ? $value > $current : $value < $current)} {
+        dict set worst $side [list $value $bit]
+      }
+    }
+  }
+
+  set row {}
+  foreach side {max min} {
+    lassign [dict get $worst $side] value bit
+    lappend row [ps $value] [expr {$value eq "" ? "--" : $bit}]
+  }
+  concat $row $timed $constant
+}
+
+# Ports of the slice by name, inputs first
+proc port_name {pin} {
+  regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] ""
+}
+set inputs  {}
+set outputs {}
+foreach pin [get_pins u_slice_0/*] {
+  if {[port_name $pin] eq "core_clk"} continue
+  if {[get_property $pin direction] eq "input"} {
+    lappend inputs [port_name $pin]
+  } else {
+    lappend outputs [port_name $pin]
+  }
+}
+set ports [concat [lsort -unique $inputs] [lsort -unique $outputs]]
+
+set port_rows {}
+foreach slice $slices {
+  set bits {}
+  foreach pin [get_pins $slice/*] {
+    dict lappend bits [port_name $pin] $pin
+  }
+  foreach port $ports {
+    set pins [dict get $bits $port]
+    set direction [expr {[get_property [lindex $pins 0] direction] eq "input" ? "in" : "out"}]
+    lassign [port_arrival $slice $pins] max max_bit min min_bit timed constant
+    set untimed [expr {[llength $pins] - $timed - $constant}]
+    lappend port_rows [format "  %-10s %-16s %-4s %9s %8s %9s %8s %5d %8d %8d" $slice $port $direction \
+      $max $max_bit $min $min_bit [llength $pins] $untimed $constant]
+  }
+}
+set port_heading [format "  %-10s %-16s %-4s %9s %8s %9s %8s %5s %8s %8s" instance port dir \
+  max max_bit min min_bit bits untimed constant]
+
+write_report ""
+write_report "Port arrivals (ps) from the mean register arrival of each slice, late for max and"
+write_report "early for min. Inputs are read at the driver outside the slice, outputs are the"
+write_report "output delay that the flat required time at the driver stands for."
+write_report ""
+write_report $port_heading
+write_report [join $port_rows "\n"]
+
+# ----------------------------------------------------------------------------
 # Engine's own paths
 # ----------------------------------------------------------------------------
 # Paths that start and end in the engine, at its registers or its ports, and
@@ -338,6 +562,17 @@ set engine_to   [concat [dict get $data_pins engine] [all_outputs]]
 
 set engine_setup [worst_through max -from $engine_from -to $engine_to]
 set engine_hold  [worst_through min -from $engine_from -to $engine_to]
+
+# Five worst endpoints of each check over all path groups
+set engine_rows {}
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $side -from $engine_from -to $engine_to \
+              -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  foreach end [lrange $ends 0 4] {
+    lappend engine_rows [format "  %-5s %9s  %s  %s" $check [ps [get_property $end slack]] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
 
 write_report ""
 write_report "Engine's own worst endpoints"
@@ -376,7 +611,7 @@ foreach result [list [dict_value $boundary_worst setup] [dict_value $boundary_wo
 }
 
 # ----------------------------------------------------------------------------
-# Summary rows
+# Summary table
 # ----------------------------------------------------------------------------
 set status [expr {[llength $failures] ? "FAIL" : "PASS"}]
 write_report ""
@@ -386,8 +621,17 @@ foreach failure $failures {
 }
 
 set untimed_boundary [tcl::mathop::+ {*}[lmap slice $slices { dict get $slack $slice untimed }]]
-set table [concat [list "$corner $mode" $heading] $rows]
-lappend table [format "  engine's own paths: setup %s ps, hold %s ps" [ps [lindex $engine_setup 0]] [ps [lindex $engine_hold 0]]]
+set table [list "$corner $mode"]
+foreach {label name} {slice_netlist FLAT_SLICE_NETLIST slice_spef FLAT_SLICE_SPEF
+                      engine_netlist FLAT_ENGINE_NETLIST engine_spef FLAT_ENGINE_SPEF} {
+  lappend table [format "  source %-15s %s" $label $::env($name)]
+}
+lappend table [format "  source %-15s %s" constraints $sdc]
+lappend table "" "  boundary slack (ps)" $heading {*}$rows
+lappend table "" "  clock arrival (ps)" $clock_heading {*}$clock_rows
+lappend table "" "  port arrival (ps)" $port_heading {*}$port_rows
+lappend table "" "  engine's own worst paths (ps)" [format "  %-5s %9s  %s" check slack "startpoint  endpoint"] {*}$engine_rows
+lappend table ""
 lappend table [format "  clock spread: %s ps at the slice pins, %s ps between slice register means, %s ps over all slice registers" \
   [ps $pin_spread] [ps $register_spread] [ps $register_range]]
 lappend table [format "  whole design: setup WNS %s ps, TNS %s ps, hold WNS %s ps, TNS %s ps" \
