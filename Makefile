@@ -144,11 +144,13 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_2_route.def $(STAMPS)/slice_fin
 $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v: $(SLICE_RESULTS)/6_final.gds
 
 # Hand-off views of the routed slice. Each corner's Liberty is written in a
-# session of its own, from the constraints without the port driver.
+# session of its own, from the constraints without the port driver. Each
+# mode's constraints are then written whole, in OpenROAD, as an SDC that
+# stands alone.
 SLICE_ROUTED_VIEWS = build/views/agg_slice_routed
 
 $(STAMPS)/slice_routed_views: FORCE
-	$(call content_stamp,flow/common/abstract.tcl $(SLICE_SDC))
+	$(call content_stamp,flow/common/abstract.tcl flow/common/handoff_sdc.tcl $(SLICE_SDC))
 
 $(SLICE_ROUTED_VIEWS)/agg_slice.lef: $(SLICE_RESULTS)/6_final.gds $(STAMPS)/slice_routed_views
 	rm -rf $(SLICE_ROUTED_VIEWS)
@@ -156,9 +158,13 @@ $(SLICE_ROUTED_VIEWS)/agg_slice.lef: $(SLICE_RESULTS)/6_final.gds $(STAMPS)/slic
 	$(foreach corner,SS TT FF,$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(SLICE_ROUTED_VIEWS) \
 	  > $(SLICE_WORK)/views_$(corner).log 2>&1 || { tail -n 20 $(SLICE_WORK)/views_$(corner).log; exit 1; };)
+	$(foreach mode,func shift,$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl OPENROAD_EXE=$(OPENROAD) \
+	  RUN_LOG_NAME_STEM=handoff_$(mode) VIEW_MODE=$(mode) VIEWS_DIR=$(CURDIR)/$(SLICE_ROUTED_VIEWS) \
+	  > $(SLICE_WORK)/handoff_$(mode).log 2>&1 || { tail -n 20 $(SLICE_WORK)/handoff_$(mode).log; exit 1; };)
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_ROUTED_VIEWS)/agg_slice.v
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_ROUTED_VIEWS)/agg_slice.gds
-	cp $(SLICE_SDC) $(SLICE_ROUTED_VIEWS)/
+	test -s $(SLICE_ROUTED_VIEWS)/agg_slice_func.sdc
+	test -s $(SLICE_ROUTED_VIEWS)/agg_slice_shift.sdc
 	test -s $@
 
 .PHONY: slice-cts slice-grt slice-route slice-views slice-routed-picture
@@ -262,12 +268,13 @@ $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_2_route.def $(STAMPS)/engine_
 $(ENGINE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.v: $(ENGINE_RESULTS)/6_final.gds
 
 # Hand-off views of the routed engine, each corner's Liberty and parasitics
-# in a session of its own, from the constraints without the port driver
+# in a session of its own, from the constraints without the port driver,
+# then each mode's whole constraints as an SDC that stands alone
 ENGINE_VIEWS = build/views/agg_engine
 ENGINE_SDC   = constraints/agg_engine_common.sdc constraints/agg_engine_func.sdc constraints/agg_engine_shift.sdc
 
 $(STAMPS)/engine_views: FORCE
-	$(call content_stamp,flow/common/abstract.tcl $(ENGINE_SDC))
+	$(call content_stamp,flow/common/abstract.tcl flow/common/handoff_sdc.tcl $(ENGINE_SDC))
 
 $(ENGINE_VIEWS)/agg_engine.lef: $(ENGINE_RESULTS)/6_final.gds $(STAMPS)/engine_views
 	rm -rf $(ENGINE_VIEWS)
@@ -275,10 +282,14 @@ $(ENGINE_VIEWS)/agg_engine.lef: $(ENGINE_RESULTS)/6_final.gds $(STAMPS)/engine_v
 	$(foreach corner,SS TT FF,$(ENGINE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) \
 	  > $(ENGINE_WORK)/views_$(corner).log 2>&1 || { tail -n 20 $(ENGINE_WORK)/views_$(corner).log; exit 1; };)
+	$(foreach mode,func shift,$(ENGINE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl OPENROAD_EXE=$(OPENROAD) \
+	  RUN_LOG_NAME_STEM=handoff_$(mode) VIEW_MODE=$(mode) VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) \
+	  > $(ENGINE_WORK)/handoff_$(mode).log 2>&1 || { tail -n 20 $(ENGINE_WORK)/handoff_$(mode).log; exit 1; };)
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/agg_engine.v
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS)/agg_engine.gds
-	cp $(ENGINE_SDC) $(ENGINE_VIEWS)/
 	test -s $(ENGINE_VIEWS)/agg_engine_ff.lib
+	test -s $(ENGINE_VIEWS)/agg_engine_func.sdc
+	test -s $(ENGINE_VIEWS)/agg_engine_shift.sdc
 	test -s $@
 
 .PHONY: engine-cts engine-grt engine-route engine-views engine-routed-picture
@@ -366,12 +377,31 @@ bump-sources: $(ENGINE_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/agg_engine.toml
 
 # ----------------------------------------------------------------------------
+# Hand-off views check
+# ----------------------------------------------------------------------------
+# Each level's views are copied out of the checkout and timed in OpenROAD
+# with the kit's files alone, in a session for each mode. They are not
+# rebuilt here: the check fails on any that is missing.
+VIEWS_CHECK_DIR = build/views_check
+
+.PHONY: views-check
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_slice $(SLICE_ROUTED_VIEWS) \
+	  > $(VIEWS_CHECK_DIR)/agg_slice.log 2>&1 || status=1; \
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_engine $(ENGINE_VIEWS) \
+	  agg_slice=$(SLICE_ROUTED_VIEWS) > $(VIEWS_CHECK_DIR)/agg_engine.log 2>&1 || status=1; \
+	grep -h '^views:' $(VIEWS_CHECK_DIR)/agg_slice.log $(VIEWS_CHECK_DIR)/agg_engine.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Builds both levels to GDS and their views, then runs the sign-off command
 # on the slice and on the engine, and the project's own checks. Every step
 # runs, and the target fails if any of them fails.
-SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft flat
+SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft flat views-check
 
 .PHONY: views signoff $(SIGNOFF_STEPS)
 views: slice-views engine-views
