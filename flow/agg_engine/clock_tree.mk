@@ -15,7 +15,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 # Timing is repaired in POST_CTS_TCL, once the constraints are read again
 # against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TREE_SDC         = $(PROJECT_ROOT)/constraints/agg_engine_func.sdc
+export CLOCK_TREE_SDC         = $(PROJECT_ROOT)/constraints/agg_engine_layout.sdc
 
 # Hold is repaired at the fast corner with this margin, in ps
 export HOLD_SLACK_MARGIN = -0.1
