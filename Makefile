@@ -400,8 +400,9 @@ views-check:
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Builds both levels to GDS and their views, then runs the sign-off command
-# on the slice and on the engine, and the project's own checks. Every step
-# runs, and the target fails if any of them fails.
+# at its release bars, under which nothing may stand open, on the slice and
+# on the engine, and the project's own checks. Every step runs, and the
+# target fails if any of them fails.
 SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft flat views-check
 
 .PHONY: views signoff $(SIGNOFF_STEPS)
@@ -416,10 +417,10 @@ signoff: views
 	echo "signoff: every step passed"
 
 signoff-slice: slice-views
-	signoff run signoff/agg_slice.toml -j $(NUM_CORES) --out build/signoff/agg_slice
+	signoff run signoff/agg_slice.toml --release -j $(NUM_CORES) --out build/signoff/agg_slice
 
 signoff-engine: engine-views
-	signoff run signoff/agg_engine.toml -j $(NUM_CORES) --out build/signoff/agg_engine
+	signoff run signoff/agg_engine.toml --release -j $(NUM_CORES) --out build/signoff/agg_engine
 
 # ----------------------------------------------------------------------------
 # Slot counts
