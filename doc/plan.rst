@@ -369,10 +369,24 @@ Mode       ``core_clk``  ``ring_clk``  ``scan_en``
 
 In shift mode the engine has nine chains. Chain k, for k from 0 to 7, runs on
 ``core_clk`` from ``scan_in[k]`` through the four chains of slice k and then
-through the core flops of the top beside slice k to ``scan_out[k]``. The slice
-is entered first, so its inputs are driven in layout as in the RTL. Chain 8
-runs on ``ring_clk`` through the flops of the ring domain. No chain mixes
-clocks.
+through one eighth of the core flops of the top to ``scan_out[k]``. The slice
+is entered first, so its inputs are driven in layout as in the RTL. The core
+flops of the top are sorted by height and cut into eight equal shares, chain k
+taking the k-th share from the south, so the middle chains cover the short
+stretch of column that holds the slot state and the outer chains a longer
+one. A synchronizer's two stages stay together in one share. Chain 8 runs on
+``ring_clk`` through the flops of the ring domain. No chain mixes clocks.
+
+The chain lengths of run R10 are listed in the following table. The longest
+chain sets the shift time, and the eight core chains must lie within 5% of
+their mean.
+
+========  ============  ===================================  ============
+Chain     Clock         Flops                                Shift cycles
+========  ============  ===================================  ============
+0 to 7    ``core_clk``  1,151 in slice k and 549 in the top  1,700 each
+8         ``ring_clk``  84 in the top                        84
+========  ============  ===================================  ============
 
 6.2 Ring crossing
 -----------------
@@ -431,9 +445,32 @@ synchronized reset, so that no gated flop misses a reset.
 7.1 Slice
 ---------
 
-The slice core is about 156 um wide and 62 um high at 53% utilization
-(section 10.6), routed on M1 to M6, and its data flow from west to east. The
-eight macros stand along the north edge in four face-to-face pairs. In each
+The slice is routed on M1 to M6, and its data flow from west to east. Its
+outline is sized from the placed design at 53% utilization, as derived in the
+following table. The synthesized netlist alone would give too small a core,
+because the scan flops are swapped in after the floorplan and the placement
+and clock tree stages add repair and hold buffers. The placed and routed
+figures are those of run R09.
+
+=======================  ====================  ==================================================
+Quantity                 Value                 Derivation
+=======================  ====================  ==================================================
+Macro area               2,247 um2             8 macros of 8.36 um by 33.6 um
+Cell area, placed        973 um2               5,696 synthesized cells with scan flops and repair
+Cell area, routed        1,039 um2             With the hold buffers of the clock tree stage
+Core area                6,154 um2             Placed 3,220 um2 at 52.3%, routed 3,286 um2 at 53.4%
+Core                     123.876 x 49.68 um    2,294 sites of 0.054 um by 184 rows of 0.27 um
+Aspect ratio             2.49 to 1             123.876 um over 49.68 um
+Die                      127.98 x 54.0 um      Margins of 2.052 um and 2.16 um on the site and row grid
+Die area                 6,911 um2             Inside the locked window of 6,650 to 6,950 um2
+=======================  ====================  ==================================================
+
+The core sits midway between the placed and the routed utilization, so both
+stay within one point of 53%, which the floorplan check of the project holds
+at every build. The die height of 54.0 um is 25 steps of the 2.16 um grid on
+which the engine places the slices (section 7.2).
+
+The eight macros stand along the north edge in four face-to-face pairs. In each
 pair the west macro is MY and the east macro R0, so the pins of both face the
 one channel between them. The adders sit below the macros, the request
 registers along the west edge and the result registers along the east edge.
@@ -452,8 +489,10 @@ Pins                      Edge
 ----------
 
 The engine stacks the eight slices in one column, all R0, with ``u_slice_0``
-at the south. The channels between slices are at most 12 um wide and planned
-at 8 um. A west strip of about 20 um holds the T0 to T3 registers of each
+at the south. The slices stand at a pitch of 64.8 um, which is 30 steps of
+the 2.16 um grid on which the rows meet the M4 and M5 tracks, so the channels
+between slices are 10.8 um wide against the limit of 12 um. The die is
+164.376 um by 533.52 um (run R09). A west strip of about 20 um holds the T0 to T3 registers of each
 slice at the height of that slice, the slot state and dispatch at mid-column,
 and the ring node at the north end. An east strip of about 10 um holds the
 collector. The engine is routed on M1 to M7, with M8 and M9 for power.
@@ -481,9 +520,9 @@ Pins                                                        Edge
 ``core_clk`` enters at mid-column on the west edge. A trunk takes it to the
 centre of the eight slice clock pins, and a balanced binary tree on M7 above
 the slices, with repeaters in the channels, gives each pin the same wire
-length. Its branches are about 140 um to the centre of each half of the
-column, 70 um to each pair of slices and 35 um to each slice pin, at a slice
-pitch of 70 um. Each slice has its own tree from its pin at the centre of its
+length. Its branches are about 130 um to the centre of each half of the
+column, 65 um to each pair of slices and 32 um to each slice pin, at a slice
+pitch of 64.8 um. Each slice has its own tree from its pin at the centre of its
 south edge.
 
 The flops of the top are balanced to the common arrival inside the slices,
@@ -541,10 +580,10 @@ Latency             Slice 6 cycles of 7, engine 11 cycles of 14                 
 Accumulator loop    Four cycles, adder of at most three stages                                   10.3
 Macro read          218 ps clock to output, 240 ps with the 10% derate, setup 50 ps, hold 50 ps  10.4
 Slice ports, first  Inputs 0.50 ns max and 0.05 ns min, outputs 0.50 ns max and 0.00 ns min      10.5
-Cells               Slice 23,000 and top 17,000 estimated, locked settings 46,000 and 34,000     10.6
-Size check          1.5 times the locked setting, 69,000 and 51,000                              10.6
+Cells               Slice 5,700 and top 13,000 at trial synthesis, settings 12,000 and 26,000    10.6
+Size check          1.5 times the locked setting, 18,000 and 39,000                              10.6
 SLVT                At most 32% of the cells at each level                                       10.6
-Utilization         Slice 53%                                                                    10.6
+Utilization         Slice 53% of the placed design, die 6,650 to 6,950 um2                       7.1
 ==================  ===========================================================================  =======
 
 The engine's port delays are given in the Mapocho-AGG Interface
@@ -629,34 +668,43 @@ Ports     Constraint    Max               Min               Reason
                                                             maximum keeps 90 ps above the
                                                             0.26 ns measured at SS.
 ``rsp_``  Output delay  0.50 ns           0.00 ns           Unchanged. The measured 0.42
-                                                            and -0.10 ns lie inside it.
+                                                            ns lies inside the maximum.
 ========  ============  ================  ================  ==============================
 
-``core_rst_n`` and the scan ports keep their first budgets.
+``core_rst_n`` and the scan ports keep their first budgets. The minimum
+output delay of ``rsp_`` does not cover the top: its outside part needs at
+least -0.036 ns at FF, which asks 36 ps more hold at the port than the 0.00
+ns that the slice is closed to. The slice's clock to output delay covers the
+difference, and flat timing holds every ``rsp_`` boundary at +20 ps or more.
+The table of every port against both sets is written by ``make
+port-arrivals`` (run R07).
 
 10.6 Cells, SLVT and size
 -------------------------
 
-The estimates are 23,000 cells for a slice and 17,000 for the logic of the
-top, which make 201,000 placed cells in the engine. The locked planned-size settings are
-twice the estimates (46,000 and 34,000), because the synthesis settings alone
-move the count by about half, and the size check of sign-off allows 1.5 times
-the setting. SLVT cells may be at most 32% of the cells at each level, which
-a script of the project measures.
+The first estimates were 23,000 cells for a slice and 17,000 for the logic of
+the top, which make 201,000 placed cells in the engine. Trial synthesis with
+the full function at 32 slots gave about 5,700 cells for the slice and 13,000
+for the top, so the planned size is corrected to these, and the locked
+planned-size settings are 12,000 and 26,000. The synthesis settings alone move
+the count by about half, and the size check of sign-off allows 1.5 times the
+setting, which is 18,000 and 39,000. Nothing in the design changed for this
+correction. SLVT cells may be at most 32% of the cells at each level, which a
+script of the project measures.
 
-The sizes of the slice and the engine are derived in the following table.
+The sizes of the slice and the engine are listed in the following table. The
+slice outline is derived in section 7.1, and the figures are those of run R09.
 
-====================  ===========  ================================================
-Quantity              Value        Derivation
-====================  ===========  ================================================
-Slice cell area       2,875 um2    23,000 cells of about 0.125 um2
-Slice macro area      2,247 um2    8 macros of 8.36 um by 33.6 um
-Slice core area       9,700 um2    5,122 um2 at 53% utilization
-Slice core            156 x 62 um  9,700 um2 at an aspect ratio of 2.5 to 1
-Engine column height  552 um       8 slices of 62 um and 7 channels of 8 um
-Engine width          186 um       20 um west strip, 156 um slice, 10 um east strip
-Engine area           0.103 mm2    186 um by 552 um
-====================  ===========  ================================================
+=====================  ====================  ==================================================
+Quantity               Value                 Derivation
+=====================  ====================  ==================================================
+Slice cells            5,696 synthesized     About 8,700 placed with scan, repair and taps
+Engine cells           13,124 synthesized    The top's own logic, slices apart
+Slice die              127.98 x 54.0 um      Section 7.1
+Engine column height   507.6 um              8 slices of 54.0 um and 7 channels of 10.8 um
+Engine core            160.1 x 529.2 um      22 um west strip, 128 um slice, 10 um east strip
+Engine die             164.376 x 533.52 um   Margins of about 2 um, 0.0877 mm2
+=====================  ====================  ==================================================
 
 11. Verification and sign-off
 =============================

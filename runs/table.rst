@@ -5,7 +5,9 @@ Runs table
 Each run that decided something is listed in the following table, with the
 commit whose files made it. Slack is in ps at SS for setup and at FF for
 hold. Area is the cell area that the run reports, macros and slices included.
-Overflow is the global router's, in gcell edges over capacity.
+Overflow is the global router's, in gcell edges over capacity. Run R05 ran
+on the scripts of commit cf14317 with the first chain order and one M7
+strap, as its record states.
 
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
 Run    Commit     Level           Stage                WNS       TNS    Hold     Overflow  DRC    Area um2
@@ -14,9 +16,13 @@ R01    a8a7f85    both            synthesis            --        --     --      
 R02    a8d73df    ``agg_slice``   detailed placement   +70.6     0      -1.1     --        --     3,222
 R03    1484b3e    ``agg_engine``  detailed placement   +178.2    0      +6.2     --        --     54,098
 R04    47ffc60    ``agg_slice``   GDS, signed off      +54.2     0      +10.3    0         0      3,283
-R05    --         ``agg_engine``  GDS, first sign-off  +93.0     0      +9.0     --        0      54,235
+R05    cf14317    ``agg_engine``  GDS, first sign-off  +93.0     0      +9.0     --        0      54,235
 R06    0c59720    both            flat timing, routed  +40.1     0      +7.6     --        --     --
 R07    40ea897    ``agg_slice``   GDS, second budget   +51.2     0      +8.6     0         0      3,238
 R08    0c59720    ``agg_slice``   GDS, signed off      +51.2     0      +8.6     0         0      3,238
 R08    0c59720    ``agg_engine``  GDS, signed off      +100.0    0      +7.3     0         0      54,225
+R09    d4f9cb7    ``agg_slice``   GDS, signed off      +49.8     0      +12.4    7         0      3,249
+R10    85bbb2d    ``agg_engine``  GDS, signed off      +135.1    0      +8.9     12        0      58,491
+R11    85bbb2d    both            hand-off views       --        --     --       --        --     --
+R12    85bbb2d    both            flat timing, routed  +43.2     0      +9.2     --        --     --
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
