@@ -10,12 +10,19 @@ reviewers who had no part in it and were given only the Mapocho-AGG
 Requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show, each with its failing case. Findings R1 to
 R13 are those of the Mapocho-AGG Plan Review. A second reading of the plan
-gave R14 to R16. Each finding held, and its fix is in the Mapocho-AGG Engine
+gave R14 to R16. Each of these held, and its fix is in the Mapocho-AGG Engine
 Specification, whose sections the table names.
 
-Each finding has the severity given when it was found. The runs that cover
-it are named as testbench runs, Murphi models, sign-off checks or flow runs,
-and their results are recorded in the runs table.
+Findings R17 to R21 were found while the layouts were closed against the
+targets of the Mapocho-AGG Requirements and prepared for hand-off. Their
+fixes are in the flow scripts and the project's own checks, and the
+Mapocho-AGG Integration Notes state the figures that result.
+
+Each finding has the severity given when it was found. The table names what
+covers it: testbench runs by their ``+test`` name, the reference model and
+the Murphi models of ``make model`` by test or case, make targets, sign-off
+checks and run records. A run record is always named as a run (run R08), to
+keep it apart from the findings, and its figures are in the runs table.
 
 2. Findings
 ===========
@@ -53,9 +60,9 @@ The findings are listed in the following table.
      - Sender property 3. A slot changes group only through a slot clear
        sent while no packet of the slot is in flight, and the senders then
        start at parity 0 (section 3.2).
-     - The Murphi message model with a second group and slot clear.
-       ``agg_engine_tb +test=handover``, with a late copy before and after
-       the clear.
+     - The Murphi message model of ``make model``, with a second group and
+       slot clear (cases M1 and M2). ``agg_engine_tb +test=handover``, with
+       a late copy before and after the clear.
    * - R3
      - A ring reset clears the held address and data while the core's
        synchronized request is high, so the core writes 0x0000 to mask 0. A
@@ -80,8 +87,9 @@ The findings are listed in the following table.
      - Serious
      - Sender property 3 also covers reuse after a core reset or a slot
        clear (section 3.2).
-     - The Murphi message model with core reset and slot clear as events.
-       Its counterexample as ``agg_engine_tb +test=core_reset``.
+     - The Murphi message model of ``make model``, with core reset and slot
+       clear as events (case M3). Its counterexample as
+       ``agg_engine_tb +test=core_reset``.
    * - R5
      - The engine draws about 230 mW on 0.103 mm2, about 4 W/mm2 over the
        macro rows. Scaled from a measured case of the kit (1.6 W/mm2 with
@@ -93,8 +101,11 @@ The findings are listed in the following table.
        given as pads with a source point on every M9 strap under them, the
        M8 and M9 straps are wide, and IR drop is run early on the placed
        engine, with a 30 um pitch as the fallback (section 9).
-     - The sign-off IR check at both levels. An early IR run on the placed
-       engine.
+     - The sign-off IR check at both levels, runs R05 and R08. The first
+       routed sign-off failed it at 2.92% (run R05), and the doubled M7
+       straps brought the drop under the share. The bumps stand at the
+       30 um pitch from that run on. The drop was first run on the routed
+       engine, not on the placed one.
    * - R6
      - A vertical M7 spine from mid-column reaches slice 0 about 272 um
        further than slice 4, which is about 150 ps at SS, and the top's port
@@ -104,8 +115,9 @@ The findings are listed in the following table.
        tree on M7 with repeaters in the channels. The top's flops are
        balanced to the common arrival, and the spread between slices must
        stay below 15 ps (section 8).
-     - The sign-off clock check at the engine. The spread of arrivals from
-       the flat timing script at both corners.
+     - The sign-off clock check at the engine, runs R05 and R08. The spread
+       of arrivals between slices from ``make flat`` at both corners, run
+       R06.
    * - R7
      - The mask of group 3 shrinks from {0, 1, 2} to {0, 1} while copy 0 of
        slot 5 holds {0, 1}. Rank 2 is dropped as not a member and repeats are
@@ -125,8 +137,9 @@ The findings are listed in the following table.
        Eight macros a slice allow at most 32 slots (sections 1, 3.4 and 5).
      - ``agg_engine_tb +test=length``, which checks that the slot-out-of-range
        counter stays 0, because a 5-bit ``in_slot`` cannot be out of range at
-       32 slots. The register map of the reference model at 24 slots. An
-       elaboration of the RTL at 24 slots besides the planned 32.
+       32 slots. ``test_register_map`` of the reference model at 24 slots
+       (``make model``). An elaboration of the RTL at 24 and 48 slots
+       (``make sizes`` in ``make test``).
    * - R9
      - ``core_rst_n`` falls just after an edge, a synchronously reset
        ``in_ready`` is still high on the next edge, and the arbiter counts a
@@ -150,31 +163,35 @@ The findings are listed in the following table.
        is low for 4 - L cycles (section 3.6).
      - ``agg_engine_tb +test=short_packets``, with 2-flit and 3-flit packets
        with gaps back to back on one slot. ``agg_slice_tb +test=forwarding``
-       at distances 4, 5 and 6.
+       at distances 4, 5 and 6. The Murphi pipeline model of ``make model``
+       (case P4).
    * - R11
      - An input of 0xFFC1 or 0x7F81 in a group of one comes out as 0x7FC0,
        which contradicts "unchanged".
      - Minor
      - The input is returned unchanged except that a NaN becomes the
        canonical quiet NaN (section 3.5).
-     - ``agg_engine_tb +test=nan``, ``agg_slice_tb +test=corners`` and the
-       NaN cases of the reference model.
+     - ``agg_engine_tb +test=nan``, ``agg_slice_tb +test=corners`` and
+       ``test_write_returns_input`` of the reference model, over every BF16
+       input (``make model``).
    * - R12
      - A clock gate enabled by valid is closed during reset, so a gated
        ``out_valid`` is not clocked and stays unknown after reset.
      - Minor
      - Only data registers are gated, and each gate's enable includes the
        synchronized reset (section 6.4).
-     - The four-state simulation after reset, with no control output
-       unknown. ``agg_slice_tb +test=reset``.
+     - The four-state simulation after reset of ``make dft``
+       (``xcheck-slice``, ``xcheck-engine``) on the RTL and the routed
+       netlists, with no control output unknown, run R08.
+       ``agg_slice_tb +test=reset``.
    * - R13
      - The plan gave 46,000 and 34,000 cells as limits, while the size check
        of sign-off allows 1.5 times the locked planned-size setting.
      - Minor
      - The plan states the estimates, the locked settings and the factor of
        the size check (section 10.6).
-     - The sign-off size check at both levels, with the counts recorded
-       against the estimates.
+     - The sign-off size check at both levels, run R08, with the counts of
+       run R01 against the estimates.
    * - R14
      - A slot is handed to another group after an odd number of rounds.
        Copy 0 is closed, the new group's senders start at parity 0, and each
@@ -184,7 +201,9 @@ The findings are listed in the following table.
        before any handover. It is sent once no packet of the old group is in
        flight and before the new group's first packet (section 3.2).
      - ``agg_engine_tb +test=handover``, handing over after one round with
-       the clear and after three rounds. The Murphi message model.
+       the clear and after three rounds. The Murphi message model of
+       ``make model`` (case M1) and ``test_handover`` of the reference
+       model.
    * - R15
      - Ring responses do not identify the answering engine. With accesses
        outstanding at several engines, two responses for one address cannot
@@ -209,4 +228,62 @@ The findings are listed in the following table.
      - ``agg_engine_tb +test=length``. A nine-flit emitting packet of a
        one-member group, followed by another group's result, gives a first
        result of eight flits with ``out_last`` on flit 7, a length count of
-       1, and an intact next result.
+       1, and an intact next result. ``test_long_packet`` of the reference
+       model (``make model``).
+   * - R17
+     - The slice was routed at 57.7% utilization against the target of 53%
+       (run R08). Its outline had been sized from the synthesized netlist
+       (run R02), before the scan flops were swapped in and repair added
+       cells, and the floorplan check accepted any placed utilization up to
+       65%.
+     - Moderate
+     - The outline is sized from the placed design, with a core of 123.876
+       by 49.68 um in a die of 127.98 by 54.0 um (6,911 um2). The floorplan
+       check holds the placed and the routed utilization to 53% within one
+       point.
+     - Run R09. The floorplan check of the placed slice in CI
+       (``slice-check`` in ``make test``) and of the routed slice in
+       ``make final-checks``.
+   * - R18
+     - The engine's chains 0 to 7 held 1,484 to 2,325 flops (run R08),
+       because each took the engine flops nearest its slice and the slot
+       state and dispatch crowd mid-column. The longest chain set the shift
+       time, 37% above the 1,700 flops of a balanced stitch.
+     - Minor
+     - The engine's ``core_clk`` flops are shared among chains 0 to 7 by
+       height, and each chain threads its share by location, so that every
+       chain lies within 5% of their mean.
+     - The floorplan and scan check, which fails a chain more than 5% from
+       the mean. The scan shift of ``make dft`` through every chain. Run
+       R10.
+   * - R19
+     - The SDC handed over with the views sourced a file of the installed
+       sign-off command and referred to ``constraints/`` by path, so it
+       could not be read outside the project tree.
+     - Moderate
+     - ``make views`` writes a standalone SDC for each level and mode
+       (``agg_slice_func.sdc``, ``agg_slice_shift.sdc``,
+       ``agg_engine_func.sdc``, ``agg_engine_shift.sdc``) from the timer,
+       with every value resolved. A check times the views in a fresh session
+       outside the project tree.
+     - ``make views-check``. Run R11.
+   * - R20
+     - The slice was closed for hold at ``rsp_`` against a minimum output
+       delay of 0.00 ns, while the engine's side of those paths needs
+       -0.036 ns at FF (run R12), which asks 36 ps more hold at the port.
+     - Minor
+     - None in the budgets, which are revised once (run R07). The slice's
+       clock to output delay covers the gap, and flat timing holds every
+       ``rsp_`` boundary at +20 ps or more.
+     - ``make port-arrivals``, which flags the row. ``make flat``, which
+       fails on a negative boundary slack. Run R12.
+   * - R21
+     - On the column of the larger slice, 37 ``in_data`` paths missed hold
+       at FF in sign-off by up to 4.9 ps, while the flow read +6.5 ps. With
+       both corners loaded, the flow's reference register for the port
+       delays arrived at FF 11.7 ps after the fast corner's mean.
+     - Moderate
+     - The clock tree stage reads a layout-only constraint file that asks
+       25 ps more hold of the ingress inputs. Sign-off's constraints are
+       unchanged.
+     - The sign-off slack check of the engine, run R10.
