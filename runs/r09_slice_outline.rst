@@ -1,6 +1,6 @@
-=====================================
+========================================
 R09 Slice outline from the placed design
-=====================================
+========================================
 
 1. Run
 ======

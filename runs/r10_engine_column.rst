@@ -1,6 +1,6 @@
-===================================================
+====================================================
 R10 Engine column on the larger slice, balanced scan
-===================================================
+====================================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=======================================
+=====================================
 R12 Flat timing of the closed layouts
-=======================================
+=====================================
 
 1. Run
 ======

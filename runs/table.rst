@@ -25,4 +25,6 @@ R09    d4f9cb7    ``agg_slice``   GDS, signed off      +49.8     0      +12.4   
 R10    85bbb2d    ``agg_engine``  GDS, signed off      +135.1    0      +8.9     12        0      58,491
 R11    85bbb2d    both            hand-off views       --        --     --       --        --     --
 R12    85bbb2d    both            flat timing, routed  +43.2     0      +9.2     --        --     --
+R13    12ca0c6    ``agg_slice``   release, signed off  +49.8     0      +12.4    7         0      3,249
+R13    12ca0c6    ``agg_engine``  release, signed off  +135.1    0      +8.9     12        0      58,491
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========

@@ -11,65 +11,77 @@ the configuration ring.
 
 <img src="doc/images/agg_engine_routed.png" alt="agg_engine routed" height="360">
 
-Both levels are routed to GDS from committed scripts, and both gave SIGNOFF
-PASS in their whole sign-off (run R08, commit 0c59720), with the project's
-own checks (flat timing, scan shift, four-state reset, floorplan targets)
-passing on the same layouts. `make signoff` on a fresh clone rebuilt both
-levels and repeated both verdicts and every own check in 30 minutes (run
-R08, commit 0c59720).
-
-RTL freeze: the RTL is frozen at commit a8a7f85, the last commit that
-changed `rtl/`. A later change of the RTL needs a reason from a report, a
-review or a failing test.
+Release 1.0 is commit 12ca0c6. `make signoff` on a fresh clone of it, with
+`build/` empty, rebuilt both levels to GDS and their hand-off views, gave
+SIGNOFF PASS under `--release` at `agg_slice` and then at `agg_engine`, in
+both modes, and passed every check of the project's own (run R13). The
+design and its scripts are those of runs R09 to R12, which closed the
+slice outline, the scan balance, the hand-off constraints and flat timing.
+The RTL is frozen at commit a8a7f85.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`) and the commit
-of its files.
+The measured figures are those of the release run R13 on commit 12ca0c6.
+Records are in `runs/`, and the runs table gives every run with its
+commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +51.2 ps, hold +8.6 ps at FF | R08, 0c59720 |
-| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +100.0 ps, hold +7.3 ps at FF | R08, 0c59720 |
-| Flat timing, both levels, SS and FF, both modes | every boundary slack positive | worst boundary hold +14.4 ps, setup +338.9 ps; whole-design WNS +40.1 ps | R06, 0c59720 |
-| Clock spread between slices | below 15 ps | 3.7 ps at the pins, 3.9 ps between register means (SS) | R06, 0c59720 |
-| Throughput | 1.0 flit per cycle | 1.000 | engine bench `+test=workload` |
-| Latency, slice port to port | at most 7 cycles | 6 | slice bench `+test=workload` |
-| Latency, engine pin to pin | at most 14 cycles | 11 | engine bench `+test=workload` |
-| Slice outline | about 2.5 to 1, 53% | 2.51 to 1, 57.7% routed | R08, 0c59720 |
-| Global-route overflow | none | 0 gcell edges at both levels | R05, R07, 0c59720 |
-| Channels between slices | at most 12 um | 10.83 um | R08, 0c59720 |
-| SLVT share | at most 32% | 0% at both levels | R08, 0c59720 |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.47%, 2.73% in all | R08, 0c59720 |
-| Power at TT (estimate) | -- | slice 56.1 mW, engine 455.5 mW with its slices | R08, 0c59720 |
-| Mutants | 26 of 30 | slice 30 of 30, engine 29 of 30 | CI, 92bc351 |
-| Coverage, lines and branches | 90% | 100% at both levels | CI, 92bc351 |
-| Cells, slice / engine's own | 46,000 / 34,000 settings (x1.5) | 5,696 / 13,124 at synthesis | R08, 0c59720 |
+| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +49.8 ps, hold +12.4 ps at FF | R13, 12ca0c6 |
+| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +135.1 ps, hold +8.9 ps at FF | R13, 12ca0c6 |
+| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set | worst boundary setup +292.4 ps, hold +17.9 ps | R13, 12ca0c6 |
+| Clock spread between slices | below 15 ps | 4.6 ps at the pins, 5.0 ps between register means (SS) | R13, 12ca0c6 |
+| Throughput | 1.0 flit per cycle | 1.000 | R13, 12ca0c6 (engine bench `+test=workload`) |
+| Latency, slice port to port | at most 7 cycles | 6 | R13, 12ca0c6 (slice bench) |
+| Latency, engine pin to pin | at most 14 cycles | 11 | R13, 12ca0c6 (engine bench) |
+| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 52.3% placed and 53.4% routed, 6,911 um2 | R13, 12ca0c6 |
+| Channels between slices | at most 12 um | 10.8 um | R13, 12ca0c6 |
+| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R13, 12ca0c6 |
+| SLVT share | at most 32% | 0% at both levels | R13, 12ca0c6 |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.30%, engine 2.31%, 2.61% in all | R13, 12ca0c6 |
+| Power at TT (estimate) | -- | slice 56.1 mW, engine 456.0 mW with its slices | R13, 12ca0c6 |
+| Router violations, DRC | none | 0 and 0 at both levels | R13, 12ca0c6 |
+| Mutants | 26 of 30 | slice 30 of 30, engine 29 of 30 | R13, 12ca0c6 |
+| Coverage, lines and branches | 90% | 100% at both levels | R13, 12ca0c6 |
+| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 12,935 at synthesis | R13, 12ca0c6 |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
 
 ## Status
 
-Closed: the specification, interface specification and review table
-(`doc/`), the protocol models (`make model`), the reference model, the RTL of
-both levels, both testbenches with mutants and coverage in CI, the
-constraints of both modes, synthesis, scan, clock trees, routing and GDS of
-both levels, the hand-off views (`make views`), flat timing across both
-levels, the scan shift and four-state reset checks on the routed netlists,
-and the whole sign-off of both levels (SIGNOFF PASS, run R08).
+Closed: the specification, interface specification, integration notes and
+review table (`doc/`), the protocol models (`make model`), the reference
+model, the RTL of both levels, both testbenches and the bench of two
+engines in series with mutants and coverage in CI, the constraints of both
+modes, synthesis, scan, clock trees, routing and GDS of both levels, the
+hand-off views with a standalone SDC per level and mode (`make views`,
+`make views-check`), flat timing across both levels with the per-instance
+hand-off report and the port arrival table, the scan shift and four-state
+reset checks on the routed netlists, and the whole sign-off of both levels
+at its release bars.
 
 Open or weak:
 
-- The engine's IR drop of 2.47% is within 0.03 points of its 2.5% share
-  (run R08).
-- The engine's scan chains are uneven, 1,484 to 2,325 flops, because each
-  takes the engine flops nearest its slice.
+- Global routing ends with 7 gcell edges one track over at the slice and
+  12 edges one to three tracks over at the engine. The detailed router
+  clears them with no violation, and DRC passes (runs R09 and R10).
+- The slice's `rsp_` minimum output delay of 0.00 ns does not cover the
+  engine's -0.036 ns, and the port arrival table flags the `core_rst_n`
+  and scan port bounds too. Every flagged boundary has positive flat slack,
+  and the budgets keep their single revision (runs R07 and R12).
+- In shift mode the open timer passes no clock edge through the clock
+  gates, so 1,082 registers next to the slice ports are not in the shift
+  figures of flat timing (run R12).
+- The flow's reference register for port delays differs from sign-off's at
+  FF, so the engine's ingress inputs are repaired for hold with 25 ps more
+  than their budget in layout (run R10).
 - Power and IR drop are estimates. Each macro counts at its Liberty power
   plus the 2 mW of the limits, about 6.4 mW, where the requirements assume
-  2 mW (run R08).
-- The design has 58,641 placed cells against the plan's estimate of
-  201,000, from the RTL as written (run R01).
+  2 mW.
+- The design has 58,452 cells in all levels against the first estimate of
+  201,000. The planned size is corrected to the trial synthesis.
+- A ring of four engines was not simulated. Two in series were.
 
 ## Using it
 
@@ -84,12 +96,18 @@ step.
 |---|---|
 | `make test` | The test command of CI (below) |
 | `make slice-place`, `make engine-place` | Synthesis and layout of each level through detailed placement |
-| `make views` | Both levels to GDS and their hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC, GDS) in `build/views/` |
-| `make signoff` | `make views`, then the sign-off command on the slice and the engine, the floorplan and scan targets on the routed layouts, the scan and reset simulations and flat timing; fails if any of them fails |
-| `make flat` | Flat timing of both routed levels at SS and FF in both modes |
+| `make views` | Both levels to GDS and their hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner, a standalone SDC a mode) in `build/views/` |
+| `make views-check` | Each level's views timed in a fresh OpenROAD session outside the checkout |
+| `make signoff` | `make views`, then the sign-off command with `--release` on the slice and then the engine, the floorplan and scan targets on the routed layouts, the scan and reset simulations, flat timing and the view check; fails if any of them fails |
+| `make flat` | Flat timing of both routed levels at SS and FF in both modes, with the per-instance hand-off report `build/flat/handoff.txt` |
+| `make port-arrivals` | Every slice port's arrival in flat timing beside its first and second budget |
 | `make sim` | Both benches, and the bench of two engines with their ring nodes in series, in the four-state simulator |
 | `make model` | The reference model's test and both protocol models (needs rumur) |
 | `make dft` | Scan shift through every chain and the four-state reset check of both levels |
+
+To rebuild the release, clone it, leave `build/` empty (or link it to a
+folder of your own) and run `make signoff`. It takes about 28 minutes on 8
+threads and ends with `signoff: every step passed` (run R13).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the bench of two engines in series, the slice through placement with the checks of its constraints,
@@ -106,7 +124,7 @@ simulations, and an elaboration of the RTL at 24 and 48 slots.
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `tb/` | Testbenches and the project's model of the register-file macro |
 | `model/` | Reference model and the Murphi protocol models |
-| `doc/` | Specification, interface specification, design review table |
+| `doc/` | Specification, interface specification, integration notes, design review table |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Layout settings and hook scripts of each level |
 | `scripts/` | The project's own checks and pictures |
