@@ -18,7 +18,9 @@ by hand in sta with the flat script's set-up. It is now written as a script
 ``scripts/flat_timing.tcl``), which writes every slice port of every
 instance beside its first and second budget. Its table on the layouts of
 commit 0c59720, the layouts of run R06, is kept as
-``runs/r07_port_arrivals.txt``.
+``runs/r07_port_arrivals.txt``. Those layouts were read from a copy kept in
+``build/snap_r08`` before the slice was rebuilt, which is the path that the
+table's header names.
 
 2. Measured
 ===========
