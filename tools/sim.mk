@@ -28,7 +28,7 @@ define sim_runs
 done
 endef
 
-.PHONY: sim-slice sim-engine sim-ring-series
+.PHONY: sim-slice sim-engine sim-ring-series sim-ring-four
 sim-slice:
 	$(call sim_runs,tb/agg_slice.f,agg_slice_tb,$(SLICE_TESTS),$(SIM_DIR)/agg_slice)
 
@@ -39,3 +39,24 @@ sim-engine:
 # which holds one instance of the design
 sim-ring-series:
 	$(call sim_runs,tb/agg_ring_series.f,agg_ring_series_tb,series,$(SIM_DIR)/agg_ring_series)
+
+# The chip's ring of a master and four engines, with flits on every engine
+sim-ring-four:
+	$(call sim_runs,tb/agg_ring_four.f,agg_ring_four_tb,four,$(SIM_DIR)/agg_ring_four)
+
+# The same bench on a ring node that keeps the hop count of responses. The
+# run must end in BENCH FAIL, so the bench is seen to catch a misplaced
+# answer.
+RING_BAD_DIR ?= $(SIM_DIR)/agg_ring_four_bad
+
+.PHONY: sim-ring-four-bad
+sim-ring-four-bad:
+	@mkdir -p $(RING_BAD_DIR)
+	sed 's/{in_op, in_hop - 4.d1, ring_in_data\[25:0\]}/{in_op, (in_op == RING_OP_RESPONSE) ? in_hop : in_hop - 4'"'"'d1, ring_in_data[25:0]}/' \
+	  rtl/agg_ring_node.sv > $(RING_BAD_DIR)/agg_ring_node.sv
+	! cmp -s rtl/agg_ring_node.sv $(RING_BAD_DIR)/agg_ring_node.sv
+	sed 's#^rtl/agg_ring_node.sv$$#$(RING_BAD_DIR)/agg_ring_node.sv#' tb/agg_ring_four.f > $(RING_BAD_DIR)/agg_ring_four.f
+	! $(POPPY) sim -f $(RING_BAD_DIR)/agg_ring_four.f $(KIT_CELL_MODELS) --top agg_ring_four_tb +test=four +period_ns=1.25 \
+	  > $(RING_BAD_DIR)/four.log 2>&1
+	test "$$(tail -n 1 $(RING_BAD_DIR)/four.log | cut -c 1-10)" = "BENCH FAIL"
+	@echo "sim-ring-four-bad: the bench failed on the broken ring node"
