@@ -445,7 +445,7 @@ sizes:
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test function early
-test: function sim-ring-series slice-place slice-placed-check slice-check equiv-slice equiv-engine early engine-place engine-check dft sizes
+test: function sim-ring-series sim-ring-four slice-place slice-placed-check slice-check equiv-slice equiv-engine early engine-place engine-check dft sizes
 
 function:
 	signoff run signoff/agg_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_slice_function
@@ -459,7 +459,7 @@ early: $(SLICE_RESULTS)/3_place.def $(ENGINE_WORK)/synth/agg_engine.v
 # Simulation and models
 # ----------------------------------------------------------------------------
 .PHONY: sim model
-sim: sim-slice sim-engine sim-ring-series
+sim: sim-slice sim-engine sim-ring-series sim-ring-four
 
 model:
 	model/run_models.sh build/model
