@@ -310,9 +310,10 @@ engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
 # Each corner and mode is timed in a session of its own, from the routed
 # netlists and extracted parasitics of the slice and the engine. They are
 # not rebuilt here: the script fails on any that is missing.
-STA      ?= sta
-FLAT_DIR ?= build/flat
-FLAT_RUNS = SS_func SS_shift FF_func FF_shift
+STA            ?= sta
+FLAT_DIR       ?= build/flat
+FLAT_RUNS       = SS_func SS_shift FF_func FF_shift
+FLAT_EXTRA_SDC ?=
 
 FLAT_SLICE_NETLIST  ?= $(SLICE_ROUTED_VIEWS)/agg_slice.v
 FLAT_SLICE_SPEF_SS  ?= $(SLICE_ROUTED_VIEWS)/agg_slice_ss.spef
@@ -335,7 +336,7 @@ $(FLAT_DIR)/table_%.txt: FORCE
 	FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode) FLAT_LIBS="$(strip $(call flat_libs,$(flat_corner)))" \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(flat_corner)) \
 	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF_$(flat_corner)) \
-	  FLAT_REPORT=$(FLAT_DIR)/report_$*.txt FLAT_TABLE=$@ \
+	  FLAT_REPORT=$(FLAT_DIR)/report_$*.txt FLAT_TABLE=$@ FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$*.log 2>&1 \
 	  || { grep -E '^Error' $(FLAT_DIR)/flat_$*.log | tail -n 5; echo "flat: $* did not run"; exit 1; }
 	test -s $@
@@ -345,8 +346,9 @@ FLAT_TABLES = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/table_$(run).txt)
 $(FLAT_DIR)/summary.txt: $(FLAT_TABLES)
 	cat $^ > $@
 
-# Fails when any boundary path of a slice misses or is not timed, after
-# writing the hand-off report and the port arrival table
+# Fails when any boundary path of a slice misses or is not timed, or when
+# any register is untimed or any endpoint unconstrained, after writing the
+# hand-off report and the port arrival table
 .PHONY: flat port-arrivals
 flat: $(FLAT_DIR)/summary.txt
 	@cat $<
@@ -355,6 +357,33 @@ flat: $(FLAT_DIR)/summary.txt
 
 port-arrivals: $(FLAT_DIR)/summary.txt
 	$(PYTHON) scripts/flat_reports.py --arrivals $(FLAT_DIR)/port_arrivals.txt $(FLAT_TABLES)
+
+# The SS shift run again with every clock gate stopped, beside the other
+# three runs of $(FLAT_DIR) as they stand. The run must fail, and so must the
+# hand-off report, also when the run's verdict is turned to PASS by hand.
+FLAT_BAD_DIR   = $(FLAT_DIR)/bad
+FLAT_BAD_OTHER = $(FLAT_DIR)/table_SS_func.txt $(FLAT_DIR)/table_FF_func.txt $(FLAT_DIR)/table_FF_shift.txt
+
+.PHONY: flat-bad
+flat-bad:
+	@for table in $(FLAT_BAD_OTHER); do \
+	  test -s $$table || { echo "flat-bad: $$table is missing, make flat first"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_BAD_DIR) FLAT_EXTRA_SDC=tests/cases/clock_gates_stopped.sdc \
+	  $(FLAT_BAD_DIR)/table_SS_shift.txt
+	@grep '^boundary SS shift:' $(FLAT_BAD_DIR)/table_SS_shift.txt | cut -c 1-160
+	@grep -Eq '^boundary SS shift: FAIL, [1-9][0-9]* boundary registers untimed, [1-9][0-9]* registers untimed, [1-9][0-9]* unconstrained' \
+	  $(FLAT_BAD_DIR)/table_SS_shift.txt || { echo "flat-bad: the run did not fail on untimed registers"; exit 1; }
+	@mkdir -p $(FLAT_BAD_DIR)/edited
+	@sed 's/^boundary SS shift: FAIL,/boundary SS shift: PASS,/' $(FLAT_BAD_DIR)/table_SS_shift.txt \
+	  > $(FLAT_BAD_DIR)/edited/table_SS_shift.txt
+	@for table in $(FLAT_BAD_DIR)/table_SS_shift.txt $(FLAT_BAD_DIR)/edited/table_SS_shift.txt; do \
+	  $(PYTHON) scripts/flat_reports.py --handoff $$(dirname $$table)/handoff.txt $$table $(FLAT_BAD_OTHER) \
+	    > $$(dirname $$table)/reports.log 2>&1 && { echo "flat-bad: the hand-off report passed $$table"; exit 1; }; \
+	  grep -q '^flat_reports: FAIL SS shift: [0-9]* registers untimed' $$(dirname $$table)/reports.log \
+	    || { echo "flat-bad: the hand-off report did not fail on $$table's untimed registers"; exit 1; }; \
+	done
+	@echo "flat-bad: the run and the hand-off report failed as expected"
 
 # ----------------------------------------------------------------------------
 # Final layout checks
@@ -385,7 +414,7 @@ bump-sources: $(ENGINE_RESULTS)/6_final.def
 # rebuilt here: the check fails on any that is missing.
 VIEWS_CHECK_DIR = build/views_check
 
-.PHONY: views-check
+.PHONY: views-check views-check-bad
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
@@ -395,6 +424,25 @@ views-check:
 	  agg_slice=$(SLICE_ROUTED_VIEWS) > $(VIEWS_CHECK_DIR)/agg_engine.log 2>&1 || status=1; \
 	grep -h '^views:' $(VIEWS_CHECK_DIR)/agg_slice.log $(VIEWS_CHECK_DIR)/agg_engine.log; \
 	exit $$status
+
+# The slice's views with every clock gate stopped in shift. The check must
+# fail in that mode on unconstrained endpoints and pass in functional mode.
+VIEWS_BAD_DIR = $(VIEWS_CHECK_DIR)/bad_views
+
+views-check-bad:
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	cp $(addprefix $(SLICE_ROUTED_VIEWS)/agg_slice,.lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib \
+	  _ss.spef _tt.spef _ff.spef) $(VIEWS_BAD_DIR)/
+	{ echo; cat tests/cases/clock_gates_stopped.sdc; } >> $(VIEWS_BAD_DIR)/agg_slice_shift.sdc
+	@OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_slice $(VIEWS_BAD_DIR) \
+	  > $(VIEWS_CHECK_DIR)/bad_views.log 2>&1 && status=0 || status=1; \
+	grep -h '^views: agg_slice shift FAIL' $(VIEWS_CHECK_DIR)/bad_views.log | cut -c 1-160; \
+	if [ $$status -eq 0 ]; then echo "views-check-bad: the check passed with the clock gates stopped"; exit 1; fi; \
+	grep -Eq '^views: agg_slice shift FAIL .*unconstrained endpoints' $(VIEWS_CHECK_DIR)/bad_views.log \
+	  || { echo "views-check-bad: the check did not fail on unconstrained endpoints"; exit 1; }; \
+	grep -Eq '^views: agg_slice +func +result +PASS$$' $(VIEWS_CHECK_DIR)/bad_views.log \
+	  || { echo "views-check-bad: functional mode failed as well"; exit 1; }; \
+	echo "views-check-bad: the check failed as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

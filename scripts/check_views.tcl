@@ -76,6 +76,91 @@ foreach file [concat $kit_lefs {*}[dict values $kit_libs]] {
   }
 }
 
+# The kit's clock gates give their falling CLK to GCLK arcs `when`
+# conditions and keep the rising edge in one unconditional arc, which the
+# timer (OpenSTA 3.1.0) disables once a condition is constant 1. With
+# scan_en held at 1 in shift no rising edge would pass a gate, so each
+# library with a clock gate is read from a copy in this folder whose GCLK
+# arcs carry no condition.
+proc open_liberty {file} {
+  set channel [open $file r]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $channel
+  }
+  return $channel
+}
+
+proc ungated_copy {source target} {
+  set input  [open_liberty $source]
+  set output [open $target w]
+  set depth 0
+  set cell ""
+  set gate ""
+  set gate_pin -1
+  set timing -1
+  set removed {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)} $line -> cell]} {
+      set cell_depth $depth
+    }
+    if {$cell ne "" && [regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+      set gate $cell
+      dict set removed $gate 0
+    }
+    if {$gate ne "" && [regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
+      set gate_pin [expr {$depth - 1}]
+    }
+    if {$gate_pin >= 0 && [regexp {^\s*timing\s*\(} $line]} {
+      set timing $depth
+    }
+    if {$timing >= 0 && $depth == $timing + 1 && [regexp {^\s*(when|sdf_cond)\s*:} $line -> key]} {
+      if {$key eq "when"} {
+        dict incr removed $gate
+      }
+      continue
+    }
+    puts $output $line
+
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$timing >= 0 && $depth <= $timing} { set timing -1 }
+    if {$gate_pin >= 0 && $depth <= $gate_pin} { set gate_pin -1 }
+    if {$cell ne "" && $depth <= $cell_depth} {
+      set cell ""
+      set gate ""
+    }
+  }
+  close $input
+  close $output
+  return $removed
+}
+
+file mkdir kit_gates
+set gate_cells {}
+foreach corner $corners {
+  set libraries {}
+  foreach library [dict get $kit_libs $corner] {
+    set channel [open_liberty $library]
+    set gated [expr {[string first clock_gating_integrated_cell [read $channel]] >= 0}]
+    close $channel
+    if {!$gated} {
+      lappend libraries $library
+      continue
+    }
+    set copy kit_gates/[regsub {\.gz$} [file tail $library] ""]
+    dict for {cell count} [ungated_copy $library $copy] {
+      if {$count == 0} {
+        fail "clock gate $cell in $library has no conditional GCLK arc to correct"
+      }
+      dict set gate_cells $cell 1
+    }
+    lappend libraries $copy
+  }
+  dict set kit_libs $corner $libraries
+}
+if {![dict size $gate_cells]} {
+  fail "no kit library holds a clock gate"
+}
+
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
@@ -100,6 +185,7 @@ note lef "$design, [format %.2f [expr {[$master getWidth] / 1000.0}]] x [format 
 # told apart. The kit's warnings are held back while its files are read
 # (timing groups on output ports, fast SIMPLE RVT arcs unlike the slow ones,
 # the register file read at every corner).
+note liberty "[dict size $gate_cells] kit clock gate cells read without GCLK arc conditions"
 define_corners {*}$corners
 foreach corner $corners {
   foreach id {1111 1140 1212} {
@@ -231,11 +317,22 @@ note ports "[regexp -all -line {^set_(input|output)_delay } $text] port delays, 
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# Unconstrained endpoints fail, except in shift: there the open timer stops
-# the core clock's rising edge at the clock gates, so the scan flops behind
-# them are left unconstrained by the project's own constraints too. Other
-# findings of check_setup belong to the constraints, not to the views, and
-# are reported only.
+# Unconstrained endpoints and unclocked registers fail in both modes, except
+# for the instances below. Other findings of check_setup belong to the
+# constraints, not to the views, and are reported only.
+set exempt_instances {
+  spare_g*
+}
+# spare_g*: spare cells have every input tied and their outputs open, so a
+# spare flop is a register whose clock is held low by design.
+
+proc exempt {name} {
+  foreach pattern $::exempt_instances {
+    if {[string match $pattern [file dirname $name]]} { return 1 }
+  }
+  return 0
+}
+
 with_output_to_variable report { check_setup -verbose }
 set findings {}
 foreach line [split $report \n] {
@@ -246,17 +343,31 @@ foreach line [split $report \n] {
     dict lappend findings $finding $object
   }
 }
-set unconstrained 0
+set counts {unconstrained 0 unclocked 0}
+set problems {}
 dict for {finding objects} $findings {
-  if {[regexp {(\d+) unconstrained endpoints?} $finding -> unconstrained]} {
-    if {$mode ne "shift"} {
-      fail "$finding ([lrange $objects 0 3] ...)"
-    }
+  if {![regexp {(\d+) (unconstrained endpoint|unclocked register)} $finding -> count kind]} {
+    note setup "$finding ([lrange $objects 0 3])"
     continue
   }
-  note setup "$finding ([lrange $objects 0 3])"
+  if {$count != [llength $objects]} {
+    fail "check_setup lists [llength $objects] objects under '$finding'"
+  }
+  set kind [lindex $kind 0]
+  set others {}
+  foreach name $objects {
+    if {![exempt $name]} { lappend others $name }
+  }
+  if {[llength $others]} {
+    lappend problems "$finding [llength $others] outside the exempt instances ([join [lrange $others 0 3] {, }] ...)"
+  }
+  dict set counts $kind $count
 }
-note setup "check_setup: $unconstrained unconstrained endpoints"
+if {[llength $problems]} {
+  fail [join $problems " "]
+}
+note setup "check_setup: [dict get $counts unconstrained] unconstrained endpoints and\
+  [dict get $counts unclocked] unclocked register pins, none outside [join $exempt_instances {, }]"
 
 set endpoints [sta::endpoint_count]
 set setup [sta::worst_slack -max -scene ss]

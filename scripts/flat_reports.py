@@ -174,15 +174,52 @@ def read_table(path, corner, mode):
         raise TableError(f"{lines.where()}: whole design does not parse")
     table["whole"] = [number(text, lines.where()) for text in found.groups()]
 
+    line = lines.next("the register count")
+    found = re.fullmatch(r"  registers: (\d+) clocked, (\d+) untimed, (\d+) spare without a clock", line)
+    if not found:
+        raise TableError(f"{lines.where()}: register count does not parse")
+    table["registers"] = dict(zip(("clocked", "untimed", "spare"), map(int, found.groups())))
+
+    line = lines.next("the endpoint count")
+    found = re.fullmatch(r"  endpoints: (\d+) unconstrained, (\d+) on spare cells", line)
+    if not found:
+        raise TableError(f"{lines.where()}: endpoint count does not parse")
+    table["endpoints"] = dict(zip(("unconstrained", "spare"), map(int, found.groups())))
+
     line = lines.next("the boundary verdict")
-    found = re.fullmatch(rf"boundary {corner} {mode}: (PASS|FAIL), (\d+) boundary registers untimed(, .+)?", line)
+    found = re.fullmatch(rf"boundary {corner} {mode}: (PASS|FAIL), (\d+) boundary registers untimed, "
+                         r"(\d+) registers untimed, (\d+) unconstrained endpoints(, .+)?", line)
     if not found:
         raise TableError(f"{lines.where()}: boundary verdict does not parse")
     table["verdict"] = found.group(1)
     table["verdict_line"] = line
+    boundary_untimed = sum(values["untimed"] for values in table["boundary"].values())
+    stated = [int(text) for text in found.groups()[1:4]]
+    if stated != [boundary_untimed, table["registers"]["untimed"], table["endpoints"]["unconstrained"]]:
+        raise TableError(f"{lines.where()}: the verdict's counts differ from the table's")
     if lines.lines[lines.index:] not in ([], [""]):
         raise TableError(f"{lines.where()}: text after the boundary verdict")
     return table
+
+
+# Reasons for a run to fail, found from its figures whatever its verdict says
+def run_failures(table):
+    failures = [] if table["verdict"] == "PASS" else ["the run's own verdict is FAIL"]
+    for slice_name in SLICES:
+        values = table["boundary"][slice_name]
+        for group in GROUPS:
+            for check in ("setup", "hold"):
+                slack = values[f"{group}_{check}"]
+                if slack is None:
+                    failures.append(f"{slice_name} {group} {check}: no timed path")
+                elif slack < 0:
+                    failures.append(f"{slice_name} {group} {check}: {slack:+.1f} ps")
+    boundary_untimed = sum(values["untimed"] for values in table["boundary"].values())
+    counts = [(boundary_untimed, "boundary registers untimed"),
+              (table["registers"]["untimed"], "registers untimed"),
+              (table["endpoints"]["unconstrained"], "unconstrained endpoints")]
+    failures += [f"{count} {what}" for count, what in counts if count]
+    return failures
 
 
 def read_tables(paths):
@@ -265,8 +302,7 @@ def arrival_rows(tables, entries):
         if set(late) != set(early):
             raise TableError(f"the SS and FF {mode} runs list different ports")
         ports = tables[("SS", mode)]["port_names"]
-        # Shift changes only the scan budgets, and most request and response
-        # registers get no clock edge in that mode.
+        # Shift changes only the scan budgets
         if mode == "shift":
             ports = [port for port in ports if port.startswith("scan_")]
         for slice_name in SLICES:
@@ -439,8 +475,7 @@ def write_handoff(path, tables):
     text += [
         "",
         f"Spread in ps between the eight slices, against the limit of {SPREAD_LIMIT_PS:.0f} ps in",
-        "section 8 of the Mapocho-AGG Engine Specification. In shift mode the register",
-        "means count only the registers that get a clock edge in the timer.",
+        "section 8 of the Mapocho-AGG Engine Specification.",
         "",
     ]
     form = "{:<6} {:<6} {:>8} {:>15} {:>15}  {}"
@@ -472,13 +507,35 @@ def write_handoff(path, tables):
     for corner, mode in RUNS:
         setup_wns, setup_tns, hold_wns, hold_tns = tables[(corner, mode)]["whole"]
         text.append(form.format(corner, mode, signed(setup_wns), f"{setup_tns:.1f}", signed(hold_wns), f"{hold_tns:.1f}"))
+
+    text += [
+        "",
+        "Registers of both levels and endpoints in each run. A register is untimed",
+        "when the edge that triggers it does not reach its clock pin, and a boundary",
+        "register is one next to a slice port. Spare flops have their clock tied",
+        "and are counted apart, as are endpoints of spare cells.",
+        "",
+    ]
+    form = "{:<6} {:<6} {:>9} {:>8} {:>9} {:>6} {:>14} {:>6}"
+    text.append(form.format("corner", "mode", "clocked", "untimed", "boundary", "spare", "unconstrained", "spare"))
+    text.append(form.format("", "", "registers", "", "untimed", "", "endpoints", "").rstrip())
+    for corner, mode in RUNS:
+        table = tables[(corner, mode)]
+        boundary_untimed = sum(values["untimed"] for values in table["boundary"].values())
+        text.append(form.format(corner, mode, table["registers"]["clocked"], table["registers"]["untimed"],
+                                boundary_untimed, table["registers"]["spare"],
+                                table["endpoints"]["unconstrained"], table["endpoints"]["spare"]))
     text.append("")
     for corner, mode in RUNS:
         text.append(tables[(corner, mode)]["verdict_line"])
-    failed = [run for run in RUNS if tables[run]["verdict"] != "PASS"]
-    text += ["", f"Boundary check: {'FAIL' if failed else 'PASS'}", ""]
+
+    failures = [f"{corner} {mode}: {failure}" for corner, mode in RUNS
+                for failure in run_failures(tables[(corner, mode)])]
+    text += ["", f"Boundary check: {'FAIL' if failures else 'PASS'}"]
+    text += [f"  {failure}" for failure in failures]
+    text.append("")
     path.write_text("\n".join(text))
-    return not failed
+    return failures
 
 
 # ----------------------------------------------------------------------------
@@ -500,10 +557,11 @@ def main():
             write_arrivals(arguments.arrivals, tables, read_budgets(arguments.budgets), arguments.budgets)
             print(f"flat_reports: wrote {arguments.arrivals}")
         if arguments.handoff:
-            passed = write_handoff(arguments.handoff, tables)
+            failures = write_handoff(arguments.handoff, tables)
             print(f"flat_reports: wrote {arguments.handoff}")
-            if not passed:
-                print("flat_reports: a boundary check failed, see the verdicts in the hand-off report")
+            if failures:
+                for failure in failures:
+                    print(f"flat_reports: FAIL {failure}")
                 return 1
     except (TableError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"flat_reports: {error}", file=sys.stderr)

@@ -3,7 +3,8 @@
 # ============================================================================
 # Run in sta from the project root with FLAT_CORNER, FLAT_MODE, FLAT_LIBS,
 # FLAT_SLICE_NETLIST, FLAT_SLICE_SPEF, FLAT_ENGINE_NETLIST, FLAT_ENGINE_SPEF,
-# FLAT_REPORT and FLAT_TABLE set. Exits 1 when an input can't be read.
+# FLAT_REPORT and FLAT_TABLE set. FLAT_EXTRA_SDC may name constraint files
+# read after the mode's own. Exits 1 when an input can't be read.
 
 foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_SLICE_NETLIST FLAT_SLICE_SPEF
               FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_REPORT FLAT_TABLE} {
@@ -13,7 +14,10 @@ foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_SLICE_NETLIST FLAT_SLICE_SPEF
 }
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
-set sdc    constraints/agg_engine_$mode.sdc
+set sdc    [list constraints/agg_engine_$mode.sdc]
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  lappend sdc {*}$::env(FLAT_EXTRA_SDC)
+}
 
 foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF) \
                 $::env(FLAT_ENGINE_NETLIST) $::env(FLAT_ENGINE_SPEF) $sdc] {
@@ -49,21 +53,114 @@ proc ps {value} {
   format %.1f $value
 }
 
+# ----------------------------------------------------------------------------
+# Clock gate views
+# ----------------------------------------------------------------------------
+# The kit's clock gates give their falling CLK to GCLK arcs `when`
+# conditions and keep the rising edge in one unconditional arc. The timer
+# (OpenSTA 3.1.0) disables that arc once a condition is constant 1, which
+# scan_en = 1 makes true in shift, so no rising edge would pass a gate.
+# Every library with a clock gate is read from a copy, written beside the
+# report, whose GCLK arcs carry no condition. The falling arcs then stand
+# in parallel, as they do in functional mode where no condition is constant.
+proc open_liberty {file} {
+  set channel [open $file r]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $channel
+  }
+  return $channel
+}
+
+proc has_clock_gates {file} {
+  set channel [open_liberty $file]
+  set text [read $channel]
+  close $channel
+  expr {[string first clock_gating_integrated_cell $text] >= 0}
+}
+
+# Copies a library without the when and sdf_cond lines of the timing groups
+# of clock gate outputs. Returns the conditions removed for each gate cell.
+proc ungated_copy {source target} {
+  set input  [open_liberty $source]
+  set output [open $target w]
+  set depth 0
+  set cell ""
+  set gate ""
+  set gate_pin -1
+  set timing -1
+  set removed {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)} $line -> cell]} {
+      set cell_depth $depth
+    }
+    if {$cell ne "" && [regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+      set gate $cell
+      dict set removed $gate 0
+    }
+    if {$gate ne "" && [regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
+      set gate_pin [expr {$depth - 1}]
+    }
+    if {$gate_pin >= 0 && [regexp {^\s*timing\s*\(} $line]} {
+      set timing $depth
+    }
+    if {$timing >= 0 && $depth == $timing + 1 && [regexp {^\s*(when|sdf_cond)\s*:} $line -> key]} {
+      if {$key eq "when"} {
+        dict incr removed $gate
+      }
+      continue
+    }
+    puts $output $line
+
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$timing >= 0 && $depth <= $timing} { set timing -1 }
+    if {$gate_pin >= 0 && $depth <= $gate_pin} { set gate_pin -1 }
+    if {$cell ne "" && $depth <= $cell_depth} {
+      set cell ""
+      set gate ""
+    }
+  }
+  close $input
+  close $output
+  return $removed
+}
+
+set libraries {}
+set gate_cells {}
+set liberty_dir [file join [file dirname $report] liberty_${corner}_$mode]
+file mkdir $liberty_dir
+foreach library $::env(FLAT_LIBS) {
+  if {![has_clock_gates $library]} {
+    lappend libraries $library
+    continue
+  }
+  set copy [file join $liberty_dir [regsub {\.gz$} [file tail $library] ""]]
+  dict for {cell count} [ungated_copy $library $copy] {
+    if {$count == 0} {
+      error "flat_timing: clock gate $cell in $library has no conditional GCLK arc to correct"
+    }
+    dict set gate_cells $cell $count
+  }
+  lappend libraries $copy
+}
+if {![dict size $gate_cells]} {
+  error "flat_timing: no library holds a clock gate"
+}
+
 write_report "Flat timing of agg_engine, corner $corner, mode $mode"
 write_report ""
-write_report [format "  %-16s %s" "Liberty" [join $::env(FLAT_LIBS) "\n                   "]]
+write_report [format "  %-16s %s" "Liberty" [join $libraries "\n                   "]]
 foreach {label name} {"Slice netlist" FLAT_SLICE_NETLIST "Slice SPEF" FLAT_SLICE_SPEF
                       "Engine netlist" FLAT_ENGINE_NETLIST "Engine SPEF" FLAT_ENGINE_SPEF} {
   set file $::env($name)
   set written [clock format [file mtime $file] -format "%Y-%m-%d %H:%M:%S"]
   write_report [format "  %-16s %s (written %s)" $label $file $written]
 }
-write_report [format "  %-16s %s" "Constraints" $sdc]
+write_report [format "  %-16s %s" "Constraints" [join $sdc ", "]]
 
 # ----------------------------------------------------------------------------
 # Cells and netlists
 # ----------------------------------------------------------------------------
-foreach library $::env(FLAT_LIBS) {
+foreach library $libraries {
   read_liberty $library
 }
 read_verilog $::env(FLAT_SLICE_NETLIST)
@@ -80,6 +177,16 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
 if {[llength $missing]} {
   error "flat_timing: [llength $missing] cells have no timing view, first [lindex $missing 0]"
 }
+
+set gates {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  set name [get_property $cell ref_name]
+  if {[dict exists $gate_cells $name]} {
+    dict incr gates $name
+  }
+}
+write_report [format "  %-16s %s, GCLK arcs read without conditions from %s" "Clock gates" \
+  [join [lmap {name count} $gates { string cat "$count $name" }] ", "] $liberty_dir]
 
 set slices [lsort -dictionary [lmap cell [get_cells u_slice_*] { get_full_name $cell }]]
 if {$slices ne {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}} {
@@ -143,7 +250,9 @@ write_report [format "  %-16s %s" "Parasitics" "every driver with a load annotat
 # Port budgets refer to the mean register clock arrival, which the engine's
 # constraints find only once the tree is marked as built.
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach file $sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -158,12 +267,34 @@ proc worst_through {side args} {
   list [get_property [lindex $ends 0] slack] [concat $args -path_delay $side]
 }
 
-# Late or early arrival of the rising clock edge, empty where none arrives
-proc arrival {pin side} {
-  set value [get_property $pin arrival_${side}_rise]
+# Late or early arrival of a clock edge, rising unless told, empty where
+# none arrives
+proc arrival {pin side {edge rise}} {
+  set value [get_property $pin arrival_${side}_$edge]
   if {![string is double -strict $value] || abs($value) > 1e9} { return "" }
   return $value
 }
+
+# Edge that triggers a register clock pin, from its clock-to-output arc,
+# kept by cell and pin
+set active_edges {}
+proc active_edge {pin} {
+  set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+  if {![dict exists $::active_edges $key]} {
+    set found ""
+    foreach edge [get_timing_edges -from $pin] {
+      foreach arc [$edge timing_arcs] {
+        if {[$arc role] eq "Reg Clk to Q"} { set found [$arc from_edge_name] }
+      }
+    }
+    if {$found eq ""} {
+      error "flat_timing: $key has no clock-to-output arc"
+    }
+    dict set ::active_edges $key $found
+  }
+  dict get $::active_edges $key
+}
+
 
 proc owner {name} {
   expr {[regexp {^(u_slice_\d+)/} $name -> slice] ? $slice : "engine"}
@@ -176,19 +307,35 @@ set clock_of {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_full_name [get_cells -of_objects $pin]]
   dict lappend clock_pins [owner $cell] $pin
-  dict set clock_of $cell $pin
+  dict lappend clock_of $cell $pin
+}
+
+# Whether each register clock pin sees its active edge, read before any
+# search from or through named pins: such a search leaves an arrival of 0
+# on the unclocked pins it starts from.
+set clocked_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clocked_pins [get_full_name $pin] [expr {[arrival $pin max [active_edge $pin]] ne ""}]
+}
+
+proc clocked {pin} {
+  dict get $::clocked_pins [get_full_name $pin]
 }
 foreach pin [all_registers -data_pins] {
   dict lappend data_pins [owner [get_full_name $pin]] $pin
 }
 
-# Registers on either side of a boundary that no clock edge reaches
+# Registers on either side of a boundary that their active clock edge
+# does not reach
 proc untimed_registers {pins} {
   set untimed {}
   foreach pin $pins {
     set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $::clock_of $cell] && [arrival [dict get $::clock_of $cell] max] eq ""} {
-      dict set untimed $cell 1
+    if {![dict exists $::clock_of $cell]} continue
+    foreach clock_pin [dict get $::clock_of $cell] {
+      if {![clocked $clock_pin]} {
+        dict set untimed $cell 1
+      }
     }
   }
   dict size $untimed
@@ -202,11 +349,6 @@ foreach group [concat $groups inside] {
 set failures {}
 set boundary_worst {}
 
-# In shift mode the timer passes no clock edge through a clock gate whose
-# test enable is held at 1, which leaves the last register of every chain
-# without a clock, so scan_out alone may be untimed there.
-set required [expr {$mode eq "shift" ? {req rsp reset scan_in} : $groups}]
-
 foreach slice $slices {
   # Every request path ends in the slice, and naming its endpoints speeds the search
   set searches [list \
@@ -219,7 +361,7 @@ foreach slice $slices {
     foreach {check side} {setup max hold min} {
       set result [worst_through $side {*}$search]
       dict set slack $slice ${group}_$check [lindex $result 0]
-      if {![llength $result] && $group in $required} {
+      if {![llength $result]} {
         lappend failures "$slice $group $check: no timed path"
       } elseif {[llength $result] && [lindex $result 0] < 0} {
         lappend failures "$slice $group $check [ps [lindex $result 0]] ps"
@@ -611,22 +753,96 @@ foreach result [list [dict_value $boundary_worst setup] [dict_value $boundary_wo
 }
 
 # ----------------------------------------------------------------------------
+# Clocked registers and constrained endpoints
+# ----------------------------------------------------------------------------
+# Spare cells (spare_g*) have every input tied and their outputs open, so a
+# spare flop is a register without a clock by design. It is counted apart
+# while its clock pin holds a constant, and so is any endpoint of a spare.
+proc spare {name} {
+  regexp {(^|/)spare_g\d+_[^/]*$} $name
+}
+
+set clocked_registers 0
+set spare_registers 0
+set untimed_cells {}
+dict for {cell pins} $clock_of {
+  set unclocked 0
+  set tied 1
+  foreach pin $pins {
+    if {[clocked $pin]} continue
+    incr unclocked
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} { set tied 0 }
+  }
+  if {!$unclocked} {
+    incr clocked_registers
+  } elseif {[spare $cell] && $tied} {
+    incr spare_registers
+  } else {
+    lappend untimed_cells $cell
+  }
+}
+
+set text [captured { check_setup -verbose -unconstrained_endpoints }]
+set stated 0
+set endpoints {}
+foreach line [split $text "\n"] {
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> stated]} continue
+  if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+    lappend endpoints $name
+  } elseif {[string trim $line] ne ""} {
+    error "flat_timing: check_setup line not understood: $line"
+  }
+}
+if {[llength $endpoints] != $stated} {
+  error "flat_timing: check_setup states $stated unconstrained endpoints and lists [llength $endpoints]"
+}
+set spare_endpoints 0
+set unconstrained {}
+foreach name $endpoints {
+  if {[spare [file dirname $name]]} {
+    incr spare_endpoints
+  } else {
+    lappend unconstrained $name
+  }
+}
+
+set untimed_boundary [tcl::mathop::+ {*}[lmap slice $slices { dict get $slack $slice untimed }]]
+
+write_report ""
+write_report "Registers and endpoints"
+write_report [format "  %-40s %8d" "Registers clocked on their active edge" $clocked_registers]
+write_report [format "  %-40s %8d" "Registers untimed" [llength $untimed_cells]]
+write_report [format "  %-40s %8d" "Spare registers without a clock" $spare_registers]
+write_report [format "  %-40s %8d" "Unconstrained endpoints" [llength $unconstrained]]
+write_report [format "  %-40s %8d" "Unconstrained endpoints of spare cells" $spare_endpoints]
+foreach name [lrange [concat $untimed_cells $unconstrained] 0 19] {
+  write_report "    $name"
+}
+
+# ----------------------------------------------------------------------------
 # Summary table
 # ----------------------------------------------------------------------------
-set status [expr {[llength $failures] ? "FAIL" : "PASS"}]
+set counts [list $untimed_boundary "boundary registers untimed" [llength $untimed_cells] "registers untimed" \
+                [llength $unconstrained] "unconstrained endpoints"]
+set status PASS
+if {[llength $failures] || $untimed_boundary || [llength $untimed_cells] || [llength $unconstrained]} {
+  set status FAIL
+}
 write_report ""
 write_report "Boundary check: $status"
+foreach {count what} $counts {
+  if {$count} { write_report "  $count $what" }
+}
 foreach failure $failures {
   write_report "  $failure"
 }
 
-set untimed_boundary [tcl::mathop::+ {*}[lmap slice $slices { dict get $slack $slice untimed }]]
 set table [list "$corner $mode"]
 foreach {label name} {slice_netlist FLAT_SLICE_NETLIST slice_spef FLAT_SLICE_SPEF
                       engine_netlist FLAT_ENGINE_NETLIST engine_spef FLAT_ENGINE_SPEF} {
   lappend table [format "  source %-15s %s" $label $::env($name)]
 }
-lappend table [format "  source %-15s %s" constraints $sdc]
+lappend table [format "  source %-15s %s" constraints [join $sdc ,]]
 lappend table "" "  boundary slack (ps)" $heading {*}$rows
 lappend table "" "  clock arrival (ps)" $clock_heading {*}$clock_rows
 lappend table "" "  port arrival (ps)" $port_heading {*}$port_rows
@@ -636,7 +852,17 @@ lappend table [format "  clock spread: %s ps at the slice pins, %s ps between sl
   [ps $pin_spread] [ps $register_spread] [ps $register_range]]
 lappend table [format "  whole design: setup WNS %s ps, TNS %s ps, hold WNS %s ps, TNS %s ps" \
   [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns]]
-lappend table "boundary $corner $mode: $status, $untimed_boundary boundary registers untimed[expr {[llength $failures] ? ", [join $failures {, }]" : ""}]"
+lappend table [format "  registers: %d clocked, %d untimed, %d spare without a clock" \
+  $clocked_registers [llength $untimed_cells] $spare_registers]
+lappend table [format "  endpoints: %d unconstrained, %d on spare cells" [llength $unconstrained] $spare_endpoints]
+set verdict "boundary $corner $mode: $status"
+foreach {count what} $counts {
+  append verdict ", $count $what"
+}
+foreach failure $failures {
+  append verdict ", $failure"
+}
+lappend table $verdict
 lappend table ""
 
 set channel [open $::env(FLAT_TABLE) w]
