@@ -11,7 +11,6 @@ include tools/equiv.mk
 include tools/dft.mk
 
 NUM_CORES ?= 8
-KLAYOUT   ?= klayout
 PYTHON    ?= python3
 
 # ----------------------------------------------------------------------------
@@ -54,11 +53,12 @@ $(STAMPS)/slice_synth: FORCE
 # Each stage of the layout reruns when its own settings and hooks change
 SLICE_PLACE_FILES  = flow/agg_slice/config.mk flow/agg_slice/pins.tcl flow/agg_slice/macros.tcl \
                      flow/agg_slice/pdn.tcl flow/agg_slice/scan_stitch.tcl flow/common/scan_swap.tcl \
-                     flow/common/save_floorplan.tcl flow/common/save_placement.tcl flow/common/report_placed.tcl
+                     flow/common/save_floorplan.tcl flow/common/save_placement.tcl flow/common/report_placed.tcl \
+                     flow/agg_slice/spares.tcl flow/common/spare_cells.tcl
 SLICE_CTS_FILES    = flow/agg_slice/clock_tree.mk flow/agg_slice/clock_prepare.tcl flow/agg_slice/clock_repair.tcl \
                      constraints/agg_slice_layout.sdc
 SLICE_ROUTE_FILES  = flow/agg_slice/routing.mk flow/agg_slice/route_layers.tcl \
-                     flow/common/save_global_route.tcl flow/common/save_detail_route.tcl
+                     flow/common/save_global_route.tcl flow/common/route_repair.tcl
 SLICE_FINISH_FILES = flow/agg_slice/finishing.mk flow/common/save_fill.tcl flow/common/report_final.tcl
 
 $(STAMPS)/slice_layout: FORCE
@@ -108,10 +108,16 @@ slice-placed-check: $(SLICE_RESULTS)/3_3_place_gp.def
 slice-check: $(SLICE_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/3_place.def \
 	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS))
+	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/3_place.def --config flow/agg_slice/config.mk \
+	  $(addprefix --lef ,$(SLICE_LEFS))
+
+# Layout pictures of both levels, coloured by unit
+PICTURE_DIR ?= doc/images
 
 slice-picture: $(SLICE_RESULTS)/3_place.def
-	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd lefs="$(SLICE_LEFS)" -rd def=$(SLICE_RESULTS)/3_place.def \
-	  -rd png=doc/images/agg_slice_placed.png
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --level agg_slice --def $< $(addprefix --lef ,$(SLICE_LEFS)) \
+	  --png $(PICTURE_DIR)/agg_slice_placed.png
 
 # ----------------------------------------------------------------------------
 # Slice : clock tree, routing, GDS and views
@@ -174,8 +180,9 @@ slice-route: $(SLICE_RESULTS)/6_final.gds
 slice-views: $(SLICE_ROUTED_VIEWS)/agg_slice.lef
 
 slice-routed-picture: $(SLICE_RESULTS)/6_final.def
-	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd lefs="$(SLICE_LEFS)" -rd def=$(SLICE_RESULTS)/6_final.def \
-	  -rd png=doc/images/agg_slice_routed.png
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --level agg_slice --def $< $(addprefix --lef ,$(SLICE_LEFS)) --wires \
+	  --png $(PICTURE_DIR)/agg_slice_routed.png
 
 # ----------------------------------------------------------------------------
 # Engine
@@ -198,11 +205,11 @@ ENGINE_PLACE_FILES  = flow/agg_engine/config.mk flow/agg_engine/outline.tcl flow
                       flow/agg_engine/netlist.tcl flow/agg_engine/pins.tcl flow/agg_engine/macros.tcl \
                       flow/agg_engine/regions.tcl flow/agg_engine/pdn.tcl flow/agg_engine/bumps.tcl \
                       flow/agg_engine/scan_stitch.tcl flow/common/scan_swap.tcl flow/common/save_placement.tcl \
-                      flow/common/report_placed.tcl
+                      flow/common/report_placed.tcl flow/agg_engine/spares.tcl flow/common/spare_cells.tcl
 ENGINE_CTS_FILES    = flow/agg_engine/clock_tree.mk flow/agg_engine/clock_prepare.tcl flow/agg_engine/clock_repair.tcl \
                       constraints/agg_engine_layout.sdc
 ENGINE_ROUTE_FILES  = flow/agg_engine/routing.mk flow/agg_engine/route_layers.tcl \
-                      flow/common/save_global_route.tcl flow/common/save_detail_route.tcl
+                      flow/common/save_global_route.tcl flow/common/route_repair.tcl
 ENGINE_FINISH_FILES = flow/agg_engine/finishing.mk flow/common/save_fill.tcl flow/agg_engine/supply_layers.tcl \
                       flow/agg_engine/report_final.tcl flow/common/report_final.tcl
 
@@ -233,11 +240,17 @@ engine-check: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/3_place.def \
 	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
 	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/3_place.def --config flow/agg_engine/config.mk \
+	  $(addprefix --lef ,$(ENGINE_LEFS))
 
+# The small picture merges cells closer than 1.2 um, because a cell is
+# narrower than a pixel at its scale
 engine-picture: $(ENGINE_RESULTS)/3_place.def
-	PICTURE_RESOLUTION=0.35 PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/3_place.def \
-	  PICTURE_PNG=doc/images/agg_engine_placed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/agg_engine/picture.tcl > $(ENGINE_WORK)/picture.log 2>&1
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) \
+	  --png $(PICTURE_DIR)/agg_engine_placed.png
+	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) \
+	  --scale 1.3 --text 16 --merge 0.6 --png $(PICTURE_DIR)/agg_engine_small.png
 
 # ----------------------------------------------------------------------------
 # Engine : clock tree, routing, GDS and views
@@ -300,9 +313,33 @@ engine-route: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_VIEWS)/agg_engine.lef
 
 engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
-	PICTURE_RESOLUTION=0.35 PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/6_final.def \
-	  PICTURE_PNG=doc/images/agg_engine_routed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/agg_engine/picture.tcl > $(ENGINE_WORK)/routed_picture.log 2>&1
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) --wires \
+	  --png $(PICTURE_DIR)/agg_engine_routed.png
+
+# Each bad input must make the picture script fail with its own message: a
+# missing DEF, the engine with its ring node renamed, the slice without its
+# nets, and a placed DEF drawn as routed
+PICTURE_BAD_DIR ?= build/picture_bad
+
+# $(call picture_fails,OPTIONS,MESSAGE)
+define picture_fails
+$(PYTHON) scripts/layout_picture.py $(1) $(addprefix --lef ,$(ENGINE_LEFS)) --png $(PICTURE_BAD_DIR)/bad.png \
+  > $(PICTURE_BAD_DIR)/bad.log 2>&1 && { echo "picture-bad: passed with $(1)"; exit 1; } || true
+grep 'FAIL, $(2)' $(PICTURE_BAD_DIR)/bad.log
+endef
+
+.PHONY: picture-bad
+picture-bad: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.def
+	@mkdir -p $(PICTURE_BAD_DIR)
+	sed 's/u_ring\./u_loop./g' $(ENGINE_RESULTS)/3_place.def > $(PICTURE_BAD_DIR)/no_ring_node.def
+	awk '/^NETS/ {skip = 1; print "NETS 0 ;"} /^END NETS/ {skip = 0} !skip' $(SLICE_RESULTS)/3_place.def \
+	  > $(PICTURE_BAD_DIR)/no_nets.def
+	$(call picture_fails,--level agg_slice --def $(PICTURE_BAD_DIR)/missing.def,.*missing.def is missing)
+	$(call picture_fails,--level agg_engine --def $(PICTURE_BAD_DIR)/no_ring_node.def,no cell of the unit ring node)
+	$(call picture_fails,--level agg_slice --def $(PICTURE_BAD_DIR)/no_nets.def,.* of the cells have no unit)
+	$(call picture_fails,--level agg_slice --def $(SLICE_RESULTS)/3_place.def --wires,no routed wires)
+	@echo "picture-bad: every bad input failed"
 
 # ----------------------------------------------------------------------------
 # Flat timing of both levels
@@ -388,9 +425,9 @@ flat-bad:
 # ----------------------------------------------------------------------------
 # Final layout checks
 # ----------------------------------------------------------------------------
-# The floorplan and scan targets on the routed layouts of both levels, and
-# the engine's bump sources in its sign-off configuration against its
-# layout.
+# The floorplan and scan targets on the routed layouts of both levels, the
+# engine's bump sources in its sign-off configuration against its layout,
+# and the spare groups of both levels.
 .PHONY: final-checks bump-sources
 final-checks: $(SLICE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
 	@status=0; \
@@ -400,7 +437,27 @@ final-checks: $(SLICE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
 	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
 	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def || status=1; \
 	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/6_final.def --config flow/agg_slice/config.mk \
+	  $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/6_final.def --config flow/agg_engine/config.mk \
+	  $(addprefix --lef ,$(ENGINE_LEFS)) || status=1; \
 	exit $$status
+
+# The routed slice with its fourth spare group taken out. The spare check
+# must fail on it.
+SPARES_BAD_DIR = build/spares_bad
+
+.PHONY: spares-check-bad
+spares-check-bad: $(SLICE_RESULTS)/6_final.def
+	@mkdir -p $(SPARES_BAD_DIR)
+	BAD_LEFS="$(SLICE_LEFS)" BAD_DEF=$< BAD_GROUP=3 BAD_OUT=$(SPARES_BAD_DIR)/agg_slice.def \
+	  $(OPENROAD) -no_init -exit tests/cases/remove_spare_group.tcl > $(SPARES_BAD_DIR)/remove.log 2>&1 \
+	  || { tail -n 5 $(SPARES_BAD_DIR)/remove.log; exit 1; }
+	grep '^remove_spare_group:' $(SPARES_BAD_DIR)/remove.log
+	! $(PYTHON) scripts/check_spares.py --def $(SPARES_BAD_DIR)/agg_slice.def --config flow/agg_slice/config.mk \
+	  $(addprefix --lef ,$(SLICE_LEFS)) > $(SPARES_BAD_DIR)/check.log
+	grep -E '^(FAIL|FAILED)' $(SPARES_BAD_DIR)/check.log
+	@echo "spares-check-bad: the spare check failed without group 3"
 
 # Rewrites the sources from the routed engine after a change of the bumps
 bump-sources: $(ENGINE_RESULTS)/6_final.def

@@ -64,7 +64,8 @@ def unescape(name):
 
 def read_make_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    text = re.sub(r"\\\n\s*", " ", Path(path).read_text())
+    for line in text.splitlines():
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match and "$(" not in match.group(2):
             settings[match.group(1)] = match.group(2)
@@ -122,7 +123,9 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)", statement)
         if not match:
             continue
-        ends = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        # Connections come before the first property, routing among them
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        ends = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         design["nets"][unescape(match.group(1))] = ends
 
     if "\nSPECIALNETS" in text:
@@ -396,8 +399,10 @@ def check_chains(report, design, target):
         if stop[0] != "port" or stop[1] != f"scan_out[{index}]":
             problems.append(f"chain {index} ends at {stop[0]} {stop[1]} after {count} flops")
         lengths.append(count)
+    # Spare flops stay off the chains, which the spare check holds them to
     flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
-    plain = [name for name, entry in components.items() if entry[0].startswith(("DFFHQN", "DFFHQx4"))]
+    plain = [name for name, entry in components.items()
+             if entry[0].startswith(("DFFHQN", "DFFHQx4")) and not name.startswith("spare_g")]
     unscannable = [name for name, entry in components.items() if entry[0].startswith("DFFASRHQN")]
     outside = flops - seen
     if outside:

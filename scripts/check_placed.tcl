@@ -57,13 +57,36 @@ if {1} {
     }
   }
 
+  # Spare flops have every input tied, their clock among them, so they are
+  # the only registers allowed without a clock. Any other object listed
+  # under a finding, or a finding without its list, fails.
   sta::redirect_string_begin
-  check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set text [sta::redirect_string_end]
-  set findings [regexp -all -line {^\s*\S} $text]
-  if {$findings > 0} {
-    fail "$sdc: check_setup reports [llength [split [string trim $text] "\n"]] lines"
-    puts [join [lrange [split $text "\n"] 0 20] "\n"]
+  set finding ""
+  set spares 0
+  set kept {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S} $line]} {
+      set finding $line
+      lappend kept $line
+    } elseif {[regexp {^\s+(\S+)} $line -> object]} {
+      if {[regexp {unclocked register} $finding] && [string match spare_g* [file dirname $object]]} {
+        incr spares
+      } else {
+        lappend kept $line
+      }
+    }
+  }
+  if {![llength [lsearch -all -regexp $kept {^\s}]]} {
+    set kept [lsearch -all -inline -not -regexp $kept {unclocked register/latch pins?\.?$}]
+  }
+  if {[llength $kept]} {
+    fail "$sdc: check_setup reports [llength $kept] lines"
+    puts [join [lrange $kept 0 20] "\n"]
+  }
+  if {$spares} {
+    puts "constraints: $spares spare flop clock pins unclocked by design"
   }
   puts "constraints: $sdc read and checked"
 }

@@ -272,8 +272,8 @@ foreach clock $clocks {
 foreach corner $corners {
   strict read_spef -corner $corner ${design}_$corner.spef
 }
-# Outputs left open (the carry of some adders) drive no wire, so they are
-# not in the SPEF and are passed by.
+# Outputs left open (the carry of some adders, every spare cell's output)
+# drive no wire, so they are not in the SPEF and are passed by.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> count drivers partial]} {
   fail "parasitic annotation report not understood"
@@ -281,8 +281,15 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $ann
 set open 0
 foreach name $drivers {
   set pin [sta::find_pin $name]
-  set net [expr {$pin eq "NULL" ? "NULL" : [$pin net]}]
-  if {$net ne "NULL" && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  if {$pin eq "NULL"} {
+    fail "$name of the annotation report is not in the netlist"
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    incr open
+    continue
+  }
+  if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
     incr open
     continue

@@ -67,10 +67,30 @@ export MACRO_ROWS_HALO_Y  = 2
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.66
+# At 0.66 the lower ends of the pin channels, where the lane buses turn in,
+# filled to 63 to 66% and global routing overflowed on M6 beside them.
+export PLACE_DENSITY          = 0.60
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/save_placement.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group of the most used functions and sizes, with a tie cell for its
+# inputs, inserted after global placement. The kit has no 2:1 multiplexer
+# cell, so AO22 with an inverter stands for one.
+export SPARE_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+                     NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R \
+                     AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+export SPARE_TIE_CELL     = TIELOx1_ASAP7_75t_R
+export SPARE_GROUPS       = 14
+export SPARE_SETTLE_ROUNDS = 0
+export SPARE_STRAY_GROUPS = 4
+export SPARE_MAX_DISTANCE = 25
+
+# Buffers of synthesis and layout by name, on which no logic fix is made
+export SPARE_BUFFER_NAMES = (rebuffer|net|input|output|max_length|wire|load_slew|hold|clkbuf|clkload|split|delay|fanout)[0-9]+
 
 # ----------------------------------------------------------------------------
 # Routing

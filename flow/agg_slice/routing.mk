@@ -6,4 +6,4 @@
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/save_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/save_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl

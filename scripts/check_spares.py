@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_spares.py : spare cell groups of a placed or routed level
+# ============================================================================
+"""Lists the spare groups of a DEF and holds them to the layout settings.
+
+Usage: check_spares.py --def LAYOUT.def --config flow/LEVEL/config.mk --lef A.lef [--lef B.lef ..]
+
+Exit status 0 when every check passes, 1 when one fails or an input is missing or unreadable.
+"""
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import Report, read_def, read_lef_sizes, read_make_settings  # noqa: E402
+
+SPARE = re.compile(r"spare_g(\d+)_")
+NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP", "fakeregfile", "agg_slice")
+
+
+
+def read_lef_pins(paths):
+    """Direction and use of every signal pin, by master."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                pins[macro] = {}
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+            elif macro and pin and words[0] == "DIRECTION":
+                pins[macro][pin]["direction"] = words[1]
+            elif macro and pin and words[0] == "USE":
+                pins[macro][pin]["use"] = words[1]
+            elif macro and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        settings = read_make_settings(arguments.config)
+        mix = Counter(settings["SPARE_CELLS"].split())
+        tie_master = settings["SPARE_TIE_CELL"]
+        planned_groups = int(settings["SPARE_GROUPS"])
+        stray_groups = int(settings["SPARE_STRAY_GROUPS"])
+        buffers = re.compile(settings["SPARE_BUFFER_NAMES"])
+        distance_max = float(settings["SPARE_MAX_DISTANCE"])
+        sizes = read_lef_sizes(arguments.lef)
+        lef_pins = read_lef_pins(arguments.lef)
+        design = read_def(arguments.def_file)
+        for master in list(mix) + [tie_master]:
+            if master not in sizes or master not in lef_pins:
+                raise KeyError(f"{master} has no LEF view")
+    except (OSError, ValueError, AttributeError, KeyError) as error:
+        print(f"FAIL  input            {error}")
+        return 1
+
+    dbu = design["dbu"]
+    components = design["components"]
+    report = Report()
+
+    # Connections by pin
+    net_of = {}
+    for net, ends in design["nets"].items():
+        for end in ends:
+            net_of[end] = net
+
+    # ------------------------------------------------------------------------
+    # Groups and their cells
+    # ------------------------------------------------------------------------
+    groups = {}
+    for name, (master, x, y, _) in components.items():
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(int(match.group(1)), []).append((name, master, x, y))
+    spares = {name for cells in groups.values() for name, *_ in cells}
+
+    unknown = sorted({inst for ends in design["nets"].values() for inst, _ in ends
+                      if inst != "PIN" and inst not in components})
+    report.item("def", not unknown and bool(components),
+                f"{len(components)} components, {len(design['nets'])} nets"
+                + (f"; nets name {len(unknown)} missing components, first {unknown[0]}" if unknown else ""))
+
+    centres = {}
+    lacking = []
+    area = 0.0
+    print(f"{'group':<6} {'x (um)':>8} {'y (um)':>8} {'cells':>6}  masters")
+    for index in sorted(groups):
+        cells = groups[index]
+        found = Counter(master for _, master, *_ in cells if master != tie_master)
+        ties = sum(1 for _, master, *_ in cells if master == tie_master)
+        points = []
+        for _, master, x, y in cells:
+            width, height = sizes.get(master, (0.0, 0.0))
+            points.append((x / dbu + width / 2, y / dbu + height / 2))
+            area += width * height
+        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        centres[index] = centre
+        missing = mix - found
+        if missing or not ties:
+            lacking.append(f"g{index:02d} lacks " + ", ".join(
+                [f"{count} {master}" for master, count in sorted(missing.items())] + ([] if ties else ["its tie cell"])))
+        listed = ", ".join(f"{master.split('_ASAP7')[0]}" + (f" x{count}" if count > 1 else "")
+                           for master, count in sorted(found.items()))
+        print(f"g{index:02d}    {centre[0]:8.1f} {centre[1]:8.1f} {len(cells):6d}  {listed}, {ties} tie")
+
+    # Groups are numbered from 0 as they are placed, so a gap is a lost group
+    gaps = sorted(set(range(max(groups, default=-1) + 1)) - set(groups))
+    report.item("groups", planned_groups <= len(groups) <= planned_groups + stray_groups and not gaps,
+                f"{len(groups)} groups, {planned_groups} planned by unit and up to {stray_groups} for stray logic"
+                + (f"; group {', '.join(f'g{index:02d}' for index in gaps)} missing" if gaps else ""))
+    report.item("mix", bool(groups) and not lacking,
+                f"each group holds {sum(mix.values())} cells of the mix and a tie cell"
+                if not lacking else "; ".join(lacking[:4]))
+
+    # ------------------------------------------------------------------------
+    # Connections
+    # ------------------------------------------------------------------------
+    # Every input of a spare sits on a net that a tie cell of the spares
+    # drives and that holds nothing but spare inputs, so no spare is on a
+    # scan chain, a clock or any net of the design. Outputs stay open.
+    floating = []
+    foreign = []
+    driven = []
+    for name in sorted(spares):
+        master = components[name][0]
+        for pin, entry in lef_pins[master].items():
+            if entry["use"] in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((name, pin))
+            if entry["direction"] == "OUTPUT":
+                if net and len(design["nets"][net]) > 1 and master != tie_master:
+                    driven.append(f"{name}/{pin} drives {net}")
+                continue
+            if net is None:
+                floating.append(f"{name}/{pin}")
+                continue
+            ends = design["nets"][net]
+            drivers = [(inst, end) for inst, end in ends
+                       if inst in components and lef_pins.get(components[inst][0], {}).get(end, {}).get("direction") == "OUTPUT"]
+            strangers = [f"{inst}/{end}" for inst, end in ends if inst not in spares]
+            if len(drivers) != 1 or components[drivers[0][0]][0] != tie_master:
+                floating.append(f"{name}/{pin} on {net}, not driven by one tie cell")
+            if strangers:
+                foreign.append(f"{name}/{pin} on {net} with {strangers[0]}")
+    report.item("inputs tied", not floating,
+                "every spare input on a tie net" if not floating
+                else f"{len(floating)} inputs: " + "; ".join(floating[:3]))
+    report.item("own nets", not foreign,
+                "no spare on a scan chain, clock or design net" if not foreign
+                else f"{len(foreign)} pins: " + "; ".join(foreign[:3]))
+    report.item("outputs open", not driven,
+                "no spare output drives a net" if not driven else f"{len(driven)} outputs: " + "; ".join(driven[:3]))
+
+    # ------------------------------------------------------------------------
+    # Distance from the logic
+    # ------------------------------------------------------------------------
+    cell_area = 0.0
+    worst = (0.0, "")
+    for name, (master, x, y, _) in components.items():
+        if name in spares or master.startswith(NOT_LOGIC):
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        cell_area += width * height
+        if buffers.fullmatch(name):
+            continue
+        if not centres:
+            continue
+        cx, cy = x / dbu + width / 2, y / dbu + height / 2
+        nearest = min(abs(cx - gx) + abs(cy - gy) for gx, gy in centres.values())
+        if nearest > worst[0]:
+            worst = (nearest, name)
+    report.item("distance", bool(centres) and worst[0] <= distance_max,
+                f"farthest logic cell {worst[1] or '--'} is {worst[0]:.1f} um from its nearest group "
+                f"(plan {distance_max:.0f} um, Manhattan)")
+    share = 100.0 * area / cell_area if cell_area else 0.0
+    print(f"INFO  area             {area:.1f} um2 of spares, {share:.2f}% of the other {cell_area:.0f} um2 of standard cells")
+
+    print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} of the checks failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
