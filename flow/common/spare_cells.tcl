@@ -224,7 +224,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match spare_* [$inst getName]] ||
       [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] ||
-      [regexp "^$::env(SPARE_BUFFER_NAMES)\$" [$inst getName]]} continue
+      [regexp "^(?:$::env(SPARE_BUFFER_NAMES))\$" [$inst getName]]} continue
   set box [$inst getBBox]
   lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
 }
