@@ -14,7 +14,8 @@ gave R14 to R16. Each of these held, and its fix is in the Mapocho-AGG Engine
 Specification, whose sections the table names.
 
 Findings R17 to R21 were found while the layouts were closed against the
-targets of the Mapocho-AGG Requirements and prepared for hand-off. Their
+targets of the Mapocho-AGG Requirements and prepared for hand-off, and
+R22 to R25 while the block was prepared for changes after tape-out. Their
 fixes are in the flow scripts and the project's own checks, and the
 Mapocho-AGG Integration Notes state the figures that result.
 
@@ -287,3 +288,44 @@ The findings are listed in the following table.
        25 ps more hold of the ingress inputs. Sign-off's constraints are
        unchanged.
      - The sign-off slack check of the engine, run R10.
+   * - R22
+     - Neither level had spare cells, so a logic fix after tape-out would
+       have needed new base layers.
+     - Moderate
+     - Groups of ten spare cells and a tie cell stand along the data flow
+       of both levels, with every logic cell within 25 um of a group
+       (specification, section 7.3).
+     - ``make final-checks`` and ``make slice-check``, ``engine-check``
+       (the spare check), ``make spares-check-bad``. Run R14.
+   * - R23
+     - Flat timing in shift mode clocked no register behind a clock gate,
+       because the open timer drops the gate's rising arc once ``scan_en``
+       is held at 1. 1,082 boundary registers and every ``scan_out`` path
+       were untimed, and the flat check and the view check passed
+       regardless.
+     - Serious
+     - Both checks read the clock gate libraries without the arc
+       conditions and fail on any untimed register or unconstrained
+       endpoint in either mode.
+     - ``make flat``, ``make views-check``, ``make flat-bad``,
+       ``make views-check-bad``. Run R16.
+   * - R24
+     - The integration notes describe the chip's ring of four engines with
+       the master before engine 0, but only two engines in series were
+       simulated.
+     - Moderate
+     - A bench of the master and four engines in series runs in CI.
+     - ``agg_ring_four_tb +test=four`` (``make sim-ring-four``), seen to
+       fail with a ring node that keeps the hop count of responses
+       (``make sim-ring-four-bad``).
+   * - R25
+     - The placed and routed engine pictures were one file, which showed
+       the supply straps and slice outlines but none of the engine's own
+       cells, so the floorplan could not be judged from them.
+     - Minor
+     - The pictures of both levels draw every cell in the colour of its
+       unit, with the slice outlines, channels, macros and spares, and the
+       routed pictures are drawn from the routed layouts.
+     - ``make engine-picture``, ``engine-routed-picture``,
+       ``slice-picture``, ``slice-routed-picture``, ``make picture-bad``.
+       Run R14.

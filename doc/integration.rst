@@ -44,14 +44,14 @@ are listed in the following table.
      - Run
    * - ``agg_slice``
      - 127.98 um by 54.0 um (6,911 um2)
-     - Run R09
+     - Runs R09 and R14
    * - ``agg_engine``
      - 164.376 um by 533.52 um (87,698 um2)
-     - Run R10
+     - Runs R10 and R14
 
 The channels between slices are 10.8 um wide (run R10), against the limit
-of 12 um. The slice is routed at 53.4% utilization (run R09), against the
-target of 53%.
+of 12 um. The slice is placed at 52.6% and routed at 53.6% utilization with
+its spare cells (run R14), against the target of 53%.
 
 2.2 Layers
 ----------
@@ -148,6 +148,33 @@ The engine has 1,142 signal pins. Because the data pins of each slice lie at
 its own height, the chip routes ``in_data`` and ``out_data`` as eight groups
 of 64 bits spread over the height of the column.
 
+2.4 Spare cells
+---------------
+
+Both levels carry groups of spare cells for a logic fix in the metal layers
+alone. Each group holds two INVx1, one BUFx2, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, XOR2x2, AO22x1 (a 2:1 multiplexer with one of the inverters) and
+DFFHQNx1, and a TIELOx1 whose net holds every input of the group low. The
+outputs are open. The groups are listed in the following table, from
+run R14.
+
+======  ======  ===========  ======================================
+Level   Groups  Area         Largest distance from a logic cell
+======  ======  ===========  ======================================
+Slice   15      17.9 um2     19.2 um, against 25 um planned
+Engine  49      58.6 um2     24.6 um, against 25 um planned
+======  ======  ===========  ======================================
+
+The spares are named ``spare_gNN_KIND_I`` with their group number, and the
+tie cell ``spare_gNN_tielo``. The logic spares and the tie nets are
+dont_touch, and the flops are not, because the clock tree builder stops on
+a dont_touch flop. A spare flop's clock input is on the tie net, so no
+spare is on a clock tree or a scan chain, and the views' checks and flat
+timing count the 169 spare flops apart as registers without a clock. The
+Mapocho-AGG Engine Specification, section 7.3, derives the 25 um from an
+ECO wire at 1.25 ns. A fix that uses a spare needs its tie connection
+broken and the new wires routed, which the project does not script.
+
 3. Power
 ========
 
@@ -209,19 +236,19 @@ its share, from sign-off's IR check.
      - Run
    * - ``agg_slice``
      - 0.5%
-     - 0.30%
-     - Run R09
+     - 0.26%
+     - Run R14
    * - ``agg_engine``
      - 2.5%
      - 2.31%
-     - Run R10
+     - Run R14
    * - Both
      - 3%
-     - 2.61%
+     - 2.57%
      - As above
 
-The power at the typical corner is 56.1 mW for a slice (run R09) and
-456.0 mW for the engine with its eight slices (run R10).
+The power at the typical corner is 56.1 mW for a slice and 456.1 mW for the
+engine with its eight slices (run R14).
 Both figures and both drops are estimates (section 10.1).
 
 4. Clocks
@@ -256,7 +283,10 @@ of the crossing, at the north end.
 The insertion delay is the mean clock arrival at a level's registers from its
 clock pin, with no driver on the pin, as the timing views are written. It is
 listed in the following table, from run R10 for the engine and run R09 for
-the slice.
+the slice. Flat timing of the layouts with spare cells (run R16), with the
+driver on the pin, reads the mean arrival at the engine's registers as
+446.7 ps at SS and 240.4 ps at FF, and at each slice's registers as 180 ps
+at SS and 94 ps at FF after its clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +538,23 @@ Specification, section 12.4.
 ``agg_engine_tb +test=ring`` runs one engine with back-to-back frames, busy
 answers and forwarded responses. ``agg_ring_series_tb +test=series`` runs two
 engines in series, in which each takes only its own writes and the master
-places every answer by its hop count. A ring of four engines was not
-simulated.
+places every answer by its hop count.
+
+``agg_ring_four_tb +test=four`` runs the chip's ring of the master and four
+engines in series, with a stream of one-member-group flits on every engine
+whose results are checked flit by flit. Each engine is written and read back
+by its hop count, and a frame with a hop count of 4 or more returns to the
+master with the count reduced by 4. Two accesses sent back to back to one
+engine give a busy answer in the slot of the second, which the master
+repeats until it is done, and with an access outstanding at all four
+engines every answer is placed by its hop count. Twenty ring resets land in
+mid-access, after which the master reissues each unanswered access and
+every register holds its written value. A core reset of each engine alone
+gets core-in-reset answers from that engine and done answers from the
+others, and leaves its masks and counters cleared. The first access is
+taken at the fifth ring edge after a ring reset and at the third or fourth
+after the internal core reset ends. The bench runs in CI. Only the
+functional clocks and one phase between them were simulated.
 
 7. Scan
 =======
@@ -606,9 +651,9 @@ are listed side by side in the following table.
      - Not revised.
 
 The slice's views carry the second set. Flat timing of the rebuilt levels
-with the second set gives a worst boundary setup slack of +292.4 ps and a
-worst boundary hold slack of +17.9 ps over the eight instances, both corners
-and both modes (run R12).
+with the second set gives a worst boundary setup slack of +286.9 ps and a
+worst boundary hold slack of +14.7 ps over the eight instances, both corners
+and both modes, with every register clocked in both modes (run R16).
 
 9. Hand-off views
 =================
@@ -676,14 +721,14 @@ Setup slack is at SS and hold slack at FF, worst over both modes.
      - Hold slack
    * - ``agg_slice``
      - SIGNOFF PASS
-     - +49.8 ps
-     - +12.4 ps
+     - +44.9 ps
+     - +7.3 ps
    * - ``agg_engine``
      - SIGNOFF PASS
-     - +135.1 ps
-     - +8.9 ps
+     - +37.1 ps
+     - +8.7 ps
 
-The slice's figures are from run R09 and the engine's from run R10.
+The figures are from run R14, the layouts with spare cells.
 
 10.3 Runs and gaps
 ------------------
@@ -701,32 +746,29 @@ model and both protocol models (``make model``) run on the RTL.
      - Run
    * - Sign-off of the slice
      - ``make signoff-slice``
-     - Run R09
+     - Run R14
    * - Sign-off of the engine
      - ``make signoff-engine``
-     - Run R10
+     - Run R14
    * - Flat timing of both levels at SS and FF in both modes
      - ``make flat``
-     - Run R12
+     - Run R16
    * - Scan shift through every chain, and no unknown control output after
        reset in a four-state simulation
      - ``make dft``
-     - Run R10
-   * - Floorplan and scan targets of both routed levels
+     - Run R14
+   * - Floorplan and scan targets and the spare groups of both routed levels
      - ``make final-checks``
-     - Runs R09 and R10
+     - Run R14
    * - Views timed outside the project tree
      - ``make views-check``
      - Run R11
 
 The following were not run:
 
-* A ring of four engines, in simulation or in timing. The hops between
-  engines are for the chip to close (section 4.3).
+* A ring of four engines in timing. The hops between engines are for the
+  chip to close (section 4.3).
 * Flat timing at TT, and timing with crosstalk.
-* Shift hold at the registers behind clock gates. With the test enable held
-  at 1 the timer passes no clock edge through the gates, so in shift mode
-  these registers rest on the functional figures (run R06).
 * The paths of ``scan_en`` itself, which is held constant in both modes, so
   its change between shift and capture is not timed at the engine.
 * IR drop with the chip's own bump map and package.

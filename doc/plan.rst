@@ -514,6 +514,103 @@ Pins                                                        Edge
 ``scan_``                                                   South
 ==========================================================  =======================
 
+7.3 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+can be made in the metal layers alone. Each group holds the functions and
+sizes that the netlists use most, listed in the following table, with one
+tie cell that holds every spare input low. The kit has no 2:1 multiplexer
+cell, so an AO22 with one of the inverters stands for one.
+
+========================  ======  ================================
+Cell                      Count   Use
+========================  ======  ================================
+``INVx1``                 2       Inversion, multiplexer select
+``BUFx2``                 1       Buffer
+``NAND2x1``               1       NAND, AND with an inverter
+``NOR2x1``                1       NOR, OR with an inverter
+``AOI21x1``, ``OAI21x1``  1 each  Complex gates
+``XOR2x2``                1       Compare, parity
+``AO22x1``                1       2:1 multiplexer with an inverter
+``DFFHQNx1``              1       Register
+``TIELOx1``               1       Tie of every spare input
+========================  ======  ================================
+
+A group is 4.43 um of one row, 1.20 um2. The largest distance from a logic
+cell to its nearest group is derived from what an ECO wire can carry at
+1.25 ns. An x1 spare at SS adds 6.4 ps for each fF that it drives, and a wire
+on M2 to M4 has about 0.17 fF and 0.04 kOhm for each um (the platform's
+extraction values). A wire of L um then takes about 1.09 L + 0.0034 L^2 ps.
+A fix that leads a signal to a spare and back takes two such wires, and
+these must stay within 5% of the period (62.5 ps), so L is at most 25 um,
+Manhattan, from the centre of the cell to the centre of the group. Buffers
+that synthesis and layout add along long wires are not logic cells for this
+purpose, because no fix is made on them. Note that the smallest setup slack
+of the slice, about 45 ps, is below this detour, so a fix on the slice's
+most critical paths also needs the drive of its own cells raised.
+
+The groups are placed after global placement by a script that finds the
+logic of each unit by its register names and follows the data flow, as
+listed in the following table. A group starts at the mean of an equal share
+of its unit's registers along the given axis and is set beside the register
+nearest that mean. In the engine the places then settle on the register
+clusters over eight rounds. The groups of the slice's macro banks take the
+cells that share a net with the macro pair and stand beside its upper half,
+at the far end of the pin channel. A synthesized cell that the placer sets
+apart from its unit, in a channel between slices say, then gets a group of
+its own while any lies beyond the 25 um, up to a stated number.
+
+======  ==========================================  ========  ==============
+Level   Site                                        Groups    Axis
+======  ==========================================  ========  ==============
+Slice   Each of the four FP32 lanes                 4         West to east
+Slice   Pin channel of each macro pair              4         --
+Slice   Request registers on the west edge          2         South to north
+Slice   Operand and forwarding registers            1         West to east
+Slice   Row and valid controls                      1         --
+Slice   Response registers on the east edge         2         South to north
+Slice   Stray logic                                 up to 4   --
+Engine  Ingress strip, with the dispatch registers  16        South to north
+Engine  Collector strip                             16        South to north
+Engine  Result controls across the mid channel      1         --
+Engine  Slot state at mid-column                    6         South to north
+Engine  Ring node and register map                  2         South to north
+Engine  Stray logic                                 up to 10  --
+======  ==========================================  ========  ==============
+
+The number of groups follows from the cell area and the distance. At
+1.20 um2 a group, 1 to 2% of the slice's 1,000 um2 of standard cells is 8 to
+16 groups, and of the engine's 3,400 um2 it is 29 to 57. The slice's logic
+lies in a strip of about 124 um by 16 um below the macros and in four pin
+channels, and a group every 25 to 30 um along the strip with one for each
+channel keeps every cell within 25 um, which gives the 14 groups above. The
+engine's strips are 530 um long, so 16 groups each stand about 33 um apart,
+and a cell beside the strip is at most about 17 um along it and 8 um across
+from its group.
+
+Every spare is named ``spare_gNN_`` with the number of its group, and its tie
+cell ``spare_gNN_tielo``. The tie cell's net feeds every input of the group,
+and no output is connected. The logic spares and the tie net are
+dont_touch. The spare flops are left free of it, because the clock tree
+builder stops on a dont_touch flop, and their clock input is on the tie net,
+so they are on no clock tree, no scan chain and no hold repair path. The
+spare check of the project lists the groups and their cells, the largest
+distance from a logic cell to its nearest group and the share of area, and
+fails on a missing group, a group without a cell of the mix, a floating
+spare input, a spare on a design net or a distance beyond 25 um. The figures
+of run R14 are listed in the following table.
+
+======  ======  ==========  =========  ==================  ==================
+Level   Groups  Stray       Area       Share of the cells  Largest distance
+======  ======  ==========  =========  ==================  ==================
+Slice   15      1           17.9 um2   1.8%                19.2 um
+Engine  49      8           58.6 um2   1.9%                24.6 um
+======  ======  ==========  =========  ==================  ==================
+
+The slice stays within one point of 53% with its spares, at 52.6% placed and
+53.6% routed, so its outline is unchanged.
+
 8. Clock structure
 ==================
 

@@ -27,4 +27,8 @@ R11    85bbb2d    both            hand-off views       --        --     --      
 R12    85bbb2d    both            flat timing, routed  +43.2     0      +9.2     --        --     --
 R13    12ca0c6    ``agg_slice``   release, signed off  +49.8     0      +12.4    7         0      3,249
 R13    12ca0c6    ``agg_engine``  release, signed off  +135.1    0      +8.9     12        0      58,491
+R14    0471e05    ``agg_slice``   GDS, spares          +44.9     0      +7.3     1         0      3,300
+R14    0471e05    ``agg_engine``  GDS, spares          +37.1     0      +8.7     4         0      58,677
+R15    0471e05    both            overflow, reroute    --        --     --       1, 4      0      --
+R16    0471e05    both            flat timing, shift   +22.3     0      +7.5     --        --     --
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========

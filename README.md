@@ -9,41 +9,40 @@ on when the last member of the group has contributed, at one flit per cycle
 top `agg_engine`, which keeps the slot state, the group masks and the node of
 the configuration ring.
 
-<img src="doc/images/agg_engine_routed.png" alt="agg_engine routed" height="360">
+<img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
 
-Release 1.0 is commit 12ca0c6. `make signoff` on a fresh clone of it, with
-`build/` empty, rebuilt both levels to GDS and their hand-off views, gave
-SIGNOFF PASS under `--release` at `agg_slice` and then at `agg_engine`, in
-both modes, and passed every check of the project's own (run R13). The
-design and its scripts are those of runs R09 to R12, which closed the
-slice outline, the scan balance, the hand-off constraints and flat timing.
-The RTL is frozen at commit a8a7f85.
+Release 1.1 adds spare cell groups to both levels, clocks every register in
+shift-mode flat timing, and simulates the chip's ring of four engines. Its
+layouts are those of runs R14 to R16 (commit 0471e05), both levels give
+SIGNOFF PASS in both modes, and the project's own checks pass. The RTL is
+frozen at commit a8a7f85.
 
 ## Targets and results
 
-The measured figures are those of the release run R13 on commit 12ca0c6.
+The measured figures are those of runs R14 to R16 on commit 0471e05.
 Records are in `runs/`, and the runs table gives every run with its
 commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +49.8 ps, hold +12.4 ps at FF | R13, 12ca0c6 |
-| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +135.1 ps, hold +8.9 ps at FF | R13, 12ca0c6 |
-| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set | worst boundary setup +292.4 ps, hold +17.9 ps | R13, 12ca0c6 |
-| Clock spread between slices | below 15 ps | 4.6 ps at the pins, 5.0 ps between register means (SS) | R13, 12ca0c6 |
-| Throughput | 1.0 flit per cycle | 1.000 | R13, 12ca0c6 (engine bench `+test=workload`) |
-| Latency, slice port to port | at most 7 cycles | 6 | R13, 12ca0c6 (slice bench) |
-| Latency, engine pin to pin | at most 14 cycles | 11 | R13, 12ca0c6 (engine bench) |
-| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 52.3% placed and 53.4% routed, 6,911 um2 | R13, 12ca0c6 |
-| Channels between slices | at most 12 um | 10.8 um | R13, 12ca0c6 |
-| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R13, 12ca0c6 |
-| SLVT share | at most 32% | 0% at both levels | R13, 12ca0c6 |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.30%, engine 2.31%, 2.61% in all | R13, 12ca0c6 |
-| Power at TT (estimate) | -- | slice 56.1 mW, engine 456.0 mW with its slices | R13, 12ca0c6 |
-| Router violations, DRC | none | 0 and 0 at both levels | R13, 12ca0c6 |
-| Mutants | 26 of 30 | slice 30 of 30, engine 29 of 30 | R13, 12ca0c6 |
-| Coverage, lines and branches | 90% | 100% at both levels | R13, 12ca0c6 |
-| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 12,935 at synthesis | R13, 12ca0c6 |
+| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +44.9 ps, hold +7.3 ps at FF | R14, 0471e05 |
+| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +37.1 ps, hold +8.7 ps at FF | R14, 0471e05 |
+| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +286.9 ps, hold +14.7 ps, 0 untimed registers | R16, 0471e05 |
+| Clock spread between slices | below 15 ps | 3.7 ps at the pins, 3.9 ps between register means (SS) | R16, 0471e05 |
+| Throughput | 1.0 flit per cycle | 1.000 | R14, 0471e05 (engine bench `+test=workload`) |
+| Latency, slice port to port | at most 7 cycles | 6 | R14, 0471e05 (slice bench) |
+| Latency, engine pin to pin | at most 14 cycles | 11 | R14, 0471e05 (engine bench) |
+| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 52.6% placed and 53.6% routed, 6,911 um2 | R14, 0471e05 |
+| Channels between slices | at most 12 um | 10.8 um | R14, 0471e05 |
+| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R14, 0471e05 |
+| SLVT share | at most 32% | 0% at both levels | R14, 0471e05 |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.31%, 2.57% in all | R14, 0471e05 |
+| Power at TT (estimate) | -- | slice 56.1 mW, engine 456.1 mW with its slices | R14, 0471e05 |
+| Router violations, DRC | none | 0 and 0 at both levels | R14, 0471e05 |
+| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group | 15 groups, 1.8%, 19.2 um (slice); 49 groups, 1.9%, 24.6 um (engine) | R14, 0471e05 |
+| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 15 of 20, engine 29 of 30 and 20 of 20 | R14, 0471e05 |
+| Coverage, lines and branches | 90% | 100% at both levels | R14, 0471e05 |
+| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 12,920 at synthesis | R14, 0471e05 |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
@@ -52,36 +51,51 @@ both are estimates.
 
 Closed: the specification, interface specification, integration notes and
 review table (`doc/`), the protocol models (`make model`), the reference
-model, the RTL of both levels, both testbenches and the bench of two
-engines in series with mutants and coverage in CI, the constraints of both
+model, the RTL of both levels, both testbenches and the benches of two and
+of four engines in series with mutants and coverage in CI, the constraints of both
 modes, synthesis, scan, clock trees, routing and GDS of both levels, the
 hand-off views with a standalone SDC per level and mode (`make views`,
-`make views-check`), flat timing across both levels with the per-instance
-hand-off report and the port arrival table, the scan shift and four-state
+`make views-check`), spare cell groups in both levels with their check,
+flat timing across both levels in both modes with every register clocked,
+the per-instance hand-off report and the port arrival table, the scan shift and four-state
 reset checks on the routed netlists, and the whole sign-off of both levels
 at its release bars.
 
 Open or weak:
 
-- Global routing ends with 7 gcell edges one track over at the slice and
-  12 edges one to three tracks over at the engine. The detailed router
-  clears them with no violation, and DRC passes (runs R09 and R10).
-- The slice's `rsp_` minimum output delay of 0.00 ns does not cover the
-  engine's -0.036 ns, and the port arrival table flags the `core_rst_n`
-  and scan port bounds too. Every flagged boundary has positive flat slack,
-  and the budgets keep their single revision (runs R07 and R12).
-- In shift mode the open timer passes no clock edge through the clock
-  gates, so 1,082 registers next to the slice ports are not in the shift
-  figures of flat timing (run R12).
+- Global routing ends with 1 gcell edge one track over at the slice, on
+  the pin face of `g_macro[1]`, and 4 edges at the engine, at the mouth of
+  the channel between `u_slice_3` and `u_slice_4`. The detailed router
+  clears them with no violation, after one reroute of the nets around
+  three macro pin violations at the slice, and DRC passes (run R15).
+- The engine's setup slack fell from +135.1 ps to +37.1 ps with the
+  spares. The worst path runs from `in_valid` through about 440 ps of hold
+  buffers, which the layout adds for the ingress hold margin below; the
+  cause of the larger repair was not traced (run R14).
 - The flow's reference register for port delays differs from sign-off's at
   FF, so the engine's ingress inputs are repaired for hold with 25 ps more
   than their budget in layout (run R10).
+- The slice's `rsp_` minimum output delay of 0.00 ns does not cover the
+  engine's -0.036 ns, and the port arrival table flags the `core_rst_n`
+  and scan port bounds, now with `scan_out` in shift too (39 of 112 rows).
+  Every flagged boundary has positive flat slack, and the budgets keep
+  their single revision (runs R07, R12 and R16).
+- Flat timing and the view check read the kit's clock gate libraries
+  without their arc conditions, because the open timer drops the gate's
+  rising arc once `scan_en` is held at 1 (run R16).
+- Five of the slice's 20 control mutants survive sign-off's bench: the
+  reset terms of four clock gate enables and one bank's read enable. They
+  change only which data registers and macros are clocked or read, which
+  no port shows.
+- The spare cells are placed and checked, but no fix with them is
+  scripted.
 - Power and IR drop are estimates. Each macro counts at its Liberty power
   plus the 2 mW of the limits, about 6.4 mW, where the requirements assume
   2 mW.
 - The design has 58,452 cells in all levels against the first estimate of
   201,000. The planned size is corrected to the trial synthesis.
-- A ring of four engines was not simulated. Two in series were.
+- The ring of four engines was simulated at the functional clocks with one
+  phase between them, and not timed.
 
 ## Using it
 
@@ -101,20 +115,22 @@ step.
 | `make signoff` | `make views`, then the sign-off command with `--release` on the slice and then the engine, the floorplan and scan targets on the routed layouts, the scan and reset simulations, flat timing and the view check; fails if any of them fails |
 | `make flat` | Flat timing of both routed levels at SS and FF in both modes, with the per-instance hand-off report `build/flat/handoff.txt` |
 | `make port-arrivals` | Every slice port's arrival in flat timing beside its first and second budget |
-| `make sim` | Both benches, and the bench of two engines with their ring nodes in series, in the four-state simulator |
+| `make sim` | Both benches, and the benches of two and of four engines with their ring nodes in series, in the four-state simulator |
 | `make model` | The reference model's test and both protocol models (needs rumur) |
 | `make dft` | Scan shift through every chain and the four-state reset check of both levels |
+| `make final-checks` | Floorplan and scan targets, bump sources and spare groups of both routed levels |
+| `make slice-picture`, `engine-picture` and their `-routed-picture` twins | Layout pictures with the cells coloured by unit, in `doc/images/` |
 
 To rebuild the release, clone it, leave `build/` empty (or link it to a
 folder of your own) and run `make signoff`. It takes about 28 minutes on 8
 threads and ends with `signoff: every step passed` (run R13).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the bench of two engines in series, the slice through placement with the checks of its constraints,
-macros, supplies, floorplan and scan and on to its routed views, from which
+levels, the benches of two and of four engines in series, the slice through placement with the checks of its constraints,
+macros, supplies, floorplan, scan and spare groups and on to its routed views, from which
 the engine is built, equivalence of the placed slice and
 the synthesized engine with the RTL, `signoff run --early` at both levels,
-the engine through placement with its floorplan check, the scan and reset
+the engine through placement with its floorplan and spare checks, the scan and reset
 simulations, and an elaboration of the RTL at 24 and 48 slots.
 
 ## Layout of the repository
