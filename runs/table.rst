@@ -31,4 +31,6 @@ R14    0471e05    ``agg_slice``   GDS, spares          +44.9     0      +7.3    
 R14    0471e05    ``agg_engine``  GDS, spares          +37.1     0      +8.7     4         0      58,677
 R15    0471e05    both            overflow, reroute    --        --     --       1, 4      0      --
 R16    0471e05    both            flat timing, shift   +22.3     0      +7.5     --        --     --
+R17    cb82a4c    ``agg_slice``   release, signed off  +44.9     0      +7.3     1         0      3,300
+R17    cb82a4c    ``agg_engine``  release, signed off  +37.1     0      +8.7     4         0      58,677
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========

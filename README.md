@@ -11,38 +11,45 @@ the configuration ring.
 
 <img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
 
-Release 1.1 adds spare cell groups to both levels, clocks every register in
-shift-mode flat timing, and simulates the chip's ring of four engines. Its
-layouts are those of runs R14 to R16 (commit 0471e05), both levels give
-SIGNOFF PASS in both modes, and the project's own checks pass. The RTL is
+Release 1.1 is commit cb82a4c. `make signoff` on a fresh clone of it, with
+`build/` empty and the locked limits beside the clone, rebuilt both levels
+to GDS and their hand-off views, gave SIGNOFF PASS under `--release` at
+`agg_slice` and then at `agg_engine`, in both modes and with the lock
+compared, and passed every check of the project's own (run R17). The RTL is
 frozen at commit a8a7f85.
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | 12ca0c6 | Slice outline at 53% of the placed design, balanced scan chains, standalone hand-off views, flat timing with the per-instance report (runs R09 to R13) |
+| 1.1 | cb82a4c | Spare cell groups in both levels with their check, shift-mode flat timing of every register, the bench of four engines in CI, pictures by unit, less global route overflow (runs R14 to R17) |
 
 ## Targets and results
 
-The measured figures are those of runs R14 to R16 on commit 0471e05.
+The measured figures are those of the release run R17 on commit cb82a4c,
+which built the layouts of runs R14 to R16 again with the same figures.
 Records are in `runs/`, and the runs table gives every run with its
 commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +44.9 ps, hold +7.3 ps at FF | R14, 0471e05 |
-| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +37.1 ps, hold +8.7 ps at FF | R14, 0471e05 |
-| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +286.9 ps, hold +14.7 ps, 0 untimed registers | R16, 0471e05 |
-| Clock spread between slices | below 15 ps | 3.7 ps at the pins, 3.9 ps between register means (SS) | R16, 0471e05 |
-| Throughput | 1.0 flit per cycle | 1.000 | R14, 0471e05 (engine bench `+test=workload`) |
-| Latency, slice port to port | at most 7 cycles | 6 | R14, 0471e05 (slice bench) |
-| Latency, engine pin to pin | at most 14 cycles | 11 | R14, 0471e05 (engine bench) |
-| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 52.6% placed and 53.6% routed, 6,911 um2 | R14, 0471e05 |
-| Channels between slices | at most 12 um | 10.8 um | R14, 0471e05 |
-| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R14, 0471e05 |
-| SLVT share | at most 32% | 0% at both levels | R14, 0471e05 |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.31%, 2.57% in all | R14, 0471e05 |
-| Power at TT (estimate) | -- | slice 56.1 mW, engine 456.1 mW with its slices | R14, 0471e05 |
-| Router violations, DRC | none | 0 and 0 at both levels | R14, 0471e05 |
-| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group | 15 groups, 1.8%, 19.2 um (slice); 49 groups, 1.9%, 24.6 um (engine) | R14, 0471e05 |
-| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 15 of 20, engine 29 of 30 and 20 of 20 | R14, 0471e05 |
-| Coverage, lines and branches | 90% | 100% at both levels | R14, 0471e05 |
-| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 12,920 at synthesis | R14, 0471e05 |
+| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +44.9 ps, hold +7.3 ps at FF | R17, cb82a4c |
+| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty | setup +37.1 ps, hold +8.7 ps at FF | R17, cb82a4c |
+| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +286.9 ps, hold +14.7 ps, 0 untimed registers | R17, cb82a4c |
+| Clock spread between slices | below 15 ps | 3.7 ps at the pins, 3.9 ps between register means (SS) | R17, cb82a4c |
+| Throughput | 1.0 flit per cycle | 1.000 | R17, cb82a4c (engine bench `+test=workload`) |
+| Latency, slice port to port | at most 7 cycles | 6 | R17, cb82a4c (slice bench) |
+| Latency, engine pin to pin | at most 14 cycles | 11 | R17, cb82a4c (engine bench) |
+| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 52.6% placed and 53.6% routed, 6,911 um2 | R17, cb82a4c |
+| Channels between slices | at most 12 um | 10.8 um | R17, cb82a4c |
+| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R17, cb82a4c |
+| SLVT share | at most 32% | 0% at both levels | R17, cb82a4c |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.31%, 2.57% in all | R17, cb82a4c |
+| Power at TT (estimate) | -- | slice 56.1 mW, engine 456.1 mW with its slices | R17, cb82a4c |
+| Router violations, DRC | none | 0 and 0 at both levels | R17, cb82a4c |
+| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group | 15 groups, 1.8%, 19.2 um (slice); 49 groups, 1.9%, 24.6 um (engine) | R17, cb82a4c |
+| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 15 of 20, engine 29 of 30 and 20 of 20 | R17, cb82a4c |
+| Coverage, lines and branches | 90% | 100% at both levels | R17, cb82a4c |
+| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 12,920 at synthesis | R17, cb82a4c |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
@@ -122,8 +129,10 @@ step.
 | `make slice-picture`, `engine-picture` and their `-routed-picture` twins | Layout pictures with the cells coloured by unit, in `doc/images/` |
 
 To rebuild the release, clone it, leave `build/` empty (or link it to a
-folder of your own) and run `make signoff`. It takes about 28 minutes on 8
-threads and ends with `signoff: every step passed` (run R13).
+folder of your own), place the locked limits beside the clone if the lock
+is to be compared, and run `make signoff`. On 8 threads of a 15-core
+machine it took 32 minutes and ended with `signoff: every step passed`
+(run R17).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the benches of two and of four engines in series, the slice through placement with the checks of its constraints,
