@@ -44,7 +44,7 @@ for block_views in "$@"; do
   done
   blocks="$blocks $block"
 done
-cp "$repository/scripts/check_views.tcl" "$work/"
+cp "$repository/scripts/check_views.tcl" "$repository/scripts/clock_gate_liberty.tcl" "$work/"
 
 # One session per mode, with nothing of the project in its environment. A
 # session passes only when it exits cleanly and says so.
