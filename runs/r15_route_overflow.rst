@@ -75,3 +75,9 @@ stay over, at three places at the mouth of the channel between ``u_slice_3`` and
 channel. Detailed routing clears all of them, and DRC passes. No fix was
 tried at the engine, because its overflow fell by itself from 12 edges to 4
 and the rebuilt engine needs a full sign-off.
+
+.. image:: ../doc/images/agg_slice_routed.png
+   :width: 100%
+
+.. image:: ../doc/images/agg_engine_routed.png
+   :width: 60%

@@ -96,3 +96,5 @@ shift in seven of eight slices (down to -0.039 ns), 39 of its 112 rows in
 all. Every flagged boundary has positive flat slack. The engine's SPEF is
 read at both corners, because the platform gives both corners the same
 wire resistance and capacitance.
+
+The layouts timed are those of the pictures of run R14.

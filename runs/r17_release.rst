@@ -81,3 +81,12 @@ The benches of two and four engines, the failure demonstrations (``flat-bad``,
 ``sim-ring-four-bad``) and the pictures are not part of ``make signoff`` and
 were run in the checkout (runs R14 to R16). CI ran ``make test`` on a fresh
 clone of the same commit and passed in 4 minutes 40 seconds.
+
+The pictures below were drawn from the layouts of run R14, which the release
+run rebuilt to the same DEF files.
+
+.. image:: ../doc/images/agg_slice_placed.png
+   :width: 100%
+
+.. image:: ../doc/images/agg_engine_placed.png
+   :width: 60%
