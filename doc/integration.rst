@@ -505,15 +505,21 @@ reach the master in any order.
 The registers that the chip uses are listed in the following table. The full
 map is in the Mapocho-AGG Interface Specification, section 5.
 
-==============  =================================  ======================================
+==============  =================================  ============================================
 Address         Register                           Use
-==============  =================================  ======================================
+==============  =================================  ============================================
 0x00 + g        Mask of group g                    Written before the group's first round
 0x10            Slot clear                         Before a slot changes group
 0x18 to 0x1C    Drop counters                      Read, and cleared by any write
+0x1F            Revision, from release 1.2         0x0102 in a done answer
+0x20 to 0x24    Drop counters, read-and-clear      Polled, each read returns and clears a count
 0x40 + s        Closed flags of slot s             Read
 0x80 + 64c + s  Bitmap of copy c of slot s         Read
-==============  =================================  ======================================
+==============  =================================  ============================================
+
+The rules by which the master keeps exact drop totals from the
+read-and-clear view, against saturation, ring resets and core resets, are
+given in the Mapocho-AGG Interface Specification, section 8.4.
 
 The reopen rule of the slot state is correct only while the chip's senders
 keep three properties, given in the Mapocho-AGG Engine Specification,

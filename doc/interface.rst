@@ -181,25 +181,39 @@ following table. The reset values are those after a core reset, and a ring
 reset leaves the registers as they are. Bits that the table does not name
 read 0.
 
-==============  ===============================  ===========  ======  =========================================================================
-Address         Register                         Access       Reset   Data
-==============  ===============================  ===========  ======  =========================================================================
-0x00 + g        Mask of group g, g from 0 to 15  Read, write  0x0000  Bit r is set when rank r is a member
-0x10            Slot clear                       Write        None    Bits 5:0 give the slot, ignored if not below ``NUM_SLOTS``, reads 0
-0x18            Closed drops                     Read, clear  0x0000  Packets dropped because their copy was closed
-0x19            Duplicate drops                  Read, clear  0x0000  Packets dropped because their rank bit was set
-0x1A            Not-a-member drops               Read, clear  0x0000  Packets dropped because their rank is not in the mask
-0x1B            Length drops                     Read, clear  0x0000  Flits dropped because their index was 8 or more
-0x1C            Slot-out-of-range drops          Read, clear  0x0000  Packets dropped because ``in_slot`` was not below ``NUM_SLOTS``
-0x40 + s        Closed flags of slot s           Read         0x0000  Bit 0 copy 0 closed, bit 1 copy 1 closed, 0 for s not below ``NUM_SLOTS``
-0x80 + 64c + s  Bitmap of copy c of slot s       Read         0x0000  Bit r set when rank r has contributed, 0 for s not below ``NUM_SLOTS``
-Other           None                             None         None    A write has no effect and a read returns 0
-==============  ===============================  ===========  ======  =========================================================================
+==============  ===============================  ==============  ======  =========================================================================
+Address         Register                         Access          Reset   Data
+==============  ===============================  ==============  ======  =========================================================================
+0x00 + g        Mask of group g, g from 0 to 15  Read, write     0x0000  Bit r is set when rank r is a member
+0x10            Slot clear                       Write           None    Bits 5:0 give the slot, ignored if not below ``NUM_SLOTS``, reads 0
+0x18            Closed drops                     Read, clear     0x0000  Packets dropped because their copy was closed
+0x19            Duplicate drops                  Read, clear     0x0000  Packets dropped because their rank bit was set
+0x1A            Not-a-member drops               Read, clear     0x0000  Packets dropped because their rank is not in the mask
+0x1B            Length drops                     Read, clear     0x0000  Flits dropped because their index was 8 or more
+0x1C            Slot-out-of-range drops          Read, clear     0x0000  Packets dropped because ``in_slot`` was not below ``NUM_SLOTS``
+0x1F            Revision                         Read            0x0102  Release of the register map, major in bits 15:8 and minor in bits 7:0
+0x20 + i        Counter 0x18 + i, i from 0 to 4  Read and clear  0x0000  The count of the counter, which the read clears
+0x40 + s        Closed flags of slot s           Read            0x0000  Bit 0 copy 0 closed, bit 1 copy 1 closed, 0 for s not below ``NUM_SLOTS``
+0x80 + 64c + s  Bitmap of copy c of slot s       Read            0x0000  Bit r set when rank r has contributed, 0 for s not below ``NUM_SLOTS``
+Other           None                             None            None    A write has no effect and a read returns 0
+==============  ===============================  ==============  ======  =========================================================================
 
-A slot clear opens both copies of the slot with empty bitmaps. A write of any
-data to a counter clears it. A counter saturates at 0xFFFF. A write to a
-read-only register has no effect. Every access that the node takes and passes
-to the core is answered done, whatever its address.
+A slot clear opens both copies of the slot with empty bitmaps. Each drop
+counter can be accessed at two addresses. At 0x18 + i a read leaves the
+counter as it is and a write of any data clears it. At 0x20 + i a read returns
+the count and clears the counter in the core cycle in which the access is
+applied, which is a cycle with no head in the T0 or T1 registers (section
+8.2). Such a read is a read-and-clear, and a write there has no effect. A
+counter saturates at 0xFFFF, so a count of 0xFFFF means 65,535 or more. A
+write to a read-only register has no effect, and a read at an unused address
+(0x1D, 0x1E or 0x25 to 0x27, for example) clears nothing. Every access that
+the node takes and passes to the core is answered done, whatever its address.
+
+The revision register reads 0x0102 in this release. Only a done answer
+identifies the release. A busy or core-in-reset answer carries data 0
+(section 4), so a read of 0x1F answered that way must be sent again until it
+is done. The values that the register reads in earlier releases are given in
+the Mapocho-AGG Engine Specification, section 3.9.
 
 6. Port timing
 ==============
@@ -317,20 +331,24 @@ The outcomes where requests meet on the slot state or the registers are
 listed in the following table. T0 to T2 are the edges of the engine pipeline
 in the Mapocho-AGG Engine Specification, section 4.1.
 
-=============================================  =======================================================================================================================
-Requests                                       Outcome
-=============================================  =======================================================================================================================
-Two heads of one slot                          At least four cycles apart, so the later head sees the state that the earlier one wrote
-Head and a late copy of the previous round     The late copy arrives before the round completes and is dropped as closed, given the sender properties
-Ring access and a head                         Applied in a core cycle with no head in the T0 or T1 registers, after a wait of at most two cycles. A head sees all of the old state or all of the new
-Slot clear and packets of that slot            Flits after a head keep the head's decision. Heads after the clear see both copies open and empty
-Mask write and heads of that group             Heads after the write use the new mask. An open round may then stay open until a slot clear
-Counter clear and an increment on one edge     The counter reads 1
-Counter read and an increment on one edge      The read returns the count before the increment
-Drop of a head and length drops in one packet  Both are counted, the reason once and the length once for each flit from index 8
-Two register accesses                          Cannot meet, because the master keeps one access outstanding for each engine
-Results of two packets                         Leave in the order of their packets, without interleaving
-=============================================  =======================================================================================================================
+==============================================  =======================================================================================================================
+Requests                                        Outcome
+==============================================  =======================================================================================================================
+Two heads of one slot                           At least four cycles apart, so the later head sees the state that the earlier one wrote
+Head and a late copy of the previous round      The late copy arrives before the round completes and is dropped as closed, given the sender properties
+Ring access and a head                          Applied in a core cycle with no head in the T0 or T1 registers, after a wait of at most two cycles. A head sees all of the old state or all of the new
+Slot clear and packets of that slot             Flits after a head keep the head's decision. Heads after the clear see both copies open and empty
+Mask write and heads of that group              Heads after the write use the new mask. An open round may then stay open until a slot clear
+Write at 0x18 + i and an increment on one edge  The counter reads 1
+Read at 0x18 + i and an increment on one edge   The read returns the count before the increment, and the counter keeps the increment
+Read-and-clear and an increment on one edge     The read returns the count before the increment, and the counter reads 1
+Read-and-clear of a counter at 0xFFFF           The read returns 0xFFFF, and the counter reads 0, or 1 with an increment on the same edge
+Write at 0x20 + i and an increment on one edge  The write has no effect, and the counter keeps the increment
+Reissued read-and-clear                         Returns the counts made since the last applied read-and-clear or write at 0x18 + i, or since the last core reset
+Drop of a head and length drops in one packet   Both are counted, the reason once and the length once for each flit from index 8
+Two register accesses                           Cannot meet, because the master keeps one access outstanding for each engine
+Results of two packets                          Leave in the order of their packets, without interleaving
+==============================================  =======================================================================================================================
 
 8.3 Ring frames
 ---------------
@@ -371,8 +389,8 @@ Phase  Core reset alone                                                         
 Idle   Accesses taken while the node sees the core in reset are answered core in reset                           Frames are ignored without an answer, and ``ring_out_valid`` is low
 1      Not applied. The node drops the request and answers core in reset                                         Made if the core has copied the request, otherwise not made. No answer
 2      Applied. Answered done if the ring side sees the acknowledge no later than the reset, else core in reset  Applied, no answer
-3      Applied, answered done                                                                                    Applied. The done answer is lost if it has not left
-4      No effect                                                                                                 Applied. The done answer is lost if it has not left
+3      Applied, answered done                                                                                    Applied. The done answer is lost unless the master has received it
+4      No effect                                                                                                 Applied. The done answer is lost unless the master has received it
 =====  ========================================================================================================  ======================================================================
 
 A core-in-reset answer of phase 1 leaves in the first free output slot, and a
@@ -383,6 +401,12 @@ write applied before a core reset is cleared with the rest of the core state.
 With both resets asserted the access has the effect given for the core reset,
 and no answer is sent.
 
+A done answer that has left its node can still be lost. A ring reset stops
+every node at once, and on the ring of four engines a response from engine n
+passes 3 - n later nodes before it reaches the master, each of which drops it.
+A done answer is therefore lost unless the master received it before
+``ring_rst_n`` fell.
+
 In all phases the core copies the correct address and data, because the
 holding flops have no reset, so no access is corrupted. After a core reset
 the request detector is armed only by a low request seen at least two core
@@ -390,13 +414,57 @@ cycles after the reset ends, so a request still held high is not taken again
 and no access is made twice.
 
 An access that a ring reset leaves without an answer was made at most once.
-The master, which is reset with the ring, then has no access outstanding. It
-reissues each unanswered access that it needs, or reads the register back. A
-reissued mask write or read has no further effect. A reissued counter clear
-also clears the counts made since the first one, and a slot clear is reissued
-only under the sender properties of the Mapocho-AGG Engine Specification,
-section 3.2. An access answered core in reset has no lasting effect, and it
-is sent again once the ring has seen the release (section 7).
+The master's ring port is reset with the ring, so the master then has no
+access outstanding. It reissues each unanswered access that it needs, or
+reads the register back. A reissued mask write, or a reissued read other than
+a read-and-clear, has no further effect. A reissued counter clear also clears
+the counts made since the first one, and a slot clear is reissued only under
+the sender properties of the Mapocho-AGG Engine Specification, section 3.2.
+An access answered core in reset has no lasting effect, and it is sent again
+once the ring has seen the release (section 7).
+
+A read-and-clear has the outcomes of the table above. What it does to its
+counter, and whether its count reaches the master, is listed in the following
+table. The counts made after the access are cleared by a core reset with the
+rest of the core state.
+
+=====  ===========================================================================  ===========================================================================
+Phase  Core reset alone                                                             Ring reset alone
+=====  ===========================================================================  ===========================================================================
+1      Not applied, answered core in reset. The reset clears the counter            Counter cleared, because the core has copied the request at the func clocks. Count lost
+2      Counter cleared. Count returned with a done answer, lost with core in reset  Counter cleared. Count lost
+3      Counter cleared, count returned                                              Counter cleared. Count lost unless the master has received the done answer
+4      Counter cleared, count returned                                              Counter cleared. Count lost unless the master has received the done answer
+=====  ===========================================================================  ===========================================================================
+
+When a ring reset loses the done answer of a read-and-clear, the counter has
+been cleared and the count that it held never reaches the master. No later
+access recovers that count. A reissued read-and-clear returns the counts made
+since the last applied read-and-clear or write at 0x18 + i, or since the last
+core reset, and the master cannot tell from it whether the lost access was
+applied. The master therefore records a loss for that counter, and the sum
+that it keeps is a lower bound.
+
+The read-and-clear view gives exact totals as long as no ring reset falls on
+a read-and-clear and no counter saturates. A ring reset during a
+read-and-clear loses that access's count. The master keeps its totals exact,
+or knows where they are not, by the following rules.
+
+1. It reads each counter of every engine at least once every 65,535 core
+   cycles (81.9 us at 800 MHz), counted between the cycles in which the
+   read-and-clears are applied. A counter counts at most once a core cycle,
+   so it cannot then pass 0xFFFF.
+2. It keeps its record of the read-and-clears in flight, by engine and
+   address, outside the ring reset. An entry is written before the access is
+   sent and removed on its answer, so the entries left after a ring reset are
+   the counters that may have lost counts. Without such a record the master
+   must, after any ring reset, take every counter of each engine that had an
+   access in flight as having lost counts.
+3. It reads back, in each poll of an engine, a group mask that it has written
+   non-zero. A core reset clears the counters with no answer to show it when
+   no access is in flight, and it also sets every mask to 0. A mask that
+   reads 0 therefore shows a core reset since the previous poll, and all five
+   counters of that engine are taken as having lost counts.
 
 The crossing was run without error with the core period from 0.25 to 2.4
 times the ring period. At 3.2 times (core 4.0 ns, ring 1.25 ns) a ring reset

@@ -132,7 +132,10 @@ A head is checked against the reasons in the following table, in order. The
 first reason that holds drops the packet and increments the counter of that
 reason once for the packet. The counters are 16 bits wide and saturate, and
 their addresses are given in the Mapocho-AGG Interface Specification,
-section 5.
+section 5. Each counter is seen at two addresses. At the first a read leaves
+the counter as it is and a write clears it. The second, added in release 1.2,
+is a read-and-clear view, in which a read returns the count and clears the
+counter and a write has no effect.
 
 ========  ===========================================  =================
 Priority  Reason                                       Counter
@@ -220,7 +223,8 @@ The register file applies each access in a core cycle in which neither the
 T0 registers nor the T1 registers hold a head. The edge that ends that cycle
 applies a mask write or slot clear, and no head is read into the T1 registers
 or has its state written at T2 on that edge. A head therefore sees all of the
-old state or all of the new.
+old state or all of the new. A read returns the value of that cycle, and a
+read-and-clear clears its counter on the same edge.
 
 3.8 Reset of one clock domain
 -----------------------------
@@ -249,10 +253,37 @@ running with its masks and slot state. An access that the core has already
 copied is completed without a response, and no other is made. The ring is
 reset as a whole, and the master waits four ring cycles after the release
 before it sends a frame. An access that the reset left without an answer was
-made at most once, and the master reissues it if it is needed.
+made at most once, and the master reissues it if it is needed. A
+read-and-clear is the exception, because the count that it cleared travels
+only in its answer, and no later access recovers a count whose answer was
+lost.
 
 The outcome of each reset against each phase of a ring access is given in the
 Mapocho-AGG Interface Specification, section 8.4.
+
+3.9 Register map releases
+-------------------------
+
+The register map has changed once since the base silicon, as listed in the
+following table. The function of the slices and of the rest of the engine is
+the same in all three releases.
+
+========  ==========  ==================================================================
+Release   0x1F reads  Register map
+========  ==========  ==================================================================
+1.0       0x0000      Masks, slot clear, drop counters, closed flags and bitmaps
+1.1       0x0000      As release 1.0
+1.2       0x0102      Release 1.1 with the revision register and the read-and-clear view
+========  ==========  ==================================================================
+
+On releases 1.0 and 1.1 address 0x1F is unused and reads 0x0000, so software
+takes a done answer of 0x0000 there to mean the base register map. Only a
+done answer identifies the release, as the Mapocho-AGG Interface
+Specification, section 5, states. From release 1.2 the revision register
+gives the major release in bits 15:8 and the minor release in bits 7:0. The
+read-and-clear view is at 0x20 to 0x24, which are unused addresses on the
+base map, so on releases 1.0 and 1.1 a read there returns 0 and clears
+nothing.
 
 4. Pipelines
 ============
@@ -831,8 +862,8 @@ recorded in the runs table.
 
 Both Murphi models are checked by rumur with deadlock detection on stuck
 states, and the C that it generates is compiled with ``-O2 -mcx16``. The
-command ``make model`` first runs the 18 tests of the reference model, which
-pass in 3.4 s, and then each model with a limit of five minutes. The results
+command ``make model`` first runs the 27 tests of the reference model, which
+pass in 3.6 s, and then each model with a limit of five minutes. The results
 on a host of 15 threads are listed in the following table. A pass means that
 no error was found, that every cover was hit and that the liveness property
 holds.

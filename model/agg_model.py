@@ -41,11 +41,14 @@ REG_DUPLICATE_DROPS    = 0x19
 REG_MEMBER_DROPS       = 0x1A
 REG_LENGTH_DROPS       = 0x1B
 REG_RANGE_DROPS        = 0x1C
+REG_REVISION           = 0x1F
+REG_CLEARING_BASE      = 0x20
 REG_CLOSED_BASE        = 0x40
 REG_BITMAP_BASE        = 0x80
 REG_MAP_SLOTS          = 64
 COUNTER_ADDRESSES      = (REG_CLOSED_DROPS, REG_DUPLICATE_DROPS, REG_MEMBER_DROPS,
                           REG_LENGTH_DROPS, REG_RANGE_DROPS)
+REVISION               = 0x0102
 
 
 # =============================================================================
@@ -312,6 +315,13 @@ class EngineModel:
             return self.masks[address - REG_MASK_BASE]
         if address in self.counters:
             return self.counters[address]
+        if REG_CLEARING_BASE <= address < REG_CLEARING_BASE + len(COUNTER_ADDRESSES):
+            counter = COUNTER_ADDRESSES[address - REG_CLEARING_BASE]
+            value = self.counters[counter]
+            self.counters[counter] = 0
+            return value
+        if address == REG_REVISION:
+            return REVISION
         if REG_CLOSED_BASE <= address < REG_CLOSED_BASE + REG_MAP_SLOTS:
             slot = address - REG_CLOSED_BASE
             if slot >= self.num_slots:
@@ -322,6 +332,17 @@ class EngineModel:
             slot = (address - REG_BITMAP_BASE) % REG_MAP_SLOTS
             return self.bitmap[slot][copy] if slot < self.num_slots else 0
         return 0
+
+    # One apply cycle. The access sees the counts from before the increments of its edge.
+    def register_cycle(self, write, address, data=0, increments=()):
+        value = 0
+        if write:
+            self.register_write(address, data)
+        else:
+            value = self.register_read(address)
+        for counter in increments:
+            self.count(counter)
+        return value
 
 
 # =============================================================================

@@ -350,9 +350,9 @@ class EngineTest(unittest.TestCase):
     def test_register_map(self):
         engine = model.EngineModel(num_slots=24)
         engine.register_write(0x0F, 0xFFFF)
-        engine.register_write(0x20, 0x5555)
+        engine.register_write(0x25, 0x5555)
         self.assertEqual(engine.register_read(0x0F), 0xFFFF)
-        for address in (0x10, 0x11, 0x17, 0x1D, 0x20, 0x3F, 0x40 + 24, 0x40 + 63, 0x80 + 30, 0xFF):
+        for address in (0x10, 0x11, 0x17, 0x1D, 0x1E, 0x25, 0x3F, 0x40 + 24, 0x40 + 63, 0x80 + 30, 0xFF):
             self.assertEqual(engine.register_read(address), 0, hex(address))
         self.contribute(5, 1, 3, 15, [1], engine)
         self.assertEqual(engine.register_read(0xC5), 0x0008)
@@ -360,6 +360,105 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(engine.register_read(0xC5), 0x0008)
         engine.register_write(model.REG_SLOT_CLEAR, 0xFFC5)
         self.assertEqual(engine.register_read(0xC5), 0)
+
+    def test_revision(self):
+        self.assertEqual(self.engine.register_read(model.REG_REVISION), 0x0102)
+        self.assertEqual(self.engine.register_cycle(True, model.REG_REVISION, 0x0000), 0)
+        self.assertEqual(self.engine.register_read(model.REG_REVISION), 0x0102)
+        self.engine.core_reset()
+        self.assertEqual(self.engine.register_read(model.REG_REVISION), 0x0102)
+
+    def test_clearing_view_order(self):
+        for index, counter in enumerate(model.COUNTER_ADDRESSES):
+            self.engine.counters[counter] = 0x100 + index
+        for index, counter in enumerate(model.COUNTER_ADDRESSES):
+            self.assertEqual(self.engine.register_read(0x20 + index), 0x100 + index, hex(0x20 + index))
+            self.assertEqual(self.engine.register_read(counter), 0)
+            later = [self.engine.register_read(address) for address in model.COUNTER_ADDRESSES[index + 1:]]
+            self.assertEqual(later, [0x100 + other for other in range(index + 1, 5)])
+
+    def test_clearing_view_from_drops(self):
+        engine = model.EngineModel(num_slots=24)
+        engine.register_write(0x01, 0x0003)
+        self.contribute(30, 0, 5, 1, [1], engine)
+        self.contribute(3, 0, 5, 1, [1], engine)
+        self.contribute(3, 0, 5, 1, [1], engine)
+        self.contribute(3, 0, 0, 1, [1] * 10, engine)
+        self.contribute(3, 0, 0, 1, [1], engine)
+        self.contribute(3, 0, 1, 1, [1], engine)
+        self.contribute(3, 0, 1, 1, [1], engine)
+        counts = [engine.register_read(0x20 + index) for index in range(5)]
+        self.assertEqual(counts, [1, 1, 2, 2, 1])
+        self.assertEqual([engine.register_read(address) for address in model.COUNTER_ADDRESSES], [0] * 5)
+
+    def test_views_share_counter(self):
+        self.engine.counters[model.REG_MEMBER_DROPS] = 7
+        self.assertEqual(self.engine.register_read(model.REG_MEMBER_DROPS), 7)
+        self.assertEqual(self.engine.register_read(model.REG_MEMBER_DROPS), 7)
+        self.engine.register_write(model.REG_MEMBER_DROPS, 0xFFFF)
+        self.assertEqual(self.engine.register_read(0x22), 0)
+        self.engine.counters[model.REG_MEMBER_DROPS] = 9
+        self.assertEqual(self.engine.register_read(0x22), 9)
+        self.assertEqual(self.engine.register_read(model.REG_MEMBER_DROPS), 0)
+
+    def test_read_and_clear_meets_increment(self):
+        for index, counter in enumerate(model.COUNTER_ADDRESSES):
+            self.engine.counters[counter] = 41
+            self.assertEqual(self.engine.register_cycle(False, 0x20 + index, increments=[counter]), 41)
+            self.assertEqual(self.engine.register_read(counter), 1)
+
+        # Plain read on an increment edge keeps counting
+        self.assertEqual(self.engine.register_cycle(False, model.REG_LENGTH_DROPS,
+                                                    increments=[model.REG_LENGTH_DROPS]), 1)
+        self.assertEqual(self.engine.register_read(model.REG_LENGTH_DROPS), 2)
+
+        # Write clear on an increment edge
+        self.engine.register_cycle(True, model.REG_LENGTH_DROPS, 0x1234, increments=[model.REG_LENGTH_DROPS])
+        self.assertEqual(self.engine.register_read(model.REG_LENGTH_DROPS), 1)
+
+    def test_read_and_clear_saturation(self):
+        self.engine.counters[model.REG_CLOSED_DROPS] = 0xFFFE
+        for _ in range(3):
+            self.engine.count(model.REG_CLOSED_DROPS)
+        self.assertEqual(self.engine.register_read(0x20), 0xFFFF)
+        self.assertEqual(self.engine.register_read(model.REG_CLOSED_DROPS), 0)
+
+        self.engine.counters[model.REG_RANGE_DROPS] = 0xFFFF
+        self.assertEqual(self.engine.register_cycle(False, 0x24, increments=[model.REG_RANGE_DROPS]), 0xFFFF)
+        self.assertEqual(self.engine.register_read(model.REG_RANGE_DROPS), 1)
+
+    def test_read_and_clear_reissue(self):
+        self.engine.register_write(0x00, 0x0003)
+        self.contribute(2, 0, 0, 0, [1])
+        for _ in range(5):
+            self.contribute(2, 0, 0, 0, [1])
+
+        # First answer lost on the ring, the reissue sees only the later drops
+        self.assertEqual(self.engine.register_read(0x21), 5)
+        for _ in range(2):
+            self.contribute(2, 0, 0, 0, [1])
+        self.assertEqual(self.engine.register_read(0x21), 2)
+        self.assertEqual(self.engine.register_read(0x21), 0)
+
+    def test_clearing_view_writes(self):
+        for index, counter in enumerate(model.COUNTER_ADDRESSES):
+            self.engine.counters[counter] = 3 + index
+        for address in range(0x1D, 0x28):
+            self.assertEqual(self.engine.register_cycle(True, address, 0xFFFF), 0, hex(address))
+        self.assertEqual([self.engine.register_read(address) for address in model.COUNTER_ADDRESSES],
+                         [3, 4, 5, 6, 7])
+
+        # Write on an increment edge leaves the increment
+        self.engine.register_cycle(True, 0x23, 0x0000, increments=[model.REG_LENGTH_DROPS])
+        self.assertEqual(self.engine.register_read(model.REG_LENGTH_DROPS), 7)
+
+    def test_unused_after_view(self):
+        for index, counter in enumerate(model.COUNTER_ADDRESSES):
+            self.engine.counters[counter] = 0x20 + index
+        for address in (0x1D, 0x1E, 0x25, 0x26, 0x27):
+            self.assertEqual(self.engine.register_read(address), 0, hex(address))
+        self.assertEqual([self.engine.register_read(address) for address in model.COUNTER_ADDRESSES],
+                         [0x20, 0x21, 0x22, 0x23, 0x24])
 
     def test_core_reset(self):
         self.engine.register_write(0x00, 0x0003)
