@@ -19,6 +19,15 @@ R22 to R25 while the block was prepared for changes after tape-out. Their
 fixes are in the flow scripts and the project's own checks, and the
 Mapocho-AGG Integration Notes state the figures that result.
 
+Findings R26 to R34 are those of a review of the register map change for
+release 1.2, which adds the revision register and the read-and-clear view of
+the drop counters. It was held by a reviewer who had no part in the change
+and was given only the Mapocho-AGG Requirements and the written change. The
+RTL did not change. The fixes are in the Mapocho-AGG Interface Specification,
+in the sections that the rows name, and a row that names the Engine
+Specification means the Mapocho-AGG Engine Specification. Where no run covers
+a case, the row says so and why.
+
 Each finding has the severity given when it was found. The table names what
 covers it: testbench runs by their ``+test`` name, the reference model and
 the Murphi models of ``make model`` by test or case, make targets, sign-off
@@ -329,3 +338,137 @@ The findings are listed in the following table.
      - ``make engine-picture``, ``engine-routed-picture``,
        ``slice-picture``, ``slice-routed-picture``, ``make picture-bad``.
        Run R14.
+   * - R26
+     - The only recipe for exact totals read a counter at 0x18 + i and then
+       cleared it by a write. The write is applied about 16 core cycles after
+       the read, the round trip of the ring crossing, so with an oversize
+       packet adding a length drop every cycle about 16 drops are cleared
+       unread on each use, with no reset at all. After a ring reset the
+       reissued write loses the drops up to its own apply cycle as well.
+     - Serious
+     - The recipe is removed. The read-and-clear view gives exact totals as
+       long as no ring reset falls on a read-and-clear and no counter
+       saturates, and a ring reset during one loses that access's count
+       (section 8.4).
+     - ``agg_engine_tb +test=ring``, in which the counts returned by
+       read-and-clears in traffic and the count left add up to every drop
+       sent, also for a read-and-clear applied in mid-packet against a length
+       drop on every cycle. ``agg_engine_tb +test=handshake_reset``, with a
+       ring reset in each phase of a read-and-clear, which leaves the counter
+       at 0 whether or not the done answer arrives and returns the full count
+       when it does.
+   * - R27
+     - 0x1B holds 0xFFFE and three length drops arrive before the
+       read-and-clear, which returns 0xFFFF and leaves 0. The master adds
+       65,535 of 65,537 with no sign of the loss. A counter counts at most
+       once a core cycle, so any counter can saturate within 65,535 core
+       cycles, and no polling interval was given.
+     - Moderate
+     - 0xFFFF means 65,535 or more, and the master reads each counter at
+       least once every 65,535 core cycles, 81.9 us at 800 MHz (sections 5
+       and 8.4).
+     - ``agg_engine_tb +test=length`` saturates the length counter and reads
+       it at 0x23, alone (0xFFFF, after which 0x1B reads 0) and in a second
+       saturating packet, whose later drops stay counted. Not covered: the polling interval and
+       the loss record, which belong to the chip's ring master and not to
+       this block.
+   * - R28
+     - A read-and-clear of 0x20 at engine 0 holds a count of 0x0123. Its done
+       answer leaves node 0, node 1 forwards it, and ``ring_rst_n`` then
+       falls. Node 2 drops it, so the count is lost, while the text said that
+       an answer that had left would arrive.
+     - Moderate
+     - A done answer is lost unless the master received it before
+       ``ring_rst_n`` fell. On the ring of four a response from engine n
+       passes 3 - n later nodes, and each drops it in a ring reset
+       (section 8.4).
+     - ``agg_ring_four_tb +test=four`` (``make sim-ring-four``), in which
+       twenty ring resets land one ring cycle later each time on writes at
+       all four engines and on their answers on the way, every node's
+       ``ring_out_valid`` is checked low in the reset, and each unanswered
+       write is reissued and read back. Not covered: a ring reset on a
+       read-and-clear's answer on the ring of four, because the bench reads
+       the view only without resets.
+   * - R29
+     - Read-and-clears of 0x21 at engine 2 and of 0x23 at engine 0 are in
+       flight when a ring reset falls. The master is reset with the ring and
+       forgets them, so it reports totals short by both counts as exact.
+     - Moderate
+     - The master keeps its record of read-and-clears in flight outside the
+       ring reset, or else, after any ring reset, takes every counter of each
+       engine that had an access in flight as having lost counts
+       (section 8.4).
+     - Not covered: the record is kept by the chip's ring master, which is
+       not part of this block. The bench master of ``agg_ring_four_tb
+       +test=four`` keeps its accesses across a ring reset and reissues each
+       unanswered one, but it keeps no drop totals.
+   * - R30
+     - 0x19 counts 40 duplicate drops after the last poll, and a core reset
+       then falls while no access is in flight, so no core-in-reset answer is
+       seen. The next read-and-clear returns 3, and the total is short by 40
+       with no loss recorded.
+     - Moderate
+     - Each poll reads back a group mask that the master wrote non-zero.
+       Masks read 0 after a core reset, and the master then takes all five
+       counters of that engine as having lost counts (section 8.4).
+     - ``agg_engine_tb +test=core_reset``, in which the masks read 0 after a
+       core reset in mid-traffic, and the first access after a later reset is
+       a read-and-clear of a counter that the reset cleared, which returns 0.
+       ``agg_ring_four_tb +test=four``, in which a core reset of one engine
+       clears its masks and counters and leaves the other engines' registers
+       as they were. Not covered: the detection by the master, which is the
+       chip's ring master.
+   * - R31
+     - A read-and-clear for engine 3 is still in node 1 when a ring reset
+       falls, so it is never taken and the counter keeps 500. The reissue
+       returns 500 and the later drops, not only the counts made since the
+       first access.
+     - Minor
+     - A reissued read-and-clear returns the counts made since the last
+       applied read-and-clear or write at 0x18 + i, or since the last core
+       reset (sections 8.2 and 8.4).
+     - ``agg_engine_tb +test=handshake_reset``, in which a ring reset with no
+       access leaves the length counter's count, and each read-and-clear after
+       one cut by a ring reset returns only the drops made since. Not covered:
+       a read-and-clear still on the ring before its node when the reset
+       falls, which ``agg_engine_tb +test=ring_reset`` covers only for a mask
+       write sent during the reset.
+   * - R32
+     - The interface gave two rules for one case. Section 8.4 said that a
+       reissued read has no further effect, which a read-and-clear breaks,
+       sections 5 and 8.2 lacked rows for 0x1F, for 0x20 to 0x24 and for a
+       read-and-clear meeting an increment, and the phase 1 outcome of a ring
+       reset lacked the qualifier that it holds at the func clocks.
+     - Minor
+     - Section 8.4 excepts the read-and-clear from the reissue rule, sections
+       5 and 8.2 hold the rows, and the phase 1 outcome keeps the qualifier.
+     - A reading of sections 5, 8.2 and 8.4 against each other.
+       ``agg_engine_tb +test=ring`` for a read-and-clear against a length
+       drop on one edge, and ``test_read_and_clear_meets_increment`` of the
+       reference model (``make model``).
+   * - R33
+     - Software reads 0x1F in the slot right behind a done answer, or during
+       a core reset. The busy or core-in-reset answer carries data 0, and
+       software that checks only the data takes release 1.2 for base
+       silicon.
+     - Minor
+     - Only a done answer identifies the release. A busy or core-in-reset
+       answer at 0x1F carries data 0 and must be retried (section 5, and
+       Engine Specification, section 3.9).
+     - ``agg_engine_tb +test=ring`` and ``agg_ring_four_tb +test=four`` read
+       0x0102 at 0x1F in done answers, and both bench masters fail a busy or
+       core-in-reset answer that carries data. Not covered: a read of 0x1F
+       itself answered busy or core in reset.
+   * - R34
+     - The change defined the apply cycle as a core cycle with no head at T1
+       or T2, while the interface says no head in the T0 or T1 registers. A
+       checker built from each can place the apply cycle one stage apart, and
+       with it the increments that fall before a read-and-clear's clear.
+     - Minor
+     - The documents use the interface's wording, a core cycle with no head
+       in the T0 or T1 registers (sections 5 and 8.2, and Engine
+       Specification, section 3.7).
+     - The Murphi pipeline model of ``make model``, whose case P3 shows that
+       an access held for a head in the T1 or T2 registers instead is caught.
+       ``agg_engine_tb +test=ring``, in which read-and-clears among heads in
+       traffic account for every drop.
