@@ -34,11 +34,14 @@ module agg_registers
   output logic [SLOT_BITS-1:0]                     clear_slot
 );
 
-  localparam int         MAP_SLOTS      = 64;
-  localparam int         NUM_COUNTERS   = 5;
-  localparam logic [7:0] SLOT_CLEAR     = 8'h10;
-  localparam logic [7:0] COUNTER_BASE   = 8'h18;
-  localparam logic [5:0] SLOT_LIMIT     = 6'(NUM_SLOTS);
+  localparam int          MAP_SLOTS      = 64;
+  localparam int          NUM_COUNTERS   = 5;
+  localparam logic [7:0]  SLOT_CLEAR     = 8'h10;
+  localparam logic [7:0]  COUNTER_BASE   = 8'h18;
+  localparam logic [7:0]  CLEARING_BASE  = 8'h20;
+  localparam logic [7:0]  REVISION_ADDR  = 8'h1F;
+  localparam logic [15:0] REVISION       = 16'h0102;
+  localparam logic [5:0]  SLOT_LIMIT     = 6'(NUM_SLOTS);
 
   // ==========================================================================
   // Access hold
@@ -76,28 +79,36 @@ module agg_registers
   logic                        select_mask;
   logic                        select_clear;
   logic                        select_counter;
+  logic                        select_clearing;
+  logic                        select_revision;
   logic                        select_closed;
   logic                        select_bitmap;
   logic [2:0]                  counter_index;
   logic [NUM_COUNTERS-1:0]     counter_hit;
+  logic [NUM_COUNTERS-1:0]     clearing_hit;
 
-  assign select_mask    = access_address[7:4] == 4'h0;
-  assign select_clear   = access_address == SLOT_CLEAR;
-  assign counter_index  = 3'(access_address - COUNTER_BASE);
-  assign select_counter = access_address[7:3] == COUNTER_BASE[7:3] && counter_index < 3'(NUM_COUNTERS);
-  assign select_closed  = access_address[7:6] == 2'b01;
-  assign select_bitmap  = access_address[7];
+  assign select_mask     = access_address[7:4] == 4'h0;
+  assign select_clear    = access_address == SLOT_CLEAR;
+  assign counter_index   = 3'(access_address - COUNTER_BASE);
+  assign select_counter  = access_address[7:3] == COUNTER_BASE[7:3] && counter_index < 3'(NUM_COUNTERS);
+  assign select_clearing = access_address[7:3] == CLEARING_BASE[7:3] && counter_index < 3'(NUM_COUNTERS);
+  assign select_revision = access_address == REVISION_ADDR;
+  assign select_closed   = access_address[7:6] == 2'b01;
+  assign select_bitmap   = access_address[7];
 
   for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_hit
-    assign counter_hit[index] = select_counter & (counter_index == 3'(index));
+    assign counter_hit[index]  = select_counter & (counter_index == 3'(index));
+    assign clearing_hit[index] = select_clearing & (counter_index == 3'(index));
   end
 
   // ==========================================================================
   // Writes
   // ==========================================================================
   logic write_apply;
+  logic read_apply;
 
   assign write_apply = apply & access_write;
+  assign read_apply  = apply & !access_write;
   assign mask_write  = write_apply & select_mask;
   assign mask_group  = access_address[3:0];
   assign mask_data   = access_data;
@@ -109,6 +120,7 @@ module agg_registers
   // ==========================================================================
 
   // Counters 0x18 to 0x1C: closed, duplicate, not a member, length, slot out of range
+  // Read-and-clear view of the same counters at 0x20 to 0x24
   logic [NUM_COUNTERS-1:0] counter_increment;
   logic [7:0][15:0]        counter_value;
 
@@ -118,7 +130,7 @@ module agg_registers
     logic        cleared;
     logic [15:0] count;
 
-    assign cleared = write_apply & counter_hit[index];
+    assign cleared = (write_apply & counter_hit[index]) | (read_apply & clearing_hit[index]);
 
     // A clear in the same cycle as an increment leaves the count at one.
     always_ff @(posedge clk) begin
@@ -170,8 +182,10 @@ module agg_registers
       read_value = {14'd0, closed_table[access_address[5:0]]};
     end else if (select_mask) begin
       read_value = group_mask[access_address[3:0]];
-    end else if (select_counter) begin
+    end else if (select_counter | select_clearing) begin
       read_value = counter_value[counter_index];
+    end else if (select_revision) begin
+      read_value = REVISION;
     end
   end
 
