@@ -31,8 +31,13 @@ package agg_engine_tb_model;
   // Register addresses
   localparam logic [7:0] ADDRESS_SLOT_CLEAR = 8'h10;
   localparam logic [7:0] ADDRESS_COUNTERS   = 8'h18;
+  localparam logic [7:0] ADDRESS_REVISION   = 8'h1F;
+  localparam logic [7:0] ADDRESS_CLEARING   = 8'h20;
   localparam logic [7:0] ADDRESS_CLOSED     = 8'h40;
   localparam logic [7:0] ADDRESS_BITMAP     = 8'h80;
+
+  // Release 1.2
+  localparam logic [15:0] REVISION = 16'h0102;
 
   typedef struct {
     longint               due;
@@ -56,6 +61,7 @@ package agg_engine_tb_model;
   logic [15:0] slot_bitmap [2][NUM_SLOTS];
   logic        slot_closed [2][NUM_SLOTS];
   logic [15:0] drop_counter [NUM_COUNTERS];
+  longint      drops_sent [NUM_COUNTERS];
   logic [31:0] row_sum [2][NUM_SLOTS][MAX_FLITS][LANES];
   logic        row_defined [2][NUM_SLOTS][MAX_FLITS];
 
@@ -139,6 +145,9 @@ package agg_engine_tb_model;
     result_flits_seen  = 0;
     last_head_edge     = -1;
     last_transfer_edge = -1;
+    for (int counter = 0; counter < NUM_COUNTERS; counter++) begin
+      drops_sent[counter] = 0;
+    end
     expected_results.delete();
     expected_outcomes.delete();
     result_length_log.delete();
@@ -170,6 +179,7 @@ package agg_engine_tb_model;
   // Counters
   // ==========================================================================
   function automatic void count_drop(input int counter);
+    drops_sent[counter]++;
     if (drop_counter[counter] != 16'hFFFF) begin
       drop_counter[counter] = drop_counter[counter] + 16'd1;
     end
@@ -178,6 +188,10 @@ package agg_engine_tb_model;
   // ==========================================================================
   // Register map
   // ==========================================================================
+  function automatic logic is_clearing(input logic [7:0] address);
+    return (address >= ADDRESS_CLEARING) && (address < ADDRESS_CLEARING + 8'(NUM_COUNTERS));
+  endfunction
+
   function automatic logic [15:0] register_read(input logic [7:0] address);
     int slot;
 
@@ -187,6 +201,12 @@ package agg_engine_tb_model;
     end
     if ((address >= ADDRESS_COUNTERS) && (address < ADDRESS_COUNTERS + 8'(NUM_COUNTERS))) begin
       return drop_counter[int'(address - ADDRESS_COUNTERS)];
+    end
+    if (address == ADDRESS_REVISION) begin
+      return REVISION;
+    end
+    if (is_clearing(address)) begin
+      return drop_counter[int'(address - ADDRESS_CLEARING)];
     end
     if ((address[7:6] == 2'b01) && (slot < NUM_SLOTS)) begin
       return {14'd0, slot_closed[1][slot], slot_closed[0][slot]};
@@ -206,6 +226,13 @@ package agg_engine_tb_model;
       end
     end else if ((address >= ADDRESS_COUNTERS) && (address < ADDRESS_COUNTERS + 8'(NUM_COUNTERS))) begin
       drop_counter[int'(address - ADDRESS_COUNTERS)] = '0;
+    end
+  endfunction
+
+  // A done read of the read-and-clear view clears its counter
+  function automatic void register_read_done(input logic [7:0] address);
+    if (is_clearing(address)) begin
+      drop_counter[int'(address - ADDRESS_CLEARING)] = '0;
     end
   endfunction
 

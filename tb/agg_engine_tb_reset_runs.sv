@@ -16,6 +16,7 @@ module agg_engine_tb_reset_runs;
   localparam real        RING_PERIOD_NS  = 4.0;
 
   logic stop_loop;
+  int   refill_drops;
 
   // ==========================================================================
   // Shorthands
@@ -70,12 +71,30 @@ module agg_engine_tb_reset_runs;
     agg_engine_tb.expect_value($sformatf("counter %h", ADDRESS_COUNTERS + 8'(counter)), value, expected);
   endtask
 
-  // Not-a-member heads every four cycles, which delay register accesses
+  // Not-a-member heads every four cycles, which delay register accesses. A
+  // refill request lengthens one packet by that many length drops.
   task automatic run_dropped_heads();
-    stop_loop = 1'b0;
+    int length;
+
+    stop_loop    = 1'b0;
+    refill_drops = 0;
     while (!stop_loop) begin
-      send(random_below(NUM_SLOTS), 1'b0, 0, FAR_GROUP, 1, OUTCOME_ANY);
+      length       = (refill_drops > 0) ? MAX_FLITS + refill_drops : 1;
+      refill_drops = 0;
+      send(random_below(NUM_SLOTS), 1'b0, 0, FAR_GROUP, length, OUTCOME_ANY);
     end
+  endtask
+
+  // Length drops added while the heads run, and counted by the design
+  task automatic refill_length(input int drops);
+    longint target;
+
+    target       = drops_sent[COUNTER_LENGTH] + drops;
+    refill_drops = drops;
+    while (drops_sent[COUNTER_LENGTH] < target) begin
+      @(negedge agg_engine_tb.core_clk);
+    end
+    repeat (8) @(negedge agg_engine_tb.core_clk);
   endtask
 
   // ==========================================================================
@@ -201,12 +220,20 @@ module agg_engine_tb_reset_runs;
     send_value(5, 1'b0, 1, 3, 4, ACCUMULATE_EMIT, 16'h4000);
     quiet();
     agg_engine_tb.expect_value("round 0 before the reset", fp32_to_bf16(row_sum[0][5][0][0]), 16'h4040);
+    send(6, 1'b0, 5, 3, 1, OUTCOME_MEMBER);
+    quiet();
     agg_engine_tb.between_edges();
     agg_engine_tb.core_reset_pulse(0.4);
     agg_engine_tb.wait_core_ready();
+
+    // First access after the reset: a read-and-clear of a counter that the
+    // reset cleared
+    check(ADDRESS_CLEARING + 8'(OUTCOME_MEMBER));
     send_value(5, 1'b0, 0, 3, 4, OUTCOME_MEMBER, 16'h3F80);
     quiet();
     expect_counter(OUTCOME_MEMBER, 16'd1);
+    check(ADDRESS_CLEARING + 8'(OUTCOME_MEMBER));
+    check(ADDRESS_COUNTERS + 8'(OUTCOME_MEMBER));
     group_of(3, 16'h0003);
     send_value(5, 1'b0, 0, 3, 4, OUTCOME_WRITE, 16'h3F80);
     send_value(5, 1'b0, 1, 3, 4, ACCUMULATE_EMIT, 16'h4040);
@@ -317,6 +344,8 @@ module agg_engine_tb_reset_runs;
     logic [15:0] value;
     logic [15:0] previous_value;
     logic [15:0] pattern;
+    logic [15:0] count;
+    logic [15:0] rest;
     int          busy;
     int          trial;
     int          tally [4];
@@ -432,6 +461,53 @@ module agg_engine_tb_reset_runs;
       if (tally[index] == 0) begin
         report_miss("core reset sweep did not reach every phase");
       end
+    end
+
+    // Ring reset alone on read-and-clears of the length counter, refilled
+    // before each trial. A reset in any phase after the take leaves the
+    // counter cleared, whether or not the answer arrives. Without an access
+    // the reset leaves the count.
+    refill_length(3);
+    agg_engine_tb.between_edges();
+    agg_engine_tb.ring_reset_pulse(5.13);
+    check(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH));
+    foreach (tally[index]) begin
+      tally[index] = 0;
+    end
+    trial  = 0;
+    offset = 0.65;
+    while (offset < span + 6.0) begin
+      agg_engine_tb.ring.wait_edges(10);
+      refill_length(1 + trial % 7);
+      count = drop_counter[COUNTER_LENGTH];
+      after_head(trial % 4);
+      busy = agg_engine_tb.ring.busy_answers;
+      fork
+        agg_engine_tb.ring.access(RING_OP_READ, ADDRESS_CLEARING + 8'(COUNTER_LENGTH), 16'h0000, status, value);
+        begin
+          @(agg_engine_tb.ring.frame_sampled);
+          #(offset - ($realtime - agg_engine_tb.ring.sampled_time));
+          agg_engine_tb.ring_reset_pulse(trial[0] ? 1.37 : 5.13);
+        end
+      join
+      agg_engine_tb.expect_value("busy answers to a sweep read-and-clear", agg_engine_tb.ring.busy_answers - busy, 0);
+      agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), rest);
+      if ((status == RING_STATUS_DONE) && (value != count)) begin
+        report_miss($sformatf("ring reset %0.1f ns after the take: read-and-clear gave %h, expected %h", offset,
+                              value, count));
+      end
+      if (rest != 16'h0000) begin
+        report_miss($sformatf("ring reset %0.1f ns after the take: length counter left at %h", offset, rest));
+      end
+      tally[(status == RING_STATUS_DONE) ? 0 : (rest == 16'h0000) ? 1 : 2]++;
+      drop_counter[COUNTER_LENGTH] = rest;
+      trial++;
+      offset = next_offset(offset);
+    end
+    $display("handshake_reset: ring reset in %0d read-and-clears: %0d answered, %0d cleared, %0d not cleared", trial,
+             tally[0], tally[1], tally[2]);
+    if ((tally[0] == 0) || (tally[1] == 0)) begin
+      report_miss("read-and-clear sweep did not reach every phase");
     end
     stop_loop = 1'b1;
     quiet();

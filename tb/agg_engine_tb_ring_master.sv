@@ -322,9 +322,12 @@ module agg_engine_tb_ring_master
         report_miss($sformatf("access of address %h ended with status %b", request_address, answer_status));
       end else if (request_mode == MODE_WRITE) begin
         register_write(request_address, request_data);
-      end else if ((request_mode == MODE_CHECK) && (answer_data !== register_read(request_address))) begin
-        report_miss($sformatf("register %h reads %h, expected %h", request_address, answer_data,
-                              register_read(request_address)));
+      end else if (request_mode >= MODE_READ) begin
+        if ((request_mode == MODE_CHECK) && (answer_data !== register_read(request_address))) begin
+          report_miss($sformatf("register %h reads %h, expected %h", request_address, answer_data,
+                                register_read(request_address)));
+        end
+        register_read_done(request_address);
       end
       request_pending = 1'b0;
     end

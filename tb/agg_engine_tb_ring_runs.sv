@@ -53,6 +53,11 @@ module agg_engine_tb_ring_runs;
     int                count;
     int                bursts;
     int                taken;
+    logic [15:0]       rest;
+    longint            start_counts [NUM_COUNTERS];
+    longint            cleared [NUM_COUNTERS];
+    int                clears;
+    longint            limit;
 
     // All 16 masks on consecutive ring cycles, repeated until each is done.
     // The node may see the core in reset for a few cycles after in_ready rises.
@@ -95,25 +100,56 @@ module agg_engine_tb_ring_runs;
       check(8'(group));
     end
 
-    // Traffic that leaves counters, closed flags and open bitmaps
+    // Traffic that leaves counters, closed flags and open bitmaps. Over its
+    // first 1000 cycles the counters are read and cleared at 0x20 + i, and
+    // the counts returned and the count left must add up to the drops sent.
     plan_late_percent      = 20;
     plan_duplicate_percent = 20;
     for (int slot = 0; slot < NUM_GROUPS; slot++) begin
       plan_slot(slot, slot);
     end
+    for (int counter = 0; counter < NUM_COUNTERS; counter++) begin
+      start_counts[counter] = longint'(drop_counter[counter]) - drops_sent[counter];
+      cleared[counter]      = 0;
+    end
+    clears = 0;
+    limit  = core_cycle + 1000;
     fork
       agg_engine_tb.driver.run_plan(core_cycle + 1000000);
       begin
         repeat (1500) @(negedge agg_engine_tb.core_clk);
         agg_engine_tb.driver.stop = 1'b1;
       end
+      begin
+        repeat (20) @(negedge agg_engine_tb.core_clk);
+        while (core_cycle < limit) begin
+          agg_engine_tb.ring.read_register(ADDRESS_CLEARING + 8'(clears % NUM_COUNTERS), value);
+          cleared[clears % NUM_COUNTERS] += longint'(value);
+          clears++;
+        end
+      end
     join
     send(20, 1'b0, pick_rank(~plan_mask[0]), 0, 9, OUTCOME_MEMBER);
     quiet();
+    for (int counter = 0; counter < NUM_COUNTERS; counter++) begin
+      agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(counter), rest);
+      agg_engine_tb.expect_value($sformatf("counts of counter %0d read and cleared in traffic and left", counter),
+                                 cleared[counter] + longint'(rest), start_counts[counter] + drops_sent[counter]);
+      drop_counter[counter] = rest;
+    end
+    $display("ring: %0d read-and-clears in traffic returned %0d closed and %0d duplicate drops", clears,
+             cleared[OUTCOME_CLOSED], cleared[OUTCOME_DUPLICATE]);
+    if ((cleared[OUTCOME_CLOSED] == 0) || (cleared[OUTCOME_DUPLICATE] == 0)) begin
+      report_miss("read-and-clears in traffic returned no count of some counter");
+    end
+    run_clear_on_increment();
 
-    // Every address, then writes that must change nothing, then every address
+    // Every address but the read-and-clear view, then writes that must change
+    // nothing (0x1F and 0x20 to 0x24 among them), then the same reads again
     for (int address = 0; address < 256; address++) begin
-      check(8'(address));
+      if (!is_clearing(8'(address))) begin
+        check(8'(address));
+      end
     end
     for (int address = 8'h11; address < 256; address++) begin
       if ((address < ADDRESS_COUNTERS) ||
@@ -125,8 +161,21 @@ module agg_engine_tb_ring_runs;
     write(ADDRESS_SLOT_CLEAR, 16'h003F);
     write(ADDRESS_SLOT_CLEAR, 16'(NUM_SLOTS));
     for (int address = 0; address < 256; address++) begin
-      check(8'(address));
+      if (!is_clearing(8'(address))) begin
+        check(8'(address));
+      end
     end
+
+    // Read-and-clear view: the count, then 0 in both views
+    for (int counter = 0; counter < counter_count; counter++) begin
+      if ((counter != OUTCOME_RANGE) && (drop_counter[counter] == '0)) begin
+        report_miss($sformatf("counter %0d holds no count for the read-and-clear", counter));
+      end
+      check(ADDRESS_CLEARING + 8'(counter));
+      check(ADDRESS_COUNTERS + 8'(counter));
+      check(ADDRESS_CLEARING + 8'(counter));
+    end
+    count_again();
 
     // Counters cleared by a write of any data
     for (int counter = 0; counter < counter_count; counter++) begin
@@ -183,6 +232,76 @@ module agg_engine_tb_ring_runs;
     agg_engine_tb.expect_value("core-in-reset answers without a core reset", agg_engine_tb.ring.reset_answers, 0);
     run_clear_sweep();
     agg_engine_tb.check_state();
+  endtask
+
+  // ==========================================================================
+  // Read-and-clear against an increment
+  // ==========================================================================
+  // A long packet adds a length drop in every cycle from its ninth flit, so
+  // a read-and-clear applied in mid-packet meets an increment on its edge.
+  // The count returned and the count left must then add up to every drop.
+  localparam int LONG_DROPS = 400;
+
+  task automatic run_clear_on_increment();
+    longint      start;
+    logic [15:0] count;
+    logic [15:0] previous;
+    logic [15:0] rest;
+
+    previous = drop_counter[COUNTER_LENGTH];
+    start  = drops_sent[COUNTER_LENGTH];
+    fork
+      agg_engine_tb.driver.send_long_packet(MAX_FLITS + LONG_DROPS, 20, 1'b0, pick_rank(~plan_mask[0]), 0);
+      begin
+        while (drops_sent[COUNTER_LENGTH] < start + 20) begin
+          @(negedge agg_engine_tb.core_clk);
+        end
+        agg_engine_tb.ring.read_register(ADDRESS_CLEARING + 8'(COUNTER_LENGTH), count);
+        if (drops_sent[COUNTER_LENGTH] >= start + LONG_DROPS) begin
+          report_miss("read-and-clear of the length counter answered after the long packet");
+        end
+      end
+    join
+    quiet();
+    agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), rest);
+    $display("ring: read-and-clear in a long packet returned %0d length drops and left %0d", count, rest);
+    agg_engine_tb.expect_value("length drops read and cleared in a long packet and left", longint'(count) + rest,
+                               previous + LONG_DROPS);
+    if ((count <= previous) || (rest == 0)) begin
+      report_miss("read-and-clear of the length counter not applied in mid-packet");
+    end
+    drop_counter[COUNTER_LENGTH] = rest;
+  endtask
+
+  // One drop of each reason that traffic gives, on slots that it left
+  // closed or open, and one length drop
+  task automatic count_again();
+    int found;
+
+    found = 0;
+    for (int slot = 0; (slot < NUM_GROUPS) && (found == 0); slot++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        if (slot_closed[copy][slot]) begin
+          send(slot, copy[0], pick_rank(group_mask[slot]), slot, 4, OUTCOME_CLOSED);
+          found = 1;
+          break;
+        end
+      end
+    end
+    for (int slot = 0; (slot < NUM_GROUPS) && (found == 1); slot++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        if (!slot_closed[copy][slot] && (slot_bitmap[copy][slot] != '0)) begin
+          send(slot, copy[0], pick_rank(slot_bitmap[copy][slot]), slot, 4, OUTCOME_DUPLICATE);
+          found = 2;
+          break;
+        end
+      end
+    end
+    if (found != 2) begin
+      report_miss("bench error: traffic left no closed copy or no open bitmap");
+    end
+    send(20, 1'b0, pick_rank(~plan_mask[0]), 0, 9, OUTCOME_MEMBER);
+    quiet();
   endtask
 
   // ==========================================================================

@@ -362,9 +362,15 @@ module agg_engine_tb_traffic_runs;
   // ==========================================================================
   // Packet length and out_last
   // ==========================================================================
+  localparam int SATURATED_DROPS = 400;
+
   task automatic run_length();
     int          results;
     logic [15:0] value;
+    logic [15:0] left;
+    longint      start;
+    longint      sent;
+    longint      answered;
 
     group_of(5, 16'h0008);
     group_of(6, 16'h0003);
@@ -408,6 +414,38 @@ module agg_engine_tb_traffic_runs;
     quiet();
     agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), value);
     agg_engine_tb.expect_value("saturated length drops", value, 16'hFFFF);
+
+    // Read-and-clear of the saturated counter, alone and then against the
+    // increments of a packet that saturates it again
+    check(ADDRESS_CLEARING + 8'(COUNTER_LENGTH));
+    check(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH));
+    start = drops_sent[COUNTER_LENGTH];
+    fork
+      agg_engine_tb.driver.send_long_packet(MAX_FLITS + 65535 + SATURATED_DROPS, 11, 1'b0, 9, 6);
+      begin
+        while (drops_sent[COUNTER_LENGTH] < start + 65535 + SATURATED_DROPS / 4) begin
+          @(negedge agg_engine_tb.core_clk);
+        end
+        fork
+          agg_engine_tb.ring.read_register(ADDRESS_CLEARING + 8'(COUNTER_LENGTH), value);
+          begin
+            @(agg_engine_tb.ring.frame_sampled);
+            sent = drops_sent[COUNTER_LENGTH];
+          end
+        join
+        answered = drops_sent[COUNTER_LENGTH];
+      end
+    join
+    quiet();
+    agg_engine_tb.expect_value("read-and-clear of the length counter at saturation", value, 16'hFFFF);
+    agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), left);
+    $display("length: read-and-clear at saturation in a packet left %0d length drops, %0d to %0d expected", left,
+             drops_sent[COUNTER_LENGTH] - answered, drops_sent[COUNTER_LENGTH] - sent + 1);
+    if ((left == 16'h0000) || (left < drops_sent[COUNTER_LENGTH] - answered) ||
+        (left > drops_sent[COUNTER_LENGTH] - sent + 1)) begin
+      report_miss($sformatf("read-and-clear at saturation in a packet left %0d length drops", left));
+    end
+    drop_counter[COUNTER_LENGTH] = left;
     write(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), 16'hA5A5);
     check(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH));
     agg_engine_tb.check_state();

@@ -14,7 +14,6 @@ module agg_ring_four_tb;
   localparam int  GROUPS          = 16;
   localparam int  COUNTERS        = 5;
   localparam real RING_PERIOD_NS  = 4.0;
-  localparam real RING_PHASE_NS   = 0.537;
   localparam real FRAME_HOLD_NS   = 0.5;
   localparam real PUSH_DELAY_NS   = 0.1;
   localparam real RESET_DELAY_NS  = 1.0;
@@ -37,6 +36,11 @@ module agg_ring_four_tb;
   localparam logic [7:0] STREAM_MASK   = 8'h0F;
   localparam logic [7:0] NOT_MEMBER    = 8'h1A;
   localparam logic [7:0] COUNTER_BASE  = 8'h18;
+  localparam logic [7:0] REVISION_ADDR = 8'h1F;
+  localparam logic [7:0] CLEARING_BASE = 8'h20;
+
+  // Release 1.2
+  localparam logic [15:0] REVISION = 16'h0102;
 
   // ==========================================================================
   // Engines
@@ -139,6 +143,7 @@ module agg_ring_four_tb;
   // Clocks
   // ==========================================================================
   real   period_ns;
+  int    ring_phase_ps;
   string test_name;
 
   initial begin
@@ -148,10 +153,14 @@ module agg_ring_four_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The phase keeps every ring edge off the core edges
+  // The phase of the first edge is a plusarg, and must keep every ring edge
+  // off the core edges
   initial begin
+    if (!$value$plusargs("ring_phase_ps=%d", ring_phase_ps)) begin
+      ring_phase_ps = 537;
+    end
     ring_clk = 1'b0;
-    #(RING_PHASE_NS);
+    #(real'(ring_phase_ps) / 1000.0);
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
@@ -250,14 +259,25 @@ module agg_ring_four_tb;
     end
   endfunction
 
-  // Only masks, counters and unused addresses are read
+  // Only masks, both counter views, the revision and unused addresses are read
   function automatic logic [15:0] register_value(input int node, input logic [7:0] address);
     if (address < 8'(GROUPS)) begin
       return masks[node][address[3:0]];
     end else if ((address >= COUNTER_BASE) && (address < COUNTER_BASE + 8'(COUNTERS))) begin
       return counters[node][address - COUNTER_BASE];
+    end else if (address == REVISION_ADDR) begin
+      return REVISION;
+    end else if ((address >= CLEARING_BASE) && (address < CLEARING_BASE + 8'(COUNTERS))) begin
+      return counters[node][address - CLEARING_BASE];
     end
     return 16'h0000;
+  endfunction
+
+  // A done read of the read-and-clear view clears that engine's counter
+  function automatic void register_read_done(input int node, input logic [7:0] address);
+    if ((address >= CLEARING_BASE) && (address < CLEARING_BASE + 8'(COUNTERS))) begin
+      counters[node][address - CLEARING_BASE] = 16'h0000;
+    end
   endfunction
 
   function automatic void register_write(input int node, input logic [7:0] address, input logic [15:0] data);
@@ -559,6 +579,7 @@ module agg_ring_four_tb;
           if (frame[15:0] !== expected) begin
             report_miss($sformatf("%s: read %h, expected %h", what, frame[15:0], expected));
           end
+          register_read_done(node, plan_address[node]);
         end
       end
       default: begin
@@ -711,7 +732,7 @@ module agg_ring_four_tb;
       waited++;
     end
     stop_stream(node);
-    counters[node][NOT_MEMBER - COUNTER_BASE] = 16'h0001;
+    counters[node][NOT_MEMBER - COUNTER_BASE]++;
   endtask
 
   task automatic core_reset_assert(input int node);
@@ -1267,11 +1288,82 @@ module agg_ring_four_tb;
   endtask
 
   // ==========================================================================
+  // Phase 8 : both counter views and the revision
+  // ==========================================================================
+  // Each engine drops a different number of its stream's packets, so that a
+  // read or clear that reached another engine would show
+  task automatic drop_packets(input int node, input int count);
+    stop_stream(node);
+    single(node, RING_OP_WRITE, STREAM_MASK, 16'h0000);
+    repeat (count) dropped_packet(node);
+    single(node, RING_OP_WRITE, STREAM_MASK, 16'h0001);
+    start_stream(node);
+  endtask
+
+  task automatic phase_counter_views();
+    int order [ENGINES] = '{2, 0, 3, 1};
+
+    begin_phase("phase 8 counter views and revision");
+    for (int node = 0; node < ENGINES; node++) begin
+      drop_packets(node, node + 1);
+    end
+
+    // Reads of 0x18 to 0x1F and 0x25 to 0x27, and writes to the revision and
+    // the read-and-clear view, leave every count
+    for (int address = COUNTER_BASE; address < CLEARING_BASE; address++) begin
+      read_all(8'(address));
+    end
+    for (int address = CLEARING_BASE + COUNTERS; address < CLEARING_BASE + 8; address++) begin
+      read_all(8'(address));
+    end
+    for (int node = 0; node < ENGINES; node++) begin
+      single(node, RING_OP_WRITE, REVISION_ADDR, 16'hFFFF);
+      single(node, RING_OP_WRITE, CLEARING_BASE + (NOT_MEMBER - COUNTER_BASE), 16'hFFFF);
+    end
+    read_all(REVISION_ADDR);
+    read_all(NOT_MEMBER);
+
+    // A read-and-clear at one engine clears only that engine's counter
+    for (int index = 0; index < ENGINES; index++) begin
+      single(order[index], RING_OP_READ, CLEARING_BASE + (NOT_MEMBER - COUNTER_BASE), 16'h0000);
+      read_all(NOT_MEMBER);
+    end
+
+    // Four read-and-clears outstanding at once, each with its own count
+    for (int node = 0; node < ENGINES; node++) begin
+      drop_packets(node, ENGINES - node);
+    end
+    read_all(CLEARING_BASE + (NOT_MEMBER - COUNTER_BASE));
+    read_all(NOT_MEMBER);
+    read_all(CLEARING_BASE + (NOT_MEMBER - COUNTER_BASE));
+    end_phase();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
+  // A ring edge on a core edge would leave the order of the two to the
+  // simulator
+  task automatic check_ring_phase();
+    int core_ps;
+    int ring_ps;
+
+    core_ps = int'(period_ns * 1000.0);
+    ring_ps = int'(RING_PERIOD_NS * 1000.0);
+    $display("start: first ring edge %0d ps after time 0", ring_phase_ps + ring_ps / 2);
+    for (int cycle = 0; cycle < core_ps; cycle++) begin
+      if ((ring_phase_ps + ring_ps / 2 + ring_ps * cycle - core_ps / 2) % core_ps == 0) begin
+        report_miss($sformatf("bench error: ring phase %0d ps puts ring edge %0d on a core edge", ring_phase_ps,
+                              cycle));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_four();
     // Both domains of every engine out of reset, and the streams started
     begin_phase("start");
+    check_ring_phase();
     between_edges();
     core_rst_n = '1;
     #(1.37);
@@ -1296,6 +1388,7 @@ module agg_ring_four_tb;
     phase_ring_reset();
     phase_core_reset();
     phase_first_access();
+    phase_counter_views();
 
     // Streams drained and every result seen
     begin_phase("end");
