@@ -13,18 +13,18 @@ SIM_DIR        ?= build/sim
 SLICE_TESTS    ?= workload forwarding corners reset vectors
 ENGINE_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(p.split("=",1)[1].split()[0] for p in json.load(open("designs/agg_engine.json"))["bench"]["plusargs"]))')
 
-# $(call sim_runs,FILELIST,TOP,TESTS,FOLDER)
+# $(call sim_runs,FILELIST,TOP,TESTS,FOLDER[,PLUSARGS])
 # Each run must end with BENCH PASS; any other last line fails the target.
 define sim_runs
 @mkdir -p $(4)
 @for test in $(3); do \
-  $(POPPY) sim -f $(1) $(KIT_CELL_MODELS) --top $(2) +test=$$test +period_ns=1.25 > $(4)/$$test.log 2>&1; \
+  $(POPPY) sim -f $(1) $(KIT_CELL_MODELS) --top $(2) +test=$$test $(5) +period_ns=1.25 > $(4)/$$test.log 2>&1; \
   status=$$?; \
   last=$$(tail -n 1 $(4)/$$test.log); \
   if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
-    echo "sim: $(2) +test=$$test FAIL (exit $$status, see $(4)/$$test.log)"; exit 1; \
+    echo "sim: $(2) +test=$$test$(if $(5), $(5)) FAIL (exit $$status, see $(4)/$$test.log)"; exit 1; \
   fi; \
-  echo "sim: $(2) +test=$$test PASS"; \
+  echo "sim: $(2) +test=$$test$(if $(5), $(5)) PASS"; \
 done
 endef
 
@@ -40,9 +40,16 @@ sim-engine:
 sim-ring-series:
 	$(call sim_runs,tb/agg_ring_series.f,agg_ring_series_tb,series,$(SIM_DIR)/agg_ring_series)
 
-# The chip's ring of a master and four engines, with flits on every engine
+# The chip's ring of a master and four engines, with flits on every engine,
+# at three phases of ring_clk against core_clk. Ring edges fall in five
+# positions against the core edges, 250 ps apart. A phase of 874 ps puts one
+# ring edge 1 ps before a core edge, closest for the request synchronizer, and
+# 1126 ps puts one 1 ps after, closest for the acknowledge and reset-state
+# synchronizers.
 sim-ring-four:
-	$(call sim_runs,tb/agg_ring_four.f,agg_ring_four_tb,four,$(SIM_DIR)/agg_ring_four)
+	$(call sim_runs,tb/agg_ring_four.f,agg_ring_four_tb,four,$(SIM_DIR)/agg_ring_four/phase_537,+ring_phase_ps=537)
+	$(call sim_runs,tb/agg_ring_four.f,agg_ring_four_tb,four,$(SIM_DIR)/agg_ring_four/phase_874,+ring_phase_ps=874)
+	$(call sim_runs,tb/agg_ring_four.f,agg_ring_four_tb,four,$(SIM_DIR)/agg_ring_four/phase_1126,+ring_phase_ps=1126)
 
 # The same bench on a ring node that keeps the hop count of responses. The
 # run must end in BENCH FAIL, so the bench is seen to catch a misplaced
