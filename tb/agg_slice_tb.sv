@@ -303,12 +303,17 @@ module agg_slice_tb;
   int                  expect_edge       [HISTORY];
   int                  expect_distance   [HISTORY];
 
+  // Macro reads expected by edge
+  logic                read_due          [HISTORY];
+  logic [ROW_BITS-1:0] read_due_row      [HISTORY];
+
   int                  edge_count     = 0;
   int                  mismatch_count = 0;
   int                  request_count  = 0;
   int                  response_count = 0;
   int                  reset_count    = 0;
   int                  known_count    = 0;
+  int                  read_count     = 0;
   int                  distance_seen [MIN_DISTANCE:MIN_DISTANCE+4];
   logic                in_reset       = 1'b0;
 
@@ -332,8 +337,8 @@ module agg_slice_tb;
 
   task automatic finish_bench();
     $display("core_clk period %0.3f ns", period_ns);
-    $display("requests %0d, responses %0d, table checks %0d, resets %0d, cycles %0d",
-             request_count, response_count, known_count, reset_count, edge_count);
+    $display("requests %0d, responses %0d, table checks %0d, macro reads %0d, resets %0d, cycles %0d",
+             request_count, response_count, known_count, read_count, reset_count, edge_count);
     $display("accumulates at distance 4 %0d, 5 %0d, 6 %0d, 7 %0d, 8 or more %0d",
              distance_seen[4], distance_seen[5], distance_seen[6], distance_seen[7], distance_seen[8]);
     $display("lane sums: overflow %0d, subnormal %0d, cancelled %0d, inf - inf %0d, NaN operand %0d, BF16 tie %0d, BF16 overflow %0d",
@@ -405,6 +410,30 @@ module agg_slice_tb;
 
     expect_valid[slot] = 1'b0;
     expect_known_mask[slot] = 4'd0;
+  endtask
+
+  // Macro reads
+  // Only an accumulate reads, and only the two macros of its bank, at the edge
+  // after it is sampled. The reads at the first edge come from the state
+  // before reset and are not judged.
+  task automatic check_reads();
+    int           slot;
+    int unsigned  expected;
+    logic [127:0] addresses;
+
+    slot = edge_count % HISTORY;
+    expected = read_due[slot] ? 2 : 0;
+    addresses = 128'd0;
+    if (read_due[slot])
+      addresses[read_due_row[slot][6:0]] = 1'b1;
+
+    if (edge_count >= 2) begin
+      read_count += fakeregfile_128x64_reads::count;
+      if ((fakeregfile_128x64_reads::count != expected) || (fakeregfile_128x64_reads::addresses != addresses))
+        mismatch($sformatf("%0d macro reads of addresses %h, expected %0d of %h", fakeregfile_128x64_reads::count,
+                           fakeregfile_128x64_reads::addresses, expected, addresses));
+    end
+    fakeregfile_128x64_reads::clear();
   endtask
 
   // ==========================================================================
@@ -510,6 +539,8 @@ module agg_slice_tb;
 
     request_edge = edge_count;
     history_valid[request_edge % HISTORY] = 1'b0;
+    read_due[(request_edge + 1) % HISTORY] = req_valid && req_accumulate && core_rst_n;
+    read_due_row[(request_edge + 1) % HISTORY] = req_row;
     if (req_valid) begin
       if (request_edge - last_issue[req_row] < MIN_DISTANCE)
         bench_fault($sformatf("row %h again after %0d cycles", req_row, request_edge - last_issue[req_row]));
@@ -537,6 +568,7 @@ module agg_slice_tb;
     end
     for (int index = 0; index < HISTORY; index++) begin
       history_valid[index] = 1'b0;
+      read_due[index] = 1'b0;
       expect_valid[index] = 1'b0;
       expect_known_mask[index] = 4'd0;
     end
@@ -547,6 +579,7 @@ module agg_slice_tb;
       observe_inputs();
       @(negedge core_clk);
       check_outputs();
+      check_reads();
     end
   end
 

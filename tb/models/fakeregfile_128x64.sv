@@ -1,6 +1,25 @@
 // ============================================================================
 // fakeregfile_128x64.sv : simulation model of the 128x64 register file
 // ============================================================================
+
+// Reads of every instance since the testbench last cleared them
+package fakeregfile_128x64_reads;
+
+  int unsigned  count     = 0;
+  logic [127:0] addresses = '0;
+
+  function automatic void note(input logic [6:0] address);
+    count++;
+    addresses[address] = 1'b1;
+  endfunction
+
+  function automatic void clear();
+    count = 0;
+    addresses = '0;
+  endfunction
+
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -25,6 +44,12 @@ module fakeregfile_128x64 (
       end else begin
         rdata_out <= memory[raddr_in];
       end
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      fakeregfile_128x64_reads::note(raddr_in);
     end
   end
 
