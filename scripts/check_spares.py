@@ -4,7 +4,12 @@
 # ============================================================================
 """Lists the spare groups of a DEF and holds them to the layout settings.
 
-Usage: check_spares.py --def LAYOUT.def --config flow/LEVEL/config.mk --lef A.lef [--lef B.lef ..]
+Usage: check_spares.py --def LAYOUT.def --config flow/LEVEL/config.mk --lef A.lef [--lef B.lef ..] [--used LIST]
+
+With --used, the spares named in LIST (instance, master and the inputs left
+tied low, a line each) are those that a metal-only change has put to work.
+Each of them must have every other pin on a net of the design, and every
+other spare must still be tied.
 
 Exit status 0 when every check passes, 1 when one fails or an input is missing or unreadable.
 """
@@ -52,6 +57,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", help="spares put to work by a metal-only change")
     arguments = parser.parse_args()
 
     try:
@@ -68,6 +74,16 @@ def main():
         for master in list(mix) + [tie_master]:
             if master not in sizes or master not in lef_pins:
                 raise KeyError(f"{master} has no LEF view")
+        used = {}
+        kept_tied = {}
+        if arguments.used:
+            for line in Path(arguments.used).read_text().splitlines():
+                if line.strip() and not line.startswith("#"):
+                    instance, master, *tied = line.split()
+                    used[instance] = master
+                    kept_tied[instance] = set(tied)
+            if not used:
+                raise ValueError(f"{arguments.used} names no spare")
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"FAIL  input            {error}")
         return 1
@@ -139,7 +155,26 @@ def main():
     floating = []
     foreign = []
     driven = []
-    for name in sorted(spares):
+    idle = []
+    wrong = [f"{name} is not a spare" for name in used if name not in spares]
+    wrong += [f"{name} is a {components[name][0]}, listed as {master}" for name, master in used.items()
+              if name in spares and components[name][0] != master]
+    for name in sorted(spares & set(used)):
+        master = components[name][0]
+        for pin, entry in lef_pins[master].items():
+            if entry["use"] in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((name, pin))
+            ends = design["nets"].get(net, [])
+            on_tie = any(components.get(inst, ("",))[0] == tie_master for inst, _ in ends)
+            if pin in kept_tied.get(name, set()):
+                if not on_tie:
+                    idle.append(f"{name}/{pin} should stay on its tie net")
+            elif net is None or len(ends) < 2:
+                idle.append(f"{name}/{pin} joins no other pin")
+            elif on_tie:
+                idle.append(f"{name}/{pin} is still on the tie net {net}")
+    for name in sorted(spares - set(used)):
         master = components[name][0]
         for pin, entry in lef_pins[master].items():
             if entry["use"] in ("POWER", "GROUND"):
@@ -168,6 +203,17 @@ def main():
                 else f"{len(foreign)} pins: " + "; ".join(foreign[:3]))
     report.item("outputs open", not driven,
                 "no spare output drives a net" if not driven else f"{len(driven)} outputs: " + "; ".join(driven[:3]))
+    if used:
+        report.item("used", not idle and not wrong,
+                    f"{len(used)} spares put to work, every pin on a design net but "
+                    f"{sum(len(pins) for pins in kept_tied.values())} inputs kept low on their tie nets"
+                    if not idle and not wrong
+                    else f"{len(idle) + len(wrong)} faults: " + "; ".join((wrong + idle)[:3]))
+        by_master = Counter(components[name][0] for name in spares if components[name][0] != tie_master)
+        taken = Counter(used.values())
+        for master in sorted(by_master):
+            print(f"INFO  used             {master:<24} {taken[master]:3d} used, "
+                  f"{by_master[master] - taken[master]:3d} left")
 
     # ------------------------------------------------------------------------
     # Distance from the logic

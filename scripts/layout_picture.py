@@ -66,6 +66,9 @@ LEVELS = {
 UNASSIGNED           = ("unassigned", "#ff00ff")
 UNASSIGNED_SHARE_MAX = 1.0
 PHYSICAL_CLASSES     = {"SPACER", "WELLTAP", "ENDCAP"}
+HIGHLIGHT            = ("highlighted", "#ff1f1f")
+WINDOW_PIXELS        = 1600
+BAR_LENGTHS          = (0.5, 1, 2, 5, 10, 20, 50, 100)
 
 
 # ----------------------------------------------------------------------------
@@ -204,6 +207,28 @@ def text_width(text, height):
     return round(0.75 * len(text) * height)
 
 
+def place_labels(cells, height, frame, avoid):
+    """Puts the name of each cell two text heights east or else west of it,
+    on the nearest line where it clears the marked cells, the boxes to avoid
+    and the names placed before it. Returns the name, its box and the cell's
+    box."""
+    taken = [box.enlarged(height, height) for _, box in cells] + avoid
+    step = round(1.4 * height)
+    shifts = [0] + [sign * count for count in range(1, 60) for sign in (-1, 1)]
+    labels = []
+    for name, box in sorted(cells, key=lambda item: (-item[1].top, item[1].left)):
+        width = text_width(name, height)
+        middle = box.center().y - height // 2
+        candidates = [db.Box(x, middle + shift * step, x + width, middle + shift * step + height)
+                      for shift in shifts for x in (box.right + 2 * height, box.left - 2 * height - width)]
+        label = next((candidate for candidate in candidates if frame.contains(candidate.p1)
+                      and frame.contains(candidate.p2) and not any(candidate.touches(other) for other in taken)),
+                     candidates[0])
+        taken.append(label.enlarged(height // 2, height // 2))
+        labels.append((name, label, box))
+    return labels
+
+
 def main():
     parser = argparse.ArgumentParser(description="Picture of a placed or routed level coloured by unit")
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
@@ -214,18 +239,21 @@ def main():
     parser.add_argument("--scale", type=float, help="pixels per micron")
     parser.add_argument("--text", type=float, help="legend text height in microns")
     parser.add_argument("--merge", type=float, default=0.0, help="merge distance of cells in microns")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this area, in microns")
+    parser.add_argument("--highlight", help="instances to mark with their nets, one a line")
     arguments = parser.parse_args()
     level = LEVELS[arguments.level]
     order = [name for name, *_ in level["units"]] + [UNASSIGNED[0]]
 
-    for path in [arguments.def_file] + arguments.lef:
+    for path in [path for path in (arguments.def_file, arguments.highlight) if path] + arguments.lef:
         if not Path(path).is_file():
             print(f"picture: FAIL, {path} is missing")
             return 1
     try:
         masters = read_masters(arguments.lef)
         design = read_def(arguments.def_file)
-        wires, clocks = read_wires(arguments.def_file) if arguments.wires else ({}, set())
+        wires, clocks = read_wires(arguments.def_file) if arguments.wires or arguments.highlight else ({}, set())
     except (OSError, ValueError, AttributeError, IndexError) as error:
         print(f"picture: FAIL, {arguments.def_file} or a LEF is unreadable ({error})")
         return 1
@@ -234,6 +262,38 @@ def main():
     if unknown:
         print(f"picture: FAIL, {len(unknown)} masters without a LEF view, such as {unknown[0]}")
         return 1
+
+    # Window
+    die = db.Box(*design["die"])
+    window = None
+    if arguments.window:
+        x0, y0, x1, y1 = arguments.window
+        bounds = f"{x0:g} {y0:g} {x1:g} {y1:g}"
+        window = db.Box(round(x0 * dbu), round(y0 * dbu), round(x1 * dbu), round(y1 * dbu))
+        if x1 <= x0 or y1 <= y0:
+            print(f"picture: FAIL, the window {bounds} is empty")
+            return 1
+        if (window & die).area() == 0:
+            print(f"picture: FAIL, the window {bounds} lies outside the die "
+                  f"({' '.join(f'{value / dbu:g}' for value in design['die'])})")
+            return 1
+
+    # Highlighted cells and their nets
+    highlight = []
+    if arguments.highlight:
+        for line in Path(arguments.highlight).read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#") and unescape(words[0]) not in highlight:
+                highlight.append(unescape(words[0]))
+        missing = [name for name in highlight if name not in design["components"]]
+        if not highlight:
+            print(f"picture: FAIL, {arguments.highlight} names no instance")
+            return 1
+        if missing:
+            print(f"picture: FAIL, {len(missing)} highlighted instances not in the DEF, such as {missing[0]}")
+            return 1
+    marked = set(highlight)
+    marked_nets = sorted(net for net, ends in design["nets"].items() if any(instance in marked for instance, _ in ends))
 
     # Logic cells and outlined blocks, without filler, tap and decap cells
     blocks = {}
@@ -289,59 +349,130 @@ def main():
     block_layer = layout.layer(100, 0)
     label_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
+    marked_cell_layer = layout.layer(103, 0)
+    marked_wire_layer = layout.layer(103, 2)
+    leader_layer = layout.layer(104, 0)
+    tag_layer = layout.layer(105, 0)
+    tag_text_layer = layout.layer(106, 0)
+    cell_layer[HIGHLIGHT[0]] = marked_cell_layer
+    wire_layer[HIGHLIGHT[0]] = marked_wire_layer
 
     # Cells closer than twice the merge distance are drawn as one area, which
     # keeps a unit visible where a cell is smaller than a pixel
     regions = defaultdict(db.Region)
+    shown = set()
     for name, entry in cells.items():
+        box = component_box(entry, masters, dbu)
+        if window and not box.overlaps(window):
+            continue
         layer = macro_layer if masters[entry[0]]["class"][:1] == ["BLOCK"] else cell_layer
-        regions[layer[unit.get(name, UNASSIGNED[0])]].insert(component_box(entry, masters, dbu))
+        regions[layer[unit.get(name, UNASSIGNED[0])]].insert(box)
+        shown.add(unit.get(name, UNASSIGNED[0]))
     merge = round(arguments.merge * dbu)
+    clip = db.Region(window) if window else None
     for layer, region in regions.items():
-        top.shapes(layer).insert(region.sized(merge).sized(-merge) if merge else region)
+        region = region.sized(merge).sized(-merge) if merge else region
+        top.shapes(layer).insert(region & clip if window else region)
 
+    # A window fills a picture of WINDOW_PIXELS on its longer side, and its
+    # text keeps the pixel height of the whole level's picture
+    scale = arguments.scale or level["scale"]
     text_um = arguments.text or level["text"]
+    if window:
+        scale = arguments.scale or WINDOW_PIXELS * dbu / max(window.width(), window.height())
+        text_um = arguments.text or level["text"] * level["scale"] / scale
     text_height = round(text_um * dbu)
     for name, entry in sorted(blocks.items()):
         box = component_box(entry, masters, dbu)
+        if window:
+            if not box.overlaps(window):
+                continue
+            box = box & window
+            shown.add(name)
         label_um = min(text_um, box.height() / dbu / 6)
         top.shapes(block_layer).insert(box)
         add_text(top.shapes(label_layer), name, box.left + round(label_um * dbu / 2),
                  box.top - round(2 * label_um * dbu), label_um, dbu)
 
-    die = db.Box(*design["die"])
     corners = [db.Point(die.left, die.bottom), db.Point(die.left, die.top), db.Point(die.right, die.top),
                db.Point(die.right, die.bottom), db.Point(die.left, die.bottom)]
-    top.shapes(text_layer).insert(db.Path(corners, round(0.02 * text_height) + 1))
+    outline = db.Path(corners, round(0.02 * text_height) + 1)
+    top.shapes(text_layer).insert(db.Region(outline) & clip if window else outline)
+    if window:
+        corners = [db.Point(window.left, window.bottom), db.Point(window.left, window.top),
+                   db.Point(window.right, window.top), db.Point(window.right, window.bottom),
+                   db.Point(window.left, window.bottom)]
+        top.shapes(label_layer).insert(db.Path(corners, round(0.02 * text_height) + 1))
 
     # Wires in the unit of their drivers, clock nets in the clock's unit
     if arguments.wires:
         if not any(wires.values()):
             failures.append("no routed wires in the DEF")
+        wire_edges = defaultdict(db.Edges)
         for net, segments in wires.items():
             count = Counter(unit[cell] for cell in drivers.get(net, []) if cell in unit)
             count = count or Counter(unit[cell] for cell in loads.get(net, []) if cell in unit)
             name = level["clock"] if net in clocks else (majority(count, order) or UNASSIGNED[0])
-            shapes = top.shapes(wire_layer[name])
             for start, end in segments:
-                shapes.insert(db.Edge(db.Point(*start), db.Point(*end)))
+                wire_edges[name].insert(db.Edge(db.Point(*start), db.Point(*end)))
+        for name, edges in wire_edges.items():
+            edges = edges & clip if window else edges
+            top.shapes(wire_layer[name]).insert(edges)
+            if not edges.is_empty():
+                shown.add(name)
+    if window and not shown:
+        failures.append(f"the window {bounds} holds no cell, block or wire")
+
+    # Highlighted cells, names and wires
+    extent = window if window else die
+    marked_edges = db.Edges()
+    for net in marked_nets:
+        for start, end in wires.get(net, []):
+            marked_edges.insert(db.Edge(db.Point(*start), db.Point(*end)))
+    if highlight:
+        print(f"  highlighted {len(highlight)} cells, {len(marked_nets)} nets on their pins, "
+              f"{marked_edges.count()} wire segments")
+    marked_edges = marked_edges & clip if window else marked_edges
+    top.shapes(marked_wire_layer).insert(marked_edges)
+    marked_boxes = [(name, component_box(design["components"][name], masters, dbu)) for name in highlight]
+    hidden = [name for name, box in marked_boxes if not box.overlaps(extent)]
+    marked_boxes = [(name, box) for name, box in marked_boxes if name not in hidden]
+    tag_um = 0.7 * text_um
+    tag_height = round(tag_um * dbu)
+    margin = tag_height // 5
+    for name, box in marked_boxes:
+        top.shapes(marked_cell_layer).insert(box)
+    avoid = [edge.bbox() for edge in marked_edges.each()]
+    for name, label, box in place_labels(marked_boxes, tag_height, extent, avoid):
+        top.shapes(tag_layer).insert(label.enlarged(margin, margin))
+        add_text(top.shapes(tag_text_layer), name, label.left, label.bottom, tag_um, dbu)
+        end = db.Point(label.left - margin if label.left > box.right else label.right + margin, label.center().y)
+        top.shapes(leader_layer).insert(db.Path([box.center(), end], max(1, tag_height // 12)))
+    if hidden:
+        print(f"  {len(hidden)} highlighted cells lie outside the window: {' '.join(hidden)}")
 
     # Legend
     entries = [(name, colour) for name, colour in palette if counts[name] or (name == UNASSIGNED[0] and open_cells)]
+    if window:
+        entries = [(name, colour) for name, colour in entries if name in shown]
+    if highlight:
+        entries.append(HIGHLIGHT)
     lines = [f"{arguments.level} {'routed' if arguments.wires else 'placed'}"]
     if arguments.wires:
         lines.append("cells and wires")
+    if window:
+        lines.append(f"window {bounds} um")
     step = round(1.6 * text_height)
     swatch = round(1.2 * text_height)
-    column = swatch + step // 2 + max(text_width(name, text_height) for name, _ in entries) + step
+    column = swatch + step // 2 + max((text_width(name, text_height) for name, _ in entries), default=0) + step
     if level["legend"] == "east":
         columns = 1
-        left = die.right + 2 * step
-        first = die.top - text_height
+        left = extent.right + 2 * step
+        first = extent.top - text_height
     else:
-        columns = max(1, die.width() // column)
-        left = die.left
-        first = die.bottom - 2 * step
+        columns = max(1, extent.width() // column)
+        left = extent.left
+        first = extent.bottom - 2 * step
     for index, line in enumerate(lines):
         add_text(top.shapes(text_layer), line, left, first - index * step, text_um, dbu)
     first -= (len(lines) + 0.5) * step
@@ -357,9 +488,13 @@ def main():
             top.shapes(cell_layer[name]).insert(box)
         add_text(top.shapes(text_layer), name, x + swatch + step // 2, y, text_um, dbu)
     bar_y = round(first - ((len(entries) - 1) // columns + 1.6) * step)
-    bar = level["bar"] * dbu
+    bar_um = level["bar"]
+    if window:
+        bar_um = max([length for length in BAR_LENGTHS if length <= level["bar"] * level["scale"] / scale],
+                     default=BAR_LENGTHS[0])
+    bar = round(bar_um * dbu)
     top.shapes(text_layer).insert(db.Box(left, bar_y, left + bar, bar_y + round(0.3 * text_height)))
-    add_text(top.shapes(text_layer), f"{level['bar']} um", left + bar + step // 2, bar_y - round(0.3 * text_height),
+    add_text(top.shapes(text_layer), f"{bar_um:g} um", left + bar + step // 2, bar_y - round(0.3 * text_height),
              text_um, dbu)
 
     for failure in failures:
@@ -375,13 +510,14 @@ def main():
     index = view.show_layout(layout, True)
     view.clear_layers()
 
-    def show(layer, frame, fill):
+    def show(layer, frame, fill, width=1):
         info = layout.get_info(layer)
         node = lay.LayerPropertiesNode()
         node.source = f"{info.layer}/{info.datatype}@{index + 1}"
         node.frame_color = frame
         node.fill_color = fill
         node.dither_pattern = 0
+        node.width = width
         view.insert_layer(view.end_layers(), node)
 
     light = 0.3 if arguments.wires else 0.0
@@ -392,12 +528,18 @@ def main():
     show(label_layer, 0x909090, 0x909090)
     if arguments.wires:
         for name, colour in palette:
-            show(wire_layer[name], mix(colour, 0, 0.3), mix(colour, 0, 0.3))
+            shade = mix(colour, 255, 0.35) if highlight else mix(colour, 0, 0.3)
+            show(wire_layer[name], shade, shade)
+    strong = HIGHLIGHT[1]
+    show(marked_cell_layer, mix(strong, 0, 0.45), mix(strong, 0, 0))
+    show(marked_wire_layer, mix(strong, 0, 0), mix(strong, 0, 0), 3)
+    show(leader_layer, mix(strong, 0, 0.45), mix(strong, 0, 0.45))
+    show(tag_layer, mix(strong, 0, 0.45), 0xffffff)
+    show(tag_text_layer, mix(strong, 0, 0.45), mix(strong, 0, 0.45))
     show(text_layer, 0x000000, 0x000000)
 
     view.max_hier_levels = 1
     canvas = top.bbox().enlarged(step, step)
-    scale = arguments.scale or level["scale"]
     width = round(canvas.width() / dbu * scale)
     height = round(canvas.height() / dbu * scale)
     # A routed picture is drawn at twice its size and scaled down, which halves
