@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/engine.mk
 include tools/equiv.mk
 include tools/dft.mk
+include tools/eco.mk
 
 NUM_CORES ?= 8
 PYTHON    ?= python3
@@ -312,14 +313,26 @@ engine-grt: $(ENGINE_RESULTS)/5_1_grt.def
 engine-route: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_VIEWS)/agg_engine.lef
 
-engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
+engine-routed-picture: $(ECO_RESULTS)/6_final.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) --wires \
 	  --png $(PICTURE_DIR)/agg_engine_routed.png
 
+# Close-up of the patched engine with the spares that the patch uses. The
+# list is written with the patch, ahead of the route.
+ECO_PICTURE_WINDOW ?= 0 248 55 303
+
+.PHONY: engine-patch-picture
+engine-patch-picture: $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) --wires \
+	  --window $(ECO_PICTURE_WINDOW) --highlight $(ECO_DIR)/spares_used.txt \
+	  --png $(PICTURE_DIR)/agg_engine_eco_patch.png
+
 # Each bad input must make the picture script fail with its own message: a
 # missing DEF, the engine with its ring node renamed, the slice without its
-# nets, and a placed DEF drawn as routed
+# nets, a placed DEF drawn as routed, a window beside the die and a highlight
+# list that names a missing instance
 PICTURE_BAD_DIR ?= build/picture_bad
 
 # $(call picture_fails,OPTIONS,MESSAGE)
@@ -335,11 +348,123 @@ picture-bad: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.def
 	sed 's/u_ring\./u_loop./g' $(ENGINE_RESULTS)/3_place.def > $(PICTURE_BAD_DIR)/no_ring_node.def
 	awk '/^NETS/ {skip = 1; print "NETS 0 ;"} /^END NETS/ {skip = 0} !skip' $(SLICE_RESULTS)/3_place.def \
 	  > $(PICTURE_BAD_DIR)/no_nets.def
+	printf '# spares\nspare_g99_nand2_7 NAND2x1_ASAP7_75t_R\n' > $(PICTURE_BAD_DIR)/missing_spare.txt
 	$(call picture_fails,--level agg_slice --def $(PICTURE_BAD_DIR)/missing.def,.*missing.def is missing)
 	$(call picture_fails,--level agg_engine --def $(PICTURE_BAD_DIR)/no_ring_node.def,no cell of the unit ring node)
 	$(call picture_fails,--level agg_slice --def $(PICTURE_BAD_DIR)/no_nets.def,.* of the cells have no unit)
 	$(call picture_fails,--level agg_slice --def $(SLICE_RESULTS)/3_place.def --wires,no routed wires)
+	$(call picture_fails,--level agg_engine --def $(ENGINE_RESULTS)/3_place.def \
+	  --window 1000 0 1050 50,the window .* lies outside the die)
+	$(call picture_fails,--level agg_engine --def $(ENGINE_RESULTS)/3_place.def \
+	  --highlight $(PICTURE_BAD_DIR)/missing_spare.txt,1 highlighted instances not in the DEF)
 	@echo "picture-bad: every bad input failed"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 base, rebuilt from its commit
+# ----------------------------------------------------------------------------
+# Release 1.2 changes the routed engine of release 1.1 through the metals
+# only. That engine is rebuilt by the flow of its own commit, from a tree of
+# that commit alone, and its routed DEFs must equal those of run R17 byte for
+# byte, so every figure of R17 holds for the base.
+BASE_COMMIT     = cb82a4c
+BASE_DIR        = build/base
+BASE_STAMP      = $(BASE_DIR)/built_$(BASE_COMMIT)
+BASE_SLICE_DEF  = $(BASE_DIR)/build/flow/agg_slice/results/asap7/agg_slice/base/6_final.def
+BASE_ENGINE_DEF = $(ECO_BASE_RESULTS)/6_final.def
+BASE_SLICE_SHA  = fc32c401af7f1acb55d7fdd91e001fc9d3b4bfaa44918d554d68cd23ce845d34
+BASE_ENGINE_SHA = 3ea71c73aa4035e0744409645c37a535c2478f9c3fbef8410ea69412b98f34c4
+
+$(BASE_STAMP):
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+	$(MAKE) -C $(BASE_DIR) --no-print-directory engine-route > $(BASE_DIR)/base.log 2>&1 \
+	  || { tail -n 20 $(BASE_DIR)/base.log; echo "base: release 1.1 did not build"; exit 1; }
+	echo "$(BASE_SLICE_SHA)  $(BASE_SLICE_DEF)" | sha256sum --check --quiet \
+	  || { echo "base: the slice's routed DEF differs from run R17's"; exit 1; }
+	echo "$(BASE_ENGINE_SHA)  $(BASE_ENGINE_DEF)" | sha256sum --check --quiet \
+	  || { echo "base: the engine's routed DEF differs from run R17's"; exit 1; }
+	@echo "base: release 1.1 rebuilt from $(BASE_COMMIT), routed DEFs equal run R17's"
+	touch $@
+
+$(addprefix $(ECO_BASE_RESULTS)/,5_route.odb 5_route.sdc 6_final.v 6_final.def) \
+$(addprefix $(ECO_BASE_SLICE_VIEWS)/agg_slice,.lef .gds _ss.lib _tt.lib _ff.lib): $(BASE_STAMP)
+
+.PHONY: base
+base: $(BASE_STAMP)
+
+# ----------------------------------------------------------------------------
+# Functional patch of the routed engine
+# ----------------------------------------------------------------------------
+# The new RTL's netlist is compared with the routed base by register name.
+# Each base net whose function must change takes it from a small cone of the
+# new netlist, mapped onto the types of the spare mix and assigned to the
+# nearest free spares of those types.
+ECO_DIR         = build/eco
+ECO_SPARE_TYPES = $(filter-out DFF%,$(shell sed -n '/^export SPARE_CELLS/,/[^\\]$$/p' flow/agg_engine/config.mk \
+                    | tr -d '\\' | sed 's/export SPARE_CELLS *=//'))
+ECO_PATCH_FILES = scripts/eco_patch.py scripts/netlist_model.py scripts/eco_assign.py
+
+ECO_REACH       = $(shell sed -n 's/^export SPARE_MAX_DISTANCE *= *//p' flow/agg_engine/config.mk)
+
+$(ECO_DIR)/patch.v: $(ENGINE_WORK)/synth/agg_engine.v $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
+                    $(ECO_BASE_SLICE_VIEWS)/agg_slice_ss.lib $(ECO_PATCH_FILES)
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_RESULTS)/6_final.v --new $(ENGINE_WORK)/synth/agg_engine.v \
+	  $(addprefix --lib ,$(filter-out %fakeregfile_128x64.lib,$(call flat_libs,SS))) \
+	  --block-lib $(ECO_BASE_SLICE_VIEWS)/agg_slice_ss.lib --hold scan_en=0 \
+	  --skip-port 'scan_out.*' --skip-pin 'scan_in.*' --patterns 8192 \
+	  --def $(ECO_BASE_RESULTS)/6_final.def --reach $(ECO_REACH) \
+	  --json $(ECO_DIR)/patch.json --verilog $@ > $(ECO_DIR)/patch.log 2>&1 \
+	  || { grep -v '^  changed' $(ECO_DIR)/patch.log | tail -n 12; exit 1; }
+	grep -E '^eco_patch: (round|the rewired|[0-9]+ nets)' $(ECO_DIR)/patch.log
+
+$(ECO_DIR)/patch_mapped.v: $(ECO_DIR)/patch.v tools/eco_map.tcl
+	$(call eco_map,$<,$@,$(ECO_SPARE_TYPES)) > $(ECO_DIR)/map.log 2>&1 || { tail -n 20 $(ECO_DIR)/map.log; exit 1; }
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch_mapped.v $(ECO_BASE_RESULTS)/6_final.def scripts/eco_assign.py
+	$(PYTHON) scripts/eco_assign.py --patch $(ECO_DIR)/patch.json --mapped $< --def $(ECO_BASE_RESULTS)/6_final.def \
+	  --config flow/agg_engine/config.mk --tcl $@ --used $(ECO_DIR)/spares_used.txt --report $(ECO_DIR)/assignment.txt
+
+.PHONY: eco-patch
+eco-patch: $(ECO_DIR)/patch.tcl
+
+# The worst path through each spare of the patch, at SS for setup and FF for
+# hold in both modes, on the ECO's routed netlist and its extracted
+# parasitics (one extraction, read at both corners)
+ECO_PATHS_DIR  = build/eco_timing
+ECO_PATH_RUNS  = SS_func_max FF_func_min SS_shift_max FF_shift_min
+eco_path_word  = $(word $(1),$(subst _, ,$*))
+
+$(ECO_PATHS_DIR)/%.log: $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/patch.tcl scripts/eco_paths.tcl
+	@mkdir -p $(ECO_PATHS_DIR)
+	ECO_LEFS="$(ENGINE_LEFS)" ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_LIBS="$(call flat_libs,$(call eco_path_word,1)) $(SLICE_ROUTED_VIEWS)/agg_slice_$(if $(filter SS,$(call eco_path_word,1)),ss,ff).lib" \
+	  ECO_SDC=constraints/agg_engine_$(call eco_path_word,2).sdc ECO_USED=$(ECO_DIR)/spares_used.txt \
+	  ECO_DELAY=$(call eco_path_word,3) $(OPENROAD) -no_init -exit scripts/eco_paths.tcl > $@.new 2>&1 \
+	  || { tail -n 5 $@.new; echo "eco-paths: $* did not run"; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco-paths
+eco-paths: $(foreach run,$(ECO_PATH_RUNS),$(ECO_PATHS_DIR)/$(run).log)
+	@for run in $(ECO_PATH_RUNS); do echo "== $$run"; grep '^eco_paths' $(ECO_PATHS_DIR)/$$run.log; done
+
+# A patch of the parity of 64 registers needs 63 XOR2 cells, against one in
+# each spare group. The assignment must fail on it.
+ECO_BAD_DIR = build/eco_bad
+
+.PHONY: eco-assign-bad
+eco-assign-bad: $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
+	@mkdir -p $(ECO_BAD_DIR)
+	$(PYTHON) tests/cases/eco_xor_patch.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BAD_DIR)/patch.json $(ECO_BAD_DIR)/patch.v
+	$(call eco_map,$(ECO_BAD_DIR)/patch.v,$(ECO_BAD_DIR)/patch_mapped.v,$(ECO_SPARE_TYPES)) \
+	  > $(ECO_BAD_DIR)/map.log 2>&1 || { tail -n 20 $(ECO_BAD_DIR)/map.log; exit 1; }
+	@echo "eco-assign-bad: $$(grep -c '^ *XOR2x2_ASAP7_75t_R' $(ECO_BAD_DIR)/patch_mapped.v) XOR2 cells in the mapped patch"
+	$(PYTHON) scripts/eco_assign.py --patch $(ECO_BAD_DIR)/patch.json --mapped $(ECO_BAD_DIR)/patch_mapped.v \
+	  --def $(ECO_BASE_RESULTS)/6_final.def --config flow/agg_engine/config.mk --tcl $(ECO_BAD_DIR)/patch.tcl \
+	  --used $(ECO_BAD_DIR)/spares_used.txt --report $(ECO_BAD_DIR)/assignment.txt > $(ECO_BAD_DIR)/assign.log 2>&1 \
+	  && { echo "eco-assign-bad: the assignment passed"; exit 1; } || true
+	grep 'FAIL, XOR2x2_ASAP7_75t_R runs out' $(ECO_BAD_DIR)/assign.log
+	@echo "eco-assign-bad: the assignment failed as expected"
 
 # ----------------------------------------------------------------------------
 # Flat timing of both levels
@@ -355,9 +480,9 @@ FLAT_EXTRA_SDC ?=
 FLAT_SLICE_NETLIST  ?= $(SLICE_ROUTED_VIEWS)/agg_slice.v
 FLAT_SLICE_SPEF_SS  ?= $(SLICE_ROUTED_VIEWS)/agg_slice_ss.spef
 FLAT_SLICE_SPEF_FF  ?= $(SLICE_ROUTED_VIEWS)/agg_slice_ff.spef
-FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
-FLAT_ENGINE_SPEF_SS ?= $(ENGINE_RESULTS)/6_final.spef
-FLAT_ENGINE_SPEF_FF ?= $(ENGINE_RESULTS)/6_final.spef
+FLAT_ENGINE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+FLAT_ENGINE_SPEF_SS ?= $(ECO_RESULTS)/6_final.spef
+FLAT_ENGINE_SPEF_FF ?= $(ECO_RESULTS)/6_final.spef
 
 # Cell views of both thresholds at one corner, the macro's typical view last
 FLAT_CELL_LIBS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -429,18 +554,18 @@ flat-bad:
 # engine's bump sources in its sign-off configuration against its layout,
 # and the spare groups of both levels.
 .PHONY: final-checks bump-sources
-final-checks: $(SLICE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
+final-checks: $(SLICE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/patch.tcl
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/6_final.def \
 	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/6_final.def \
+	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ECO_RESULTS)/6_final.def \
 	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
 	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def || status=1; \
-	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
+	$(PYTHON) scripts/bump_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/6_final.def --config flow/agg_slice/config.mk \
 	  $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
-	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/6_final.def --config flow/agg_engine/config.mk \
-	  $(addprefix --lef ,$(ENGINE_LEFS)) || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(ECO_RESULTS)/6_final.def --config flow/agg_engine/config.mk \
+	  $(addprefix --lef ,$(ENGINE_LEFS)) --used $(ECO_DIR)/spares_used.txt || status=1; \
 	exit $$status
 
 # The routed slice with its fourth spare group taken out. The spare check
@@ -460,7 +585,7 @@ spares-check-bad: $(SLICE_RESULTS)/6_final.def
 	@echo "spares-check-bad: the spare check failed without group 3"
 
 # Rewrites the sources from the routed engine after a change of the bumps
-bump-sources: $(ENGINE_RESULTS)/6_final.def
+bump-sources: $(ECO_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/agg_engine.toml
 
 # ----------------------------------------------------------------------------
@@ -477,7 +602,7 @@ views-check:
 	@status=0; \
 	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_slice $(SLICE_ROUTED_VIEWS) \
 	  > $(VIEWS_CHECK_DIR)/agg_slice.log 2>&1 || status=1; \
-	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_engine $(ENGINE_VIEWS) \
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_engine $(ECO_VIEWS) \
 	  agg_slice=$(SLICE_ROUTED_VIEWS) > $(VIEWS_CHECK_DIR)/agg_engine.log 2>&1 || status=1; \
 	grep -h '^views:' $(VIEWS_CHECK_DIR)/agg_slice.log $(VIEWS_CHECK_DIR)/agg_engine.log; \
 	exit $$status
@@ -508,10 +633,10 @@ views-check-bad:
 # at its release bars, under which nothing may stand open, on the slice and
 # on the engine, and the project's own checks. Every step runs, and the
 # target fails if any of them fails.
-SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft flat views-check
+SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft-release flat views-check
 
 .PHONY: views signoff $(SIGNOFF_STEPS)
-views: slice-views engine-views
+views: slice-views eco-views
 
 signoff: views
 	@failed=""; \
@@ -521,10 +646,14 @@ signoff: views
 	if [ -n "$$failed" ]; then echo "signoff: failed in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Scan shift and the four-state reset check on the released netlists
+dft-release: $(ECO_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory dft DFT_ENGINE_BASE=$(ECO_RESULTS)
+
 signoff-slice: slice-views
 	signoff run signoff/agg_slice.toml --release -j $(NUM_CORES) --out build/signoff/agg_slice
 
-signoff-engine: engine-views
+signoff-engine: eco-views
 	signoff run signoff/agg_engine.toml --release -j $(NUM_CORES) --out build/signoff/agg_engine
 
 # ----------------------------------------------------------------------------

@@ -172,8 +172,14 @@ a dont_touch flop. A spare flop's clock input is on the tie net, so no
 spare is on a clock tree or a scan chain, and the views' checks and flat
 timing count the 169 spare flops apart as registers without a clock. The
 Mapocho-AGG Engine Specification, section 7.3, derives the 25 um from an
-ECO wire at 1.25 ns. A fix that uses a spare needs its tie connection
-broken and the new wires routed, which the project does not script.
+ECO wire at 1.25 ns, and section 7.4 gives the scripted metal-only change.
+Release 1.2 uses 16 logic spares of the engine, in groups g07, g35, g36 and
+g39 beside the register map, and leaves every NAND2, NOR2, AOI21 and OAI21
+within 25 um of the register map used (run R19). Its LEF and
+functional SDC are those of release 1.1, byte for byte. The netlist,
+parasitics, Liberty views and the GDS's metal layers differ, and the shift
+SDC names another register near the mean clock arrival as the reference
+of its port delays.
 
 3. Power
 ========

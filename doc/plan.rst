@@ -639,6 +639,35 @@ Slice   15      1           17.9 um2   1.8%                19.2 um
 Engine  49      8           58.6 um2   1.9%                24.6 um
 ======  ======  ==========  =========  ==================  ==================
 
+7.4 Metal-only changes
+----------------------
+
+A change after tape-out keeps every cell of the base layers, fill included,
+in its place, and is made by rewiring spare cells in the metal layers. The
+RTL is changed and synthesized as usual, and the new netlist is compared
+with the routed base netlist by register name, on random input patterns and
+patterns copied near those on which the two differ. Base nets are then
+given a new function one at a time, each chosen so that no register or
+output that is right goes wrong, as many changed ones as possible come
+right, and the logic added is smallest. A new function is the old value of
+the net joined by one gate to another net, a small cone copied from the new
+netlist, or a sum of products over register outputs of the base. The
+rewired base must equal the new netlist on patterns of another seed, and
+the search is repeated with the patterns on which it failed, up to six
+times. The old driver of a rewired net keeps a net of its own, or is left
+unconnected where its value is no longer read, and stays placed.
+
+The patch is then mapped onto the logic types of the mix, without the flop,
+so the clock tree does not change. Each gate takes the nearest free spare
+of its type whose pins reach the nearest pin of every net that the gate
+joins within the 25 um of section 7.3. Where that type is used up within
+reach, a NAND2 may stand on an OAI21 with both A inputs joined or an AOI21
+with B left low, a NOR2 on an AOI21 with both A inputs joined, an inverter
+on a NAND2, NOR2 or AOI21 with its inputs joined, and a buffer on an AO22
+with both A inputs joined. A gate without a spare or stand-in within reach
+stops the change. Inputs that a spare leaves unused stay on its group's tie
+net.
+
 The slice stays within one point of 53% with its spares, at 52.6% placed and
 53.6% routed, so its outline is unchanged.
 
