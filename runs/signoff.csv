@@ -10,10 +10,10 @@ agg_engine,hold_slack_ns,0.008657
 agg_engine,max_delays_ns,1.25
 agg_engine,period_ns,1.25
 agg_engine,power_mw,456.096
-agg_engine,setup_slack_ns,0.037089
-agg_engine,synth_cells,12920
+agg_engine,setup_slack_ns,0.037149
+agg_engine,synth_cells,12996
 agg_engine,timed_endpoints,20428
-agg_engine,wire_length_um,153765
+agg_engine,wire_length_um,154045
 agg_slice,bench_latency_cycles,6
 agg_slice,cell_area_um2,1015.83
 agg_slice,core_area_um2,6154.16
