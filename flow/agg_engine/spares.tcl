@@ -15,4 +15,135 @@ set spare_sites {
 }
 source [file dirname [info script]]/../common/spare_cells.tcl
 
+# Places held
+# The engine's rows at the north end and beside the slices are full, so
+# legalizing moved some groups far from the logic they were set beside (a
+# trial of release 1.2's netlist moved group 43 by 28 um and group 41 by
+# 57 um, and left a ring node register 31.8 um from every group). Each
+# group is therefore held where it was set, moved to the nearest row place within
+# 12 um that clears the tap cells and the slices, and the legalizer moves the
+# logic around it instead. The stray pass is then repeated on the legal
+# places.
+proc find_place {block x y width} {
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set reach [expr {12 * [$block getDbUnitsPerMicron]}]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > $reach || [$box xMax] - [$box xMin] < $width} continue
+    set step [[$row getSite] getWidth]
+    set top [$box yMax]
+    set start [expr {[$box xMin] + (max(0, min($x, [$box xMax] - $width) - [$box xMin]) / $step) * $step}]
+    for {set shift 0} {$shift * $step < $reach} {incr shift} {
+      foreach sign {1 -1} {
+        set left [expr {$start + $sign * $shift * $step}]
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+        set free 1
+        foreach obstacle $obstacles {
+          lassign $obstacle ox0 oy0 ox1 oy1
+          if {$left < $ox1 && $left + $width > $ox0 && [$box yMin] < $oy1 && $top > $oy0} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set distance [expr {abs($left + $width / 2 - $x) + abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $left [$box yMin] [$row getOrient]]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 938 [format "No room for a spare group within 12 um of (%.1f, %.1f) um" \
+      [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  }
+  lrange $best 1 end
+}
+
+proc hold_groups {block} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> group] && [$inst getPlacementStatus] ne "FIRM"} {
+      dict lappend groups $group $inst
+    }
+  }
+  dict for {group cells} $groups {
+    set cells [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $cells]
+    lassign [[lindex $cells 0] getLocation] x y
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    lassign [find_place $block [expr {$x + $width / 2}] $y $width] x y orient
+    foreach inst $cells {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+}
+
+proc group_centres {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      dict lappend cells $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set centres {}
+  dict for {group points} $cells {
+    lappend centres [mean $points]
+  }
+  return $centres
+}
+
+proc logic_centres {block} {
+  set logic {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]] ||
+        [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] ||
+        [regexp "^(?:$::env(SPARE_BUFFER_NAMES))\$" [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+  }
+  return $logic
+}
+
+hold_groups $block
+detailed_placement
+while {1} {
+  set centres [group_centres $block]
+  set worst {}
+  foreach centre [logic_centres $block] {
+    set distance [lindex [nearest $centre $centres] 0]
+    if {$worst eq "" || $distance > [lindex $worst 0]} {
+      set worst [list $distance {*}$centre]
+    }
+  }
+  if {$worst eq "" || [lindex $worst 0] <= $reach} break
+  if {$index >= $::env(SPARE_GROUPS) + $::env(SPARE_STRAY_GROUPS)} {
+    utl::error FLW 936 [format "Logic %.1f um from every legal spare group with the stray budget spent" \
+      [expr {double([lindex $worst 0]) / $dbu}]]
+  }
+  lassign $worst -> x y name
+  add_group $index $x $y $mix $tie_master
+  utl::info FLW 937 [format "Spare group %02d for logic left beyond reach by legalizing, at (%.1f, %.1f) um, beside %s" \
+    $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name]
+  incr index
+  hold_groups $block
+  detailed_placement
+}
+global_connect
+
 source [file dirname [info script]]/../common/save_placement.tcl
