@@ -590,7 +590,11 @@ clusters over eight rounds. The groups of the slice's macro banks take the
 cells that share a net with the macro pair and stand beside its upper half,
 at the far end of the pin channel. A synthesized cell that the placer sets
 apart from its unit, in a channel between slices say, then gets a group of
-its own while any lies beyond the 25 um, up to a stated number.
+its own while any lies beyond the 25 um, up to a stated number. In the
+engine each group is then held at the nearest free row place within 12 um
+of where it was set, and the legalizer moves the logic around it, because
+the rows of the north strip are full and legalizing moved groups by up to
+57 um. The stray pass then repeats on the legal places.
 
 ======  ==========================================  ========  ==============
 Level   Site                                        Groups    Axis

@@ -168,3 +168,11 @@ RTL to the routed engine.
   a stand-in leaves on its tie net (``spare_g39_aoi21_0/B is still on the
   tie net spare_g39_tie``).
 - Antennas are not judged for the kit.
+- CI places the new RTL's engine afresh through detailed placement, which
+  is not the layout of release 1.2. On that layout the legalizer moved
+  stray spare groups by up to 57 um out of the full north strip, and the
+  spare check failed with a ring node register 31.8 um from every group.
+  The engine's spare hook now holds each group at the nearest free row
+  place within 12 um before legalizing and repeats the stray pass, and the
+  check passes at 22.9 um (commit 6031e33). Release 1.1's base, built by
+  its own commit, does not use the hook.
