@@ -37,4 +37,6 @@ R18    cb82a4c    ``agg_engine``  hold reading at FF   --        --     +8.7    
 R19    cb82a4c    ``agg_engine``  base rebuilt         +37.1     0      +8.7     4         0      58,677
 R19    e456e42    ``agg_slice``   release, signed off  +44.9     0      +7.3     1         0      3,300
 R19    e456e42    ``agg_engine``  metal-only ECO       +37.1     0      +8.7     --        0      58,677
+R20    6031e33    ``agg_slice``   release, signed off  +44.9     0      +7.3     1         0      3,300
+R20    6031e33    ``agg_engine``  release, signed off  +37.1     0      +8.7     --        0      58,677
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
