@@ -867,6 +867,100 @@ Engine core            160.1 x 529.2 um      22 um west strip, 128 um slice, 10 
 Engine die             164.376 x 533.52 um   Margins of about 2 um, 0.0877 mm2
 =====================  ====================  ==================================================
 
+10.7 Hold budget
+----------------
+
+The ``in_`` ports have a minimum input delay of 0 ns, counted from the mean
+register clock arrival (Mapocho-AGG Interface Specification, section 6). It
+is the chip's hold budget for the ingress, and the clock to output delay of
+the arbiter's register covers the chip's skew between that register and the
+engine's mean. What the engine adds to this budget is listed in the
+following table, for the capture registers of ``in_data`` at FF.
+
+=============================  ===============  ============================================
+Share                          Size at FF       Handling
+=============================  ===============  ============================================
+Derate on both clock paths     About 0.1 x the  Fixed by the sign-off method, which gives no
+                               mean, 23 ps      common path credit against a reference pin
+Hold uncertainty, hold time    8 ps and 5 to    Fixed by the requirements and the cell
+                               7 ps
+Capture register clocked late  Up to +10 ps     Removed: section 10.7.2
+Flow margin                    25 ps            Removed: section 10.7.1
+=============================  ===============  ============================================
+
+The input buffer and its wires give about 13 ps against these, so an ingress
+bit needs about 30 ps of hold delay when its register is clocked at the
+mean, and about 20 ps when it is clocked 10 ps before it. One HB delay cell
+gives 13 to 40 ps, so one cell for each bit is the aim.
+
+10.7.1 Flow margin
+~~~~~~~~~~~~~~~~~~
+
+The hold margin of the flow covers only the error of its own timing against
+sign-off's. It was measured on the layout of release 1.2 at FF, endpoint by
+endpoint, as the flow's slack at global routing (the stage of the last hold
+repair, both corners loaded, global route parasitics) less sign-off's
+slack on the extracted layout, with the functional constraints alone. The
+spread by class is listed in the following table, in ps (``make
+hold-correlation``).
+
+======  ===============  =========  ====  ====  ======  =====
+Level   Class            Endpoints  Mean  SD    Min     Max
+======  ===============  =========  ====  ====  ======  =====
+Engine  Ingress          532        +1.3  5.3   -13.7   +10.4
+Engine  Slice boundary   1160       -3.1  8.3   -29.1   +17.3
+Engine  Scan             5993       +0.3  2.3   -30.3   +86.5
+Engine  Register paths   3025       +0.8  3.9   -11.7   +35.2
+Slice   Slice boundary   141        -3.7  3.9   -9.0    +4.5
+Slice   Register file    640        +0.7  6.1   -13.9   +27.0
+Slice   Scan             1155       +0.6  3.6   -14.0   +15.4
+Slice   Register paths   1081       -0.2  5.3   -22.4   +17.9
+======  ===============  =========  ====  ====  ======  =====
+
+A positive difference is optimism of the flow. The large ones lie on
+endpoints with 40 ps of slack or more, which no repair touches. Over the
+endpoints whose flow slack is below 15 ps, which the repair pads or leaves
+just above its margin, the largest optimism is 1.6 ps at the engine and
+5.3 ps at the slice. The margins are therefore 5 ps at the engine and 8 ps
+at the slice, in place of 25 ps on the ingress ports and 10 ps at the
+slice. The flow picked a reference register for the port delays that
+sign-off puts 0.8 ps from its own mean. The flow's constraints now count
+the minimum delays from the register nearest the fast corner's mean and the
+maximum delays from the one nearest the slow corner's, as sign-off picks
+them, so that the margin needs no share for a different reference.
+
+10.7.2 Port register arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``in_data`` capture registers of slice k sit behind the clock gate
+``u_ingress.g_slice[k].u_gate``, whose cell delay the tree builder makes up
+for only coarsely, so the latest of them arrived up to 10 ps after the mean
+at sign-off and up to 20 ps in some builds of the flow. After the tree is
+built, each of these gates is clocked from the input net of the leaf
+buffer that drove it, one stage sooner, and pads of ``BUFx2_ASAP7_75t_R``
+in front of the gate take back what that gives beyond a lead of 5 ps: the
+latest register of each gate is then clocked at least 5 ps before the mean
+at the fast corner. The registers stay within the sign-off window of 5% of
+the period (62.5 ps) at every corner. The capture registers of the
+sideband and ``in_valid`` are ungated and stay where the tree puts them.
+Their next stage, the T1 data registers, then needs hold delay where the
+lead exceeds its own slack, which the class table of the release record
+counts.
+
+10.7.3 Repair order
+~~~~~~~~~~~~~~~~~~~
+
+Both levels repair setup and then hold, at the clock tree and again at
+global routing, in that order. Setup repair works only on endpoints below a
+stated margin (120 ps at the engine, 60 ps at the slice, the targets plus
+what the flow's setup lies below sign-off's) and changes only the cells of
+those paths. Hold repair pads only the endpoints below the hold margin. Its
+cells are then held, so that no later setup repair sizes a hold cell up
+into a fast buffer, which in release 1.2 called for a second round of hold
+cells on ``in_valid``. Hold repair never takes an endpoint's setup slack
+below zero, and the release record counts the hold cells on the engine's
+100 worst setup paths at SS.
+
 11. Verification and sign-off
 =============================
 
