@@ -6,11 +6,11 @@
 # ----------------------------------------------------------------------------
 # Base, patch and work folder
 # ----------------------------------------------------------------------------
-# The frozen release's routed engine, fill included, and the slice views it
-# was built with. The ECO runs as a flow variant of its own, so nothing of
-# the engine's own build is written.
-ECO_BASE_RESULTS     ?= build/base/build/flow_engine/agg_engine/results/asap7/agg_engine/base
-ECO_BASE_SLICE_VIEWS ?= build/base/build/views/agg_slice_routed
+# The routed engine of this release, fill included, and the slice views it
+# was built with, as the base of a later metal-only change. The ECO runs as a
+# flow variant of its own, so nothing of the engine's own build is written.
+ECO_BASE_RESULTS     ?= $(ENGINE_RESULTS)
+ECO_BASE_SLICE_VIEWS ?= $(SLICE_VIEWS)
 ECO_PATCH            ?= build/eco/patch.tcl
 
 ECO_WORK        ?= $(CURDIR)/build/eco_engine

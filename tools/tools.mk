@@ -14,6 +14,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The layout flow runs on the place-and-route tool
 export OPENROAD_EXE = $(LAYPNR)
 
+# Options of its own to the repairs of flow/common/timing_repair.tcl. Setup
+# repair would otherwise size every cell, on paths that meet as well, for
+# slack and area (RSZ-9969), so it is held to the cells of failing paths.
+export SETUP_REPAIR_ARGS = -few_cells
+export HOLD_REPAIR_ARGS  = -hold_missed_only
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
