@@ -140,12 +140,20 @@ proc balance_gap {scene} {
 }
 
 # ----------------------------------------------------------------------------
-# Balance
+# Ingress capture registers
 # ----------------------------------------------------------------------------
-# The side that arrives early is delayed at its root, next to the core_clk
-# pin, until the engine's mean register arrival meets the common arrival in
-# the slices at the slow corner. A first buffer measures the step, and the
-# count that leaves the smallest gap stays.
+# The in_ port delays count from the mean register arrival, so every
+# picosecond by which a capture register of an in_ port is clocked after the
+# mean has to be paid in hold delay at FF. The data capture registers sit
+# behind a clock gate for each slice, whose cell delay the tree builder makes
+# up for only coarsely, and the sideband capture registers share leaves with
+# other registers. Each gate, and a buffer of their own for the ungated
+# ones, is fed from further up its branch of the tree, one stage at a time,
+# until the latest register behind it is clocked ENGINE_INGRESS_LEAD ps or
+# more ahead of the mean at the fast corner. A stage further up than the
+# leaf's own input must have its driver within ENGINE_LEAD_REACH um, so that
+# no long wire slows a net that clocks much of the engine. Pads in front take
+# back what the last stage gave beyond the lead.
 proc remove_clock_buffer {name} {
   set inst   [[ord::get_db_block] findInst $name]
   set input  [[$inst findITerm A] getNet]
@@ -160,6 +168,126 @@ proc remove_clock_buffer {name} {
   odb::dbNet_destroy $output
   set ::clock_buffers [lsearch -all -inline -not -exact $::clock_buffers $name]
 }
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  midway $text {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)}
+}
+
+proc latest_arrival {pins scene} {
+  tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin $scene}]
+}
+
+# Clock gate ahead of a register clock pin through buffers, or none
+proc clock_gate_of {iterm} {
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set iterm [[$driver getInst] findITerm A]
+    if {$iterm eq "NULL"} {
+      return [expr {[[$driver getInst] findITerm GCLK] ne "NULL" ? [$driver getInst] : ""}]
+    }
+  }
+}
+
+# Moves a clock input up the tree and pads it for the lead; returns the taps
+proc lead_clock_input {name sinks target} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set iterm [$block findITerm $name]
+  lassign [$iterm getAvgXY] - x y
+  set taps {}
+  set net [$iterm getNet]
+  while {[clock_arrival_latest $sinks] > $target} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL"} break
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {[llength $taps] && abs($driver_x - $x) + abs($driver_y - $y) > $::env(ENGINE_LEAD_REACH) * $dbu} break
+    set net [$input getNet]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    lappend taps [$net getName]
+  }
+
+  set loads [list $name]
+  for {set pad 0} {[llength $taps] && $pad < 6} {incr pad} {
+    set buffer [clock_buffer $::env(ENGINE_LEAD_PAD_CELL) ingress_pad_[incr ::pad_count] $loads \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    estimate_parasitics -placement
+    if {[clock_arrival_latest $sinks] > $target} {
+      remove_clock_buffer $buffer
+      estimate_parasitics -placement
+      break
+    }
+    set loads [list $buffer/A]
+    lappend taps $buffer
+  }
+  return $taps
+}
+
+proc clock_arrival_latest {sinks} {
+  latest_arrival $sinks fast
+}
+
+set capture_groups {}
+foreach cell [get_fanout -from [get_ports in_*] -endpoints_only -only_cells] {
+  set inst [$block findInst [get_name $cell]]
+  if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+  set gate [clock_gate_of $clock_pin]
+  dict lappend capture_groups [expr {$gate eq "" ? "" : [$gate getName]}] [$inst getName]/CLK
+}
+
+set fast_mean   [mean_clock_arrival core_clk fast]
+set lead_target [expr {$fast_mean - $::env(ENGINE_INGRESS_LEAD)}]
+set lead_inputs {}
+set ::pad_count 0
+dict for {gate sinks} $capture_groups {
+  dict set lead_before $gate [expr {[latest_arrival $sinks fast] - $fast_mean}]
+  if {$gate ne ""} {
+    dict set lead_inputs $gate $gate/CLK
+    continue
+  }
+  set first [$block findITerm [lindex $sinks 0]]
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set iterm [$block findITerm $sink]
+    lassign [$iterm getAvgXY] - sink_x sink_y
+    set x [expr {$x + $sink_x / double($dbu) / [llength $sinks]}]
+    set y [expr {$y + $sink_y / double($dbu) / [llength $sinks]}]
+    if {$iterm ne $first} {
+      $iterm disconnect
+      $iterm connect [$first getNet]
+    }
+  }
+  dict set lead_inputs $gate [clock_buffer [lindex $::env(CTS_BUF_LIST) 0] ingress_clock $sinks $x $y]/A
+}
+
+# Groups that share a tap slow each other down, so a second pass takes up
+# what the later groups cost the earlier ones.
+set lead_taps {}
+foreach pass {1 2} {
+  dict for {gate sinks} $capture_groups {
+    dict lappend lead_taps $gate {*}[lead_clock_input [dict get $lead_inputs $gate] $sinks $lead_target]
+  }
+}
+set lead_rows {}
+dict for {gate sinks} $capture_groups {
+  lappend lead_rows [list [expr {$gate eq "" ? "ungated" : $gate}] [llength $sinks] [dict get $lead_before $gate] \
+    [join [dict get $lead_taps $gate] ", "]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# The side that arrives early is delayed at its root, next to the core_clk
+# pin, until the engine's mean register arrival meets the common arrival in
+# the slices at the slow corner. A first buffer measures the step, and the
+# count that leaves the smallest gap stays.
 
 set register_roots {}
 foreach iterm [$clock_net getITerms] {
@@ -201,6 +329,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
 puts $report [format "Balance buffers: %d of %.1f ps each, gap before %+.1f ps at slow" [llength $pads] $step $gap_before]
+puts $report "\nIngress capture groups: registers, latest arrival at fast before and after, from the mean (ps), taps and pads"
+set fast_mean [mean_clock_arrival core_clk fast]
+foreach row $lead_rows sinks [dict values $capture_groups] {
+  lassign $row name count before taps
+  puts $report [format "  %-40s %4d %+7.1f %+7.1f  %s" $name $count $before \
+    [expr {[latest_arrival $sinks fast] - $fast_mean}] [expr {$taps eq "" ? "-" : $taps}]]
+}
 foreach scene {slow fast} {
   set pins {}
   puts $report "\n$scene: slice, pin arrival, common arrival inside (ps)"
@@ -232,15 +367,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Each input and each slice result needs about 40 ps of hold at FF, which
-# one HB delay cell gives in place of three BUFx2. The HB cells are freed for
-# the hold repair alone: as plain buffers, on the scan enable's tree, they
-# broke the slew limit at SS.
-repair_timing_helper -setup
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing_helper -hold
-set_dont_use $delay_cells
+source [file dirname [info script]]/../common/timing_repair.tcl
+repair_setup_then_hold
 detailed_placement
 check_placement -verbose
 

@@ -9,6 +9,13 @@
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export ENGINE_SLICE_TREE_BUFFER = BUFx16f_ASAP7_75t_R
 
+# The latest capture register of the in_ ports is clocked at least this
+# many ps ahead of the mean register arrival at the fast corner (plan,
+# section 10.7.2), from taps up the tree within reach, with pads of this cell
+export ENGINE_INGRESS_LEAD  = 5
+export ENGINE_LEAD_REACH    = 40
+export ENGINE_LEAD_PAD_CELL = BUFx2_ASAP7_75t_R
+
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 
@@ -17,5 +24,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(PROJECT_ROOT)/constraints/agg_engine_layout.sdc
 
-# Hold is repaired at the fast corner with this margin, in ps
-export HOLD_SLACK_MARGIN = -0.1
+# Margins of the repairs, in ps (plan, section 10.7)
+export SETUP_SLACK_MARGIN = 120
+export HOLD_SLACK_MARGIN  = 5
+

@@ -4,6 +4,9 @@
 # Read by config.mk. Kept apart so that a change here restarts the build at
 # global routing.
 
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/save_global_route.tcl
+# The repairs after global routing run in the hook, in the order of the
+# clock tree stage
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(COMMON_DIR)/route_timing.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl

@@ -47,7 +47,8 @@ report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/4_clock_tree.rpt
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_timing_helper
+source [file dirname [info script]]/../common/timing_repair.tcl
+repair_setup_then_hold
 detailed_placement
 check_placement -verbose
 

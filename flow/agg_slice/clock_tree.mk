@@ -14,5 +14,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(PROJECT_ROOT)/constraints/agg_slice_layout.sdc
 
-# Hold is repaired at the fast corner with this margin, in ps
-export HOLD_SLACK_MARGIN = 10
+# Margins of the repairs, in ps (plan, section 10.7)
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN  = 8
