@@ -313,7 +313,7 @@ engine-grt: $(ENGINE_RESULTS)/5_1_grt.def
 engine-route: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_VIEWS)/agg_engine.lef
 
-engine-routed-picture: $(ECO_RESULTS)/6_final.def
+engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) --wires \
 	  --png $(PICTURE_DIR)/agg_engine_routed.png
@@ -358,39 +358,6 @@ picture-bad: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.def
 	$(call picture_fails,--level agg_engine --def $(ENGINE_RESULTS)/3_place.def \
 	  --highlight $(PICTURE_BAD_DIR)/missing_spare.txt,1 highlighted instances not in the DEF)
 	@echo "picture-bad: every bad input failed"
-
-# ----------------------------------------------------------------------------
-# Release 1.1 base, rebuilt from its commit
-# ----------------------------------------------------------------------------
-# Release 1.2 changes the routed engine of release 1.1 through the metals
-# only. That engine is rebuilt by the flow of its own commit, from a tree of
-# that commit alone, and its routed DEFs must equal those of run R17 byte for
-# byte, so every figure of R17 holds for the base.
-BASE_COMMIT     = cb82a4c
-BASE_DIR        = build/base
-BASE_STAMP      = $(BASE_DIR)/built_$(BASE_COMMIT)
-BASE_SLICE_DEF  = $(BASE_DIR)/build/flow/agg_slice/results/asap7/agg_slice/base/6_final.def
-BASE_ENGINE_DEF = $(ECO_BASE_RESULTS)/6_final.def
-BASE_SLICE_SHA  = fc32c401af7f1acb55d7fdd91e001fc9d3b4bfaa44918d554d68cd23ce845d34
-BASE_ENGINE_SHA = 3ea71c73aa4035e0744409645c37a535c2478f9c3fbef8410ea69412b98f34c4
-
-$(BASE_STAMP):
-	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
-	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
-	$(MAKE) -C $(BASE_DIR) --no-print-directory engine-route > $(BASE_DIR)/base.log 2>&1 \
-	  || { tail -n 20 $(BASE_DIR)/base.log; echo "base: release 1.1 did not build"; exit 1; }
-	echo "$(BASE_SLICE_SHA)  $(BASE_SLICE_DEF)" | sha256sum --check --quiet \
-	  || { echo "base: the slice's routed DEF differs from run R17's"; exit 1; }
-	echo "$(BASE_ENGINE_SHA)  $(BASE_ENGINE_DEF)" | sha256sum --check --quiet \
-	  || { echo "base: the engine's routed DEF differs from run R17's"; exit 1; }
-	@echo "base: release 1.1 rebuilt from $(BASE_COMMIT), routed DEFs equal run R17's"
-	touch $@
-
-$(addprefix $(ECO_BASE_RESULTS)/,5_route.odb 5_route.sdc 6_final.v 6_final.def) \
-$(addprefix $(ECO_BASE_SLICE_VIEWS)/agg_slice,.lef .gds _ss.lib _tt.lib _ff.lib): $(BASE_STAMP)
-
-.PHONY: base
-base: $(BASE_STAMP)
 
 # ----------------------------------------------------------------------------
 # Functional patch of the routed engine
@@ -480,9 +447,9 @@ FLAT_EXTRA_SDC ?=
 FLAT_SLICE_NETLIST  ?= $(SLICE_ROUTED_VIEWS)/agg_slice.v
 FLAT_SLICE_SPEF_SS  ?= $(SLICE_ROUTED_VIEWS)/agg_slice_ss.spef
 FLAT_SLICE_SPEF_FF  ?= $(SLICE_ROUTED_VIEWS)/agg_slice_ff.spef
-FLAT_ENGINE_NETLIST ?= $(ECO_RESULTS)/6_final.v
-FLAT_ENGINE_SPEF_SS ?= $(ECO_RESULTS)/6_final.spef
-FLAT_ENGINE_SPEF_FF ?= $(ECO_RESULTS)/6_final.spef
+FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+FLAT_ENGINE_SPEF_SS ?= $(ENGINE_RESULTS)/6_final.spef
+FLAT_ENGINE_SPEF_FF ?= $(ENGINE_RESULTS)/6_final.spef
 
 # Cell views of both thresholds at one corner, the macro's typical view last
 FLAT_CELL_LIBS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -520,6 +487,96 @@ flat: $(FLAT_DIR)/summary.txt
 port-arrivals: $(FLAT_DIR)/summary.txt
 	$(PYTHON) scripts/flat_reports.py --arrivals $(FLAT_DIR)/port_arrivals.txt $(FLAT_TABLES)
 
+# ----------------------------------------------------------------------------
+# Hold cells by path class, and the flow's hold timing against sign-off's
+# ----------------------------------------------------------------------------
+# Both read a sign-off run's layout and parasitics in build/signoff/LEVEL,
+# and the flow's input netlist and global route database of the same build.
+HOLD_DIR     ?= build/hold
+HOLD_SIGNOFF ?= build/signoff
+HOLD_LEVELS   = agg_slice agg_engine
+hold_flow     = $(if $(filter agg_slice,$(1)),$(SLICE_RESULTS),$(ENGINE_RESULTS))
+hold_view_lib = $(if $(filter agg_engine,$(1)),$(SLICE_ROUTED_VIEWS)/agg_slice_$(2).lib)
+hold_level    = $(word 1,$(subst /, ,$*))
+hold_run      = $(word 2,$(subst /, ,$*))
+hold_word     = $(word $(1),$(subst _, ,$(hold_run)))
+
+# One timing session of the class table: CORNER_MODE_DELAY
+$(HOLD_DIR)/%.tsv: FORCE
+	@mkdir -p $(dir $@)
+	HC_DB=$(HOLD_SIGNOFF)/$(hold_level)/layout/final.odb \
+	  HC_LIBS="$(strip $(call flat_libs,$(call hold_word,1)) $(call hold_view_lib,$(hold_level),$(shell echo $(call hold_word,1) | tr A-Z a-z)))" \
+	  HC_SPEF=$(HOLD_SIGNOFF)/$(hold_level)/parasitics/$(call hold_word,1).spef \
+	  HC_SDC=constraints/$(hold_level)_$(call hold_word,2).sdc HC_NETLIST=$(call hold_flow,$(hold_level))/1_2_yosys.v \
+	  HC_DELAY=$(call hold_word,3) HC_OUT=$@.new $(OPENROAD) -no_init -exit scripts/hold_classes.tcl > $(basename $@).log 2>&1 \
+	  || { tail -n 5 $(basename $@).log; echo "hold-classes: $* did not run"; exit 1; }
+	mv $@.new $@
+
+$(HOLD_DIR)/%/classes.rst: $(HOLD_DIR)/%/SS_func_max.tsv $(HOLD_DIR)/%/FF_func_min.tsv $(HOLD_DIR)/%/FF_shift_min.tsv
+	$(PYTHON) scripts/hold_classes.py --level $* --setup $(word 1,$^) --hold $(word 2,$^) --hold-shift $(word 3,$^) \
+	  --netlist $(call hold_flow,$*)/1_2_yosys.v --power $(HOLD_SIGNOFF)/$*/power/instances.tsv \
+	  --csv $(HOLD_DIR)/$*/classes.csv --cells $(HOLD_DIR)/$*/cells.csv > $@.new
+	mv $@.new $@
+
+.PHONY: hold-classes
+hold-classes: $(foreach level,$(HOLD_LEVELS),$(HOLD_DIR)/$(level)/classes.rst)
+	@for level in $(HOLD_LEVELS); do echo "== $$level"; cat $(HOLD_DIR)/$$level/classes.rst; done
+
+# One view of the correlation: VIEW_MODE, the flow's views on its own
+# estimates with both corners loaded, sign-off's on its extracted FF
+# parasitics alone
+hold_mode       = $(lastword $(subst _, ,$(hold_run)))
+hold_view       = $(patsubst %_$(hold_mode),%,$(hold_run))
+hold_parasitics = $(if $(filter placement,$(1)),placement,$(if $(filter global_route,$(1)),global_routing,$(HOLD_SIGNOFF)/$(hold_level)/parasitics/FF.spef))
+
+$(HOLD_DIR)/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(if $(filter signoff,$(hold_view)),$(HOLD_SIGNOFF)/$(hold_level)/layout/final.odb,$(call hold_flow,$(hold_level))/5_1_grt.odb) \
+	  HOLD_SLOW_LIBS="$(if $(filter signoff,$(hold_view)),,$(strip $(call flat_libs,SS) $(call hold_view_lib,$(hold_level),ss)))" \
+	  HOLD_FAST_LIBS="$(strip $(call flat_libs,FF) $(call hold_view_lib,$(hold_level),ff))" \
+	  HOLD_SDC=constraints/$(hold_level)_$(hold_mode).sdc HOLD_PARASITICS=$(call hold_parasitics,$(hold_view)) \
+	  HOLD_OUT=$@.new $(if $(filter signoff,$(hold_view)),$(OPENROAD),$(LAYPNR)) -no_init -no_splash -threads 1 \
+	  -exit scripts/hold_correlation.tcl > $(basename $@).log 2>&1 \
+	  || { tail -n 5 $(basename $@).log; echo "hold-correlation: $* did not run"; exit 1; }
+	mv $@.new $@
+
+HOLD_VIEWS = $(foreach view,placement global_route signoff,$(foreach mode,func shift,$(view)_$(mode)))
+
+.PHONY: hold-correlation
+hold-correlation: $(foreach level,$(HOLD_LEVELS),$(foreach view,$(HOLD_VIEWS),$(HOLD_DIR)/$(level)/$(view).txt))
+	@for level in $(HOLD_LEVELS); do $(PYTHON) scripts/hold_correlation.py $$level $(HOLD_DIR)/$$level --window 15 || exit 1; done
+
+# The engine's worst setup paths at SS, one an endpoint, on sign-off's
+# layout and parasitics, must pass no hold cell. With WSP_COUNT raised far
+# enough, paths through hold cells come in and the check must fail.
+WSP_COUNT ?= 100
+
+.PHONY: worst-setup-paths
+worst-setup-paths:
+	@mkdir -p $(HOLD_DIR)
+	@WSP_DB=$(HOLD_SIGNOFF)/agg_engine/layout/final.odb \
+	  WSP_LIBS="$(strip $(call flat_libs,SS) $(SLICE_ROUTED_VIEWS)/agg_slice_ss.lib)" \
+	  WSP_SPEF=$(HOLD_SIGNOFF)/agg_engine/parasitics/SS.spef WSP_SDC=constraints/agg_engine_func.sdc \
+	  WSP_CLOCK=core_clk WSP_COUNT=$(WSP_COUNT) WSP_CELLS='hold*' \
+	  $(OPENROAD) -no_init -exit scripts/worst_setup_paths.tcl > $(HOLD_DIR)/worst_setup_paths.log 2>&1; \
+	status=$$?; grep '^worst_setup_paths' $(HOLD_DIR)/worst_setup_paths.log | tail -n 6; exit $$status
+
+# Clock arrivals of the engine's port and pipeline registers at FF on
+# sign-off's layout and parasitics, from the mean of its registers
+ARRIVAL_GROUPS = "T0 in_data" "u_ingress.g_slice*.data*/CLK" "T0 sideband, in_valid" "u_ingress.flit_*/CLK" \
+                 "T1 data" "u_dispatch.g_slice*.read_data*/CLK" "T2 data" "u_dispatch.g_slice*.decision_data*/CLK" \
+                 "T3 data" "u_dispatch.g_slice*.request_data*/CLK" "T11 collector" "u_collector.g_slice*.data*/CLK"
+
+.PHONY: register-arrivals
+register-arrivals:
+	@mkdir -p $(HOLD_DIR)
+	@RA_DB=$(HOLD_SIGNOFF)/agg_engine/layout/final.odb \
+	  RA_LIBS="$(strip $(call flat_libs,FF) $(SLICE_ROUTED_VIEWS)/agg_slice_ff.lib)" \
+	  RA_SPEF=$(HOLD_SIGNOFF)/agg_engine/parasitics/FF.spef RA_SDC=constraints/agg_engine_func.sdc \
+	  RA_CLOCK=core_clk RA_GROUPS='$(ARRIVAL_GROUPS)' \
+	  $(OPENROAD) -no_init -exit scripts/register_arrivals.tcl > $(HOLD_DIR)/register_arrivals.log 2>&1; \
+	status=$$?; grep '^register_arrivals' $(HOLD_DIR)/register_arrivals.log; exit $$status
+
 # The SS shift run again with every clock gate stopped, beside the other
 # three runs of $(FLAT_DIR) as they stand. The run must fail, and so must the
 # hand-off report, also when the run's verdict is turned to PASS by hand.
@@ -554,18 +611,18 @@ flat-bad:
 # engine's bump sources in its sign-off configuration against its layout,
 # and the spare groups of both levels.
 .PHONY: final-checks bump-sources
-final-checks: $(SLICE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/patch.tcl
+final-checks: $(SLICE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/6_final.def \
 	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ECO_RESULTS)/6_final.def \
+	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/6_final.def \
 	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
 	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def || status=1; \
-	$(PYTHON) scripts/bump_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
+	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/6_final.def --config flow/agg_slice/config.mk \
 	  $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
-	$(PYTHON) scripts/check_spares.py --def $(ECO_RESULTS)/6_final.def --config flow/agg_engine/config.mk \
-	  $(addprefix --lef ,$(ENGINE_LEFS)) --used $(ECO_DIR)/spares_used.txt || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/6_final.def --config flow/agg_engine/config.mk \
+	  $(addprefix --lef ,$(ENGINE_LEFS)) || status=1; \
 	exit $$status
 
 # The routed slice with its fourth spare group taken out. The spare check
@@ -585,7 +642,7 @@ spares-check-bad: $(SLICE_RESULTS)/6_final.def
 	@echo "spares-check-bad: the spare check failed without group 3"
 
 # Rewrites the sources from the routed engine after a change of the bumps
-bump-sources: $(ECO_RESULTS)/6_final.def
+bump-sources: $(ENGINE_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/agg_engine.toml
 
 # ----------------------------------------------------------------------------
@@ -602,7 +659,7 @@ views-check:
 	@status=0; \
 	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_slice $(SLICE_ROUTED_VIEWS) \
 	  > $(VIEWS_CHECK_DIR)/agg_slice.log 2>&1 || status=1; \
-	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_engine $(ECO_VIEWS) \
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_engine $(ENGINE_VIEWS) \
 	  agg_slice=$(SLICE_ROUTED_VIEWS) > $(VIEWS_CHECK_DIR)/agg_engine.log 2>&1 || status=1; \
 	grep -h '^views:' $(VIEWS_CHECK_DIR)/agg_slice.log $(VIEWS_CHECK_DIR)/agg_engine.log; \
 	exit $$status
@@ -636,7 +693,7 @@ views-check-bad:
 SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft-release flat views-check
 
 .PHONY: views signoff $(SIGNOFF_STEPS)
-views: slice-views eco-views
+views: slice-views engine-views
 
 signoff: views
 	@failed=""; \
@@ -647,13 +704,13 @@ signoff: views
 	echo "signoff: every step passed"
 
 # Scan shift and the four-state reset check on the released netlists
-dft-release: $(ECO_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory dft DFT_ENGINE_BASE=$(ECO_RESULTS)
+dft-release: $(ENGINE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory dft DFT_ENGINE_BASE=$(ENGINE_RESULTS)
 
 signoff-slice: slice-views
 	signoff run signoff/agg_slice.toml --release -j $(NUM_CORES) --out build/signoff/agg_slice
 
-signoff-engine: eco-views
+signoff-engine: engine-views
 	signoff run signoff/agg_engine.toml --release -j $(NUM_CORES) --out build/signoff/agg_engine
 
 # ----------------------------------------------------------------------------

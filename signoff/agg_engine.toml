@@ -5,20 +5,10 @@ include = "signoff/agg_engine.limits.toml"
 design  = "designs/agg_engine.json"
 patience = 3
 
-# Release 1.2: release 1.1's routed engine with a metal-only patch, and the
-# new RTL's netlist for equivalence
 [files]
 synth = "build/flow_engine/agg_engine/synth/agg_engine.v"
-def   = "build/eco_engine/results/asap7/agg_engine/eco/6_final.def"
-gds   = "build/eco_engine/results/asap7/agg_engine/eco/6_final.gds"
-
-# Every cell of release 1.1, fill included, keeps its master and place, and
-# only the metals change. The start is release 1.1's routed engine, rebuilt
-# from its commit by make base.
-[frozen]
-start  = "build/base/build/flow_engine/agg_engine/results/asap7/agg_engine/base/6_final.def"
-keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes the register map through spare cells placed in release 1.1, with the base layers frozen"
+def   = "build/flow_engine/agg_engine/results/asap7/agg_engine/base/6_final.def"
+gds   = "build/flow_engine/agg_engine/results/asap7/agg_engine/base/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_128x64"
