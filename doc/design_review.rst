@@ -28,6 +28,13 @@ in the sections that the rows name, and a row that names the Engine
 Specification means the Mapocho-AGG Engine Specification. Where no run covers
 a case, the row says so and why.
 
+Findings R35 to R40 are those of a review of the hold budget of release 1.3
+(Mapocho-AGG Engine Specification, section 10.7), held before the flow
+changed by a reviewer who had no part in it and was given only the
+Mapocho-AGG Requirements and that section. The fixes are in the flow
+scripts and the layout constraints, and the rows name the runs that cover
+them.
+
 Each finding has the severity given when it was found. The table names what
 covers it: testbench runs by their ``+test`` name, the reference model and
 the Murphi models of ``make model`` by test or case, make targets, sign-off
@@ -472,3 +479,77 @@ The findings are listed in the following table.
        an access held for a head in the T1 or T2 registers instead is caught.
        ``agg_engine_tb +test=ring``, in which read-and-clears among heads in
        traffic account for every drop.
+   * - R35
+     - The margin of 5 ps rests on endpoints whose flow slack was below 15 ps
+       in release 1.2. No ingress endpoint was among them, because every one
+       was padded to 25 ps, and the ingress class reads the flow up to
+       10.4 ps above sign-off. A bit padded to +5.6 ps in the flow can then
+       read -4.8 ps at sign-off.
+     - Serious
+     - The correlation was measured again on the layout of the new flow (run
+       R21). Over the endpoints below 15 ps the largest optimism is 12.7 ps,
+       at the ``req_`` pins of the slices, and at most 5 ps elsewhere, the
+       ingress included. The slices' clock pins take 8 ps more hold
+       uncertainty in the layout constraints, so that those paths are
+       repaired to 13 ps, and the margin stays 5 ps elsewhere (Engine
+       Specification, section 10.7.1).
+     - ``make hold-correlation`` on run R21's layout. Sign-off hold at FF in
+       both modes (run R22).
+   * - R36
+     - The lead moves each ingress clock gate's clock pin with its
+       registers, 28 to 46 ps at SS, which comes off the gating setup check
+       of ``in_valid`` at the eight enable pins. A hold cell placed on
+       ``in_valid`` ahead of its fan-out adds about 55 ps at SS to that
+       check for nothing.
+     - Moderate
+     - The flow repairs setup before hold at both stages, and hold repair
+       pads only the endpoints that miss. The enable pins' setup slack and
+       the hold cells on ``in_valid`` are listed in the release record.
+     - Sign-off setup at SS (run R22), and the class table of run R22 with
+       the hold cells whose input net feeds a load of less than 100 ps of
+       setup slack.
+   * - R37
+     - Hold repair runs last and keeps only zero setup slack. An endpoint at
+       130 ps of setup slack in the flow, above the setup margin, can take a
+       40 ps HB cell (about 74 ps at SS) and end at 56 ps, and no later step
+       checks it. A held hold cell cannot be sized or removed by a later
+       setup repair.
+     - Serious
+     - The release record counts the hold cells on the engine's 100 worst
+       setup paths at SS from sign-off's parasitics (``make
+       worst-setup-paths``), which fails on any. The sideband capture
+       registers, whose ``in_valid`` hold cells lay on five of those paths
+       in a trial, are led like the gated ones, so that they need none.
+     - ``make worst-setup-paths`` on run R22's layout.
+   * - R38
+     - The plan bounds only the latest register of each gate group. With
+       whole pads, the group's spread and the factor of 1.85 from FF to SS,
+       a 5 ps lead can put the earliest register 33 ps before the mean at
+       SS, outside a window of 30 ps.
+     - Moderate
+     - The window that sign-off applies is the larger of the two, 5% of the
+       period (62.5 ps), which its clocks check reports. The section states
+       it, and the clock tree report lists each group's arrival.
+     - Sign-off's clocks check at SS, TT and FF (run R22), and the arrival
+       table of run R21.
+   * - R39
+     - The pads only take lead back. A group clocked 20 ps after the mean,
+       with a stage of 15 ps, ends at +5 ps and needs 41 ps of hold delay,
+       more than one HB cell.
+     - Minor
+     - Each group is moved up one stage at a time until its latest register
+       is clocked 5 ps ahead of the mean or the next driver is out of
+       reach, and a second pass takes up what groups that share a tap cost
+       each other.
+     - The clock tree report of run R21, which lists each group's arrival
+       before and after.
+   * - R40
+     - In shift mode the hop from the last ``in_data`` register of a gate
+       group to the next ungated flop on its chain takes the whole lead, and
+       the margin was measured in the functional mode.
+     - Minor
+     - The layout constraints leave ``scan_en`` free, so the shift paths are
+       timed and repaired with the functional ones at both stages. The
+       correlation covers the shift mode for the scan class.
+     - Sign-off hold at FF in shift mode (run R22), ``make dft`` with the
+       scan shift through every chain.

@@ -921,9 +921,15 @@ A positive difference is optimism of the flow. The large ones lie on
 endpoints with 40 ps of slack or more, which no repair touches. Over the
 endpoints whose flow slack is below 15 ps, which the repair pads or leaves
 just above its margin, the largest optimism is 1.6 ps at the engine and
-5.3 ps at the slice. The margins are therefore 5 ps at the engine and 8 ps
-at the slice, in place of 25 ps on the ingress ports and 10 ps at the
-slice. The flow picked a reference register for the port delays that
+5.3 ps at the slice. No ingress endpoint was among them, because release
+1.2 padded every one to 25 ps, so the engine was measured again on a layout
+of the new flow (run R21). There the largest optimism below 15 ps is
+12.7 ps, at the ``req_`` pins of the slices, and at most 5 ps on the other
+classes, the ingress included. The margins are therefore 5 ps at the
+engine, with 8 ps more hold uncertainty at the slices' clock pins in the
+layout constraints, so that the paths into the slices are repaired to
+13 ps, and 8 ps at the slice, in place of 25 ps on the ingress ports and
+10 ps at the slice. The flow picked a reference register for the port delays that
 sign-off puts 0.8 ps from its own mean. The flow's constraints now count
 the minimum delays from the register nearest the fast corner's mean and the
 maximum delays from the one nearest the slow corner's, as sign-off picks
@@ -936,16 +942,20 @@ The ``in_data`` capture registers of slice k sit behind the clock gate
 ``u_ingress.g_slice[k].u_gate``, whose cell delay the tree builder makes up
 for only coarsely, so the latest of them arrived up to 10 ps after the mean
 at sign-off and up to 20 ps in some builds of the flow. After the tree is
-built, each of these gates is clocked from the input net of the leaf
-buffer that drove it, one stage sooner, and pads of ``BUFx2_ASAP7_75t_R``
-in front of the gate take back what that gives beyond a lead of 5 ps: the
-latest register of each gate is then clocked at least 5 ps before the mean
-at the fast corner. The registers stay within the sign-off window of 5% of
-the period (62.5 ps) at every corner. The capture registers of the
-sideband and ``in_valid`` are ungated and stay where the tree puts them.
-Their next stage, the T1 data registers, then needs hold delay where the
-lead exceeds its own slack, which the class table of the release record
-counts.
+built, each of these gates, and a clock buffer of their own for the
+ungated capture registers of the sideband and ``in_valid``, is fed from
+further up its branch, one stage at a time, until the latest register
+behind it is clocked at least 5 ps before the mean at the fast corner. A
+stage above the leaf's own input is taken only where its driver stands
+within 40 um, because a long wire on a net near the root slows much of the
+engine (a trial that took far taps moved the mean by 33 ps). Pads of
+``BUFx2_ASAP7_75t_R`` in front take back what the last stage gave beyond
+the lead, and a second pass takes up what groups that share a tap cost each
+other. The registers must stay within sign-off's window for port registers,
+which for ASAP7 is the larger of 5% of the period and 30 ps, 62.5 ps, at
+every corner. The next stage, the T1 data registers, then needs hold delay
+where the lead exceeds its own slack, which the class table of the release
+record counts.
 
 10.7.3 Repair order
 ~~~~~~~~~~~~~~~~~~~
