@@ -518,6 +518,8 @@ $(HOLD_DIR)/%/classes.rst: $(HOLD_DIR)/%/SS_func_max.tsv $(HOLD_DIR)/%/FF_func_m
 	  --csv $(HOLD_DIR)/$*/classes.csv --cells $(HOLD_DIR)/$*/cells.csv > $@.new
 	mv $@.new $@
 
+.SECONDARY: $(foreach level,$(HOLD_LEVELS),$(addprefix $(HOLD_DIR)/$(level)/,SS_func_max.tsv FF_func_min.tsv FF_shift_min.tsv))
+
 .PHONY: hold-classes
 hold-classes: $(foreach level,$(HOLD_LEVELS),$(HOLD_DIR)/$(level)/classes.rst)
 	@for level in $(HOLD_LEVELS); do echo "== $$level"; cat $(HOLD_DIR)/$$level/classes.rst; done

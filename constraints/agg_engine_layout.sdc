@@ -50,8 +50,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # core_clk : slice inputs
 # ----------------------------------------------------------------------------
 # The flow's hold slack at the req_ pins of the slices read up to 12.7 ps
-# above sign-off's at global routing, against at most 5 ps on the other
+# above sign-off's at global routing, against at most 8.3 ps on the other
 # repaired endpoints (plan, section 10.7.1). The slices' clock pins take
-# 8 ps more hold uncertainty here, so that those paths are repaired to
-# 13 ps in all.
-set_clock_uncertainty -hold 16 [get_pins u_slice_*/core_clk]
+# 4 ps more hold uncertainty here, so that with the flow's hold margin of
+# 9 ps those paths are repaired to 13 ps.
+set_clock_uncertainty -hold 12 [get_pins u_slice_*/core_clk]

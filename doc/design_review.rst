@@ -486,13 +486,13 @@ The findings are listed in the following table.
        10.4 ps above sign-off. A bit padded to +5.6 ps in the flow can then
        read -4.8 ps at sign-off.
      - Serious
-     - The correlation was measured again on the layout of the new flow (run
+     - The correlation was measured again on layouts of the new flow (run
        R21). Over the endpoints below 15 ps the largest optimism is 12.7 ps,
-       at the ``req_`` pins of the slices, and at most 5 ps elsewhere, the
-       ingress included. The slices' clock pins take 8 ps more hold
-       uncertainty in the layout constraints, so that those paths are
-       repaired to 13 ps, and the margin stays 5 ps elsewhere (Engine
-       Specification, section 10.7.1).
+       at the ``req_`` pins of the slices, and 8.3 ps elsewhere, at a scan
+       input, with at most 5.5 ps at the ingress. The engine's margin is
+       9 ps, and the slices' clock pins take 4 ps more hold uncertainty in
+       the layout constraints, so that those paths are repaired to 13 ps
+       (Engine Specification, section 10.7.1).
      - ``make hold-correlation`` on run R21's layout. Sign-off hold at FF in
        both modes (run R22).
    * - R36

@@ -924,12 +924,14 @@ just above its margin, the largest optimism is 1.6 ps at the engine and
 5.3 ps at the slice. No ingress endpoint was among them, because release
 1.2 padded every one to 25 ps, so the engine was measured again on a layout
 of the new flow (run R21). There the largest optimism below 15 ps is
-12.7 ps, at the ``req_`` pins of the slices, and at most 5 ps on the other
-classes, the ingress included. The margins are therefore 5 ps at the
-engine, with 8 ps more hold uncertainty at the slices' clock pins in the
-layout constraints, so that the paths into the slices are repaired to
-13 ps, and 8 ps at the slice, in place of 25 ps on the ingress ports and
-10 ps at the slice. The flow picked a reference register for the port delays that
+12.7 ps, at the ``req_`` pins of the slices, and 8.3 ps on the other
+classes, at a scan input (the ingress reads at most 5.5 ps). With a margin
+of 5 ps one scan input missed by 1.4 ps at sign-off. The margins are
+therefore 9 ps at the engine, with 4 ps more hold uncertainty at the
+slices' clock pins in the layout constraints, so that the paths into the
+slices are repaired to 13 ps, and 8 ps at the slice, where the new layout
+reads at most 5.9 ps, in place of 25 ps on the ingress ports and 10 ps at
+the slice. The flow picked a reference register for the port delays that
 sign-off puts 0.8 ps from its own mean. The flow's constraints now count
 the minimum delays from the register nearest the fast corner's mean and the
 maximum delays from the one nearest the slow corner's, as sign-off picks

@@ -26,5 +26,5 @@ export CLOCK_TREE_SDC         = $(PROJECT_ROOT)/constraints/agg_engine_layout.sd
 
 # Margins of the repairs, in ps (plan, section 10.7)
 export SETUP_SLACK_MARGIN = 120
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 9
 
