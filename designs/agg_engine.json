@@ -17,6 +17,7 @@
     "rtl/agg_ring.sv",
     "rtl/agg_ingress.sv",
     "rtl/agg_slot_state.sv",
+    "rtl/agg_revision.sv",
     "rtl/agg_registers.sv",
     "rtl/agg_dispatch.sv",
     "rtl/agg_collector.sv",

@@ -170,7 +170,14 @@ module agg_registers
     end
   end
 
+  logic [15:0] revision;
   logic [15:0] read_value;
+
+  agg_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision)
+  );
 
   always_comb begin
     read_value = '0;
@@ -185,7 +192,7 @@ module agg_registers
     end else if (select_counter | select_clearing) begin
       read_value = counter_value[counter_index];
     end else if (select_revision) begin
-      read_value = REVISION;
+      read_value = revision;
     end
   end
 
