@@ -28,11 +28,12 @@ DFT_COPY_OPTIONS = $(addprefix --cells ,$(DFT_CELL_MODELS) $(DFT_MACRO_MODELS)) 
 
 DFT_NETLIST_SIM = -nospecify --timescale 1ns/1ps $(DFT_CELL_MODELS) $(DFT_MACRO_MODELS)
 
-# RTL as synthesis reads it, with the clock gate's kit model
+# RTL as synthesis reads it, with the kit models of its clock gate and ties
 dft_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 DFT_SLICE_RTL  ?= $(call dft_files,designs/agg_slice.json)
 DFT_ENGINE_RTL ?= $(call dft_files,designs/agg_engine.json)
-DFT_RTL_CELLS   = $(DFT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(DFT_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+DFT_RTL_CELLS   = $(DFT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(DFT_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                  $(DFT_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # $(call dft_sim,NAME,LOG,PASS_LINE,ARGUMENTS)
 # A run passes only on exit 0 with PASS_LINE last; a time-out or crash fails.

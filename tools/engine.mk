@@ -16,9 +16,9 @@ ENGINE_CORES    = 8
 SLICE_VIEWS    ?= $(CURDIR)/build/views/agg_slice_routed
 
 ENGINE_FILES = rtl/agg_pkg.sv rtl/agg_sync.sv rtl/agg_reset_sync.sv rtl/agg_reset_stretch.sv \
-               rtl/agg_clock_gate.sv rtl/agg_ingress.sv rtl/agg_slot_state.sv rtl/agg_registers.sv \
-               rtl/agg_ring_node.sv rtl/agg_ring_crossing.sv rtl/agg_ring.sv rtl/agg_dispatch.sv \
-               rtl/agg_collector.sv rtl/agg_engine.sv
+               rtl/agg_clock_gate.sv rtl/agg_ingress.sv rtl/agg_slot_state.sv rtl/agg_revision.sv \
+               rtl/agg_registers.sv rtl/agg_ring_node.sv rtl/agg_ring_crossing.sv rtl/agg_ring.sv \
+               rtl/agg_dispatch.sv rtl/agg_collector.sv rtl/agg_engine.sv
 
 # ----------------------------------------------------------------------------
 # Engine synthesis

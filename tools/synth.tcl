@@ -40,6 +40,10 @@ set_keep_registers
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Both ties of every revision bit stay, the one that the bit does not read
+# included, so that a new value needs only the metal between bit and tie
+set_dont_touch [get_cells -quiet *.u_revision.g_bit*]
+
 synthesize
 report_results
 report_cell_usage
