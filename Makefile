@@ -206,7 +206,8 @@ ENGINE_PLACE_FILES  = flow/agg_engine/config.mk flow/agg_engine/outline.tcl flow
                       flow/agg_engine/netlist.tcl flow/agg_engine/pins.tcl flow/agg_engine/macros.tcl \
                       flow/agg_engine/regions.tcl flow/agg_engine/pdn.tcl flow/agg_engine/bumps.tcl \
                       flow/agg_engine/scan_stitch.tcl flow/common/scan_swap.tcl flow/common/save_placement.tcl \
-                      flow/common/report_placed.tcl flow/agg_engine/spares.tcl flow/common/spare_cells.tcl
+                      flow/common/report_placed.tcl flow/agg_engine/spares.tcl flow/common/spare_cells.tcl \
+                      flow/agg_engine/revision_ties.tcl
 ENGINE_CTS_FILES    = flow/agg_engine/clock_tree.mk flow/agg_engine/clock_prepare.tcl flow/agg_engine/clock_repair.tcl \
                       constraints/agg_engine_layout.sdc
 ENGINE_ROUTE_FILES  = flow/agg_engine/routing.mk flow/agg_engine/route_layers.tcl \

@@ -57,6 +57,7 @@ export ENGINE_MARGIN      = 2.0
 export DIE_AREA  = $(shell tclsh $(FLOW_DIR)/outline.tcl $(SLICE_LEF) die)
 export CORE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl $(SLICE_LEF) core)
 
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/revision_ties.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -94,6 +95,17 @@ export SPARE_MAX_DISTANCE = 25
 # Buffers of synthesis, repair and the clock trees by name, on which no
 # logic fix is made
 export SPARE_BUFFER_NAMES = (rebuffer|net|input|output|max_length|wire|load_slew|hold|split|delay|fanout)[0-9]+|(clkbuf|clkload|clock_balance|slice_clock)_?[0-9A-Za-z_]*
+
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+# Each bit of the revision register has a high and a low tie of its own, both
+# held through layout, so that a new value is a metal change. The tie that a
+# bit does not read must stand within the distance of every load of the one
+# that it reads.
+export REVISION_TIE_NAMES    = u_registers\.u_revision\.g_bit\[([0-9]+)\]\.u_tie_(high|low)
+export REVISION_BITS         = 16
+export REVISION_TIE_DISTANCE = 5
 
 # ----------------------------------------------------------------------------
 # Routing

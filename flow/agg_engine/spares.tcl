@@ -1,5 +1,5 @@
 # ============================================================================
-# spares.tcl : spare cell groups of the engine
+# spares.tcl : spare cell groups and revision ties of the engine
 # ============================================================================
 # Along the ingress strip with the dispatch registers beside each slice,
 # along the collector strip, at the result controls that cross the mid
@@ -15,20 +15,23 @@ set spare_sites {
 }
 source [file dirname [info script]]/../common/spare_cells.tcl
 
+# ----------------------------------------------------------------------------
 # Places held
+# ----------------------------------------------------------------------------
 # The engine's rows at the north end and beside the slices are full, so
 # legalizing moved some groups far from the logic they were set beside (a
 # trial of release 1.2's netlist moved group 43 by 28 um and group 41 by
 # 57 um, and left a ring node register 31.8 um from every group). Each
-# group is therefore held where it was set, moved to the nearest row place within
-# 12 um that clears the tap cells and the slices, and the legalizer moves the
-# logic around it instead. The stray pass is then repeated on the legal
-# places.
+# group is therefore held where it was set, moved to the nearest row place
+# within 12 um that clears the slices, the tap cells and the cells held
+# before it, and the legalizer moves the logic around it instead. The stray
+# pass is then repeated on the legal places.
 proc find_place {block x y width} {
   set obstacles {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} continue
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]] &&
+        [$inst getPlacementStatus] ne "FIRM"} continue
     set box [$inst getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -62,7 +65,7 @@ proc find_place {block x y width} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 938 [format "No room for a spare group within 12 um of (%.1f, %.1f) um" \
+    utl::error FLW 938 [format "No free row place within 12 um of (%.1f, %.1f) um" \
       [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
   }
   lrange $best 1 end
@@ -120,6 +123,84 @@ proc logic_centres {block} {
   return $logic
 }
 
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+# Global placement leaves the tie that a bit does not read wherever there is
+# room, since nothing pulls it, and holds the other inside the register
+# map's region. Both ties of each bit are taken out of the region, set side
+# by side on the free row place nearest the loads of the tie that the bit
+# reads and held there, so that either is one short wire from them.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc hold_ties {block} {
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^$::env(REVISION_TIE_NAMES)\$" [string map {\\ ""} [$inst getName]] -> bit level]} {
+      dict set pairs $bit $level $inst
+    }
+  }
+  if {[dict size $pairs] != $::env(REVISION_BITS)} {
+    utl::error FLW 946 "[dict size $pairs] revision bits placed, $::env(REVISION_BITS) expected"
+  }
+  dict for {bit pair} $pairs {
+    set read {}
+    set other {}
+    foreach level {high low} {
+      if {![dict exists $pair $level]} {
+        utl::error FLW 946 "Revision bit $bit lost its $level tie"
+      }
+      set inst [dict get $pair $level]
+      set net [output_net $inst]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend read $inst
+      } else {
+        lappend other $inst
+      }
+    }
+    if {[llength $read] != 1} {
+      utl::error FLW 947 "Revision bit $bit reads [llength $read] of its two ties"
+    }
+    set loads {}
+    foreach iterm [[output_net [lindex $read 0]] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set cells [concat $read $other]
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+    }
+    lassign [mean $loads] x y
+    set height [[[lindex $read 0] getMaster] getHeight]
+    lassign [find_place $block $x [expr {$y - $height / 2}] $width] x y orient
+    foreach inst $cells {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+  utl::info FLW 948 "Revision ties: [dict size $pairs] pairs held beside the loads of the tie that each bit reads"
+}
+
+hold_ties $block
+
+# ----------------------------------------------------------------------------
+# Groups held and stray logic
+# ----------------------------------------------------------------------------
 hold_groups $block
 detailed_placement
 while {1} {
