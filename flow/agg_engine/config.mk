@@ -86,11 +86,13 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/report_placed.tcl
 export SPARE_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
                      NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R \
                      AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
-export SPARE_TIE_CELL     = TIELOx1_ASAP7_75t_R
-export SPARE_GROUPS       = 41
-export SPARE_SETTLE_ROUNDS = 8
-export SPARE_STRAY_GROUPS = 10
-export SPARE_MAX_DISTANCE = 25
+export SPARE_TIE_CELL         = TIELOx1_ASAP7_75t_R
+export SPARE_GROUPS           = 37
+export SPARE_SETTLE_ROUNDS    = 8
+export SPARE_STRAY_GROUPS     = 12
+export SPARE_STRAYS_LEGALIZED = 1
+export SPARE_STRAY_MARGIN     = 1.5
+export SPARE_MAX_DISTANCE     = 25
 
 # Buffers of synthesis, repair and the clock trees by name, on which no
 # logic fix is made

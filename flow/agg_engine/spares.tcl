@@ -3,15 +3,18 @@
 # ============================================================================
 # Along the ingress strip with the dispatch registers beside each slice,
 # along the collector strip, at the result controls that cross the mid
-# channel, at the slot state at mid-column, and at the ring node and
-# register map.
+# channel, at the slot state at mid-column, at the ring node and at the
+# register map. The register map has groups of its own, sized for two
+# changes of release 1.2's size, and the strips fewer, which stray groups
+# fill in where needed.
 
 set spare_sites {
-  {ingress     y 16 {{^u_ingress\.} {^u_dispatch\.}}}
-  {collector   y 16 {{^u_collector\.g_slice}}}
-  {result      y 1  {{^u_collector\.(valid|sideband)_pipe}}}
-  {slot_state  y 6  {{^u_slot_state\.}}}
-  {ring        y 2  {{^u_ring\.} {^u_registers\.}}}
+  {ingress     y 9  {{^u_ingress\.} {^u_dispatch\.}}}
+  {collector   y 14 {{^u_collector\.g_slice}}}
+  {result      x 2  {{^u_collector\.(valid|sideband)_pipe}}}
+  {slot_state  y 5  {{^u_slot_state\.}}}
+  {ring        y 1  {{^u_ring\.}}}
+  {registers   x 6  {{^u_registers\.}}}
 }
 source [file dirname [info script]]/../common/spare_cells.tcl
 
@@ -24,8 +27,7 @@ source [file dirname [info script]]/../common/spare_cells.tcl
 # 57 um, and left a ring node register 31.8 um from every group). Each
 # group is therefore held where it was set, moved to the nearest row place
 # within 12 um that clears the slices, the tap cells and the cells held
-# before it, and the legalizer moves the logic around it instead. The stray
-# pass is then repeated on the legal places.
+# before it, and the legalizer moves the logic around it instead.
 proc find_place {block x y width} {
   set obstacles {}
   foreach inst [$block getInsts] {
@@ -201,6 +203,12 @@ hold_ties $block
 # ----------------------------------------------------------------------------
 # Groups held and stray logic
 # ----------------------------------------------------------------------------
+# Global placement leaves some cells over the slices, and a stray group set
+# beside one of them is wasted, so stray groups are placed on the legal
+# places alone (SPARE_STRAYS_LEGALIZED). The flow's repair and legalizing
+# after this step still move cells by up to about 1.2 um, so stray groups
+# are added until every cell is within reach less SPARE_STRAY_MARGIN.
+set reach [expr {round(($::env(SPARE_MAX_DISTANCE) - $::env(SPARE_STRAY_MARGIN)) * $dbu)}]
 hold_groups $block
 detailed_placement
 while {1} {
@@ -219,7 +227,7 @@ while {1} {
   }
   lassign $worst -> x y name
   add_group $index $x $y $mix $tie_master
-  utl::info FLW 937 [format "Spare group %02d for logic left beyond reach by legalizing, at (%.1f, %.1f) um, beside %s" \
+  utl::info FLW 937 [format "Spare group %02d for stray logic on the legal places, at (%.1f, %.1f) um, beside %s" \
     $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name]
   incr index
   hold_groups $block

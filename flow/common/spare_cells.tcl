@@ -217,8 +217,12 @@ foreach entry $spare_sites {
 # A synthesized cell that the placer set apart from its unit, in a channel
 # say, gets a group of its own while any stays farther than the planned
 # distance from every group. Buffers, which synthesis and
-# layout add along long wires, are not logic for this purpose.
+# layout add along long wires, are not logic for this purpose. A level
+# that sets SPARE_STRAYS_LEGALIZED to 1 places its stray groups after
+# legalizing instead, since global placement leaves some cells over the
+# macros, and groups set beside them are wasted.
 set reach [expr {$::env(SPARE_MAX_DISTANCE) * $dbu}]
+set strays_now [expr {![info exists ::env(SPARE_STRAYS_LEGALIZED)] || !$::env(SPARE_STRAYS_LEGALIZED)}]
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -228,7 +232,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
 }
-while {1} {
+while {$strays_now} {
   set worst {}
   foreach centre $logic {
     set distance [lindex [nearest $centre $placed] 0]
