@@ -644,6 +644,25 @@ spares-check-bad: $(SLICE_RESULTS)/6_final.def
 	grep -E '^(FAIL|FAILED)' $(SPARES_BAD_DIR)/check.log
 	@echo "spares-check-bad: the spare check failed without group 3"
 
+# The placed engine with the high tie of revision bit 3 taken out, and with
+# it moved 10 um away. The spare check must fail on each.
+TIES_BAD_TIE = u_registers.u_revision.g_bit\[3\].u_tie_high
+
+.PHONY: ties-check-bad
+ties-check-bad: $(ENGINE_RESULTS)/3_place.def
+	@mkdir -p $(SPARES_BAD_DIR)
+	grep -v -F -- '- $(TIES_BAD_TIE) ' $< > $(SPARES_BAD_DIR)/no_tie.def
+	TIE='$(TIES_BAD_TIE)' awk '$$2 == ENVIRON["TIE"] { $$7 += 10000 } { print }' $< > $(SPARES_BAD_DIR)/far_tie.def
+	! cmp -s $< $(SPARES_BAD_DIR)/no_tie.def
+	! cmp -s $< $(SPARES_BAD_DIR)/far_tie.def
+	! $(PYTHON) scripts/check_spares.py --def $(SPARES_BAD_DIR)/no_tie.def --config flow/agg_engine/config.mk \
+	  $(addprefix --lef ,$(ENGINE_LEFS)) > $(SPARES_BAD_DIR)/no_tie.log
+	grep '^FAIL  revision ties' $(SPARES_BAD_DIR)/no_tie.log
+	! $(PYTHON) scripts/check_spares.py --def $(SPARES_BAD_DIR)/far_tie.def --config flow/agg_engine/config.mk \
+	  $(addprefix --lef ,$(ENGINE_LEFS)) > $(SPARES_BAD_DIR)/far_tie.log
+	grep '^FAIL  tie distance' $(SPARES_BAD_DIR)/far_tie.log
+	@echo "ties-check-bad: the spare check failed on a lost tie and on a far tie"
+
 # Rewrites the sources from the routed engine after a change of the bumps
 bump-sources: $(ENGINE_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/agg_engine.toml

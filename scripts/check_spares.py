@@ -7,9 +7,14 @@
 Usage: check_spares.py --def LAYOUT.def --config flow/LEVEL/config.mk --lef A.lef [--lef B.lef ..] [--used LIST]
 
 With --used, the spares named in LIST (instance, master and the inputs left
-tied low, a line each) are those that a metal-only change has put to work.
+tied low, a line each, or the single word none) are those that a metal-only
+change has put to work.
 Each of them must have every other pin on a net of the design, and every
 other spare must still be tied.
+
+Where the settings name revision ties (REVISION_TIE_NAMES), every bit must
+have a high and a low tie, read exactly one of them, and have the other
+within REVISION_TIE_DISTANCE of each load.
 
 Exit status 0 when every check passes, 1 when one fails or an input is missing or unreadable.
 """
@@ -52,6 +57,62 @@ def read_lef_pins(paths):
     return pins
 
 
+def check_ties(report, design, sizes, lef_pins, net_of, pattern, bits, distance_max):
+    """Both ties of every revision bit, the one that it reads, and the
+    distance from each load to the tie that it does not read."""
+    components = design["components"]
+    dbu = design["dbu"]
+
+    def centre(name):
+        master, x, y, _ = components[name]
+        width, height = sizes.get(master, (0.0, 0.0))
+        return (x / dbu + width / 2, y / dbu + height / 2)
+
+    pairs = {}
+    for name, (master, *_) in components.items():
+        found = re.fullmatch(pattern, name)
+        if found:
+            pairs.setdefault(int(found.group(1)), {})[found.group(2)] = name
+    faults = []
+    value = 0
+    worst = (0.0, "")
+    for bit in range(bits):
+        pair = pairs.get(bit, {})
+        if set(pair) != {"high", "low"}:
+            faults.append(f"bit {bit} has ties {sorted(pair) or 'none'}")
+            continue
+        loads = {}
+        for level, name in pair.items():
+            master = components[name][0]
+            if not master.startswith("TIEHI" if level == "high" else "TIELO"):
+                faults.append(f"{name} is a {master}")
+            outputs = [pin for pin, entry in lef_pins.get(master, {}).items() if entry["direction"] == "OUTPUT"]
+            net = net_of.get((name, outputs[0])) if outputs else None
+            loads[level] = [end for end in design["nets"].get(net, []) if end[0] != name]
+        read = [level for level in ("high", "low") if loads[level]]
+        if len(read) != 1:
+            faults.append(f"bit {bit} reads {len(read)} of its ties")
+            continue
+        if read[0] == "high":
+            value |= 1 << bit
+        other = pair["low" if read[0] == "high" else "high"]
+        for load, _ in loads[read[0]]:
+            if load not in components:
+                continue
+            gap = sum(abs(a - b) for a, b in zip(centre(load), centre(other)))
+            if gap > worst[0]:
+                worst = (gap, f"{load} of bit {bit}")
+    unknown = sorted(set(pairs) - set(range(bits)))
+    if unknown:
+        faults.append(f"ties of bits {unknown} beyond the {bits} bits")
+    report.item("revision ties", not faults,
+                f"{bits} bits with a high and a low tie each, reading 0x{value:04X}" if not faults
+                else f"{len(faults)} faults: " + "; ".join(faults[:3]))
+    report.item("tie distance", not faults and worst[0] <= distance_max,
+                f"farthest load {worst[1] or '--'} is {worst[0]:.1f} um from the tie that it does not read "
+                f"(limit {distance_max:g} um, Manhattan)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
@@ -68,6 +129,10 @@ def main():
         stray_groups = int(settings["SPARE_STRAY_GROUPS"])
         buffers = re.compile(settings["SPARE_BUFFER_NAMES"])
         distance_max = float(settings["SPARE_MAX_DISTANCE"])
+        tie_names = settings.get("REVISION_TIE_NAMES")
+        if tie_names:
+            tie_bits = int(settings["REVISION_BITS"])
+            tie_distance = float(settings["REVISION_TIE_DISTANCE"])
         sizes = read_lef_sizes(arguments.lef)
         lef_pins = read_lef_pins(arguments.lef)
         design = read_def(arguments.def_file)
@@ -76,14 +141,19 @@ def main():
                 raise KeyError(f"{master} has no LEF view")
         used = {}
         kept_tied = {}
+        none_used = False
         if arguments.used:
             for line in Path(arguments.used).read_text().splitlines():
-                if line.strip() and not line.startswith("#"):
+                if line.strip() == "none":
+                    none_used = True
+                elif line.strip() and not line.startswith("#"):
                     instance, master, *tied = line.split()
                     used[instance] = master
                     kept_tied[instance] = set(tied)
-            if not used:
-                raise ValueError(f"{arguments.used} names no spare")
+            if not used and not none_used:
+                raise ValueError(f"{arguments.used} names no spare and does not say none")
+            if used and none_used:
+                raise ValueError(f"{arguments.used} names spares and also says none")
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"FAIL  input            {error}")
         return 1
@@ -203,6 +273,8 @@ def main():
                 else f"{len(foreign)} pins: " + "; ".join(foreign[:3]))
     report.item("outputs open", not driven,
                 "no spare output drives a net" if not driven else f"{len(driven)} outputs: " + "; ".join(driven[:3]))
+    if none_used:
+        report.item("used", True, "the change puts no spare to work")
     if used:
         report.item("used", not idle and not wrong,
                     f"{len(used)} spares put to work, every pin on a design net but "
@@ -214,6 +286,9 @@ def main():
         for master in sorted(by_master):
             print(f"INFO  used             {master:<24} {taken[master]:3d} used, "
                   f"{by_master[master] - taken[master]:3d} left")
+
+    if tie_names:
+        check_ties(report, design, sizes, lef_pins, net_of, tie_names, tie_bits, tie_distance)
 
     # ------------------------------------------------------------------------
     # Distance from the logic
