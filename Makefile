@@ -374,23 +374,29 @@ ECO_PATCH_FILES = scripts/eco_patch.py scripts/netlist_model.py scripts/eco_assi
 
 ECO_REACH       = $(shell sed -n 's/^export SPARE_MAX_DISTANCE *= *//p' flow/agg_engine/config.mk)
 
-$(ECO_DIR)/patch.v: $(ENGINE_WORK)/synth/agg_engine.v $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
+# The base netlist and layout, and the new netlist, may be given on the
+# command line, to search a patch on another layout
+ECO_BASE_NETLIST ?= $(ECO_BASE_RESULTS)/6_final.v
+ECO_BASE_DEF     ?= $(ECO_BASE_RESULTS)/6_final.def
+ECO_NEW_NETLIST  ?= $(ENGINE_WORK)/synth/agg_engine.v
+
+$(ECO_DIR)/patch.v: $(ECO_NEW_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) \
                     $(ECO_BASE_SLICE_VIEWS)/agg_slice_ss.lib $(ECO_PATCH_FILES)
 	@mkdir -p $(ECO_DIR)
-	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_RESULTS)/6_final.v --new $(ENGINE_WORK)/synth/agg_engine.v \
+	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --new $(ECO_NEW_NETLIST) \
 	  $(addprefix --lib ,$(filter-out %fakeregfile_128x64.lib,$(call flat_libs,SS))) \
 	  --block-lib $(ECO_BASE_SLICE_VIEWS)/agg_slice_ss.lib --hold scan_en=0 \
 	  --skip-port 'scan_out.*' --skip-pin 'scan_in.*' --patterns 8192 \
-	  --def $(ECO_BASE_RESULTS)/6_final.def --reach $(ECO_REACH) \
+	  --def $(ECO_BASE_DEF) --reach $(ECO_REACH) --config flow/agg_engine/config.mk \
 	  --json $(ECO_DIR)/patch.json --verilog $@ > $(ECO_DIR)/patch.log 2>&1 \
 	  || { grep -v '^  changed' $(ECO_DIR)/patch.log | tail -n 12; exit 1; }
-	grep -E '^eco_patch: (round|the rewired|[0-9]+ nets)' $(ECO_DIR)/patch.log
+	grep -E '^eco_patch: (round|tie bit|the tie moves|the rewired|[0-9]+ nets)' $(ECO_DIR)/patch.log
 
 $(ECO_DIR)/patch_mapped.v: $(ECO_DIR)/patch.v tools/eco_map.tcl
 	$(call eco_map,$<,$@,$(ECO_SPARE_TYPES)) > $(ECO_DIR)/map.log 2>&1 || { tail -n 20 $(ECO_DIR)/map.log; exit 1; }
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch_mapped.v $(ECO_BASE_RESULTS)/6_final.def scripts/eco_assign.py
-	$(PYTHON) scripts/eco_assign.py --patch $(ECO_DIR)/patch.json --mapped $< --def $(ECO_BASE_RESULTS)/6_final.def \
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch_mapped.v $(ECO_BASE_DEF) scripts/eco_assign.py
+	$(PYTHON) scripts/eco_assign.py --patch $(ECO_DIR)/patch.json --mapped $< --def $(ECO_BASE_DEF) \
 	  --config flow/agg_engine/config.mk --tcl $@ --used $(ECO_DIR)/spares_used.txt --report $(ECO_DIR)/assignment.txt
 
 .PHONY: eco-patch

@@ -24,6 +24,7 @@ def parse_arguments():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", required=True, help="list of the spares that the patch uses")
+    parser.add_argument("--taken", action="append", default=[], help="list of spares that an earlier patch uses")
     return parser.parse_args()
 
 
@@ -171,11 +172,32 @@ def main():
         if not pin_points(names[port]):
             fail(f"base net {names[port]} of the patch has no placed pin in the DEF")
 
+    # Loads of the revision bits that change, each moved to its other tie net
+    moves = patch.get("tie_moves", [])
+    for move in moves:
+        for net in (move["from_net"], move["to_net"]):
+            if net not in nets:
+                fail(f"tie net {net} of revision bit {move['bit']} is not in the DEF")
+        for instance, pin in move["loads"]:
+            if (instance, pin) not in nets[move["from_net"]]:
+                fail(f"{instance}/{pin} of revision bit {move['bit']} is not on the tie net {move['from_net']}")
+        if not any(instance in places for instance, pin in nets[move["to_net"]]):
+            fail(f"tie net {move['to_net']} of revision bit {move['bit']} has no placed tie")
+    if not gates and not moves:
+        fail("the patch has no gate and moves no revision bit")
+
     # Spares by type, free ones only
+    taken_before = set()
+    for path in arguments.taken:
+        for line in open(path).read().splitlines():
+            if line.strip() and not line.startswith("#") and line.strip() != "none":
+                if line.split()[0] not in masters:
+                    fail(f"spare {line.split()[0]} of {path} is not in the DEF")
+                taken_before.add(line.split()[0])
     spares = defaultdict(list)
     for instance, master in masters.items():
         found = re.match(r"spare_g(\d+)_", instance)
-        if found and not instance.endswith("_tie") and "tie" not in master.lower():
+        if found and not instance.endswith("_tie") and "tie" not in master.lower() and instance not in taken_before:
             spares[master].append((instance, places[instance], int(found.group(1))))
     if not spares:
         fail("the DEF holds no spare cells")
@@ -289,7 +311,7 @@ def main():
              f"{steps[0]} assignments tried")
     position.update(placed)
 
-    write_tcl(arguments, patch, gates, assigns, assignment, names, nets, drivers, old_nets, roots, inputs)
+    write_tcl(arguments, patch, gates, assigns, assignment, names, nets, drivers, old_nets, roots, inputs, moves)
     with open(arguments.used, "w") as handle:
         handle.write("# Spares used by the patch, written by scripts/eco_assign.py\n")
         handle.write("# Spare, its master, and the inputs that stay on the group's tie net\n")
@@ -297,14 +319,16 @@ def main():
             instance, place, group, cell, pins = assignment[gate["name"]]
             tied = " ".join(sorted(pin for pin, gate_pin in pins.items() if gate_pin is None))
             handle.write(f"{instance} {masters[instance]}{' ' + tied if tied else ''}\n")
+        if not gates:
+            handle.write("none\n")
     write_report(arguments, patch, gates, assignment, names, pin_points, position, reach, spares, groups_before,
-                 places, masters)
+                 places, masters, moves, nets)
 
 
 # ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
-def write_tcl(arguments, patch, gates, assigns, assignment, names, nets, drivers, old_nets, roots, inputs):
+def write_tcl(arguments, patch, gates, assigns, assignment, names, nets, drivers, old_nets, roots, inputs, moves):
     lines = ["# Metal-only patch written by scripts/eco_assign.py from the patch record and the mapped gates", ""]
     internal = {}
     for gate in gates:
@@ -343,6 +367,12 @@ def write_tcl(arguments, patch, gates, assigns, assignment, names, nets, drivers
                 lines.append(f"eco_connect {tcl_name(instance)} {pin} {tcl_name(names[source])}")
         else:
             fail(f"output {output} is assigned from an internal net, which needs a buffer")
+    if moves:
+        lines.append("")
+        lines.append("# Revision bits moved to their other tie")
+    for move in moves:
+        for instance, pin in move["loads"]:
+            lines.append(f"eco_connect {tcl_name(instance)} {pin} {tcl_name(move['to_net'])}")
     with open(arguments.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -352,9 +382,10 @@ def tcl_name(name):
 
 
 def write_report(arguments, patch, gates, assignment, names, pin_points, position, reach, spares, groups_before,
-                 places, masters):
+                 places, masters, moves, nets):
     lines = ["Spare assignment of the patch, written by scripts/eco_assign.py", ""]
-    lines.append(f"{len(patch['roots'])} base nets take a new function, {len(gates)} spare cells are used")
+    lines.append(f"{len(patch['roots'])} base nets take a new function, {len(gates)} spare cells are used, "
+                 f"{len(moves)} revision bits move to their other tie")
     lines.append("")
     lines.append(f"{'gate':<10} {'cell':<28} {'spare':<24} {'x um':>7} {'y um':>7} {'farthest pin um':>16}")
     worst = 0.0
@@ -371,8 +402,19 @@ def write_report(arguments, patch, gates, assignment, names, pin_points, positio
         cell_text = gate["cell"] if cell == gate["cell"] else f"{gate['cell']} on {cell.split('_ASAP7')[0]}"
         lines.append(f"{gate['name']:<10} {cell_text:<28} {instance:<24} {place[0]:7.1f} {place[1]:7.1f} "
                      f"{farthest:16.1f}")
+    if moves:
+        lines.append("")
+        lines.append(f"{'bit':<4} {'load':<28} {'from':<5} {'to':<5} {'tie net':<16} {'to tie um':>10}")
+    for move in moves:
+        ties = [places[instance] for instance, pin in nets[move["to_net"]] if instance in places]
+        for instance, pin in move["loads"]:
+            wire = min(distance(places[instance], tie) for tie in ties)
+            worst = max(worst, wire)
+            lines.append(f"{move['bit']:<4} {instance + '/' + pin:<28} {move['from']:<5} {move['to']:<5} "
+                         f"{move['to_net']:<16} {wire:10.1f}")
     lines.append("")
-    lines.append(f"Longest new wire, spare pin to the nearest pin of its net: {worst:.1f} um (reach {reach:g} um)")
+    lines.append(f"Longest new wire, spare or load pin to the nearest pin of its net: {worst:.1f} um "
+                 f"(reach {reach:g} um)")
     used_by_type = defaultdict(int)
     used_by_group = defaultdict(int)
     for gate in gates:
@@ -403,7 +445,8 @@ def write_report(arguments, patch, gates, assignment, names, pin_points, positio
                          f"{groups_before[group]} left")
     lines.append("")
     verdict = "PASS" if worst <= reach else "FAIL"
-    lines.append(f"eco_assign: {verdict}, {len(gates)} gates on spares, longest new wire {worst:.1f} um")
+    lines.append(f"eco_assign: {verdict}, {len(gates)} gates on spares, {len(moves)} revision bits moved between "
+                 f"tie nets, longest new wire {worst:.1f} um")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

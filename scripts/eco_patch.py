@@ -14,6 +14,9 @@ import netlist_model as nm
 BOXES = {}
 REACH = [None]
 
+# Nets of the revision ties, which no patch may read
+TIE_NETS = set()
+
 
 def read_boxes(path):
     import eco_assign
@@ -62,6 +65,7 @@ def parse_arguments():
     parser.add_argument("--depth", type=int, default=12, help="levels searched back from a changed point")
     parser.add_argument("--def", dest="def_file", help="routed base DEF, to keep the patch near its nets")
     parser.add_argument("--reach", type=float, default=25.0, help="largest gap in um from a rewired net to its inputs")
+    parser.add_argument("--config", help="layout settings that name the revision ties (REVISION_TIE_NAMES)")
     parser.add_argument("--json", required=True)
     parser.add_argument("--verilog", required=True)
     return parser.parse_args()
@@ -155,6 +159,57 @@ def forced_points(model, net, forced, values, ones, memo):
 
 
 # ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+def read_tie_names(path):
+    with open(path) as handle:
+        found = re.search(r"^export\s+REVISION_TIE_NAMES\s*=\s*(\S+)", handle.read(), re.M)
+    if not found:
+        fail(f"{path} sets no REVISION_TIE_NAMES")
+    return found.group(1)
+
+
+def find_tie_moves(base, new, pattern):
+    """A revision bit whose constant changes is rectified by moving every
+    load of the tie net that it reads to the net of its other tie. No gate
+    and no spare is needed."""
+    try:
+        base_pairs = nm.tie_pairs(base.netlist, pattern)
+        new_pairs = nm.tie_pairs(new.netlist, pattern)
+        base_levels = nm.tie_reads(base, base_pairs)
+        new_levels = nm.tie_reads(new, new_pairs)
+    except ValueError as error:
+        fail(str(error))
+    if not base_pairs:
+        print(f"eco_patch: no revision tie of the base matches {pattern}, so no bit moves between ties")
+        return []
+    if sorted(base_pairs) != sorted(new_pairs):
+        fail(f"the base has revision ties of bits {sorted(base_pairs)}, the new netlist of {sorted(new_pairs)}")
+    for pair in base_pairs.values():
+        TIE_NETS.update(net for instance, net in pair.values() if net)
+    moves = []
+    for bit in sorted(base_pairs):
+        if base_levels[bit] == new_levels[bit]:
+            continue
+        source = base_pairs[bit][base_levels[bit]][1]
+        target = base_pairs[bit][new_levels[bit]][1]
+        if target is None:
+            fail(f"the {new_levels[bit]} tie of revision bit {bit} drives no net in the base")
+        moves.append({"bit": bit, "from": base_levels[bit], "to": new_levels[bit], "from_net": source,
+                      "to_net": target, "loads": [list(load) for load in sorted(base.loads[source])]})
+    return moves
+
+
+def apply_tie_moves(model, moves, hold):
+    if not moves:
+        return model
+    for move in moves:
+        for instance, pin in move["loads"]:
+            model.netlist.instances[instance][1][pin] = move["to_net"]
+    return nm.Model(model.netlist, hold)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -175,6 +230,11 @@ def main():
         REACH[0] = arguments.reach
     new = nm.Model(nm.Netlist(arguments.new, cells), hold)
     base = nm.Model(nm.Netlist(base_netlist_text, cells), hold)
+    moves = find_tie_moves(base, new, read_tie_names(arguments.config)) if arguments.config else []
+    for move in moves:
+        print(f"eco_patch: tie bit {move['bit']}: {len(move['loads'])} loads move from the {move['from']} tie net "
+              f"{move['from_net']} to the {move['to']} tie net {move['to_net']}")
+    base = apply_tie_moves(base, moves, hold)
     base_free = base.free_points()
     new_free = new.free_points()
     missing = sorted(point for point in new_free if point not in base_free)
@@ -190,9 +250,9 @@ def main():
     hints = []
     for attempt in range(1, arguments.refinements + 2):
         if attempt > 1:
-            base = nm.Model(nm.Netlist(base_netlist_text, cells), hold)
+            base = apply_tie_moves(nm.Model(nm.Netlist(base_netlist_text, cells), hold), moves, hold)
         substitutions, memo, base_values, new_values, ones, changed = search(
-            arguments, base, new, free_values, count, list(hints))
+            arguments, base, new, free_values, count, list(hints), bool(moves))
         hints = substitutions
         failing = verify(arguments, base, new, substitutions, names)
         if not failing:
@@ -206,7 +266,7 @@ def main():
         free_values, count = copy_near(arguments, free_values, count, list(range(start, start + min(len(extra), 16))),
                                        "that the last patch failed")
     patch = extract_patch(base, new, substitutions, base_values, new_values, ones, memo)
-    write_outputs(arguments, new, substitutions, patch, changed)
+    write_outputs(arguments, new, substitutions, patch, changed, moves)
 
 
 def add_neighbours(arguments, base, new, free_values, count):
@@ -270,7 +330,7 @@ def add_patterns(free_values, count, other, indices):
     return added, count + len(indices)
 
 
-def search(arguments, base, new, free_values, count, hints):
+def search(arguments, base, new, free_values, count, hints, tie_moves=False):
     ones = (1 << count) - 1
     base_values = base.simulate(free_values, ones)
     new_values = new.simulate(free_values, ones)
@@ -284,6 +344,9 @@ def search(arguments, base, new, free_values, count, hints):
           f"{len(new_points)} compare points, {len(changed)} changed on {count} patterns")
     for point in changed:
         print(f"  changed  {point}")
+    if not changed and tie_moves:
+        print("eco_patch: the tie moves alone give the new function, no net takes a new one")
+        return [], {}, base_values, new_values, ones, changed
     if not changed:
         fail("the two netlists agree on every compare point; nothing to patch")
 
@@ -310,6 +373,8 @@ def search(arguments, base, new, free_values, count, hints):
         # the best found.
         reach = {}
         for net in candidates:
+            if net in TIE_NETS:
+                continue
             gates, points, seen = fanout_gates(base, net, memo)
             if points & remaining:
                 reach[net] = len(points & remaining)
@@ -496,7 +561,7 @@ def find_sources(base, new, net, seen, points, on_set, off_set, old, base_values
     found = []
     for form, need_on, need_off, extra in forms:
         for candidate in region:
-            if candidate in seen or candidate == net or candidate not in base.driven:
+            if candidate in seen or candidate == net or candidate not in base.driven or candidate in TIE_NETS:
                 continue
             if not near(candidate, net):
                 continue
@@ -578,7 +643,7 @@ def sop_source(base, net, seen, need_on, need_off, base_values, ones, depth=6, l
     pool = [candidate for candidate in fanin_nets(base, [pin_net for pin_net in gate_inputs(base, net)], depth)
             if candidate not in seen and candidate != net]
     pool += [candidate for candidate in support_nets if candidate not in seen and candidate in base_values]
-    pool = [candidate for candidate in pool if near(candidate, net)]
+    pool = [candidate for candidate in pool if near(candidate, net) and candidate not in TIE_NETS]
     pool = sorted(set(pool))
     mixed = [ones]
     settled = []
@@ -657,7 +722,7 @@ def signature_table(base_values, seen, exclude, anchor=None):
     it, the nearest of equal ones first."""
     table = {}
     for candidate, value in base_values.items():
-        if candidate in seen or candidate in exclude or candidate in nm.CONSTANTS:
+        if candidate in seen or candidate in exclude or candidate in nm.CONSTANTS or candidate in TIE_NETS:
             continue
         if not near(candidate, anchor):
             continue
@@ -740,7 +805,7 @@ def verilog_name(net):
     return "n_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
 
 
-def write_outputs(arguments, new, substitutions, patch, changed):
+def write_outputs(arguments, new, substitutions, patch, changed, moves):
     inputs = sorted({leaf for leaf, invert in patch["leaves"].values()} |
                     {root["leaf"] for root in patch["roots"] if "leaf" in root} |
                     {net for root in patch["roots"] for net in root.get("support", [])} |
@@ -783,11 +848,11 @@ def write_outputs(arguments, new, substitutions, patch, changed):
     names = {verilog_name(leaf): leaf for leaf in inputs}
     names.update({verilog_name("root_" + root["net"]): root["net"] for root in patch["roots"]})
     record = {"changed": changed, "substitutions": substitutions, "roots": patch["roots"],
-              "copied_gates": len(patch["gates"]), "port_names": names}
+              "copied_gates": len(patch["gates"]), "port_names": names, "tie_moves": moves}
     with open(arguments.json, "w") as handle:
         json.dump(record, handle, indent=1)
     print(f"eco_patch: {len(substitutions)} nets rewired, {len(patch['gates'])} gates copied from the new "
-          f"netlist, {len(inputs)} base nets read")
+          f"netlist, {len(inputs)} base nets read, {len(moves)} revision bits moved to their other tie")
 
 
 if __name__ == "__main__":

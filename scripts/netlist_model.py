@@ -223,6 +223,10 @@ def read_block_liberty(path, cells):
 # ----------------------------------------------------------------------------
 # Verilog netlists
 # ----------------------------------------------------------------------------
+# Cells without logic that a placed netlist holds
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
+
 def clean(name):
     name = name.strip()
     if name.startswith("\\"):
@@ -258,6 +262,8 @@ class Netlist:
             cell_name, instance, connections = match.group(1), clean(match.group(2)), match.group(3)
             if cell_name in ("input", "output", "wire", "module", "endmodule"):
                 continue
+            if PHYSICAL.match(cell_name) and cell_name not in cells:
+                continue
             if cell_name not in cells:
                 raise ValueError(f"{path}: cell {cell_name} of {instance} has no Liberty view")
             cell = cells[cell_name]
@@ -283,6 +289,37 @@ class Netlist:
                 if pin in cell.outputs:
                     driven[net] = (instance, pin)
         return driven
+
+
+def tie_pairs(netlist, pattern):
+    """Revision ties by bit: each bit's high and low tie cell with the net
+    that it drives, from instance names that match pattern (a regular
+    expression whose groups are the bit and the level, high or low)."""
+    pairs = {}
+    for instance, (cell, pins) in netlist.instances.items():
+        found = re.fullmatch(pattern, instance)
+        if not found:
+            continue
+        bit, level = int(found.group(1)), found.group(2)
+        outputs = [pins[pin] for pin in cell.outputs if pin in pins]
+        if cell.inputs or len(cell.outputs) != 1:
+            raise ValueError(f"{netlist.path}: revision tie {instance} is a {cell.name}, not a tie cell")
+        pairs.setdefault(bit, {})[level] = (instance, outputs[0] if outputs else None)
+    for bit, pair in pairs.items():
+        if set(pair) != {"high", "low"}:
+            raise ValueError(f"{netlist.path}: revision bit {bit} has ties {sorted(pair)}, not a high and a low")
+    return pairs
+
+
+def tie_reads(model, pairs):
+    """The level that each revision bit reads: the tie whose net has loads."""
+    levels = {}
+    for bit, pair in sorted(pairs.items()):
+        read = [level for level, (instance, net) in sorted(pair.items()) if net and model.loads.get(net)]
+        if len(read) != 1:
+            raise ValueError(f"{model.netlist.path}: revision bit {bit} reads {len(read)} of its two ties")
+        levels[bit] = read[0]
+    return levels
 
 
 def split_concat(text):

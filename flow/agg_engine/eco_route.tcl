@@ -54,13 +54,24 @@ set base_cells [placements $block]
 # ----------------------------------------------------------------------------
 # A spare that the patch takes loses dont_touch, and so does each net that
 # one of its pins leaves or joins. Such nets get dont_touch back after
-# routing, so the tie nets keep holding the spares left. Any other cell or
-# net under dont_touch stops the stage.
+# routing, so the tie nets keep holding the spares left. The nets of the
+# revision ties are treated alike, since a new revision moves loads between
+# them. Any other cell or net under dont_touch stops the stage.
 set eco_nets {}
 set eco_held {}
 
 proc is_spare {inst_name} {
   regexp {^spare_g[0-9]+_} $inst_name
+}
+
+proc is_revision_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] &&
+        [regexp "^$::env(REVISION_TIE_NAMES)\$" [string map {\\ ""} [[$iterm getInst] getName]]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc eco_pin {inst_name pin_name} {
@@ -86,7 +97,7 @@ proc eco_net_changed {net inst_name} {
     utl::error FLW 964 "ECO edit of $inst_name on supply net [$net getName]"
   }
   if {[$net isDoNotTouch]} {
-    if {![is_spare $inst_name]} {
+    if {![is_spare $inst_name] && ![is_revision_tie_net $net]} {
       utl::error FLW 965 "ECO net [$net getName] is dont_touch and $inst_name is not a spare"
     }
     $net setDoNotTouch 0
