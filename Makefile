@@ -441,6 +441,59 @@ eco-assign-bad: $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
 	@echo "eco-assign-bad: the assignment failed as expected"
 
 # ----------------------------------------------------------------------------
+# Room for a second register map change
+# ----------------------------------------------------------------------------
+# Release 1.2's register map patch of 16 gates (run R19) is laid on the
+# placed engine, each of its nets replaced by the net that carries the same
+# function, and assigned to the spares twice: to the free spares, then to
+# those that the first assignment leaves. Both must fit within reach.
+SECOND_DIR      ?= build/eco_second
+SECOND_DEF      ?= $(ENGINE_RESULTS)/3_place.def
+SECOND_NETLIST  ?= $(ENGINE_RESULTS)/3_place.v
+SECOND_LIBS      = $(addprefix --lib ,$(filter-out %fakeregfile_128x64.lib,$(call flat_libs,SS))) \
+                   --block-lib $(BASE_VIEWS)/agg_slice_ss.lib
+
+# $(call second_change,DEF,FOLDER)
+define second_change
+@mkdir -p $(2)
+$(PYTHON) tests/cases/eco_register_patch.py --base $(BASE_RESULTS)/6_final.v --new $(SECOND_NETLIST) --def $(1) \
+  $(SECOND_LIBS) --hold scan_en=0 --json $(2)/patch.json --verilog $(2)/patch_mapped.v > $(2)/patch.log 2>&1 \
+  || { tail -n 5 $(2)/patch.log; exit 1; }
+$(PYTHON) scripts/eco_assign.py --patch $(2)/patch.json --mapped $(2)/patch_mapped.v --def $(1) \
+  --config flow/agg_engine/config.mk --tcl $(2)/first.tcl --used $(2)/first_used.txt \
+  --report $(2)/first.txt > $(2)/first.log 2>&1 || { grep '^eco_assign' $(2)/first.log; exit 1; }
+$(PYTHON) scripts/eco_assign.py --patch $(2)/patch.json --mapped $(2)/patch_mapped.v --def $(1) \
+  --config flow/agg_engine/config.mk --taken $(2)/first_used.txt --tcl $(2)/second.tcl \
+  --used $(2)/second_used.txt --report $(2)/second.txt > $(2)/second.log 2>&1 \
+  || { grep '^eco_assign' $(2)/second.log; exit 1; }
+@grep -h '^eco_assign' $(2)/first.log $(2)/second.log
+endef
+
+.PHONY: eco-second eco-second-bad
+eco-second: $(SECOND_DEF) $(SECOND_NETLIST) $(BASE_RESULTS)/6_final.v $(BASE_VIEWS)/agg_slice_ss.lib
+	$(call second_change,$(SECOND_DEF),$(SECOND_DIR))
+	@echo "eco-second: release 1.2's patch fits twice within reach of the register map"
+
+# The same with the register map's own groups, the last site of the
+# engine's spares.tcl, renamed out of the spares. It must fail.
+SECOND_BAD_GROUPS ?= 31 32 33 34 35 36
+
+eco-second-bad: $(SECOND_DEF) $(SECOND_NETLIST) $(BASE_RESULTS)/6_final.v $(BASE_VIEWS)/agg_slice_ss.lib
+	@mkdir -p $(SECOND_DIR)/bad
+	sed -E 's/\bspare_g($(subst $() ,|,$(strip $(SECOND_BAD_GROUPS))))_/removed_g\1_/g' $(SECOND_DEF) > $(SECOND_DIR)/bad/engine.def
+	@test "$$(grep -c '^ *- removed_g' $(SECOND_DIR)/bad/engine.def)" -ge $$((11 * $(words $(SECOND_BAD_GROUPS)))) \
+	  || { echo "eco-second-bad: groups $(SECOND_BAD_GROUPS) are not all in $(SECOND_DEF)"; exit 1; }
+	$(MAKE) --no-print-directory -s eco-second-run SECOND_RUN_DEF=$(SECOND_DIR)/bad/engine.def \
+	  SECOND_RUN_DIR=$(SECOND_DIR)/bad > $(SECOND_DIR)/bad/run.log 2>&1 \
+	  && { echo "eco-second-bad: the patch fitted twice without groups $(SECOND_BAD_GROUPS)"; exit 1; } || true
+	grep -h 'eco_assign: FAIL' $(SECOND_DIR)/bad/run.log
+	@echo "eco-second-bad: the check failed without groups $(SECOND_BAD_GROUPS)"
+
+.PHONY: eco-second-run
+eco-second-run:
+	$(call second_change,$(SECOND_RUN_DEF),$(SECOND_RUN_DIR))
+
+# ----------------------------------------------------------------------------
 # Flat timing of both levels
 # ----------------------------------------------------------------------------
 # Each corner and mode is timed in a session of its own, from the routed
