@@ -592,9 +592,13 @@ at the far end of the pin channel. A synthesized cell that the placer sets
 apart from its unit, in a channel between slices say, then gets a group of
 its own while any lies beyond the 25 um, up to a stated number. In the
 engine each group is then held at the nearest free row place within 12 um
-of where it was set, and the legalizer moves the logic around it, because
-the rows of the north strip are full and legalizing moved groups by up to
-57 um. The stray pass then repeats on the legal places.
+of where it was set, clear of the slices, the tap cells and the cells held
+before it, and the legalizer moves the logic around it, because the rows of
+the north strip are full and legalizing moved groups by up to 57 um. The
+engine's stray groups are placed on the legal places alone, because global
+placement leaves some cells over the slices, and until every cell is within
+23.5 um, because the repair and legalizing that follow move cells by up to
+1.2 um.
 
 ======  ==========================================  ========  ==============
 Level   Site                                        Groups    Axis
@@ -606,12 +610,13 @@ Slice   Operand and forwarding registers            1         West to east
 Slice   Row and valid controls                      1         --
 Slice   Response registers on the east edge         2         South to north
 Slice   Stray logic                                 up to 4   --
-Engine  Ingress strip, with the dispatch registers  16        South to north
-Engine  Collector strip                             16        South to north
-Engine  Result controls across the mid channel      1         --
-Engine  Slot state at mid-column                    6         South to north
-Engine  Ring node and register map                  2         South to north
-Engine  Stray logic                                 up to 10  --
+Engine  Ingress strip, with the dispatch registers  9         South to north
+Engine  Collector strip                             14        South to north
+Engine  Result controls across the mid channel      2         West to east
+Engine  Slot state at mid-column                    5         South to north
+Engine  Ring node                                   1         --
+Engine  Register map                                6         West to east
+Engine  Stray logic                                 up to 14  --
 ======  ==========================================  ========  ==============
 
 The number of groups follows from the cell area and the distance. At
@@ -620,9 +625,21 @@ The number of groups follows from the cell area and the distance. At
 lies in a strip of about 124 um by 16 um below the macros and in four pin
 channels, and a group every 25 to 30 um along the strip with one for each
 channel keeps every cell within 25 um, which gives the 14 groups above. The
-engine's strips are 530 um long, so 16 groups each stand about 33 um apart,
-and a cell beside the strip is at most about 17 um along it and 8 um across
-from its group.
+engine's strips are 530 um long. With 16 groups each, which stand about
+33 um apart, a cell beside the strip is at most about 17 um along it and
+8 um across from its group, but most of the stray groups still fell in the
+channels beside the strips. The strips therefore hold 9 and 14 groups, and
+the stray pass sets the others where the cells are, 12 at the placement of
+run R21, so the engine keeps the 49 groups of release 1.1.
+
+The register map has six groups of its own. Release 1.2's change used 16
+spares there (3 INV, 3 NAND2, 4 NOR2, 3 AOI21 and 3 OAI21 cells), which were
+every NAND2, NOR2, AOI21 and OAI21 within reach. Nine groups now stand
+within 25 um of a register map cell, and a change of release 1.2's size
+fits twice. ``make eco-second`` lays release 1.2's patch on the placed
+engine, each of its nets replaced by the net that carries the same function,
+and assigns it to the free spares and then to those that the first
+assignment leaves, both within 25 um.
 
 Every spare is named ``spare_gNN_`` with the number of its group, and its tie
 cell ``spare_gNN_tielo``. The tie cell's net feeds every input of the group,
@@ -634,13 +651,16 @@ spare check of the project lists the groups and their cells, the largest
 distance from a logic cell to its nearest group and the share of area, and
 fails on a missing group, a group without a cell of the mix, a floating
 spare input, a spare on a design net or a distance beyond 25 um. The figures
-of run R14 are listed in the following table.
+of the routed layouts of runs R14 (slice) and R21 (engine) are listed in the
+following table. The share is that of the standard cell area, which grows
+by the clock tree and hold buffers after placement, so the engine's share
+is 2.17% at placement.
 
 ======  ======  ==========  =========  ==================  ==================
 Level   Groups  Stray       Area       Share of the cells  Largest distance
 ======  ======  ==========  =========  ==================  ==================
 Slice   15      1           17.9 um2   1.8%                19.2 um
-Engine  49      8           58.6 um2   1.9%                24.6 um
+Engine  49      12          58.6 um2   1.9%                23.5 um
 ======  ======  ==========  =========  ==================  ==================
 
 7.4 Metal-only changes
@@ -671,6 +691,18 @@ on a NAND2, NOR2 or AOI21 with its inputs joined, and a buffer on an AO22
 with both A inputs joined. A gate without a spare or stand-in within reach
 stops the change. Inputs that a spare leaves unused stay on its group's tie
 net.
+
+The revision register needs no spare. Each of its 16 bits has a
+``TIEHIx1`` and a ``TIELOx1`` cell of its own behind ``agg_revision`` and reads
+the one that the value picks. Both cells and their nets are dont_touch from
+synthesis on, so that the floorplan's dead logic removal and tie fanout
+repair keep them, and after global placement each pair is held side by side
+beside the loads of the tie that the bit reads. The tie that a bit does not
+read must stand within 5 um of each of its loads. The patch search first
+compares which tie each bit reads in the base and in the new netlist, and
+moves every load of a changed bit to the net of its other tie. No other
+function of the patch may read or drive a tie net. The spare check holds
+each pair to the distance and states the value that the ties give.
 
 The slice stays within one point of 53% with its spares, at 52.6% placed and
 53.6% routed, so its outline is unchanged.

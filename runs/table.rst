@@ -39,4 +39,6 @@ R19    e456e42    ``agg_slice``   release, signed off  +44.9     0      +7.3    
 R19    e456e42    ``agg_engine``  metal-only ECO       +37.1     0      +8.7     --        0      58,677
 R20    6031e33    ``agg_slice``   release, signed off  +44.9     0      +7.3     1         0      3,300
 R20    6031e33    ``agg_engine``  release, signed off  +37.1     0      +8.7     --        0      58,677
+R21    6a6791d    ``agg_engine``  detailed placement   +139.5    0      +6.7     --        --     58,284
+R21    6a6791d    ``agg_engine``  GDS, flow report     +25.1     0      -0.6     1         0      58,707
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========

@@ -119,7 +119,8 @@ Open or weak:
   and needed a second (run R19).
 - The ECO used every NAND2, NOR2, AOI21 and OAI21 within 25 um of the
   register map: a second change there has no such spare within the plan's
-  reach (run R19).
+  reach in release 1.2's layout (run R19). The layout of the next release
+  has groups of its own there (below).
 - The engine bench checks the same-edge increment of a read-and-clear below
   saturation only, and infers the handshake phase of each ring reset from
   its timing. Its read-and-clear "in the first cycle after a core reset" is
@@ -141,11 +142,14 @@ For the next full-layer release:
   flow's own error, after the interface specification and the locked
   `in_*` limit change (run R18). About 1,300 hold buffers and the setup loss
   above go with it.
-- Build the revision register from tie cells of its own beside the read
-  multiplexer, so that a later metal-only change can set a new value by
-  rewiring alone.
-- Add spare groups at the register map, whose logic cells this release
-  used up.
+- The revision register now reads tie cells of its own, a high and a low
+  for each bit held beside the loads, and a new value is found and routed
+  as moves of those loads between tie nets, with no spare (run R21).
+- The register map now has six spare groups of its own, and release 1.2's
+  patch fits twice within reach of it (`make eco-second`), with 49 groups
+  in all, 1.88% of the routed engine's cells (run R21).
+- The routed engine of run R21 is not signed off. The flow's own report
+  gives setup +25.1 ps and a hold miss of 0.6 ps at FF on one scan hop.
 
 ## Using it
 
@@ -172,6 +176,7 @@ step.
 | `make slice-picture`, `engine-picture` and their `-routed-picture` twins | Layout pictures with the cells coloured by unit, in `doc/images/` |
 | `make base` | Release 1.1 from commit cb82a4c in `build/base/`, checked against run R17's routed DEFs |
 | `make eco-patch` | The register map patch from the new netlist and the base, mapped and assigned to spares (`build/eco/assignment.txt`) |
+| `make eco-second` | Release 1.2's register map patch laid on the placed engine and assigned to its spares twice, both within reach |
 | `make eco` | The metal-only ECO route of the base engine, its GDS and hand-off views in `build/views/agg_engine_eco/` |
 | `make eco-paths`, `make engine-patch-picture` | The worst path through each used spare at SS and FF, and a picture of the patch area |
 
