@@ -487,14 +487,14 @@ The findings are listed in the following table.
        read -4.8 ps at sign-off.
      - Serious
      - The correlation was measured again on layouts of the new flow (run
-       R21). Over the endpoints below 15 ps the largest optimism is 12.7 ps,
+       R22). Over the endpoints below 15 ps the largest optimism is 12.7 ps,
        at the ``req_`` pins of the slices, and 8.3 ps elsewhere, at a scan
        input, with at most 5.5 ps at the ingress. The engine's margin is
        9 ps, and the slices' clock pins take 4 ps more hold uncertainty in
        the layout constraints, so that those paths are repaired to 13 ps
        (Engine Specification, section 10.7.1).
-     - ``make hold-correlation`` on run R21's layout. Sign-off hold at FF in
-       both modes (run R22).
+     - ``make hold-correlation`` on run R22's layout. Sign-off hold at FF in
+       both modes (run R23).
    * - R36
      - The lead moves each ingress clock gate's clock pin with its
        registers, 28 to 46 ps at SS, which comes off the gating setup check
@@ -505,7 +505,7 @@ The findings are listed in the following table.
      - The flow repairs setup before hold at both stages, and hold repair
        pads only the endpoints that miss. The enable pins' setup slack and
        the hold cells on ``in_valid`` are listed in the release record.
-     - Sign-off setup at SS (run R22), and the class table of run R22 with
+     - Sign-off setup at SS (run R23), and the class table of run R23 with
        the hold cells whose input net feeds a load of less than 100 ps of
        setup slack.
    * - R37
@@ -520,7 +520,7 @@ The findings are listed in the following table.
        worst-setup-paths``), which fails on any. The sideband capture
        registers, whose ``in_valid`` hold cells lay on five of those paths
        in a trial, are led like the gated ones, so that they need none.
-     - ``make worst-setup-paths`` on run R22's layout.
+     - ``make worst-setup-paths`` on run R23's layout.
    * - R38
      - The plan bounds only the latest register of each gate group. With
        whole pads, the group's spread and the factor of 1.85 from FF to SS,
@@ -530,8 +530,8 @@ The findings are listed in the following table.
      - The window that sign-off applies is the larger of the two, 5% of the
        period (62.5 ps), which its clocks check reports. The section states
        it, and the clock tree report lists each group's arrival.
-     - Sign-off's clocks check at SS, TT and FF (run R22), and the arrival
-       table of run R21.
+     - Sign-off's clocks check at SS, TT and FF (run R23), and the arrival
+       table of run R22.
    * - R39
      - The pads only take lead back. A group clocked 20 ps after the mean,
        with a stage of 15 ps, ends at +5 ps and needs 41 ps of hold delay,
@@ -541,7 +541,7 @@ The findings are listed in the following table.
        is clocked 5 ps ahead of the mean or the next driver is out of
        reach, and a second pass takes up what groups that share a tap cost
        each other.
-     - The clock tree report of run R21, which lists each group's arrival
+     - The clock tree report of run R22, which lists each group's arrival
        before and after.
    * - R40
      - In shift mode the hop from the last ``in_data`` register of a gate
@@ -551,5 +551,5 @@ The findings are listed in the following table.
      - The layout constraints leave ``scan_en`` free, so the shift paths are
        timed and repaired with the functional ones at both stages. The
        correlation covers the shift mode for the scan class.
-     - Sign-off hold at FF in shift mode (run R22), ``make dft`` with the
+     - Sign-off hold at FF in shift mode (run R23), ``make dft`` with the
        scan shift through every chain.

@@ -955,7 +955,7 @@ endpoints whose flow slack is below 15 ps, which the repair pads or leaves
 just above its margin, the largest optimism is 1.6 ps at the engine and
 5.3 ps at the slice. No ingress endpoint was among them, because release
 1.2 padded every one to 25 ps, so the engine was measured again on a layout
-of the new flow (run R21). There the largest optimism below 15 ps is
+of the new flow (run R22). There the largest optimism below 15 ps is
 12.7 ps, at the ``req_`` pins of the slices, and 8.3 ps on the other
 classes, at a scan input (the ingress reads at most 5.5 ps). With a margin
 of 5 ps one scan input missed by 1.4 ps at sign-off. The margins are
