@@ -9,8 +9,10 @@ The next full-layer release prepares two later metal-only changes of the
 register map (Mapocho-AGG Engine Specification, sections 7.3 and 7.4). The
 revision register reads tie cells of its own, and the register map has
 spare groups of its own. The engine was built with ``make engine-place``
-and then ``make engine-route`` on commit 6a6791d, 8 threads on a 15-core
-machine, in about 2 min to placement and 4 min 21 s from synthesis to GDS.
+and then ``make engine-route`` on release 1.2's flow (commit d218061) with
+the changes of commits d62e6ea to 3929f47 applied, but without the repair
+order and margins of commit 8e92b58, 8 threads on a 15-core machine, in
+about 2 min to placement and 4 min 21 s from synthesis to GDS.
 The slice was rebuilt as well, because ``tools/synth.tcl`` and
 ``flow/common/spare_cells.tcl`` changed, and its routed DEF has the sha256
 of run R17 (``fc32c401...``), so the slice is unchanged. No sign-off of the

@@ -7,7 +7,8 @@ commit whose files made it. Slack is in ps at SS for setup and at FF for
 hold. Area is the cell area that the run reports, macros and slices included.
 Overflow is the global router's, in gcell edges over capacity. Run R05 ran
 on the scripts of commit cf14317 with the first chain order and one M7
-strap, as its record states.
+strap, as its record states, and run R21 on release 1.2's flow with the
+revision ties and spare groups of release 1.3 applied.
 
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
 Run    Commit     Level           Stage                WNS       TNS    Hold     Overflow  DRC    Area um2
@@ -39,6 +40,6 @@ R19    e456e42    ``agg_slice``   release, signed off  +44.9     0      +7.3    
 R19    e456e42    ``agg_engine``  metal-only ECO       +37.1     0      +8.7     --        0      58,677
 R20    6031e33    ``agg_slice``   release, signed off  +44.9     0      +7.3     1         0      3,300
 R20    6031e33    ``agg_engine``  release, signed off  +37.1     0      +8.7     --        0      58,677
-R21    6a6791d    ``agg_engine``  detailed placement   +139.5    0      +6.7     --        --     58,284
-R21    6a6791d    ``agg_engine``  GDS, flow report     +25.1     0      -0.6     1         0      58,707
+R21    d218061    ``agg_engine``  detailed placement   +139.5    0      +6.7     --        --     58,284
+R21    d218061    ``agg_engine``  GDS, flow report     +25.1     0      -0.6     1         0      58,707
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
