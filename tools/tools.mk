@@ -14,9 +14,14 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The layout flow runs on the place-and-route tool
 export OPENROAD_EXE = $(LAYPNR)
 
-# Options of its own to the repairs of flow/common/timing_repair.tcl. Setup
-# repair would otherwise size every cell, on paths that meet as well, for
-# slack and area (RSZ-9969), so it is held to the cells of failing paths.
+# Options of its own to the repairs of flow/common/timing_repair.tcl. Hold
+# repair pads only the endpoints that miss its margin. The slice's setup
+# repair is held to the cells of failing paths, since its full set of moves
+# sizes cells on paths that meet as well (RSZ-9969), and at the slice that
+# left shorts that the router did not clear. The engine keeps the full set
+# (engine.mk): held to failing paths it left +35.4 ps against its margin of
+# 120 ps, where the full repair gave +211.1 ps for 0.07% more TT power (run
+# R22).
 export SETUP_REPAIR_ARGS = -few_cells
 export HOLD_REPAIR_ARGS  = -hold_missed_only
 
