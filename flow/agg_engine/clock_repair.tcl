@@ -146,14 +146,15 @@ proc balance_gap {scene} {
 # picosecond by which a capture register of an in_ port is clocked after the
 # mean has to be paid in hold delay at FF. The data capture registers sit
 # behind a clock gate for each slice, whose cell delay the tree builder makes
-# up for only coarsely, and the sideband capture registers share leaves with
-# other registers. Each gate, and a buffer of their own for the ungated
-# ones, is fed from further up its branch of the tree, one stage at a time,
-# until the latest register behind it is clocked ENGINE_INGRESS_LEAD ps or
-# more ahead of the mean at the fast corner. A stage further up than the
-# leaf's own input must have its driver within ENGINE_LEAD_REACH um, so that
-# no long wire slows a net that clocks much of the engine. Pads in front take
-# back what the last stage gave beyond the lead.
+# up for only coarsely. Each gate is fed from further up its branch of the
+# tree, one stage at a time, until the latest register behind it is clocked
+# ENGINE_INGRESS_LEAD ps or more ahead of the mean at the fast corner. A
+# stage further up than the leaf's own input must have its driver within
+# ENGINE_LEAD_REACH um, and pads in front take back what the last stage gave
+# beyond the lead. The ungated capture registers of the sideband and
+# in_valid stay where the tree puts them: they launch the slot state's
+# decision paths, the engine's longest, and a buffer of their own clocked
+# them later at SS while it led them at FF.
 proc remove_clock_buffer {name} {
   set inst   [[ord::get_db_block] findInst $name]
   set input  [[$inst findITerm A] getNet]
@@ -192,32 +193,47 @@ proc clock_gate_of {iterm} {
   }
 }
 
-# Moves a clock input up the tree and pads it for the lead; returns the taps
-proc lead_clock_input {name sinks target} {
+# Moves a clock input up the tree and pads it for the lead; returns the
+# taps. With free set, the first stage, to the input of the leaf that drove
+# the pin, needs no driver within reach, since that net reaches the pin
+# already. A stage that moves the mean of all registers by more than
+# ENGINE_LEAD_MEAN_SHIFT is taken back: the pin then loads a net that clocks
+# much of the engine.
+proc lead_clock_input {name sinks lead free} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set iterm [$block findITerm $name]
   lassign [$iterm getAvgXY] - x y
   set taps {}
   set net [$iterm getNet]
-  while {[clock_arrival_latest $sinks] > $target} {
+  while {[latest_arrival $sinks fast] > [mean_clock_arrival core_clk fast] - $lead} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL"} break
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {[llength $taps] && abs($driver_x - $x) + abs($driver_y - $y) > $::env(ENGINE_LEAD_REACH) * $dbu} break
-    set net [$input getNet]
+    set upper [[$input getNet] getFirstOutput]
+    if {$upper eq "NULL"} break
+    lassign [[$upper getInst] getLocation] upper_x upper_y
+    if {!($free && ![llength $taps]) && abs($upper_x - $x) + abs($upper_y - $y) > $::env(ENGINE_LEAD_REACH) * $dbu} break
+    set mean_before [mean_clock_arrival core_clk fast]
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect [$input getNet]
     estimate_parasitics -placement
+    if {[mean_clock_arrival core_clk fast] - $mean_before > $::env(ENGINE_LEAD_MEAN_SHIFT)} {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set net [$input getNet]
     lappend taps [$net getName]
   }
 
   set loads [list $name]
-  for {set pad 0} {[llength $taps] && $pad < 6} {incr pad} {
+  for {set pad 0} {$pad < 6} {incr pad} {
+    if {[latest_arrival $sinks fast] > [mean_clock_arrival core_clk fast] - $lead} break
     set buffer [clock_buffer $::env(ENGINE_LEAD_PAD_CELL) ingress_pad_[incr ::pad_count] $loads \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     estimate_parasitics -placement
-    if {[clock_arrival_latest $sinks] > $target} {
+    if {[latest_arrival $sinks fast] > [mean_clock_arrival core_clk fast] - $lead} {
       remove_clock_buffer $buffer
       estimate_parasitics -placement
       break
@@ -228,9 +244,6 @@ proc lead_clock_input {name sinks target} {
   return $taps
 }
 
-proc clock_arrival_latest {sinks} {
-  latest_arrival $sinks fast
-}
 
 set capture_groups {}
 foreach cell [get_fanout -from [get_ports in_*] -endpoints_only -only_cells] {
@@ -241,29 +254,13 @@ foreach cell [get_fanout -from [get_ports in_*] -endpoints_only -only_cells] {
 }
 
 set fast_mean   [mean_clock_arrival core_clk fast]
-set lead_target [expr {$fast_mean - $::env(ENGINE_INGRESS_LEAD)}]
 set lead_inputs {}
 set ::pad_count 0
 dict for {gate sinks} $capture_groups {
   dict set lead_before $gate [expr {[latest_arrival $sinks fast] - $fast_mean}]
   if {$gate ne ""} {
     dict set lead_inputs $gate $gate/CLK
-    continue
   }
-  set first [$block findITerm [lindex $sinks 0]]
-  set x 0.0
-  set y 0.0
-  foreach sink $sinks {
-    set iterm [$block findITerm $sink]
-    lassign [$iterm getAvgXY] - sink_x sink_y
-    set x [expr {$x + $sink_x / double($dbu) / [llength $sinks]}]
-    set y [expr {$y + $sink_y / double($dbu) / [llength $sinks]}]
-    if {$iterm ne $first} {
-      $iterm disconnect
-      $iterm connect [$first getNet]
-    }
-  }
-  dict set lead_inputs $gate [clock_buffer [lindex $::env(CTS_BUF_LIST) 0] ingress_clock $sinks $x $y]/A
 }
 
 # Groups that share a tap slow each other down, so a second pass takes up
@@ -271,13 +268,14 @@ dict for {gate sinks} $capture_groups {
 set lead_taps {}
 foreach pass {1 2} {
   dict for {gate sinks} $capture_groups {
-    dict lappend lead_taps $gate {*}[lead_clock_input [dict get $lead_inputs $gate] $sinks $lead_target]
+    if {$gate eq ""} continue
+    dict lappend lead_taps $gate {*}[lead_clock_input [dict get $lead_inputs $gate] $sinks $::env(ENGINE_INGRESS_LEAD) [expr {$pass == 1}]]
   }
 }
 set lead_rows {}
 dict for {gate sinks} $capture_groups {
   lappend lead_rows [list [expr {$gate eq "" ? "ungated" : $gate}] [llength $sinks] [dict get $lead_before $gate] \
-    [join [dict get $lead_taps $gate] ", "]]
+    [join [expr {[dict exists $lead_taps $gate] ? [dict get $lead_taps $gate] : ""}] ", "]]
 }
 estimate_parasitics -placement
 
@@ -373,3 +371,4 @@ detailed_placement
 check_placement -verbose
 
 write_def $::env(RESULTS_DIR)/4_cts.def
+

@@ -14,6 +14,7 @@ export ENGINE_SLICE_TREE_BUFFER = BUFx16f_ASAP7_75t_R
 # section 10.7.2), from taps up the tree within reach, with pads of this cell
 export ENGINE_INGRESS_LEAD  = 5
 export ENGINE_LEAD_REACH    = 40
+export ENGINE_LEAD_MEAN_SHIFT = 4
 export ENGINE_LEAD_PAD_CELL = BUFx2_ASAP7_75t_R
 
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock_prepare.tcl

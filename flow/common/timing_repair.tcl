@@ -2,8 +2,8 @@
 # timing_repair.tcl : setup repair, then hold repair
 # ============================================================================
 # Sourced at the clock tree and at global routing of both levels. Setup
-# repair takes on only the endpoints below SETUP_SLACK_MARGIN, and with
-# SETUP_REPAIR_ARGS only the cells of their paths. Hold repair comes after
+# repair takes on only the endpoints below SETUP_SLACK_MARGIN, with the
+# options of SETUP_REPAIR_ARGS. Hold repair comes after
 # it, with the HB delay cells freed for it alone, pads only the endpoints
 # below HOLD_SLACK_MARGIN and takes no endpoint's setup slack below zero.
 # The hold cells are then held, so that no later setup repair sizes them up
