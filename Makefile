@@ -361,6 +361,41 @@ picture-bad: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.def
 	@echo "picture-bad: every bad input failed"
 
 # ----------------------------------------------------------------------------
+# Release 1.1 base, rebuilt from its commit
+# ----------------------------------------------------------------------------
+# Release 1.2's register map patch was made on release 1.1's routed engine,
+# whose nets the check of room for a second change below reads. That engine
+# is rebuilt by the flow of its own commit, from a tree of that commit
+# alone, and its routed DEFs must equal those of run R17 byte for byte.
+BASE_COMMIT     = cb82a4c
+BASE_DIR        = build/base
+BASE_STAMP      = $(BASE_DIR)/built_$(BASE_COMMIT)
+BASE_RESULTS    = $(BASE_DIR)/build/flow_engine/agg_engine/results/asap7/agg_engine/base
+BASE_VIEWS      = $(BASE_DIR)/build/views/agg_slice_routed
+BASE_SLICE_DEF  = $(BASE_DIR)/build/flow/agg_slice/results/asap7/agg_slice/base/6_final.def
+BASE_ENGINE_DEF = $(BASE_RESULTS)/6_final.def
+BASE_SLICE_SHA  = fc32c401af7f1acb55d7fdd91e001fc9d3b4bfaa44918d554d68cd23ce845d34
+BASE_ENGINE_SHA = 3ea71c73aa4035e0744409645c37a535c2478f9c3fbef8410ea69412b98f34c4
+
+$(BASE_STAMP):
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+	$(MAKE) -C $(BASE_DIR) --no-print-directory engine-route > $(BASE_DIR)/base.log 2>&1 \
+	  || { tail -n 20 $(BASE_DIR)/base.log; echo "base: release 1.1 did not build"; exit 1; }
+	echo "$(BASE_SLICE_SHA)  $(BASE_SLICE_DEF)" | sha256sum --check --quiet \
+	  || { echo "base: the slice's routed DEF differs from run R17's"; exit 1; }
+	echo "$(BASE_ENGINE_SHA)  $(BASE_ENGINE_DEF)" | sha256sum --check --quiet \
+	  || { echo "base: the engine's routed DEF differs from run R17's"; exit 1; }
+	@echo "base: release 1.1 rebuilt from $(BASE_COMMIT), routed DEFs equal run R17's"
+	touch $@
+
+$(addprefix $(BASE_RESULTS)/,5_route.odb 5_route.sdc 6_final.v 6_final.def) \
+$(addprefix $(BASE_VIEWS)/agg_slice,.lef .gds _ss.lib _tt.lib _ff.lib): $(BASE_STAMP)
+
+.PHONY: base
+base: $(BASE_STAMP)
+
+# ----------------------------------------------------------------------------
 # Functional patch of the routed engine
 # ----------------------------------------------------------------------------
 # The new RTL's netlist is compared with the routed base by register name.
@@ -444,12 +479,12 @@ eco-assign-bad: $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
 # Room for a second register map change
 # ----------------------------------------------------------------------------
 # Release 1.2's register map patch of 16 gates (run R19) is laid on the
-# placed engine, each of its nets replaced by the net that carries the same
+# routed engine, each of its nets replaced by the net that carries the same
 # function, and assigned to the spares twice: to the free spares, then to
 # those that the first assignment leaves. Both must fit within reach.
 SECOND_DIR      ?= build/eco_second
-SECOND_DEF      ?= $(ENGINE_RESULTS)/3_place.def
-SECOND_NETLIST  ?= $(ENGINE_RESULTS)/3_place.v
+SECOND_DEF      ?= $(ENGINE_RESULTS)/6_final.def
+SECOND_NETLIST  ?= $(ENGINE_RESULTS)/6_final.v
 SECOND_LIBS      = $(addprefix --lib ,$(filter-out %fakeregfile_128x64.lib,$(call flat_libs,SS))) \
                    --block-lib $(BASE_VIEWS)/agg_slice_ss.lib
 
@@ -771,7 +806,7 @@ views-check-bad:
 # at its release bars, under which nothing may stand open, on the slice and
 # on the engine, and the project's own checks. Every step runs, and the
 # target fails if any of them fails.
-SIGNOFF_STEPS = signoff-slice signoff-engine final-checks dft-release flat views-check
+SIGNOFF_STEPS = signoff-slice signoff-engine final-checks eco-second dft-release flat views-check
 
 .PHONY: views signoff $(SIGNOFF_STEPS)
 views: slice-views engine-views

@@ -517,9 +517,12 @@ The findings are listed in the following table.
      - Serious
      - The release record counts the hold cells on the engine's 100 worst
        setup paths at SS from sign-off's parasitics (``make
-       worst-setup-paths``), which fails on any. The sideband capture
-       registers, whose ``in_valid`` hold cells lay on five of those paths
-       in a trial, are led like the gated ones, so that they need none.
+       worst-setup-paths``), which fails on any. In a trial whose setup
+       repair was held to failing paths, five of those paths, at +284 to
+       +289 ps, passed ``in_valid`` hold cells. With the engine's setup
+       repair at its full set of moves the 100 worst paths lie at +211 ps
+       or more and pass none (run R22). A held hold cell is never sized;
+       the check stands for the case where one blocks a path.
      - ``make worst-setup-paths`` on run R23's layout.
    * - R38
      - The plan bounds only the latest register of each gate group. With

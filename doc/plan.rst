@@ -976,20 +976,24 @@ The ``in_data`` capture registers of slice k sit behind the clock gate
 ``u_ingress.g_slice[k].u_gate``, whose cell delay the tree builder makes up
 for only coarsely, so the latest of them arrived up to 10 ps after the mean
 at sign-off and up to 20 ps in some builds of the flow. After the tree is
-built, each of these gates, and a clock buffer of their own for the
-ungated capture registers of the sideband and ``in_valid``, is fed from
-further up its branch, one stage at a time, until the latest register
-behind it is clocked at least 5 ps before the mean at the fast corner. A
-stage above the leaf's own input is taken only where its driver stands
-within 40 um, because a long wire on a net near the root slows much of the
-engine (a trial that took far taps moved the mean by 33 ps). Pads of
-``BUFx2_ASAP7_75t_R`` in front take back what the last stage gave beyond
-the lead, and a second pass takes up what groups that share a tap cost each
-other. The registers must stay within sign-off's window for port registers,
-which for ASAP7 is the larger of 5% of the period and 30 ps, 62.5 ps, at
-every corner. The next stage, the T1 data registers, then needs hold delay
-where the lead exceeds its own slack, which the class table of the release
-record counts.
+built, each of these gates is fed from further up its branch, one stage at
+a time, until the latest register behind it is clocked at least 5 ps before
+the mean at the fast corner. A stage above the leaf's own input is taken
+only where its driver stands within 40 um, and a stage that moves the mean
+of all registers by more than 1 ps is taken back, because the gate's pin
+and wire then load a net that clocks much of the engine (a trial without
+these bounds moved the mean by 33 ps). Pads of ``BUFx2_ASAP7_75t_R`` in
+front take back what the last stage gave beyond the lead, and a second pass
+takes up what gates that share a tap cost each other. The registers must
+stay within sign-off's window for port registers, which for ASAP7 is the
+larger of 5% of the period and 30 ps, 62.5 ps, at every corner. The next
+stage, the T1 data registers, then needs hold delay where the lead exceeds
+its own slack, which the class table of the release record counts.
+
+The ungated capture registers of the sideband and ``in_valid`` stay where
+the tree puts them. They launch the slot state's decision paths, the
+engine's longest, and a clock buffer of their own, fed from further up,
+led them at FF but clocked them later at SS in a trial (run R22).
 
 10.7.3 Repair order
 ~~~~~~~~~~~~~~~~~~~
@@ -997,8 +1001,10 @@ record counts.
 Both levels repair setup and then hold, at the clock tree and again at
 global routing, in that order. Setup repair works only on endpoints below a
 stated margin (120 ps at the engine, 60 ps at the slice, the targets plus
-what the flow's setup lies below sign-off's) and changes only the cells of
-those paths. Hold repair pads only the endpoints below the hold margin. Its
+what the flow's setup lies below sign-off's). At the slice it changes only
+the cells of those paths. At the engine, held so, it left +35.4 ps on the
+longest path, and with its full set of moves +211.1 ps for 0.07% more power
+at TT (run R22), so the engine keeps them. Hold repair pads only the endpoints below the hold margin. Its
 cells are then held, so that no later setup repair sizes a hold cell up
 into a fast buffer, which in release 1.2 called for a second round of hold
 cells on ``in_valid``. Hold repair never takes an endpoint's setup slack
