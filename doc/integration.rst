@@ -162,7 +162,7 @@ run R14.
 Level   Groups  Area         Largest distance from a logic cell
 ======  ======  ===========  ======================================
 Slice   15      17.9 um2     19.2 um, against 25 um planned
-Engine  49      58.6 um2     24.6 um, against 25 um planned
+Engine  49      58.6 um2     23.1 um, against 25 um planned
 ======  ======  ===========  ======================================
 
 The spares are named ``spare_gNN_KIND_I`` with their group number, and the
@@ -173,13 +173,14 @@ spare is on a clock tree or a scan chain, and the views' checks and flat
 timing count the 169 spare flops apart as registers without a clock. The
 Mapocho-AGG Engine Specification, section 7.3, derives the 25 um from an
 ECO wire at 1.25 ns, and section 7.4 gives the scripted metal-only change.
-Release 1.2 uses 16 logic spares of the engine, in groups g07, g35, g36 and
-g39 beside the register map, and leaves every NAND2, NOR2, AOI21 and OAI21
-within 25 um of the register map used (run R19). Its LEF and
-functional SDC are those of release 1.1, byte for byte. The netlist,
-parasitics, Liberty views and the GDS's metal layers differ, and the shift
-SDC names another register near the mean clock arrival as the reference
-of its port delays.
+Release 1.3 is a new layout of both levels, and every spare of it is free.
+Six of the engine's groups stand at the register map, so that a change of
+release 1.2's size (16 gates) fits within reach twice (run R23), and the 16
+bits of the revision register read tie cells of their own, a high and a low
+tie beside the loads of each bit, so that a new value moves loads between
+the two tie nets of a bit and needs no spare (run R21). The ports, pins and
+outlines do not change, and both LEFs equal those of release 1.2. The
+netlists, parasitics, Liberty views, SDCs and GDS differ.
 
 3. Power
 ========
@@ -517,7 +518,7 @@ Address         Register                           Use
 0x00 + g        Mask of group g                    Written before the group's first round
 0x10            Slot clear                         Before a slot changes group
 0x18 to 0x1C    Drop counters                      Read, and cleared by any write
-0x1F            Revision, from release 1.2         0x0102 in a done answer
+0x1F            Revision, from release 1.2         0x0102 in a done answer, from tie cells
 0x20 to 0x24    Drop counters, read-and-clear      Polled, each read returns and clears a count
 0x40 + s        Closed flags of slot s             Read
 0x80 + 64c + s  Bitmap of copy c of slot s         Read

@@ -707,6 +707,13 @@ each pair to the distance and states the value that the ties give.
 The slice stays within one point of 53% with its spares, at 52.6% placed and
 53.6% routed, so its outline is unchanged.
 
+The base of a metal-only change on release 1.3 is this release's routed
+engine. ``make eco-patch`` and ``make eco`` read it from the engine's own
+build (``ECO_BASE_RESULTS``), so a later change first rebuilds release 1.3
+from its commit in a tree of its own, as release 1.2 rebuilt release 1.1
+with ``make base``, and points ``ECO_BASE_RESULTS`` and
+``ECO_BASE_SLICE_VIEWS`` there.
+
 8. Clock structure
 ==================
 
