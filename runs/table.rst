@@ -8,7 +8,9 @@ hold. Area is the cell area that the run reports, macros and slices included.
 Overflow is the global router's, in gcell edges over capacity. Run R05 ran
 on the scripts of commit cf14317 with the first chain order and one M7
 strap, as its record states, and run R21 on release 1.2's flow with the
-revision ties and spare groups of release 1.3 applied.
+revision ties and spare groups of release 1.3 applied. The first R22 row
+ran on release 1.2's netlist. Overflow counts gcell edges over the share of
+tracks that the flow gives global routing, all with free tracks.
 
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
 Run    Commit     Level           Stage                WNS       TNS    Hold     Overflow  DRC    Area um2
@@ -42,4 +44,8 @@ R20    6031e33    ``agg_slice``   release, signed off  +44.9     0      +7.3    
 R20    6031e33    ``agg_engine``  release, signed off  +37.1     0      +8.7     --        0      58,677
 R21    d218061    ``agg_engine``  detailed placement   +139.5    0      +6.7     --        --     58,284
 R21    d218061    ``agg_engine``  GDS, flow report     +25.1     0      -0.6     1         0      58,707
+R22    044d3d0    ``agg_engine``  GDS, hold trial      +143.7    0      +4.7     --        --     --
+R22    66bc172    ``agg_engine``  GDS, hold trial      +218.7    0      +4.4     63        --     58,675
+R23    97388c2    ``agg_slice``   release, signed off  +76.1     0      +7.0     2         0      3,267
+R23    97388c2    ``agg_engine``  release, signed off  +218.7    0      +4.4     63        0      58,675
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
