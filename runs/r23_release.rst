@@ -66,8 +66,17 @@ The worst paths at sign-off read::
     u_slot_state.g_copy[0].g_slot[2].bitmap[8]$_DFFE_PP_/SI
   worst_setup_paths: 100 paths of core_clk from 218.7 to 297.2 ps, 0 through hold cells
 
-against release 1.2's ``in_valid`` to ``u_ingress.flit_rank[3]`` at
-+37.1 ps. The changes by class have these causes:
+against release 1.2's::
+
+  setup/func/SS 0.037149 ns (at least 0), in_valid to u_ingress.flit_rank[3]$_DFFE_PP_/D
+  hold/func/FF 0.008657 ns (at least 0), u_dispatch.g_slice[4].request_data[54]$_DFF_P_/QN to
+    u_dispatch.g_slice[4].decision_data[57]$_DFF_P_/SI
+
+The gating setup checks of ``in_valid`` at the eight ingress clock gates'
+enables have +239.2 to +358.4 ps at SS, and three hold cells have their
+worst path from ``in_valid`` (to ``flit_valid`` and ``flit_head``), against
+eight on ``in_valid`` itself in release 1.2 (review row R36). The changes by
+class have these causes:
 
 - Ingress: the 25 ps margin on the ``in_`` ports is gone, and three of the
   eight ingress clock gates are led (section 3). The other five could not
@@ -106,7 +115,9 @@ T3 data                 -8.5, -1.8, +9.0       -9.2, +1.1, +16.4
 T11 collector           -3.6, +10.0, +19.1     -14.6, -3.1, +7.0
 ======================  =====================  =====================
 
-The flow led the gates of slices 1, 4 and 7 by 4 to 20 ps at FF. The gates
+The egress class has no hold cell at either release, so the collector's
+registers were not moved. The flow led the gates of slices 1, 4 and 7 by 4
+to 20 ps at FF. The gates
 of slices 0 and 2 stay 11 to 12 ps after the mean in the flow's view,
 because every stage up their branch moved the mean by more than 4 ps. The
 port skew of sign-off's clocks check is 19.9 ps at its worst, against
@@ -144,6 +155,9 @@ other tie, release 1.2's patch fits twice within reach of the register map
 (longest new wires 21.5 and 24.3 um), and mutants, coverage, latency and
 throughput are those of the sign-off report (slice 30 of 30 and 16 of 20,
 engine 29 of 30 and 20 of 20, 100% of lines and branches).
+
+The layout pictures in ``doc/images`` are those of this release's slice
+and engine.
 
 5. Failed or unchecked
 ======================
