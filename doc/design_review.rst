@@ -533,8 +533,8 @@ The findings are listed in the following table.
      - The window that sign-off applies is the larger of the two, 5% of the
        period (62.5 ps), which its clocks check reports. The section states
        it, and the clock tree report lists each group's arrival.
-     - Sign-off's clocks check at SS, TT and FF (run R23), and the arrival
-       table of run R22.
+     - Sign-off's clocks check at SS, TT and FF, and the arrival table of
+       run R23.
    * - R39
      - The pads only take lead back. A group clocked 20 ps after the mean,
        with a stage of 15 ps, ends at +5 ps and needs 41 ps of hold delay,
