@@ -52,7 +52,7 @@ Records are in `runs/`, and the runs table gives every run with its commit.
 |---|---|---|---|
 | Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty; setup not below release 1.2's +44.9 ps | setup +76.1 ps, hold +7.0 ps at FF | R23, 97388c2 |
 | Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty; setup at least +120 ps | setup +218.7 ps, hold +4.4 ps at FF, both modes | R23, 97388c2 |
-| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,899 in all (2,332 in release 1.2), 895 at the ingress (**missed**, 1,331 before), 0 on the 100 worst setup paths | R23, 97388c2 |
+| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,899 in all (2,332 in release 1.2), 895 at the ingress (**missed**, 1,331 before; best trial 543 on release 1.2's netlist, run R22), 0 on the 100 worst setup paths | R23, 97388c2 |
 | Slice hold cells | reported | 154 (535 in release 1.2) | R23, 97388c2 |
 | Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +256.0 ps, hold +10.1 ps, 0 untimed registers | R23, 97388c2 |
 | Clock spread between slices | below 15 ps | 2.9 ps at the pins, 3.2 ps between register means (SS) | R23, 97388c2 |
