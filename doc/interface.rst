@@ -54,9 +54,8 @@ Port                Dir  Width  Edge              Clock         Description
 Element i of a slice's 64 bits is bits 16i+15 to 16i of that slice's field,
 so BF16 element j of the flit is ``in_data[16j+15:16j]``, in ``out_data`` the
 same. The sideband (``in_last`` aside) must be constant over a packet, and the
-head's values decide for the packet. ``out_data``, ``out_last`` and the
-``out_`` sideband are defined only while ``out_valid`` is high, and
-``ring_out_data`` only while ``ring_out_valid`` is high.
+head's values decide for the packet. What every output holds in each cycle,
+with ``out_valid`` or ``ring_out_valid`` low as well, is given in section 7.1.
 
 In the RTL the four chains of slice k run in series from ``scan_in[k]`` to
 ``scan_out[k]``, and ``scan_out`` reads 0 because the flops are stitched into
@@ -99,8 +98,8 @@ while ``req_valid`` is low.
 1              1                   1             Accumulate and send the rounded sum
 =============  ==================  ============  ========================================
 
-``rsp_data`` is defined only while ``rsp_valid`` is high. A request without
-``req_emit`` gives no ``rsp_valid``.
+A request without ``req_emit`` gives no ``rsp_valid``, but its sum still
+reaches ``rsp_data`` (section 7.1).
 
 4. Ring frames
 ==============
@@ -253,8 +252,114 @@ other backpressure. A result flit follows its input flit by a fixed 11 cycles,
 so gaps in ``in_valid`` within an emitting packet appear as gaps in
 ``out_valid`` within its result.
 
-7. Reset behaviour
-==================
+7. Outputs and resets
+=====================
+
+7.1 Output values
+-----------------
+
+Every output holds a stated value in every cycle, whether or not its valid is
+high, and an output that is not listed as changing holds its last value. The
+value of each engine output in the cycle after edge u is listed in the
+following table, with t the edge that transfers a flit on ``in_``. The last
+two columns give the value that each reset leaves, from the edge that raises
+``in_ready`` after a core reset and from the second ring edge after
+``ring_rst_n`` rises after a ring reset. The output keeps that value until an
+event of the second column changes it. A reset of one domain leaves the
+outputs of the other as the second column gives them, and with both resets
+each output follows the column of its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 26 22
+
+   * - Port
+     - Between resets
+     - After a core reset
+     - After a ring reset
+   * - ``in_ready``
+     - High, except at the edges of the short-packet hold (section 6)
+     - High from the edge that releases the internal reset, which is the
+       18th core edge after ``core_rst_n`` rises between two edges
+     - As between resets
+   * - ``out_valid``
+     - High after edge t+11 for each flit of an emitting packet with index
+       0 to 7, low after every other edge
+     - Low
+     - As between resets
+   * - ``out_data``
+     - Changes only at an edge that sets ``out_valid``, and then reads the
+       BF16 sums of the result flit
+     - ``in_data`` as sampled at the 11th edge before the edge that raises
+       ``in_ready``, with each NaN element replaced by 0x7FC0
+     - As between resets
+   * - ``out_last``, ``out_slot``, ``out_parity``, ``out_group``
+     - Change only at edge t+11 after each transferred flit, emitting or
+       not, dropped or not, and then read that flit's ``in_slot``,
+       ``in_parity`` and ``in_group``, with ``out_last`` high for a flit
+       with ``in_last`` high or a flit of index 7
+     - 0
+     - As between resets
+   * - ``ring_out_valid``
+     - High after the edge that samples a frame to forward, an access to
+       refuse, or a free slot with an answer pending (section 4)
+     - As between resets
+     - Low
+   * - ``ring_out_data``
+     - Changes only at an edge that sets ``ring_out_valid``, and then reads
+       that frame
+     - As between resets
+     - Left free
+   * - ``scan_out``
+     - Left free while ``scan_en`` is low, and the output of chain k in
+       shift mode
+     - Left free
+     - Left free
+
+During the internal core reset the clock gates of the data registers are
+open, so the data registers from T0 to T11 take their inputs at every edge
+and ``out_data`` follows ``in_data`` eleven edges late, passed through the
+slices' adders with an operand of -0.0. The value after the reset is the last
+value that this pass leaves. ``ring_out_data`` is left free while the ring
+reset holds ``ring_out_valid`` low, up to the second ring edge after the
+release, because its register has no reset and keeps taking the frames that
+arrive. ``scan_out`` reads 0 in the RTL and the last flop of its chain in the
+routed netlist, whose chain order the layout sets.
+
+The value of each slice output in the cycle after edge u is listed in the
+following table, with t the edge that samples a request with ``core_rst_n`` high. The last
+column gives the value that a reset leaves, from the first edge that samples
+``core_rst_n`` high, until an event of the second column changes it. R is the
+result register, whose loads are given in the Mapocho-AGG Engine
+Specification, section 4.4. The pins of the register-file macros are given in
+section 5 of that document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Output
+     - Between resets
+     - After a reset
+   * - ``rsp_valid``
+     - High after edge t+6 for a request with ``req_emit``, unless an edge
+       from t+1 to t+6 samples ``core_rst_n`` low, and low after every other
+       edge
+     - Low
+   * - ``rsp_data``
+     - The BF16 rounding of R as it stood before edge u. It changes only at
+       edge t+6 after each request, with or without ``req_emit``, and reads
+       that request's rounded sum
+     - The BF16 rounding of R as the reset leaves it. After a reset of five
+       edges or more, with ``req_accumulate`` low at the sixth edge before
+       the first edge that samples ``core_rst_n`` high, it is ``req_data``
+       as sampled at that edge, with each NaN element replaced by 0x7FC0
+   * - ``scan_out``
+     - Left free while ``scan_en`` is low, as at the engine
+     - Left free
+
+7.2 During a reset
+------------------
 
 The behaviour of each port in reset is listed in the following table.
 

@@ -349,6 +349,43 @@ At distance 5 the macro reads and writes the same row on one edge, and the
 read data are not used. A write takes no forwarded data, since its operand is
 -0.0.
 
+4.4 Data registers
+------------------
+
+The data registers of both levels are clocked through gates (section 6.4),
+so each takes a new value only at the edges listed in the following table.
+At the other edges it holds. A stage holds a flit or a request from the edge
+that registers it to the next edge, and the control and row registers of the
+slice are not gated.
+
+==========================  ======  ========================================================  ===========================================
+Register                    Level   Takes                                                     At an edge where
+==========================  ======  ========================================================  ===========================================
+T0 data                     Engine  ``in_data`` of the slice's field                          A flit is transferred
+T1 data, T2 data            Engine  The register before it                                    That register holds a flit
+T3 data, ``req_data``       Engine  T2 data                                                   T2 holds a flit that becomes a request
+Collector, ``out_data``     Engine  The slice's ``rsp_data``                                  The slice's ``rsp_valid`` is high
+S0 data and row, controls   Slice   ``req_data``, ``req_row``, ``req_accumulate``, ``req_emit``  Every edge
+S1 input                    Slice   S0 data, widened                                          S0 holds a request
+S2 operand and addend       Slice   Operand as in section 4.3, S1 input as addend             S1 holds a request
+S3, S4                      Slice   The adder stage of the register before it                 That register holds a request
+R                           Slice   S4, normalized and rounded to FP32                        S4 holds a request
+W                           Slice   R                                                         R holds a request
+==========================  ======  ========================================================  ===========================================
+
+Every gated register also takes its input at each edge of a reset (the
+internal core reset in the engine, an edge that samples ``core_rst_n`` low in
+the slice), as if a request were passing, while the valid flags are cleared.
+At such an edge S2 takes -0.0 as its operand where the S1 copy of
+``req_accumulate`` is low. Where it is high the operand is left free, because
+it then comes from the forwarding paths or from read data of a row that no
+request named. S3, S4 and R each stand for an operand and addend pair that S2
+took, and R holds the FP32 sum of its pair. In the engine the T3 copies of
+``req_accumulate`` are low in the internal core reset, so a reset passes
+``in_data`` through the adders with -0.0. The values that the outputs show
+in each cycle follow from these loads, and are listed in the Mapocho-AGG
+Interface Specification, section 7.1.
+
 5. Memories
 ===========
 
@@ -369,6 +406,28 @@ Read enable   Both macros of the addressed bank, for an accumulate only
 Write enable  Both macros of the bank of R's row while R is valid, with the mask all ones
 Clocks        ``rclk`` and ``wclk`` both on ``core_clk``
 ============  ===========================================================================
+
+The pins of the macros at the wrapper hold the values listed in the following
+table in the cycle after edge u, with t the edge at which the slice samples a
+request with ``core_rst_n`` high. The last column gives the value from the
+first edge that samples ``core_rst_n`` high after a reset, until an event of
+the second column changes it.
+
+=================================  =======================================================================  ====================
+Pin group                          Between resets                                                           After a reset
+=================================  =======================================================================  ====================
+Read enable of bank b              High after edge t for an accumulate of a row of bank b                   Low
+Read address                       ``req_row[6:0]`` as sampled at edge u                                    As between resets
+Write enable of bank b             High after edge t+5 for any request of bank b, with no reset in between  Low
+Write address                      ``req_row[6:0]`` as sampled at edge u-5                                  As between resets
+Write data of macros 2b and 2b+1   Lanes 0 and 1, or 2 and 3, of R (section 4.4)                            R as the reset leaves it
+Write mask                         All ones                                                                 All ones
+=================================  =======================================================================  ====================
+
+The read address, write address and write data therefore change while the
+enables are low, and the write data of every bank change at each load of R.
+The macro ignores them then, and they follow the request pipeline so that no
+gate or flop is spent on holding them.
 
 The macro is used through the wrapper ``agg_regfile``. The kit ships no
 simulation model with these pins, so the project keeps its own, with the pins
