@@ -14,6 +14,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The layout flow runs on the place-and-route tool
 export OPENROAD_EXE = $(LAYPNR)
 
+# The flow's databases are read back by the tool that wrote them
+FLOW_DB_READER = $(LAYPNR)
+
 # Options of its own to the repairs of flow/common/timing_repair.tcl. Hold
 # repair pads only the endpoints that miss its margin. The slice's setup
 # repair is held to the cells of failing paths, since its full set of moves
