@@ -632,7 +632,7 @@ $(HOLD_DIR)/%.txt: FORCE
 	  HOLD_SLOW_LIBS="$(if $(filter signoff,$(hold_view)),,$(strip $(call flat_libs,SS) $(call hold_view_lib,$(hold_level),ss)))" \
 	  HOLD_FAST_LIBS="$(strip $(call flat_libs,FF) $(call hold_view_lib,$(hold_level),ff))" \
 	  HOLD_SDC=constraints/$(hold_level)_$(hold_mode).sdc HOLD_PARASITICS=$(call hold_parasitics,$(hold_view)) \
-	  HOLD_OUT=$@.new $(if $(filter signoff,$(hold_view)),$(OPENROAD),$(LAYPNR)) -no_init -no_splash -threads 1 \
+	  HOLD_OUT=$@.new $(if $(filter signoff,$(hold_view)),$(OPENROAD),$(FLOW_DB_READER)) -no_init -no_splash -threads 1 \
 	  -exit scripts/hold_correlation.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 5 $(basename $@).log; echo "hold-correlation: $* did not run"; exit 1; }
 	mv $@.new $@
