@@ -314,6 +314,9 @@ module agg_slice_tb;
   int                  reset_count    = 0;
   int                  known_count    = 0;
   int                  read_count     = 0;
+  int                  data_count     = 0;
+  int                  pin_count      = 0;
+  int                  pass_count     = 0;
   int                  distance_seen [MIN_DISTANCE:MIN_DISTANCE+4];
   logic                in_reset       = 1'b0;
 
@@ -339,6 +342,7 @@ module agg_slice_tb;
     $display("core_clk period %0.3f ns", period_ns);
     $display("requests %0d, responses %0d, table checks %0d, macro reads %0d, resets %0d, cycles %0d",
              request_count, response_count, known_count, read_count, reset_count, edge_count);
+    $display("rsp_data lane checks %0d, macro pin checks %0d, reset passes %0d", data_count, pin_count, pass_count);
     $display("accumulates at distance 4 %0d, 5 %0d, 6 %0d, 7 %0d, 8 or more %0d",
              distance_seen[4], distance_seen[5], distance_seen[6], distance_seen[7], distance_seen[8]);
     $display("lane sums: overflow %0d, subnormal %0d, cancelled %0d, inf - inf %0d, NaN operand %0d, BF16 tie %0d, BF16 overflow %0d",
@@ -434,6 +438,373 @@ module agg_slice_tb;
                            fakeregfile_128x64_reads::addresses, expected, addresses));
     end
     fakeregfile_128x64_reads::clear();
+  endtask
+
+  // ==========================================================================
+  // Data registers and macro pins
+  // ==========================================================================
+  // The slice registers as their loads are specified, after the last edge,
+  // with S0 to S4 and R as stages 0 to 5. Netlist runs start from random
+  // contents, so a flag, row or lane is judged only once a load of known
+  // values has reached it.
+  localparam int STAGES = 6;
+  localparam int RESULT = 5;
+  localparam int MACROS = 8;
+  localparam int PAIRS  = 3;
+
+  logic                stage_valid            [STAGES];
+  logic                stage_valid_known      [STAGES];
+  logic [ROW_BITS-1:0] stage_row              [STAGES];
+  logic                stage_row_known        [STAGES];
+  logic                stage_accumulate       [2];
+  logic                stage_accumulate_known [2];
+  logic [127:0]        stage_operand          [2];
+  logic [63:0]         s0_data;
+  logic                s0_data_known;
+  logic [63:0]         s1_input;
+  logic                s1_input_known;
+
+  // Operand and addend of S2, S3 and S4
+  logic [127:0]        pair_operand       [PAIRS];
+  logic [3:0]          pair_operand_known [PAIRS];
+  logic [63:0]         pair_addend        [PAIRS];
+  logic                pair_addend_known  [PAIRS];
+
+  logic [127:0]        result_sum;
+  logic [3:0]          result_known;
+
+  // Outputs due after the current edge
+  logic [63:0]         rsp_expected;
+  logic [3:0]          rsp_expected_known;
+
+  // Macro pins sampled at the current edge, macro 2b+h for bank b and half h
+  logic                pin_read_enable         [MACROS];
+  logic                pin_read_enable_known   [MACROS];
+  logic [6:0]          pin_read_address;
+  logic                pin_read_address_known;
+  logic                pin_write_enable        [MACROS];
+  logic                pin_write_enable_known  [MACROS];
+  logic [6:0]          pin_write_address;
+  logic                pin_write_address_known;
+  logic [63:0]         pin_write_data          [MACROS];
+  logic [1:0]          pin_write_data_known    [MACROS];
+
+  // Bank and half that each enrolled macro can still be
+  logic [MACROS-1:0]   pin_possible [MACROS];
+
+  // Reset pass into rsp_data
+  logic [63:0]         sampled_data       [HISTORY];
+  logic                sampled_accumulate [HISTORY];
+  int                  reset_edges;
+  logic                pass_due;
+  logic [63:0]         pass_expected;
+
+  function automatic void clear_registers();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      stage_valid_known[stage] = 1'b0;
+      stage_row_known[stage] = 1'b0;
+    end
+    stage_accumulate_known[0] = 1'b0;
+    stage_accumulate_known[1] = 1'b0;
+    s0_data_known = 1'b0;
+    s1_input_known = 1'b0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_operand_known[pair] = 4'd0;
+      pair_addend_known[pair] = 1'b0;
+    end
+    result_known = 4'd0;
+    for (int identity = 0; identity < MACROS; identity++)
+      pin_possible[identity] = '1;
+    for (int index = 0; index < HISTORY; index++)
+      sampled_accumulate[index] = 1'b1;
+    reset_edges = 0;
+    pass_due = 1'b0;
+  endfunction
+
+  function automatic logic [63:0] canonical_input(input logic [63:0] data);
+    logic [63:0] result;
+    for (int lane = 0; lane < 4; lane++)
+      result[16*lane +: 16] = is_nan({data[16*lane +: 16], 16'h0000}) ? BF16_QNAN : data[16*lane +: 16];
+    return result;
+  endfunction
+
+  // Pins from the registers before the edge
+  function automatic void expect_pins();
+    logic known;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      pin_read_enable[macro] = stage_valid[0] && stage_accumulate[0]
+                               && (32'(stage_row[0][BANK_SHIFT +: 2]) == macro / 2);
+      pin_read_enable_known[macro] = stage_valid_known[0]
+                                     && (!stage_valid[0] || (stage_accumulate_known[0] && stage_row_known[0]));
+      pin_write_enable[macro] = stage_valid[RESULT] && (32'(stage_row[RESULT][BANK_SHIFT +: 2]) == macro / 2);
+      pin_write_enable_known[macro] = stage_valid_known[RESULT] && (!stage_valid[RESULT] || stage_row_known[RESULT]);
+      pin_write_data[macro] = result_sum[64*(macro % 2) +: 64];
+      pin_write_data_known[macro] = result_known[2*(macro % 2) +: 2];
+    end
+    pin_read_address = stage_row[0][6:0];
+    pin_read_address_known = stage_row_known[0];
+    pin_write_address = stage_row[RESULT][6:0];
+    pin_write_address_known = stage_row_known[RESULT];
+  endfunction
+
+  // Loads of one edge, from the last stage back
+  task automatic model_registers();
+    logic reset;
+    logic load;
+    logic load_known;
+    int   slot;
+
+    reset = !core_rst_n;
+    slot = edge_count % HISTORY;
+
+    // rsp_data and the macro pins show the registers as they stand before the edge
+    rsp_expected = row_result(result_sum);
+    rsp_expected_known = result_known;
+    expect_pins();
+
+    // Reset pass, from the first edge that samples core_rst_n high
+    pass_due = 1'b0;
+    if (!reset) begin
+      if ((reset_edges >= 5) && (edge_count - 6 >= 1) && !sampled_accumulate[(edge_count - 6) % HISTORY]) begin
+        pass_due = 1'b1;
+        pass_expected = canonical_input(sampled_data[(edge_count - 6) % HISTORY]);
+      end
+      reset_edges = 0;
+    end else begin
+      reset_edges++;
+    end
+    sampled_data[slot] = req_data;
+    sampled_accumulate[slot] = req_accumulate;
+
+    // R
+    load = reset || stage_valid[4];
+    load_known = reset || stage_valid_known[4];
+    if (!load_known) begin
+      result_known = 4'd0;
+    end else if (load) begin
+      for (int lane = 0; lane < 4; lane++)
+        result_sum[32*lane +: 32] = fp32_add(pair_operand[2][32*lane +: 32], {pair_addend[2][16*lane +: 16], 16'h0000});
+      result_known = pair_operand_known[2] & {4{pair_addend_known[2]}};
+    end
+
+    // S4 and S3
+    for (int pair = PAIRS - 1; pair >= 1; pair--) begin
+      load = reset || stage_valid[pair + 1];
+      load_known = reset || stage_valid_known[pair + 1];
+      if (!load_known) begin
+        pair_operand_known[pair] = 4'd0;
+        pair_addend_known[pair] = 1'b0;
+      end else if (load) begin
+        pair_operand[pair] = pair_operand[pair - 1];
+        pair_operand_known[pair] = pair_operand_known[pair - 1];
+        pair_addend[pair] = pair_addend[pair - 1];
+        pair_addend_known[pair] = pair_addend_known[pair - 1];
+      end
+    end
+
+    // S2
+    load = reset || stage_valid[1];
+    load_known = reset || stage_valid_known[1];
+    if (!load_known) begin
+      pair_operand_known[0] = 4'd0;
+      pair_addend_known[0] = 1'b0;
+    end else if (load) begin
+      pair_addend[0] = s1_input;
+      pair_addend_known[0] = s1_input_known;
+      if (!reset) begin
+        pair_operand[0] = stage_operand[1];
+        pair_operand_known[0] = 4'hF;
+      end else if (stage_accumulate_known[1] && !stage_accumulate[1]) begin
+        pair_operand[0] = {4{FP32_NEG_ZERO}};
+        pair_operand_known[0] = 4'hF;
+      end else begin
+        // A reset edge with the S1 copy of req_accumulate high leaves the operand free, so it is not judged
+        pair_operand_known[0] = 4'd0;
+      end
+    end
+
+    // S1 input
+    load = reset || stage_valid[0];
+    load_known = reset || stage_valid_known[0];
+    if (!load_known) begin
+      s1_input_known = 1'b0;
+    end else if (load) begin
+      s1_input = s0_data;
+      s1_input_known = s0_data_known;
+    end
+
+    // Ungated registers
+    stage_operand[1] = stage_operand[0];
+    stage_accumulate[1] = stage_accumulate[0];
+    stage_accumulate_known[1] = stage_accumulate_known[0];
+    for (int stage = STAGES - 1; stage >= 1; stage--) begin
+      stage_row[stage] = stage_row[stage - 1];
+      stage_row_known[stage] = stage_row_known[stage - 1];
+      stage_valid[stage] = !reset && stage_valid[stage - 1];
+      stage_valid_known[stage] = reset || stage_valid_known[stage - 1];
+    end
+    stage_valid[0] = !reset && req_valid;
+    stage_valid_known[0] = 1'b1;
+    stage_row[0] = req_row;
+    stage_row_known[0] = !$isunknown(req_row);
+    stage_accumulate[0] = req_accumulate;
+    stage_accumulate_known[0] = !$isunknown(req_accumulate);
+    s0_data = req_data;
+    s0_data_known = !$isunknown(req_data);
+
+    // The earlier sum, read before this edge's request updates the row
+    stage_operand[0] = {4{FP32_NEG_ZERO}};
+    if (req_valid && req_accumulate && !reset)
+      stage_operand[0] = model_value[req_row];
+  endtask
+
+  // rsp_data in every cycle, and the pass of a reset of five edges or more
+  task automatic check_result_data();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rsp_expected_known[lane]) begin
+        data_count++;
+        if (rsp_data[16*lane +: 16] !== rsp_expected[16*lane +: 16])
+          mismatch($sformatf("rsp_data lane %0d is %h, R gives %h (rsp_valid %b, core_rst_n %b)", lane,
+                             rsp_data[16*lane +: 16], rsp_expected[16*lane +: 16], rsp_valid, core_rst_n));
+      end
+    end
+    if (pass_due) begin
+      pass_count++;
+      if (rsp_data !== pass_expected)
+        mismatch($sformatf("rsp_data %h after the reset, req_data of the sixth edge before gives %h", rsp_data,
+                           pass_expected));
+    end
+    // scan_out is left free while scan_en is low, so it is not judged
+  endtask
+
+  function automatic logic pins_agree(input int identity, input int macro);
+    logic agree;
+    agree = 1'b1;
+    if (pin_read_enable_known[macro] && (fakeregfile_128x64_reads::read_enable[identity] !== pin_read_enable[macro]))
+      agree = 1'b0;
+    if (pin_read_address_known && (fakeregfile_128x64_reads::read_address[identity] !== pin_read_address))
+      agree = 1'b0;
+    if (pin_write_enable_known[macro]
+        && (fakeregfile_128x64_reads::write_enable[identity] !== pin_write_enable[macro]))
+      agree = 1'b0;
+    if (pin_write_address_known && (fakeregfile_128x64_reads::write_address[identity] !== pin_write_address))
+      agree = 1'b0;
+    for (int half = 0; half < 2; half++)
+      if (pin_write_data_known[macro][half]
+          && (fakeregfile_128x64_reads::write_data[identity][32*half +: 32] !== pin_write_data[macro][32*half +: 32]))
+        agree = 1'b0;
+    if (fakeregfile_128x64_reads::write_mask[identity] !== '1)
+      agree = 1'b0;
+    return agree;
+  endfunction
+
+  // Whether every macro can be given its own bank and half, by augmenting paths
+  function automatic logic pins_matched();
+    int   owner [MACROS];
+    int   assigned [MACROS];
+    int   parent [MACROS];
+    logic reached [MACROS];
+    int   queue [MACROS + 1];
+    int   head;
+    int   tail;
+    int   identity;
+    int   found;
+    int   macro;
+    int   previous;
+
+    for (int index = 0; index < MACROS; index++) begin
+      owner[index] = -1;
+      assigned[index] = -1;
+    end
+    for (int start = 0; start < MACROS; start++) begin
+      for (int index = 0; index < MACROS; index++)
+        reached[index] = 1'b0;
+      head = 0;
+      tail = 1;
+      queue[0] = start;
+      found = -1;
+      while ((head < tail) && (found < 0)) begin
+        identity = queue[head];
+        head++;
+        for (int candidate = 0; (candidate < MACROS) && (found < 0); candidate++) begin
+          if (pin_possible[identity][candidate] && !reached[candidate]) begin
+            reached[candidate] = 1'b1;
+            parent[candidate] = identity;
+            if (owner[candidate] < 0) begin
+              found = candidate;
+            end else begin
+              queue[tail] = owner[candidate];
+              tail++;
+            end
+          end
+        end
+      end
+      if (found < 0)
+        return 1'b0;
+
+      // Flip the path
+      macro = found;
+      while (macro >= 0) begin
+        identity = parent[macro];
+        previous = assigned[identity];
+        owner[macro] = identity;
+        assigned[identity] = macro;
+        macro = previous;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string describe_pins();
+    string text;
+    text = $sformatf("expected read address %h (known %b), write address %h (known %b), R %h (lanes known %b);",
+                     pin_read_address, pin_read_address_known, pin_write_address, pin_write_address_known,
+                     result_sum, result_known);
+    for (int macro = 0; macro < MACROS; macro++)
+      text = {text, $sformatf(" bank %0d half %0d ren %b%s wen %b%s", macro / 2, macro % 2, pin_read_enable[macro],
+                              pin_read_enable_known[macro] ? "" : "?", pin_write_enable[macro],
+                              pin_write_enable_known[macro] ? "" : "?")};
+    text = {text, "; recorded"};
+    for (int identity = 0; identity < MACROS; identity++)
+      text = {text, $sformatf(" [ren %b raddr %h wen %b waddr %h wdata %h wmask %h]",
+                              fakeregfile_128x64_reads::read_enable[identity],
+                              fakeregfile_128x64_reads::read_address[identity],
+                              fakeregfile_128x64_reads::write_enable[identity],
+                              fakeregfile_128x64_reads::write_address[identity],
+                              fakeregfile_128x64_reads::write_data[identity],
+                              fakeregfile_128x64_reads::write_mask[identity])};
+    return text;
+  endfunction
+
+  // Macro pins in every cycle
+  // Instance names differ between RTL and netlists, so the eight recorded
+  // pin sets are matched as a set against the expected ones. Each macro
+  // keeps the banks and halves that it has matched so far, so an enable that
+  // moves to another bank fails even when the set alone would still agree.
+  task automatic check_pins();
+    logic [MACROS-1:0] agree [MACROS];
+
+    if ((fakeregfile_128x64_reads::instances != MACROS) || (fakeregfile_128x64_reads::read_records != MACROS)
+        || (fakeregfile_128x64_reads::write_records != MACROS)) begin
+      mismatch($sformatf("%0d macros recorded %0d read and %0d write pin sets, expected %0d each",
+                         fakeregfile_128x64_reads::instances, fakeregfile_128x64_reads::read_records,
+                         fakeregfile_128x64_reads::write_records, MACROS));
+    end else begin
+      for (int identity = 0; identity < MACROS; identity++) begin
+        if (!fakeregfile_128x64_reads::read_recorded[identity] || !fakeregfile_128x64_reads::write_recorded[identity])
+          mismatch($sformatf("macro %0d recorded no pins at this edge", identity));
+        for (int macro = 0; macro < MACROS; macro++)
+          agree[identity][macro] = pins_agree(identity, macro);
+        pin_possible[identity] = pin_possible[identity] & agree[identity];
+      end
+      pin_count++;
+      if (!pins_matched()) begin
+        mismatch($sformatf("macro pins match no bank and half: %s", describe_pins()));
+        for (int identity = 0; identity < MACROS; identity++)
+          pin_possible[identity] = agree[identity];
+      end
+    end
+    fakeregfile_128x64_reads::clear_pins();
   endtask
 
   // ==========================================================================
@@ -572,14 +943,18 @@ module agg_slice_tb;
       expect_valid[index] = 1'b0;
       expect_known_mask[index] = 4'd0;
     end
+    clear_registers();
 
     forever begin
       @(posedge core_clk);
       edge_count++;
+      model_registers();
       observe_inputs();
       @(negedge core_clk);
       check_outputs();
       check_reads();
+      check_result_data();
+      check_pins();
     end
   end
 
