@@ -26,6 +26,7 @@
       "+test=forwarding",
       "+test=corners",
       "+test=reset",
+      "+test=reset_lengths",
       "+test=vectors"
     ]
   },

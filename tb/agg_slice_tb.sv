@@ -1513,6 +1513,7 @@ module agg_slice_tb;
   // Each run starts in reset
   function automatic void build_program(input string test);
     int reset_lengths [8] = '{1, 1, 2, 3, 5, 8, 16, 20};
+    int round;
 
     phase_total = 0;
     add_phase(PHASE_RESET, 4);
@@ -1544,6 +1545,22 @@ module agg_slice_tb;
         add_phase(PHASE_FIRST, 1);
         add_stream(PHASE_STREAM, (random_below(6) == 0) ? random_below(4) : 8 + random_below(150),
                    MIX_WORKLOAD, 10, 60, 0, 1);
+      end
+    end else if (test == "reset_lengths") begin
+      // Every length from 1 to 8 edges in turn, and longer ones, at rest,
+      // in traffic and right behind the previous reset
+      add_phase(PHASE_POOL, 10);
+      add_stream(PHASE_STREAM, 100, MIX_WORKLOAD, 10, 60, 0, 1);
+      round = 0;
+      while (phase_total < RESET_PHASES) begin
+        add_phase(PHASE_RESET, (round % 9 < 8) ? 1 + round % 9 : 9 + random_below(16));
+        add_phase(PHASE_FIRST, 1);
+        case (random_below(3))
+          0: add_phase(PHASE_IDLE, LATENCY + 1 + random_below(12));
+          1: add_stream(PHASE_STREAM, 8 + random_below(60), MIX_WORKLOAD, 10, 60, 20, 1);
+          default: add_stream(PHASE_STREAM, random_below(4), MIX_WORKLOAD, 10, 60, 50, 1);
+        endcase
+        round++;
       end
     end else if (test == "vectors") begin
       load_vectors();
@@ -1675,6 +1692,13 @@ module agg_slice_tb;
       default: begin
       end
     endcase
+
+    // A cycle without a request still carries random fields, which must be ignored
+    if (!valid) begin
+      accumulate = control[0];
+      emit = control[1];
+      row = control[31 -: ROW_BITS];
+    end
   endfunction
 
   function automatic void end_cycle(input int phase, input int cycle, input int cycles);
