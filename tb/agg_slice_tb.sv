@@ -1456,6 +1456,49 @@ module agg_slice_tb;
     end
   endfunction
 
+  // Cancellation down to a subnormal sum for every exponent of the larger
+  // operand from 1 to 23, in every lane. V is written, 2^-127 is added
+  // exactly, and -V leaves 2^-127 alone, so the normalize shift must stop
+  // at the exponent of 1 from each starting exponent. From exponent 24 the
+  // FP32 step of V exceeds 2^-127 and the addition is no longer exact.
+  localparam int SUBNORMAL_CASES = 23;
+
+  function automatic void plan_subnormal();
+    int          offsets [16];
+    int          gaps [4] = '{4, 5, 6, 7};
+    logic [63:0] operand [3];
+    logic [63:0] known;
+    logic [15:0] value;
+    logic [15:0] tiny;
+    int          exponent;
+    int          first;
+
+    for (int index = 0; index < 16; index++)
+      offsets[index] = 0;
+    for (int chain = 0; chain < SUBNORMAL_CASES; chain++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        exponent = 1 + (chain + 6 * lane) % SUBNORMAL_CASES;
+        value = {1'((chain + lane) % 2), 8'(exponent), 7'(37 * chain + 11 * lane)};
+        tiny = {1'((chain / 2 + lane) % 2), 15'h0040};
+        operand[0][16*lane +: 16] = value;
+        operand[1][16*lane +: 16] = tiny;
+        operand[2][16*lane +: 16] = value ^ 16'h8000;
+        known[16*lane +: 16] = tiny;
+      end
+      offsets[1] = gaps[chain % 4];
+      offsets[2] = offsets[1] + gaps[(chain + 1) % 4];
+      first = place_chain(ROW_BITS'(318 + 3 * chain), offsets, 3);
+      if (first < 0)
+        bench_fault("subnormal cases do not fit the plan");
+      for (int step = 0; step < 3; step++) begin
+        plan_data[first + offsets[step]] = operand[step];
+        plan_fixed[first + offsets[step]] = 1'b1;
+      end
+      plan_known_mask[first + offsets[2]] = 4'hF;
+      plan_known[first + offsets[2]] = known;
+    end
+  endfunction
+
   // ==========================================================================
   // Reference model vectors
   // ==========================================================================
@@ -1532,6 +1575,7 @@ module agg_slice_tb;
     end else if (test == "corners") begin
       plan_table();
       plan_sticky();
+      plan_subnormal();
       add_phase(PHASE_POOL, 8);
       add_stream(PHASE_PLAN, 0, MIX_CORNER, 20, 100, 0, 5);
       add_phase(PHASE_POOL, 6);
