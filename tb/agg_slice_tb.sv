@@ -674,7 +674,7 @@ module agg_slice_tb;
         mismatch($sformatf("rsp_data %h after the reset, req_data of the sixth edge before gives %h", rsp_data,
                            pass_expected));
     end
-    // scan_out is left free while scan_en is low, so it is not judged
+    // scan_out is not judged, because it is left free while scan_en is low
   endtask
 
   function automatic logic pins_agree(input int identity, input int macro);
