@@ -16,7 +16,7 @@ KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_R
 SIM_ADDED_RTL = rtl/agg_revision.sv
 
 SIM_DIR        ?= build/sim
-SLICE_TESTS    ?= workload forwarding corners reset vectors
+SLICE_TESTS    ?= workload forwarding corners reset reset_lengths vectors
 ENGINE_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(p.split("=",1)[1].split()[0] for p in json.load(open("designs/agg_engine.json"))["bench"]["plusargs"]))')
 
 # $(call sim_runs,FILELIST,TOP,TESTS,FOLDER[,PLUSARGS])
