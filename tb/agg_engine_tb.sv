@@ -82,14 +82,16 @@ module agg_engine_tb;
   // Bench parts
   // ==========================================================================
   agg_engine_tb_driver driver (
-    .core_clk  (core_clk),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
-    .in_last   (in_last),
-    .in_slot   (in_slot),
-    .in_parity (in_parity),
-    .in_rank   (in_rank),
-    .in_group  (in_group)
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .in_ready   (in_ready),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_last    (in_last),
+    .in_slot    (in_slot),
+    .in_parity  (in_parity),
+    .in_rank    (in_rank),
+    .in_group   (in_group)
   );
 
   agg_engine_tb_monitor monitor (

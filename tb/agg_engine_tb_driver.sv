@@ -9,6 +9,8 @@ module agg_engine_tb_driver
   import agg_engine_tb_traffic::*;
 (
   input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 in_ready,
   output logic                 in_valid,
   output logic [FLIT_BITS-1:0] in_data,
   output logic                 in_last,
@@ -20,6 +22,9 @@ module agg_engine_tb_driver
 
   // Inputs change this long after an edge, never on it
   localparam real DRIVE_DELAY_NS = 0.2;
+
+  // Noise follows the drive point, so that it sees the flit driven there
+  localparam real NOISE_DELAY_NS = 0.25;
 
   // Set by the bench to give up the packet in progress, and to stop a plan
   logic    abort;
@@ -56,6 +61,7 @@ module agg_engine_tb_driver
   endfunction
 
   task automatic drive_flit(input logic [FLIT_BITS-1:0] data, input logic last);
+    flit_data = data;
     in_valid  = 1'b1;
     in_data   = data;
     in_last   = last;
@@ -64,6 +70,64 @@ module agg_engine_tb_driver
     in_rank   = packet_rank;
     in_group  = packet_group;
   endtask
+
+  // ==========================================================================
+  // Noise
+  // ==========================================================================
+  // The inputs change in every cycle while in_valid is low, and in_data also
+  // while a core reset holds in_ready low, so that the value that the reset
+  // passes to out_data differs from every flit before it. A flit that waits
+  // through the reset gets its data back once in_ready rises. The noise has
+  // a generator of its own, which leaves the traffic of each run as it was.
+  logic [FLIT_BITS-1:0] flit_data;
+  logic [63:0]          noise_state;
+  logic                 resetting;
+
+  function automatic logic [31:0] next_noise();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state[47:16];
+  endfunction
+
+  function automatic logic [FLIT_BITS-1:0] noise_flit();
+    logic [FLIT_BITS-1:0] flit;
+
+    for (int word = 0; word < FLIT_BITS / 32; word++) begin
+      flit[32*word +: 32] = next_noise();
+    end
+    return flit;
+  endfunction
+
+  initial begin
+    flit_data   = '0;
+    noise_state = 64'h6A09_E667_F3BC_C908;
+    resetting   = 1'b1;
+  end
+
+  always @(negedge core_rst_n) begin
+    resetting = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    #(NOISE_DELAY_NS);
+    if (resetting && (core_rst_n === 1'b1) && (in_ready === 1'b1)) begin
+      resetting = 1'b0;
+      if (in_valid === 1'b1) begin
+        in_data = flit_data;
+      end
+    end
+    if (resetting || (in_valid !== 1'b1)) begin
+      in_data = noise_flit();
+    end
+    if (in_valid !== 1'b1) begin
+      in_last   = next_noise() % 2 == 0;
+      in_slot   = SLOT_BITS'(next_noise());
+      in_parity = next_noise() % 2 == 0;
+      in_rank   = 4'(next_noise());
+      in_group  = 4'(next_noise());
+    end
+  end
 
   // ==========================================================================
   // Server
