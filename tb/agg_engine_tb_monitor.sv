@@ -34,6 +34,14 @@ module agg_engine_tb_monitor
 
   localparam int CHECK_START = 3;
 
+  // A release this close to a core edge may be seen at either side of it
+  localparam real EDGE_MARGIN_NS = 0.05;
+
+  // The reset passes in_data to out_data from the second edge after the pin
+  // falls, which reaches out_data eleven edges later
+  localparam int PASS_START = 2 + LATENCY;
+  localparam int HISTORY    = 16;
+
   // ==========================================================================
   // Reset tracking
   // ==========================================================================
@@ -44,6 +52,10 @@ module agg_engine_tb_monitor
   longint ready_rise_edge;
   longint first_transfer_edge;
   int     result_length;
+  longint fall_edge;
+  logic   release_between;
+  real    edge_time;
+  real    edge_spacing;
 
   initial begin
     in_reset            = 1'b1;
@@ -53,11 +65,17 @@ module agg_engine_tb_monitor
     ready_rise_edge     = 0;
     first_transfer_edge = 0;
     result_length       = 0;
+    fall_edge           = 1;
+    release_between     = 1'b0;
+    edge_time           = 0.0;
+    edge_spacing        = 0.0;
   end
 
   // in_ready must fall with the pin, before any edge
   always @(negedge core_rst_n) begin
     core_reset_asserted(core_cycle);
+    drop_lost_sideband(core_cycle);
+    fall_edge     = (core_cycle < 1) ? 1 : core_cycle;
     in_reset      = 1'b1;
     released      = 1'b0;
     hold_until    = 0;
@@ -73,6 +91,10 @@ module agg_engine_tb_monitor
   always @(posedge core_rst_n) begin
     released     = 1'b1;
     release_edge = core_cycle;
+
+    // Release clear of both neighbouring edges
+    release_between = ($realtime - edge_time >= EDGE_MARGIN_NS) &&
+                      (edge_time + edge_spacing - $realtime >= EDGE_MARGIN_NS);
   end
 
   // ==========================================================================
@@ -90,12 +112,18 @@ module agg_engine_tb_monitor
           report_miss($sformatf("in_ready rose %0d edges after the release, expected %0d to %0d",
                                 registered - release_edge, RISE_MIN, RISE_MAX));
         end
+        if (released && release_between && (registered != release_edge + RISE_MIN)) begin
+          report_miss($sformatf("in_ready rose %0d edges after a release between edges, expected %0d",
+                                registered - release_edge, RISE_MIN));
+        end
         in_reset        = 1'b0;
         ready_rise_edge = registered;
       end else if (in_ready !== 1'b0) begin
         report_miss("in_ready unknown in reset");
       end else if (released && (registered == release_edge + RISE_MAX + 1)) begin
         report_miss("in_ready did not rise after the core reset");
+      end else if (released && release_between && (registered == release_edge + RISE_MIN)) begin
+        report_miss($sformatf("in_ready still low %0d edges after a release between edges", RISE_MIN));
       end
     end else if (in_ready !== (edge_number > hold_until)) begin
       report_miss($sformatf("in_ready is %b, expected %b", in_ready, edge_number > hold_until));
@@ -109,6 +137,7 @@ module agg_engine_tb_monitor
       first_transfer_edge = edge_number;
     end
     index = flit_index;
+    expect_sideband(edge_number, index);
     take_flit(edge_number, in_data, in_last, in_slot, in_parity, in_rank, in_group);
     if (in_last && (index < HEAD_GAP - 1)) begin
       hold_until = edge_number + longint'(HEAD_GAP - 1 - index);
@@ -175,12 +204,146 @@ module agg_engine_tb_monitor
     end
   endfunction
 
+
+  // ==========================================================================
+  // Output values in every cycle
+  // ==========================================================================
+  // out_data and the result sideband hold between the edges that change
+  // them. From the edge that raises in_ready after a core reset, out_data
+  // shows in_data of eleven edges before, and the sideband reads 0.
+  typedef struct {
+    longint               due;
+    logic                 last;
+    logic [SLOT_BITS-1:0] slot;
+    logic                 parity;
+    logic [3:0]           group;
+  } sideband_t;
+
+  logic [FLIT_BITS-1:0] in_history [HISTORY];
+  sideband_t            sideband_due [$];
+  logic [FLIT_BITS-1:0] held_data;
+  sideband_t            held_sideband;
+
+  initial begin
+    held_data     = '0;
+    held_sideband = '{due: 0, last: 1'b0, slot: '0, parity: 1'b0, group: '0};
+  end
+
+  function automatic void expect_sideband(input longint edge_number, input int index);
+    sideband_t entry;
+
+    entry.due    = edge_number + LATENCY;
+    entry.last   = in_last || (index == MAX_FLITS - 1);
+    entry.slot   = in_slot;
+    entry.parity = in_parity;
+    entry.group  = in_group;
+    sideband_due.push_back(entry);
+  endfunction
+
+  // Flits whose edge t+11 falls in the reset are lost
+  function automatic void drop_lost_sideband(input longint edge_number);
+    while ((sideband_due.size() > 0) && (sideband_due[sideband_due.size() - 1].due > edge_number)) begin
+      void'(sideband_due.pop_back());
+    end
+  endfunction
+
+  // The write of a reset adds -0.0, which keeps every value but a NaN
+  function automatic logic [FLIT_BITS-1:0] reset_pass(input logic [FLIT_BITS-1:0] data);
+    logic [FLIT_BITS-1:0] passed;
+    logic [15:0]          element;
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      element = data[16*lane +: 16];
+      passed[16*lane +: 16] = ((element[14:7] == 8'hFF) && (element[6:0] != '0)) ? 16'h7FC0 : element;
+    end
+    return passed;
+  endfunction
+
+  function automatic void compare_data(input string when, input logic [FLIT_BITS-1:0] expected);
+    if (out_data !== expected) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (out_data[16*lane +: 16] !== expected[16*lane +: 16]) begin
+          report_miss($sformatf("out_data %s: lane %0d is %h, expected %h", when, lane, out_data[16*lane +: 16],
+                                expected[16*lane +: 16]));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void compare_sideband(input string when, input sideband_t expected);
+    if ((out_last !== expected.last) || (out_slot !== expected.slot) || (out_parity !== expected.parity) ||
+        (out_group !== expected.group)) begin
+      report_miss($sformatf("sideband %s: last %b slot %0d parity %b group %0d, expected %b %0d %b %0d", when,
+                            out_last, out_slot, out_parity, out_group, expected.last, expected.slot,
+                            expected.parity, expected.group));
+    end
+  endfunction
+
+  function automatic void take_outputs();
+    held_data            = out_data;
+    held_sideband.last   = out_last;
+    held_sideband.slot   = out_slot;
+    held_sideband.parity = out_parity;
+    held_sideband.group  = out_group;
+  endfunction
+
+  // Called before check_ready, so that in_reset still tells the edges of the
+  // internal reset from the edge that releases it
+  function automatic void check_outputs(input longint edge_number);
+    longint    registered;
+    sideband_t expected;
+    sideband_t zero;
+
+    registered = edge_number - 1;
+    zero       = '{due: registered, last: 1'b0, slot: '0, parity: 1'b0, group: '0};
+
+    // Edge that raises in_ready
+    if (in_reset && (in_ready === 1'b1)) begin
+      compare_data("after the core reset", reset_pass(in_history[(registered - LATENCY) % HISTORY]));
+      compare_sideband("after the core reset", zero);
+      take_outputs();
+      return;
+    end
+
+    // Internal reset. The sideband is not specified in it, nor is out_data
+    // before the pass of the reset reaches it, because the stages still hold
+    // flits from before the reset whose operand is then left free.
+    if (in_reset && (registered > fall_edge)) begin
+      if (registered >= fall_edge + PASS_START) begin
+        compare_data("in the core reset", reset_pass(in_history[(registered - LATENCY) % HISTORY]));
+      end
+      take_outputs();
+      return;
+    end
+
+    // Between resets
+    if ((sideband_due.size() > 0) && (sideband_due[0].due < registered)) begin
+      report_miss($sformatf("bench error: sideband due at edge %0d not checked", sideband_due[0].due));
+      void'(sideband_due.pop_front());
+    end
+    if ((sideband_due.size() > 0) && (sideband_due[0].due == registered)) begin
+      expected = sideband_due.pop_front();
+      compare_sideband($sformatf("at edge t+%0d", LATENCY), expected);
+    end else begin
+      compare_sideband("held", held_sideband);
+    end
+    if (out_valid !== 1'b1) begin
+      compare_data("held", held_data);
+    end
+    take_outputs();
+  endfunction
+
   // ==========================================================================
   // Every edge
   // ==========================================================================
   always @(posedge core_clk) begin
     core_cycle++;
+    edge_spacing = $realtime - edge_time;
+    edge_time    = $realtime;
+    in_history[core_cycle % HISTORY] = in_data;
     if (core_cycle >= CHECK_START) begin
+      check_outputs(core_cycle);
       check_ready(core_cycle);
       check_results(core_cycle);
       if (in_valid === 1'b1 && in_ready === 1'b1) begin
