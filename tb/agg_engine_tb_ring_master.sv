@@ -64,6 +64,8 @@ module agg_engine_tb_ring_master
   int reset_answers;
 
   logic [31:0] noise;
+  logic [31:0] idle_noise;
+  logic [31:0] held_out_data;
 
   event    frame_sampled;
   realtime sampled_time;
@@ -90,6 +92,8 @@ module agg_engine_tb_ring_master
       far_frame[engine] = '0;
     end
     noise         = 32'h2545_F491;
+    idle_noise    = 32'hB5C0_FBCF;
+    held_out_data = '0;
     ring_in_valid = 1'b0;
     ring_in_data  = '0;
   end
@@ -232,6 +236,16 @@ module agg_engine_tb_ring_master
       end
     end
 
+    // ring_out_data holds while ring_out_valid is low. The ring reset leaves
+    // it free up to the second edge after the release, because its register
+    // has no reset and keeps taking the frames that arrive.
+    if ((ring_edge >= CHECK_START) && !previous_effective && (ring_out_valid === 1'b0) &&
+        (ring_out_data !== held_out_data)) begin
+      report_miss($sformatf("ring_out_data changed from %h to %h with ring_out_valid low", held_out_data,
+                            ring_out_data));
+    end
+    held_out_data = ring_out_data;
+
     // Far engines and master, reset with the ring
     if (effective) begin
       for (int engine = 1; engine < ENGINES; engine++) begin
@@ -273,6 +287,17 @@ module agg_engine_tb_ring_master
     ring_in_data  = {RING_OP_WRITE, 4'd0, noise[25:0]};
     -> frame_sampled;
   endtask
+
+  // Idle data change in every cycle, with a generator of their own so that
+  // the frames of each run stay as they were
+  always @(negedge ring_clk) begin
+    if (ring_in_valid !== 1'b1) begin
+      idle_noise   = idle_noise ^ (idle_noise << 13);
+      idle_noise   = idle_noise ^ (idle_noise >> 17);
+      idle_noise   = idle_noise ^ (idle_noise << 5);
+      ring_in_data = idle_noise;
+    end
+  end
 
   task automatic wait_allowed();
     while ((ring_rst_n !== 1'b1) || (edges_since_release < RELEASE_WAIT)) begin
