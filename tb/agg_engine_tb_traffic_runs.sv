@@ -364,6 +364,51 @@ module agg_engine_tb_traffic_runs;
   // ==========================================================================
   localparam int SATURATED_DROPS = 400;
 
+  // Both clocks repeat their phase every five ring edges (20 ns)
+  localparam int PHASE_RING_EDGES = 5;
+  localparam int APPLY_PHASE      = 0;
+
+  // The next access is sampled at a ring edge of the given phase
+  task automatic wait_ring_phase(input int phase);
+    do begin
+      @(negedge agg_engine_tb.ring_clk);
+    end while ((agg_engine_tb.ring.ring_edge + 1) % PHASE_RING_EDGES != phase);
+  endtask
+
+  task automatic expect_ring_phase(input int phase);
+    if (agg_engine_tb.ring.ring_edge % PHASE_RING_EDGES != phase) begin
+      report_miss($sformatf("bench error: access sampled at ring edge %0d, out of phase %0d",
+                            agg_engine_tb.ring.ring_edge, phase));
+    end
+  endtask
+
+  // Without heads nearby, the core applies an access a fixed number of core
+  // edges after the ring edge that samples it, for a given phase of the two
+  // clocks. A plain read of the length counter in mid-packet, with a length
+  // drop at every edge, shows that number: it returns the count of the
+  // flits taken up to the edge offset after the sampling edge.
+  task automatic apply_offset(input int phase, output longint offset);
+    logic [15:0] value;
+    longint      count;
+    int          busy;
+
+    busy = agg_engine_tb.ring.busy_answers;
+    wait_ring_phase(phase);
+    fork
+      agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), value);
+      begin
+        @(agg_engine_tb.ring.frame_sampled);
+        expect_ring_phase(phase);
+        count = longint'(drop_counter[COUNTER_LENGTH]);
+      end
+    join
+    offset = longint'(value) - count;
+    $display("length: a read sampled at ring phase %0d counts the flits up to %0d core edges later", phase, offset);
+    if ((agg_engine_tb.ring.busy_answers != busy) || (offset < -LATENCY) || (offset > 4 * LATENCY)) begin
+      report_miss($sformatf("bench error: no offset from a read of the length counter in mid-packet (%0d)", offset));
+    end
+  endtask
+
   task automatic run_length();
     int          results;
     logic [15:0] value;
@@ -371,6 +416,8 @@ module agg_engine_tb_traffic_runs;
     longint      start;
     longint      sent;
     longint      answered;
+    longint      offset;
+    longint      exact;
 
     group_of(5, 16'h0008);
     group_of(6, 16'h0003);
@@ -423,13 +470,19 @@ module agg_engine_tb_traffic_runs;
     fork
       agg_engine_tb.driver.send_long_packet(MAX_FLITS + 65535 + SATURATED_DROPS, 11, 1'b0, 9, 6);
       begin
+        while (drops_sent[COUNTER_LENGTH] < start + SATURATED_DROPS / 4) begin
+          @(negedge agg_engine_tb.core_clk);
+        end
+        apply_offset(APPLY_PHASE, offset);
         while (drops_sent[COUNTER_LENGTH] < start + 65535 + SATURATED_DROPS / 4) begin
           @(negedge agg_engine_tb.core_clk);
         end
+        wait_ring_phase(APPLY_PHASE);
         fork
           agg_engine_tb.ring.read_register(ADDRESS_CLEARING + 8'(COUNTER_LENGTH), value);
           begin
             @(agg_engine_tb.ring.frame_sampled);
+            expect_ring_phase(APPLY_PHASE);
             sent = drops_sent[COUNTER_LENGTH];
           end
         join
@@ -445,6 +498,17 @@ module agg_engine_tb_traffic_runs;
         (left > drops_sent[COUNTER_LENGTH] - sent + 1)) begin
       report_miss($sformatf("read-and-clear at saturation in a packet left %0d length drops", left));
     end
+
+    // At the phase of the read above, the read-and-clear is applied on the
+    // edge that counts the flit after the first offset flits from its
+    // sampling edge. The counter then reads 1 and counts every later flit.
+    exact = drops_sent[COUNTER_LENGTH] - sent - offset;
+    $display("length: read-and-clear at saturation left %0d length drops, %0d expected", left, exact);
+    if (exact < 2) begin
+      report_miss("bench error: the long packet ended before the read-and-clear at saturation");
+    end
+    agg_engine_tb.expect_value("length drops left by a read-and-clear at saturation on the edge of an increment",
+                               left, exact);
     drop_counter[COUNTER_LENGTH] = left;
     write(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), 16'hA5A5);
     check(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH));
