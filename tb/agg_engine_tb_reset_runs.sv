@@ -305,6 +305,71 @@ module agg_engine_tb_reset_runs;
         agg_engine_tb.driver.stop = 1'b1;
       end
     join
+
+    // Ring reset at rest
+    quiet();
+    agg_engine_tb.ring.wait_quiet();
+    agg_engine_tb.between_edges();
+    agg_engine_tb.ring_reset_pulse(9.3);
+    for (int group = 0; group < 4; group++) begin
+      check(8'(group));
+    end
+    check(8'h09);
+
+    // Both resets at rest, the ring released first. The core reset clears
+    // the masks, and each port follows the reset of its own clock.
+    agg_engine_tb.between_edges();
+    agg_engine_tb.core_rst_n = 1'b0;
+    #(1.9);
+    agg_engine_tb.ring_rst_n = 1'b0;
+    #(30.0);
+    agg_engine_tb.ring_rst_n = 1'b1;
+    #(7.3);
+    agg_engine_tb.core_rst_n = 1'b1;
+    agg_engine_tb.wait_core_ready();
+    check(8'h09);
+    agg_engine_tb.check_state();
+    agg_engine_tb.write_masks();
+
+    // Both resets in mid-traffic with a mask write in flight, the core
+    // released first. The write has the outcome of the core reset alone, so
+    // mask 9 reads 0 whether or not it was applied.
+    for (int slot = 0; slot < 12; slot++) begin
+      plan_slot(slot, slot % 4);
+    end
+    fork
+      agg_engine_tb.driver.run_plan(core_cycle + 1000000);
+      begin
+        repeat (150) @(posedge agg_engine_tb.core_clk);
+        fork
+          agg_engine_tb.ring.access(RING_OP_WRITE, 8'h09, 16'h3C3C, status, value);
+          begin
+            @(agg_engine_tb.ring.frame_sampled);
+            #(2.7);
+            agg_engine_tb.driver.stop  = 1'b1;
+            agg_engine_tb.driver.abort = 1'b1;
+            agg_engine_tb.core_rst_n   = 1'b0;
+            #(0.9);
+            agg_engine_tb.ring_rst_n = 1'b0;
+            #(6.1);
+            agg_engine_tb.core_rst_n = 1'b1;
+            #(3.3);
+            agg_engine_tb.ring_rst_n = 1'b1;
+          end
+        join
+        agg_engine_tb.expect_value("status of a write cut by both resets", status, STATUS_LOST);
+        agg_engine_tb.wait_core_ready();
+      end
+    join
+    agg_engine_tb.driver.abort = 1'b0;
+    check(8'h09);
+    agg_engine_tb.write_masks();
+
+    // Traffic again, from parity 0
+    for (int slot = 0; slot < 12; slot++) begin
+      plan_slot(slot, slot % 4);
+    end
+    agg_engine_tb.driver.run_plan(core_cycle + 600);
     agg_engine_tb.check_state();
   endtask
 
