@@ -275,6 +275,8 @@ module agg_engine_tb;
   initial begin
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+
+    // Functional mode, in which scan_out is left free and so never read
     scan_en    = 1'b0;
     scan_in    = '0;
     clear_bench_state();
