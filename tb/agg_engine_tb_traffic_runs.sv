@@ -814,6 +814,41 @@ module agg_engine_tb_traffic_runs;
     case_expect("sticky", sticky_result(stored ^ {flip, 31'd0}, last ^ {flip, 31'd0}));
   endfunction
 
+  // A bit that the alignment keeps as the guard or round bit, with no bit
+  // below it, leaves the sticky bit clear. The variant is one where a set
+  // sticky bit would change the result, which the same chain with a lost bit
+  // added below the kept one shows.
+  function automatic void add_kept_case(input int distance, input int position);
+    logic [31:0] stored;
+    logic [31:0] last;
+    logic [31:0] with_lost;
+    int          exponent;
+    logic        found;
+    logic        flip;
+
+    flip     = 1'((distance + position) % 2);
+    exponent = 120 + (distance + position) % 16;
+    found    = 1'b0;
+    for (int variant = 0; (variant < 4) && !found; variant++) begin
+      if (sticky_variant(variant, distance, position, exponent, stored, last)) begin
+        with_lost               = stored;
+        with_lost[distance - 3] = 1'b1;
+        found = sticky_result(stored, last) != sticky_result(with_lost, last);
+      end
+    end
+    if (!found) begin
+      report_miss($sformatf("bench error: no kept-bit case for distance %0d position %0d", distance, position));
+      return;
+    end
+    case_begin();
+    case_fp32(stored);
+    case_term(last[31:16]);
+    case_term(last[31:16] ^ 16'h8000);
+    case_term({1'b1, stored[30:23], 7'd0});
+    case_end(flip);
+    case_expect("kept-bit", sticky_result(stored ^ {flip, 31'd0}, last ^ {flip, 31'd0}));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Case table
   // --------------------------------------------------------------------------
@@ -856,6 +891,15 @@ module agg_engine_tb_traffic_runs;
     for (int shift = 26; shift <= 31; shift++) begin
       for (int position = 0; position <= 23; position++) begin
         add_sticky_case(shift, position, 1'b0);
+      end
+    end
+    // Bit 22 at shifts 23 and 24 is left out, because the leading bit beside
+    // it then fixes the rounding and no variant shows a sticky bit
+    for (int shift = 3; shift <= 25; shift++) begin
+      for (int position = shift - 2; (position < shift) && (position <= 23); position++) begin
+        if ((position != 22) || (shift < 23)) begin
+          add_kept_case(shift, position);
+        end
       end
     end
     counts[1] = arith_cases.size() - start;
