@@ -1090,6 +1090,14 @@ engine prints ``FIGURE flits_per_cycle`` and ``FIGURE latency_cycles``, and
 that of the slice prints ``FIGURE latency_cycles``. Throughput must be one flit
 per cycle with packets of four to eight flits.
 
+The monitors of both benches judge every output in every cycle against the
+Mapocho-AGG Interface Specification, section 7.1, whether or not its valid is
+high, including the first cycle after each reset. The slice bench follows the
+data registers of section 4.4 in a model of its own, and the macro model
+records its pins at every edge, so that the bench also judges the read and
+write pins of section 5 while their enables are low. Values that the
+specification leaves free are not judged.
+
 Sign-off runs at each level. The project's scripts cover scan shift
 through each chain, a four-state simulation in which no control output is
 unknown after reset, flat timing across both levels at both corners with the
