@@ -48,4 +48,8 @@ R22    044d3d0    ``agg_engine``  GDS, hold trial      +143.7    0      +4.7    
 R22    66bc172    ``agg_engine``  GDS, hold trial      +218.7    0      +4.4     63        --     58,675
 R23    97388c2    ``agg_slice``   release, signed off  +76.1     0      +7.0     2         0      3,267
 R23    97388c2    ``agg_engine``  release, signed off  +218.7    0      +4.4     63        0      58,675
+R24    97388c2    ``agg_slice``   release 1.3 rebuilt  +76.1     0      +7.0     2         0      3,267
+R24    97388c2    ``agg_engine``  release 1.3 rebuilt  +218.7    0      +4.4     63        0      58,675
+R24    ea06a37    ``agg_slice``   release, signed off  +76.1     0      +7.0     2         0      3,267
+R24    ea06a37    ``agg_engine``  release, signed off  +218.7    0      +4.4     63        0      58,675
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
