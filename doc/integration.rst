@@ -437,6 +437,13 @@ following table, from the Mapocho-AGG Interface Specification, section 7.
 After a core reset every mask is zero, so each packet is dropped as not a
 member until the mask of its group has been written.
 
+The outputs hold stated values between transfers and after each reset, as
+the Mapocho-AGG Interface Specification, section 7.1, lists. ``out_data``
+does not toggle while ``out_valid`` is low, and after a core reset it reads
+the ``in_data`` that the reset passed through the pipeline, so an arbiter
+that drives ``in_data`` low in reset sees 0 there. The result sideband
+follows every transferred flit, dropped or not, 11 cycles later.
+
 5.3 Order
 ---------
 
@@ -734,14 +741,14 @@ Setup slack is at SS and hold slack at FF, worst over both modes.
      - Hold slack
    * - ``agg_slice``
      - SIGNOFF PASS
-     - +44.9 ps
-     - +7.3 ps
+     - +76.1 ps
+     - +7.0 ps
    * - ``agg_engine``
      - SIGNOFF PASS
-     - +37.1 ps
-     - +8.7 ps
+     - +218.7 ps
+     - +4.4 ps
 
-The figures are from run R14, the layouts with spare cells.
+The figures are from run R24, release 1.4.
 
 10.3 Runs and gaps
 ------------------
@@ -759,23 +766,23 @@ model and both protocol models (``make model``) run on the RTL.
      - Run
    * - Sign-off of the slice
      - ``make signoff-slice``
-     - Run R14
+     - Run R24
    * - Sign-off of the engine
      - ``make signoff-engine``
-     - Run R14
+     - Run R24
    * - Flat timing of both levels at SS and FF in both modes
      - ``make flat``
-     - Run R16
+     - Run R24
    * - Scan shift through every chain, and no unknown control output after
        reset in a four-state simulation
      - ``make dft``
-     - Run R14
+     - Run R24
    * - Floorplan and scan targets and the spare groups of both routed levels
      - ``make final-checks``
-     - Run R14
+     - Run R24
    * - Views timed outside the project tree
      - ``make views-check``
-     - Run R11
+     - Run R24
 
 The following were not run:
 

@@ -11,22 +11,18 @@ the configuration ring.
 
 <img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
 
-Release 1.3 is commit 97388c2. It is a full-layer rebuild of both levels
-that takes out the engine's own shares of the ingress hold repair and
-recovers its setup margin, with the function unchanged: the hold margins of
-the flow are set from a measured correlation with sign-off's timing, the
-flow's port delays count from sign-off's reference register, the ingress
-clock gates are clocked ahead of the mean where the tree allows it, and both
-levels repair setup and then hold, with the hold cells held. The engine's
-hold cells fell from 2,332 to 1,899 and its setup slack rose from +37.1 ps
-to +218.7 ps. The revision register reads tie cells of its own, so that a
-new value is a metal-only change, and the register map has spare groups of
-its own for two more changes of release 1.2's size. The testbench is that of
-release 1.2, locked. `make signoff` on a fresh clone of commit 97388c2, with
-`build/` empty and the locked limits beside the clone, gave SIGNOFF PASS
-under `--release` at `agg_slice` and then at `agg_engine`, with the lock and
-the bench compared, and passed every check of the project's own (run R23).
-The commits after 97388c2 change only records and documents.
+Release 1.4 is commit ea06a37. It specifies what every output of both
+levels holds in every cycle, valid or not, and after each reset, and what
+the register-file macros' pins hold while their enables are low, and both
+benches judge these rules in every cycle of every run. The new checks catch
+the five mutants of sign-off's draws that had survived every release, so
+both draws of record are caught in full. The RTL, the constraints and the
+layout scripts are those of release 1.3, and the routed layouts of both
+levels equal release 1.3's byte for byte. `make signoff` on a fresh clone of
+commit ea06a37, with `build/` empty and the locked limits beside the clone,
+gave SIGNOFF PASS under `--release` at `agg_slice` and then at `agg_engine`
+and passed every check of the project's own (run R24). The commits after
+ea06a37 change only records and documents.
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -34,8 +30,10 @@ The commits after 97388c2 change only records and documents.
 | 1.1 | cb82a4c | Spare cell groups in both levels with their check, shift-mode flat timing of every register, the bench of four engines in CI, pictures by unit, less global route overflow (runs R14 to R17) |
 | 1.2 | 6031e33 | Read-and-clear counter view and revision register by a metal-only ECO of release 1.1's routed engine, with 16 spare cells (runs R18 to R20) |
 | 1.3 | 97388c2 | Hold margins from correlation, ingress clock gates led, setup then hold repair, revision register on tie cells, spare groups at the register map (runs R21 to R23) |
+| 1.4 | ea06a37 | Every output's value in every cycle and after each reset specified and judged by both benches, every mutant of the draws of record caught, layouts unchanged (run R24) |
 
-Releases 1.1 and 1.2 stay buildable from their commits:
+Earlier releases stay buildable from their commits: `git checkout 97388c2
+&& make signoff` rebuilds release 1.3 (run R24 did so on this machine),
 `git checkout 6031e33 && make signoff` rebuilds release 1.2 (its own `make
 base` rebuilds release 1.1 inside it), and `git checkout cb82a4c && make
 signoff` rebuilds release 1.1. This release still rebuilds release 1.1
@@ -45,32 +43,34 @@ was made.
 
 ## Targets and results
 
-The measured figures are those of the release run R23 on commit 97388c2.
+The measured figures are those of the release run R24 on commit ea06a37.
+Its layouts equal those of run R23, so the hold cell counts that run R23
+read from them (`make hold-classes`) stand.
 Records are in `runs/`, and the runs table gives every run with its commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty; setup not below release 1.2's +44.9 ps | setup +76.1 ps, hold +7.0 ps at FF | R23, 97388c2 |
-| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty; setup at least +120 ps | setup +218.7 ps, hold +4.4 ps at FF, both modes | R23, 97388c2 |
-| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,899 in all (2,332 in release 1.2), 895 at the ingress (**missed**, 1,331 before; best trial 543 on release 1.2's netlist, run R22), 0 on the 100 worst setup paths | R23, 97388c2 |
-| Slice hold cells | reported | 154 (535 in release 1.2) | R23, 97388c2 |
-| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +256.0 ps, hold +10.1 ps, 0 untimed registers | R23, 97388c2 |
-| Clock spread between slices | below 15 ps | 2.9 ps at the pins, 3.2 ps between register means (SS) | R23, 97388c2 |
-| Throughput | 1.0 flit per cycle | 1.000 | R23, 97388c2 (engine bench `+test=workload`) |
-| Latency, slice port to port | at most 7 cycles | 6 | R23, 97388c2 (slice bench) |
-| Latency, engine pin to pin | at most 14 cycles | 11 | R23, 97388c2 (engine bench) |
-| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 53% placed, 6,911 um2 | R23, 97388c2 |
-| Channels between slices | at most 12 um | 10.8 um | R23, 97388c2 |
-| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R23, 97388c2 |
-| SLVT share | at most 32% | 0% at both levels | R23, 97388c2 |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.30%, 2.56% in all | R23, 97388c2 |
-| Power at TT (estimate) | -- | slice 56.0 mW, engine 455.1 mW with its slices | R23, 97388c2 |
-| Router violations, DRC | none | 0 and 0 at both levels | R23, 97388c2 |
-| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 15 groups, 1.8%, 19.2 um (slice); 49 groups, 1.90%, 23.1 um (engine), release 1.2's patch assigned twice with longest wires of 21.5 and 24.3 um | R23, 97388c2 |
-| Revision register | a new value by metal alone | 16 tie pairs reading 0x0102; 0x0103 found as one load moved between tie nets, no spare (run R21) | R21 and R23 |
-| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 16 of 20, engine 29 of 30 and 20 of 20 | R23, 97388c2 |
-| Coverage, lines and branches | 90% | 100% at both levels | R23, 97388c2 |
-| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 13,224 at synthesis, 7,208 / 22,133 placed | R23, 97388c2 |
+| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty; setup not below release 1.2's +44.9 ps | setup +76.1 ps, hold +7.0 ps at FF | R24, ea06a37 |
+| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty; setup at least +120 ps | setup +218.7 ps, hold +4.4 ps at FF, both modes | R24, ea06a37 |
+| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,899 in all (2,332 in release 1.2), 895 at the ingress (**missed**, 1,331 before; best trial 543 on release 1.2's netlist, run R22), 0 on the 100 worst setup paths | R23, 97388c2 (same layout in R24) |
+| Slice hold cells | reported | 154 (535 in release 1.2) | R23, 97388c2 (same layout in R24) |
+| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +256.0 ps, hold +10.1 ps, 0 untimed registers | R24, ea06a37 |
+| Clock spread between slices | below 15 ps | 2.9 ps at the pins, 3.2 ps between register means (SS) | R24, ea06a37 |
+| Throughput | 1.0 flit per cycle | 1.000 | R24, ea06a37 (engine bench `+test=workload`) |
+| Latency, slice port to port | at most 7 cycles | 6 | R24, ea06a37 (slice bench) |
+| Latency, engine pin to pin | at most 14 cycles | 11 | R24, ea06a37 (engine bench) |
+| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 53% placed, 6,911 um2 | R24, ea06a37 |
+| Channels between slices | at most 12 um | 10.8 um | R24, ea06a37 |
+| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R24, ea06a37 |
+| SLVT share | at most 32% | 0% at both levels | R24, ea06a37 |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.30%, 2.56% in all | R24, ea06a37 |
+| Power at TT (estimate) | -- | slice 56.0 mW, engine 455.3 mW with its slices | R24, ea06a37 |
+| Router violations, DRC | none | 0 and 0 at both levels | R24, ea06a37 |
+| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 15 groups, 1.8%, 19.2 um (slice); 49 groups, 1.90%, 23.1 um (engine), release 1.2's patch assigned twice with longest wires of 21.5 and 24.3 um | R24, ea06a37 |
+| Revision register | a new value by metal alone | 16 tie pairs reading 0x0102; 0x0103 found as one load moved between tie nets, no spare (run R21) | R21 and R24 |
+| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 (slice 16 of 20 and engine 29 of 30 in release 1.3) | R24, ea06a37 |
+| Coverage, lines and branches | 90% | 100% at both levels | R24, ea06a37 |
+| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 13,224 at synthesis, 7,208 / 22,133 placed | R24, ea06a37 |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
@@ -79,8 +79,9 @@ both are estimates.
 
 Closed: the specification, interface specification, integration notes and
 review table (`doc/`), the protocol models (`make model`), the reference
-model, the RTL of both levels, both testbenches, locked since release 1.2,
-and the benches of two and of four engines in series with mutants and
+model, the RTL of both levels, the value of every output in every cycle and
+after each reset with both testbenches judging it in every cycle, and the
+benches of two and of four engines in series with mutants and
 coverage in CI, the constraints of both modes, synthesis, scan, clock trees,
 routing and GDS of both levels, the hand-off views with a standalone SDC per
 level and mode (`make views`, `make views-check`), spare cell groups in both
@@ -114,20 +115,26 @@ Open or weak:
 - Flat timing and the view check read the kit's clock gate libraries
   without their arc conditions, because the open timer drops the gate's
   rising arc once `scan_en` is held at 1 (run R16).
-- Four of the slice's 20 control mutants survive sign-off's bench (90, 95,
-  99 and 104 of its draw). They open a data register's clock gate more
-  often or keep a value through reset, which changes only `rsp_data` while
-  `rsp_valid` is low and the macros' write data while their write enable is
-  low; the specification defines neither, so no check built from it can see
-  them.
+- A probe draw of mutants with `--seed 5`, outside the sign-off of record,
+  leaves three survivors that no test from the specification can catch
+  (run R24): at the slice, bit 3 of the augend's fraction in the NaN test of
+  lane 2 (`rtl/agg_fp32_align.sv`), since the only NaN that reaches the
+  augend is 0x7FC00000; at the engine, `limit[2]` of the adder's shift
+  (`rtl/agg_fp32_add.sv`), which is redundant because a nonzero sum has its
+  leading one at bit 2 or above, and the test enable of `u_slice_7`'s S4
+  clock gate stuck at 1, whose extra loads never reach R with the engine's
+  reset of 17 edges or more (the slice bench catches the same change with
+  short resets).
 - The patch search of the ECO is a heuristic on random patterns and
   patterns copied near the change; only sign-off's equivalence proves its
   result (run R19). The check of room for a second change lays release
   1.2's patch on nets chosen by value, four of them the nearest rather than
   an equal one (run R21).
-- The engine bench checks the same-edge increment of a read-and-clear below
-  saturation only, and infers the handshake phase of each ring reset from
-  its timing. The ring master's bookkeeping of lost counts (review rows R27
+- The engine bench infers the handshake phase of each reset from its
+  timing. The phases are the levels of the crossing's internal request and
+  acknowledge, which reach no port, and the bench may not reach inside the
+  design, so it judges each trial's outcome against the phase that the
+  reset's offset from the access gives (run R24). The ring master's bookkeeping of lost counts (review rows R27
   to R30) belongs to the chip and is not tested here.
 - Power and IR drop are estimates. Each macro counts at its Liberty power
   plus the 2 mW of the limits, about 6.4 mW, where the requirements assume
@@ -169,10 +176,10 @@ step.
 | `make register-arrivals`, `make worst-setup-paths` | Clock arrivals of the port and pipeline registers at FF, and the check that no hold cell lies on the engine's 100 worst setup paths at SS |
 
 To rebuild the release, clone it, leave `build/` empty (or link it to a
-folder of your own), place the locked limits and bench beside the clone if
+folder of your own), place the locked limits beside the clone if
 the lock is to be compared, and run `make signoff`. On 8 threads of a
-15-core machine it took 37 min 6 s, and ended with `signoff: every step
-passed` (run R23).
+15-core machine it took 38 min 1 s, and ended with `signoff: every step
+passed` (run R24).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the benches of two and of four engines in series (the latter at three phases of the ring clock), the slice through placement with the checks of its constraints,
