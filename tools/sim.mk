@@ -24,7 +24,7 @@ ENGINE_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(p.split("=",1)
 define sim_runs
 @mkdir -p $(4)
 @for test in $(3); do \
-  $(POPPY) sim -f $(1) $(SIM_ADDED_RTL) $(KIT_CELL_MODELS) --top $(2) +test=$$test $(5) +period_ns=1.25 > $(4)/$$test.log 2>&1; \
+  $(POPPY) sim -f $(1) $(SIM_ADDED_RTL) $(KIT_CELL_MODELS) --top $(2) +test=$$test $(5) +period_ns=1.111 > $(4)/$$test.log 2>&1; \
   status=$$?; \
   last=$$(tail -n 1 $(4)/$$test.log); \
   if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
@@ -69,7 +69,7 @@ sim-ring-four-bad:
 	  rtl/agg_ring_node.sv > $(RING_BAD_DIR)/agg_ring_node.sv
 	! cmp -s rtl/agg_ring_node.sv $(RING_BAD_DIR)/agg_ring_node.sv
 	sed 's#^rtl/agg_ring_node.sv$$#$(RING_BAD_DIR)/agg_ring_node.sv#' tb/agg_ring_four.f > $(RING_BAD_DIR)/agg_ring_four.f
-	! $(POPPY) sim -f $(RING_BAD_DIR)/agg_ring_four.f $(SIM_ADDED_RTL) $(KIT_CELL_MODELS) --top agg_ring_four_tb +test=four +period_ns=1.25 \
+	! $(POPPY) sim -f $(RING_BAD_DIR)/agg_ring_four.f $(SIM_ADDED_RTL) $(KIT_CELL_MODELS) --top agg_ring_four_tb +test=four +period_ns=1.111 \
 	  > $(RING_BAD_DIR)/four.log 2>&1
 	test "$$(tail -n 1 $(RING_BAD_DIR)/four.log | cut -c 1-10)" = "BENCH FAIL"
 	@echo "sim-ring-four-bad: the bench failed on the broken ring node"
