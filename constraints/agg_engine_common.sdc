@@ -54,7 +54,7 @@ set_output_delay {*}$core_outside -min 0   $egress_ports
 # core_rst_n is asserted asynchronously and released through the reset
 # synchronizer, so its paths are bounded to one core period with no hold
 # check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ----------------------------------------------------------------------------
@@ -71,7 +71,7 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_
 # ring_rst_n is asserted asynchronously and released through the ring's own
 # reset synchronizer, so its paths are bounded to one core period with no
 # hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ----------------------------------------------------------------------------
@@ -82,10 +82,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # before they are copied. Each crossing path is bounded to one core period,
 # without clock latency, so the held words settle before their strobe is
 # seen, and it has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Request, address and write data cross from the ring side in the same way,
 # so they take the same bound and no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period 1111 [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 

@@ -12,7 +12,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {

@@ -1,4 +1,4 @@
-# Mapocho-AGG engine top: limits from the specification
+# Mapocho-AGG engine top: limits from the specification, 900 MHz grade
 kind = "block"
 kit = "asap7"
 cells = 26000
@@ -13,7 +13,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.25
+period_ns = 1.111
 uncertainty_ns = [0.008, 0.040]
 
 [[timing.clock]]

@@ -1,4 +1,4 @@
-# Mapocho-AGG slice: limits from the specification
+# Mapocho-AGG slice: limits from the specification, 900 MHz grade
 kind = "block"
 kit = "asap7"
 cells = 12000
@@ -10,13 +10,14 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# 2 mW a macro at full rate at 800 MHz, scaled to the 900 MHz grade
 [power]
-macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.25
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.25
+period_ns = 1.111
 uncertainty_ns = [0.008, 0.040]
 
 [[timing.clock]]
@@ -29,8 +30,10 @@ uncertainty_ns = [0.008, 0.040]
 figure = "bench_latency_cycles"
 max = 7
 
-# Outline that 53% utilization of the placed design gives, fixed at RTL freeze
+# Outline that 53% utilization of the placed design gives: 6,911 um2 at
+# 800 MHz, with room for the 900 MHz grade's added area. The floorplan check
+# of the project holds the 53%.
 [[goal]]
 figure = "die_area_um2"
 min = 6650
-max = 6950
+max = 7300
