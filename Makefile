@@ -643,6 +643,30 @@ HOLD_VIEWS = $(foreach view,placement global_route signoff,$(foreach mode,func s
 hold-correlation: $(foreach level,$(HOLD_LEVELS),$(foreach view,$(HOLD_VIEWS),$(HOLD_DIR)/$(level)/$(view).txt))
 	@for level in $(HOLD_LEVELS); do $(PYTHON) scripts/hold_correlation.py $$level $(HOLD_DIR)/$$level --window 15 || exit 1; done
 
+# Setup paths of each level at SS by class: every endpoint's worst path,
+# and the worst through the register files' read data, on the flow's placed
+# database (SETUP_VIEW = placement, ideal clocks) or on sign-off's layout and
+# parasitics (SETUP_VIEW = signoff). The table counts each class among the
+# 100 worst.
+SETUP_DIR  ?= build/setup
+SETUP_VIEW ?= placement
+setup_db    = $(if $(filter signoff,$(SETUP_VIEW)),$(HOLD_SIGNOFF)/$(1)/layout/final.odb,$(call hold_flow,$(1))/3_place.odb)
+setup_reader = $(if $(filter signoff,$(SETUP_VIEW)),$(OPENROAD),$(FLOW_DB_READER))
+
+$(SETUP_DIR)/$(SETUP_VIEW)/%.tsv: FORCE
+	@mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) SP_DB=$(call setup_db,$*) \
+	  SP_LIBS="$(strip $(call flat_libs,SS) $(call hold_view_lib,$*,ss))" SP_SDC=constraints/$*_func.sdc \
+	  SP_PARASITICS=$(if $(filter signoff,$(SETUP_VIEW)),$(HOLD_SIGNOFF)/$*/parasitics/SS.spef,placement) \
+	  SP_THROUGH='*/rdata_out*' SP_OUT=$@ $(setup_reader) -no_init -no_splash -threads 1 -exit scripts/setup_paths.tcl \
+	  > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; echo "setup-classes: $* did not run"; exit 1; }
+
+.PHONY: setup-classes
+setup-classes: $(foreach level,$(HOLD_LEVELS),$(SETUP_DIR)/$(SETUP_VIEW)/$(level).tsv)
+	@for level in $(HOLD_LEVELS); do \
+	  $(PYTHON) scripts/setup_classes.py --level $$level --run "$(SETUP_VIEW)=$(SETUP_DIR)/$(SETUP_VIEW)/$$level.tsv" || exit 1; \
+	done
+
 # The engine's worst setup paths at SS, one an endpoint, on sign-off's
 # layout and parasitics, must pass no hold cell. With WSP_COUNT raised far
 # enough, paths through hold cells come in and the check must fail.
