@@ -658,7 +658,7 @@ $(SETUP_DIR)/$(SETUP_VIEW)/%.tsv: FORCE
 	PLATFORM_DIR=$(PLATFORM_DIR) SP_DB=$(call setup_db,$*) \
 	  SP_LIBS="$(strip $(call flat_libs,SS) $(call hold_view_lib,$*,ss))" SP_SDC=constraints/$*_func.sdc \
 	  SP_PARASITICS=$(if $(filter signoff,$(SETUP_VIEW)),$(HOLD_SIGNOFF)/$*/parasitics/SS.spef,placement) \
-	  SP_THROUGH='*/rdata_out*' SP_OUT=$@ $(setup_reader) -no_init -no_splash -threads 1 -exit scripts/setup_paths.tcl \
+	  SP_THROUGH='$(if $(filter agg_slice,$*),*/rdata_out*)' SP_OUT=$@ $(setup_reader) -no_init -no_splash -threads 1 -exit scripts/setup_paths.tcl \
 	  > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; echo "setup-classes: $* did not run"; exit 1; }
 
 .PHONY: setup-classes

@@ -15,10 +15,10 @@ SLICE_CLASSES = [
 ENGINE_CLASSES = [
     "ingress, in_ to T0 and T1", "ingress clock gate enables", "slot state T1 to T2",
     "dispatch T2 to T3", "T3 to slice req_", "slice rsp_ to collector", "collector and out_",
-    "register map", "ring crossing", "scan", "reset", "other",
+    "other clock gate enables", "register map", "ring crossing", "scan", "reset", "other",
 ]
 
-CLOCK_GATE = re.compile(r"(u_gate|gate)[^/]*/(ENA|SE)$|\.u_icg/(ENA|SE)$")
+CLOCK_GATE = re.compile(r"\.u_icg/ENA$")
 MACRO_PIN = re.compile(r"u_macro/(\w+)")
 SCAN_PIN = re.compile(r"/(SI|SE)$")
 
@@ -30,14 +30,14 @@ def port(name):
 def slice_class(start, end):
     if port(start) and start.startswith("scan_") or port(end) and end.startswith("scan_") or SCAN_PIN.search(end):
         return "scan"
+    if CLOCK_GATE.search(end):
+        return "clock gate enable"
     if port(start) and start == "core_rst_n":
         return "reset"
     if port(start) and start.startswith("req_"):
         return "req_ port"
     if port(end) and end.startswith("rsp_"):
         return "rsp_ port"
-    if CLOCK_GATE.search(end) or "/ENA" in end:
-        return "clock gate enable"
     macro_end = MACRO_PIN.search(end)
     if macro_end and macro_end.group(1) in ("raddr_in", "ren_in"):
         return "S0 to macro read"
@@ -58,6 +58,8 @@ def engine_class(start, end, start_clock, end_clock):
     if port(start) and start.startswith("scan_") or port(end) and end.startswith("scan_") or SCAN_PIN.search(end) \
             or re.search(r"u_slice_\d/scan_", start + " " + end):
         return "scan"
+    if CLOCK_GATE.search(end):
+        return "ingress clock gate enables" if "u_ingress" in end or "u_dispatch" in end else "other clock gate enables"
     if port(start) and start.endswith("rst_n") or "reset_sync" in start or "reset_stretch" in start \
             or "local_reset" in start:
         return "reset"
@@ -66,8 +68,6 @@ def engine_class(start, end, start_clock, end_clock):
         return "ring crossing"
     if port(start) and start.startswith("in_"):
         return "ingress, in_ to T0 and T1"
-    if CLOCK_GATE.search(end) or "/ENA" in end:
-        return "ingress clock gate enables" if "u_ingress" in end or "u_dispatch" in end else "other"
     if re.match(r"u_slice_\d/", end):
         return "T3 to slice req_"
     if re.match(r"u_slice_\d/", start):
