@@ -24,15 +24,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE
 
-# Sign-off's drop analysis takes each slice's current in at the middle of
-# each of its M6 supply pins. With one M7 strap of each net every 5.4 um,
-# that current crossed 1.2 um of a 0.288 um pin to the nearest strap, and the
-# drop reached 2.9%. Two VDD straps and two VSS straps now stand side by side
-# every 5.4 um, VDD just west and VSS just east of the slices' middle line.
-# They keep 0.75 um off the line, because the slices' clock pins stand on it:
-# straps 0.35 um off it covered the M7 tracks above the pins, and global
-# routing overflowed there. The straps stay at 0.544 um, the widest that the
-# M7 width table allows.
+# Sign-off's drop analysis ties each slice's supply pin to one node, which
+# feeds every M6 strip of the pin at its middle, on the slices' middle line.
+# Current then runs along a 0.288 um strip to the nearest M7 strap, and at
+# 1.02 um from the line that alone held about 1% of the supply at 900 MHz.
+# Over the slices a VDD strap therefore stands on the line and a VSS strap
+# 0.75 um west of it, in the slice grid below. In the channels the line stays
+# free for the clock wires to the slices' clock pins, so the core straps keep
+# off it: VDD at 1.5 and 2.25 um west, VSS at 0.75 and 1.5 um east. Straps
+# nearer than 0.35 um to the line overflowed global routing there. The straps
+# stay at 0.544 um, the widest that the M7 width table allows.
 set dbu          [[ord::get_db_block] getDbUnitsPerMicron]
 set pin_box      [[lindex [[[slice_master] findMTerm VDD] getMPins] 0] getBBox]
 set pin_middle   [expr {[lindex [slice_origin 0] 0] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
@@ -45,9 +46,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
-foreach net {VDD VDD VSS VSS} step {-1 -2 1 2} {
+# The offset places the strap's centre line, not its west edge.
+foreach net {VDD VDD VSS VSS} step {-2 -3 1 2} {
   set centre [expr {$pin_middle + $step * $strap_step}]
-  set offset [expr {fmod($centre - $strap_width / 2 - $core_x + 2 * $strap_pitch, $strap_pitch)}]
+  set offset [expr {fmod($centre - $core_x + 2 * $strap_pitch, $strap_pitch)}]
   add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $strap_pitch -offset $offset -nets $net
 }
 add_pdn_stripe -grid core -layer M8 -width 1.800 -pitch 5.600 -offset 2.000
@@ -66,4 +68,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 define_pdn_grid -name slice -macro -cells agg_slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 
+set slice_width [expr {[[slice_master] getWidth] / double($dbu)}]
+set pin_offset  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+
+add_pdn_stripe -grid slice -layer M7 -width $strap_width -pitch $slice_width -offset $pin_offset -nets VDD
+add_pdn_stripe -grid slice -layer M7 -width $strap_width -pitch $slice_width -offset [expr {$pin_offset - $strap_step}] -nets VSS
+
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
