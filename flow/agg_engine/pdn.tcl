@@ -28,12 +28,14 @@ define_pdn_grid -name core -voltage_domains CORE
 # feeds every M6 strip of the pin at its middle, on the slices' middle line.
 # Current then runs along a 0.288 um strip to the nearest M7 strap, and at
 # 1.02 um from the line that alone held about 1% of the supply at 900 MHz.
-# Over the slices a VDD strap therefore stands on the line and a VSS strap
-# 0.75 um west of it, in the slice grid below. In the channels the line stays
-# free for the clock wires to the slices' clock pins, so the core straps keep
-# off it: VDD at 1.5 and 2.25 um west, VSS at 0.75 and 1.5 um east. Straps
-# nearer than 0.35 um to the line overflowed global routing there. The straps
-# stay at 0.544 um, the widest that the M7 width table allows.
+# Two VDD and two VSS straps stand every 5.4 um across the die, VDD at 1.5
+# and 2.25 um west of the line and VSS at 0.75 and 1.5 um east. In the
+# channels the line stays free for the clock wires to the slices' clock
+# pins: straps nearer than 0.35 um to it overflowed global routing there.
+# Over the slices a VDD strap stands on the line and a VSS strap 0.75 um west
+# of it, in the slice grid below, where the other VSS straps move 0.75 um
+# further east. The straps stay at 0.544 um, the widest
+# that the M7 width table allows.
 set dbu          [[ord::get_db_block] getDbUnitsPerMicron]
 set pin_box      [[lindex [[[slice_master] findMTerm VDD] getMPins] 0] getBBox]
 set pin_middle   [expr {[lindex [slice_origin 0] 0] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
@@ -68,11 +70,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 define_pdn_grid -name slice -macro -cells agg_slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 
+# A macro grid replaces the core grid's straps over its instances, so the
+# slice grid repeats them, and its offsets count from the slice's origin.
+# Its VSS straps stand 1.5 and 2.25 um east of the line, because pdngen
+# drops a strap between two others 0.206 um away on both sides.
 set slice_width [expr {[[slice_master] getWidth] / double($dbu)}]
 set pin_offset  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
 add_pdn_stripe -grid slice -layer M7 -width $strap_width -pitch $slice_width -offset $pin_offset -nets VDD
-add_pdn_stripe -grid slice -layer M7 -width $strap_width -pitch $slice_width -offset [expr {$pin_offset - $strap_step}] -nets VSS
+add_pdn_stripe -grid slice -layer M7 -width $strap_width -pitch $slice_width -offset [expr {$pin_offset - $strap_step}] \
+  -nets VSS
+foreach net {VDD VDD VSS VSS} step {-2 -3 2 3} {
+  set offset [expr {fmod($pin_offset + $step * $strap_step + 2 * $strap_pitch, $strap_pitch)}]
+  add_pdn_stripe -grid slice -layer M7 -width $strap_width -pitch $strap_pitch -offset $offset -nets $net
+}
 
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}
