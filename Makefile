@@ -210,7 +210,7 @@ ENGINE_PLACE_FILES  = flow/agg_engine/config.mk flow/agg_engine/outline.tcl flow
                       flow/agg_engine/revision_ties.tcl
 ENGINE_CTS_FILES    = flow/agg_engine/clock_tree.mk flow/agg_engine/clock_prepare.tcl flow/agg_engine/clock_repair.tcl \
                       constraints/agg_engine_layout.sdc
-ENGINE_ROUTE_FILES  = flow/agg_engine/routing.mk flow/agg_engine/route_layers.tcl \
+ENGINE_ROUTE_FILES  = flow/agg_engine/routing.mk flow/agg_engine/route_layers.tcl flow/agg_engine/route_hold_eco.tcl \
                       flow/common/save_global_route.tcl flow/common/route_repair.tcl
 ENGINE_FINISH_FILES = flow/agg_engine/finishing.mk flow/common/save_fill.tcl flow/agg_engine/supply_layers.tcl \
                       flow/agg_engine/report_final.tcl flow/common/report_final.tcl
