@@ -52,4 +52,14 @@ R24    97388c2    ``agg_slice``   release 1.3 rebuilt  +76.1     0      +7.0    
 R24    97388c2    ``agg_engine``  release 1.3 rebuilt  +218.7    0      +4.4     63        0      58,675
 R24    ea06a37    ``agg_slice``   release, signed off  +76.1     0      +7.0     2         0      3,267
 R24    ea06a37    ``agg_engine``  release, signed off  +218.7    0      +4.4     63        0      58,675
+R25    8729bb5    ``agg_slice``   detailed placement   +63.4     0      +5.8     --        --     3,244
+R25    8729bb5    ``agg_engine``  detailed placement   +118.5    0      +5.3     --        --     58,266
+R25    eb1b49f    ``agg_slice``   GDS, flow report     +62.6     0      +3.7     --        0      --
+R26    eb1b49f    ``agg_slice``   grade, signed off    +67.0     0      +3.6     --        0      --
+R26    5c1bc6d    ``agg_engine``  GDS, flow report     +111.9    0      --       --        0      --
+R26    07f068d    ``agg_engine``  GDS, sign-off        +146.5    0      +3.4     --        0      --
+R26    0ab39d7    ``agg_engine``  GDS, flow report     +51.2     0      -0.7     1         0      --
+R26    7d56e35    ``agg_engine``  GDS, hold ECO        +35.8     0      +5.1     1         0      --
+R27    28811ca    ``agg_slice``   release, signed off  +67.0     0      +3.6     --        0      --
+R27    28811ca    ``agg_engine``  release, open        +35.8     0      +5.1     1         0      --
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
