@@ -16,6 +16,11 @@ specified in the Mapocho-AGG Engine Specification and the ports in the
 Mapocho-AGG Interface Specification. These notes state what the chip must
 provide and what the engine's views assume.
 
+Release 2.0 is the 900 MHz grade of the same design, with a core clock of
+1.111 ns. Its RTL, register map, ports and revision (0x0102) are those of
+release 1.4. Release 1.4 (commit ea06a37) stays the 800 MHz release, and each
+is built from its own commit with its own limits.
+
 Figures that come from a layout or a sign-off run name that run, and the
 runs are recorded in the runs table.
 
@@ -171,8 +176,9 @@ dont_touch, and the flops are not, because the clock tree builder stops on
 a dont_touch flop. A spare flop's clock input is on the tie net, so no
 spare is on a clock tree or a scan chain, and the views' checks and flat
 timing count the 169 spare flops apart as registers without a clock. The
-Mapocho-AGG Engine Specification, section 7.3, derives the 25 um from an
-ECO wire at 1.25 ns, and section 7.4 gives the scripted metal-only change.
+Mapocho-AGG Engine Specification, section 7.3, derives the reach of an ECO
+wire from the core period, 25 um at 1.25 ns and about 23.7 um at 1.111 ns,
+and section 7.4 gives the scripted metal-only change.
 Release 1.3 is a new layout of both levels, and every spare of it is free.
 Six of the engine's groups stand at the register map, so that a change of
 release 1.2's size (16 gates) fits within reach twice (run R23), and the 16
@@ -199,7 +205,8 @@ Slice   M5                 0.120 um  2.16 um   Straps, also across the macros' M
 Slice   M6                 0.288 um  4.32 um   Straps, the slice's supply pins
 Engine  M1, M2, M5, M6     As slice  As slice  Rails and straps of the strips and channels
 Engine  M7                 0.544 um  5.4 um    Two VDD and two VSS straps in every pitch, over
-                                               the slices and the strips
+                                               the slices and the strips, and one more of each
+                                               net over every slice
 Engine  M8, M9             1.8 um    5.6 um    Mesh, VDD and VSS straps 1 um apart
 ======  =================  ========  ========  ==================================================
 
@@ -211,8 +218,8 @@ the row and column indices add up to an even number and VSS elsewhere. The
 bump at the south-west corner of the array is VDD. Each bump has a 16 um pad,
 and it becomes a pin of its net on every M9 strap of that net under the pad.
 The pitch is 30 um, the fallback of the Mapocho-AGG Engine Specification,
-section 9, in place of the planned 40 um. The engine has 90 bumps on a 5 by
-18 checkerboard, 45 of each net (run R10).
+section 9, in place of the planned 40 um, and the 900 MHz grade keeps it.
+The engine has 90 bumps on a 5 by 18 checkerboard, 45 of each net (run R10).
 
 Sign-off's IR analysis takes every bump as its pad, with four source points
 4 um apart on each M9 strap under it. The points are written from the routed
@@ -221,10 +228,10 @@ engine's bump pins into the engine's sign-off configuration, and
 a VDD or VSS bump at each of these positions with this pitch, or analyse the
 engine's drop again with its own bump map.
 
-At the typical corner and 0.7 V a VDD bump carries about 14.5 mA on average
-(run R10).
-The analysis reports no current for each bump, so the figure is the engine's
-supply current shared evenly among its VDD bumps.
+At the typical corner and 0.7 V a VDD bump carries about 16.2 mA on average
+at 900 MHz (run R26), against 14.5 mA at 800 MHz (run R10). The analysis
+reports no current for each bump, so the figure is the engine's supply
+current shared evenly among its VDD bumps.
 
 3.3 IR drop and power
 ---------------------
@@ -254,9 +261,14 @@ its share, from sign-off's IR check.
      - 2.57%
      - As above
 
-The power at the typical corner is 56.1 mW for a slice and 456.1 mW for the
-engine with its eight slices (run R14).
-Both figures and both drops are estimates (section 10.1).
+The drops in the table were measured at 800 MHz. The engine's drop at each
+rail at 900 MHz is given in the Mapocho-AGG Engine Specification, section 9
+(run R26).
+
+At 900 MHz the power at the typical corner is about 63 mW for a slice and
+510 mW for the engine with its eight slices (run R26), against 56.0 mW and
+455 mW at 800 MHz in release 1.4 (run R24). The power and the drops are
+estimates (section 10.1).
 
 4. Clocks
 =========
@@ -271,7 +283,7 @@ Specification, section 6.1. Setup uncertainty is 40 ps and hold uncertainty
 ============  =============  ==========  =====  ======================
 Clock         Pin            Functional  Shift  Relation
 ============  =============  ==========  =====  ======================
-``core_clk``  West, middle   1.25 ns     10 ns  Source
+``core_clk``  West, middle   1.111 ns    10 ns  Source
 ``ring_clk``  North, middle  4.0 ns      10 ns  Asynchronous to core
 ============  =============  ==========  =====  ======================
 
@@ -339,7 +351,7 @@ chip net with a weaker driver or a heavier load is timed with the Liberty
 views.
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously, so their paths
-are bounded to 1.25 ns from the pin without a hold check, and the chip may
+are bounded to 1.111 ns from the pin without a hold check, and the chip may
 drive them from any domain.
 
 The ring budgets give each engine 2.0 ns of the 4.0 ns period on each side,
@@ -741,14 +753,18 @@ Setup slack is at SS and hold slack at FF, worst over both modes.
      - Hold slack
    * - ``agg_slice``
      - SIGNOFF PASS
-     - +76.1 ps
-     - +7.0 ps
+     - +67.0 ps
+     - +3.6 ps
    * - ``agg_engine``
-     - SIGNOFF PASS
-     - +218.7 ps
-     - +4.4 ps
+     - SIGNOFF OPEN
+     - +35.8 ps
+     - +5.1 ps
 
-The figures are from run R24, release 1.4.
+The figures are from runs R26 and R27, release 2.0 at 1.111 ns. The engine
+stays open on its bench's ``length`` run, whose phase assumption holds only
+at 1.25 ns, and on the coverage, mutant and gate-level checks that stop on
+it (run R26). Release 1.4 gave SIGNOFF PASS at both levels at 1.25 ns, with
++76.1 ps and +218.7 ps of setup slack (run R24).
 
 10.3 Runs and gaps
 ------------------
@@ -766,23 +782,23 @@ model and both protocol models (``make model``) run on the RTL.
      - Run
    * - Sign-off of the slice
      - ``make signoff-slice``
-     - Run R24
+     - Run R27
    * - Sign-off of the engine
      - ``make signoff-engine``
-     - Run R24
+     - Run R27
    * - Flat timing of both levels at SS and FF in both modes
      - ``make flat``
-     - Run R24
+     - Run R27
    * - Scan shift through every chain, and no unknown control output after
        reset in a four-state simulation
      - ``make dft``
-     - Run R24
+     - Run R27
    * - Floorplan and scan targets and the spare groups of both routed levels
      - ``make final-checks``
-     - Run R24
+     - Run R27
    * - Views timed outside the project tree
      - ``make views-check``
-     - Run R24
+     - Run R27
 
 The following were not run:
 

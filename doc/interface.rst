@@ -556,9 +556,9 @@ read-and-clear loses that access's count. The master keeps its totals exact,
 or knows where they are not, by the following rules.
 
 1. It reads each counter of every engine at least once every 65,535 core
-   cycles (81.9 us at 800 MHz), counted between the cycles in which the
-   read-and-clears are applied. A counter counts at most once a core cycle,
-   so it cannot then pass 0xFFFF.
+   cycles (72.8 us at 900 MHz, 81.9 us at 800 MHz), counted between the
+   cycles in which the read-and-clears are applied. A counter counts at most
+   once a core cycle, so it cannot then pass 0xFFFF.
 2. It keeps its record of the read-and-clears in flight, by engine and
    address, outside the ring reset. An entry is written before the access is
    sent and removed on its answer, so the entries left after a ring reset are
@@ -572,8 +572,11 @@ or knows where they are not, by the following rules.
    counters of that engine are taken as having lost counts.
 
 The crossing was run without error with the core period from 0.25 to 2.4
-times the ring period. At 3.2 times (core 4.0 ns, ring 1.25 ns) a ring reset
-a few core cycles before the core completes a long access lets that late
+times the ring period. In functional mode the core period is 0.28 times the
+ring period at 900 MHz, where the 4.0 ns ring period is 3.6 core periods of
+1.111 ns, and 0.31 times at 800 MHz. In shift mode both clocks run at 10 ns,
+a ratio of 1. At 3.2 times (core 4.0 ns, ring 1.25 ns) a ring reset a few
+core cycles before the core completes a long access lets that late
 acknowledge answer the next access, with the old read data, and the new
 access is not made. Neither mode is near that ratio.
 

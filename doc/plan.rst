@@ -9,9 +9,11 @@ Mapocho-AGG is the in-network reduction engine of one 16-port quadrant of the
 collective switch, and the chip carries four of them. It takes BF16
 contributions as a stream of 512-bit flits, adds the contributions of a group
 in FP32 slot by slot, and sends the sum on in BF16 once the last member of the
-group has contributed. It is built in ASAP7 for 800 MHz. This specification
-follows the Mapocho-AGG Implementation Plan, and it settles the points that
-the plan leaves open (section 12.4).
+group has contributed. It is built in ASAP7 for 900 MHz as release 2.0.
+Release 1.4 is the 800 MHz grade of the same design, with the same RTL and
+register map (section 10.8). This specification follows the Mapocho-AGG
+Implementation Plan, and it settles the points that the plan leaves open
+(section 12.4).
 
 The engine ``agg_engine`` is a column of eight identical hardened slices
 ``agg_slice`` (instances ``u_slice_0`` to ``u_slice_7``), with the logic of the
@@ -20,7 +22,7 @@ which are four BF16 lanes, and keeps its 128-bit FP32 segment of each row in
 eight ``fakeregfile_128x64`` macros. The top keeps the slot state and the
 group masks in flops, contains the node of the configuration ring, and carries
 requests to the slices and results away from them. The engine takes one flit
-per core cycle, which is 410 Gb/s.
+per core cycle, which is 461 Gb/s at 900 MHz and 410 Gb/s at 800 MHz.
 
 The names in the following table are fixed, because the sign-off limits use
 them.
@@ -453,7 +455,7 @@ The clocks of each mode are listed in the following table. ``core_clk`` and
 =========  ============  ============  ===========
 Mode       ``core_clk``  ``ring_clk``  ``scan_en``
 =========  ============  ============  ===========
-``func``   1.25 ns       4.0 ns        0
+``func``   1.111 ns      4.0 ns        0
 ``shift``  10 ns         10 ns         1
 =========  ============  ============  ===========
 
@@ -552,7 +554,7 @@ Core area                6,154 um2             Placed 3,220 um2 at 52.3%, routed
 Core                     123.876 x 49.68 um    2,294 sites of 0.054 um by 184 rows of 0.27 um
 Aspect ratio             2.49 to 1             123.876 um over 49.68 um
 Die                      127.98 x 54.0 um      Margins of 2.052 um and 2.16 um on the site and row grid
-Die area                 6,911 um2             Inside the locked window of 6,650 to 6,950 um2
+Die area                 6,911 um2             Inside the locked window of 6,650 to 7,300 um2
 =======================  ====================  ==================================================
 
 The core sits midway between the placed and the routed utilization, so both
@@ -628,17 +630,20 @@ Cell                      Count   Use
 ========================  ======  ================================
 
 A group is 4.43 um of one row, 1.20 um2. The largest distance from a logic
-cell to its nearest group is derived from what an ECO wire can carry at
-1.25 ns. An x1 spare at SS adds 6.4 ps for each fF that it drives, and a wire
-on M2 to M4 has about 0.17 fF and 0.04 kOhm for each um (the platform's
+cell to its nearest group is derived from what an ECO wire can carry in one
+core period. An x1 spare at SS adds 6.4 ps for each fF that it drives, and a
+wire on M2 to M4 has about 0.17 fF and 0.04 kOhm for each um (the platform's
 extraction values). A wire of L um then takes about 1.09 L + 0.0034 L^2 ps.
 A fix that leads a signal to a spare and back takes two such wires, and
-these must stay within 5% of the period (62.5 ps), so L is at most 25 um,
-Manhattan, from the centre of the cell to the centre of the group. Buffers
-that synthesis and layout add along long wires are not logic cells for this
-purpose, because no fix is made on them. Note that the smallest setup slack
-of the slice, about 45 ps, is below this detour, so a fix on the slice's
-most critical paths also needs the drive of its own cells raised.
+these must stay within 5% of the period. L is therefore at most 25 um at
+1.25 ns (62.5 ps) and about 23.7 um at 1.111 ns (55.6 ps), Manhattan, from
+the centre of the cell to the centre of the group. The spare placement and
+the spare check keep the 25 um of release 1.4, at which the two wires take
+58.8 ps, 5.3% of the 1.111 ns period. Buffers that synthesis and layout add
+along long wires are not logic cells for this purpose, because no fix is
+made on them. Note that the smallest setup slack of the slice, about 45 ps,
+is below this detour, so a fix on the slice's most critical paths also needs
+the drive of its own cells raised.
 
 The groups are placed after global placement by a script that finds the
 logic of each unit by its register names and follows the data flow, as
@@ -800,26 +805,61 @@ flops of the ring domain there.
 
 The power grid of each level is listed in the following table.
 
-======  ======  ============================================================================
-Level   Layers  Structure
-======  ======  ============================================================================
-Slice   M1, M2  Stock rails
-Slice   M5, M6  Straps, M5 over the M4 supply pins of the macros, supply pins exported on M6
-Engine  M7      Straps over the slices
-Engine  M8, M9  Mesh of wide straps
-Engine  M9      VDD and VSS bumps in a 40 um checkerboard
-======  ======  ============================================================================
+======  ==============  ========  ========  ==================================================
+Level   Layers          Width     Pitch     Structure
+======  ==============  ========  ========  ==================================================
+Slice   M1, M2          0.018 um  Rows      Stock rails
+Slice   M5              0.120 um  2.16 um   Straps, over the M4 supply pins of the macros
+Slice   M6              0.288 um  4.32 um   Straps, exported as the slice's supply pins
+Engine  M1, M2, M5, M6  As slice  As slice  Rails and straps of the strips and channels
+Engine  M7              0.544 um  5.4 um    Two VDD and two VSS straps a pitch, and one strap
+                                            of each net over every slice
+Engine  M8, M9          1.8 um    5.6 um    Mesh of wide straps
+Engine  M9              16 um     30 um     VDD and VSS bumps in a checkerboard
+======  ==============  ========  ========  ==================================================
 
-Each bump is given to sign-off as its pad, with a source point on every M9
-strap under it. The static IR drop limit of 3% per rail is split as 0.5% for
-the slice and 2.5% for the engine, because their drops add. Each macro is
-counted at 2 mW.
+Sign-off's IR analysis feeds each slice's supply current into every M6
+supply strip of the slice at its middle, and these middles lie on one line
+down the column, the slices' middle line. The drop therefore gathers in the
+slices' 0.288 um M6 strips between that line and the nearest M7 strap, and
+the M7 straps are placed from the line. Their places are listed in the
+following table.
 
-The expected power at the typical corner is about 25 mW for a slice and
-230 mW for the engine, which is about 2.2 W/mm2 over the engine and about
-4 W/mm2 over the macro rows. These figures are estimates. IR drop is run on the
-placed engine early. If it reads above the engine's 2.5%, the bump pitch
-becomes 30 um and the integration notes state it.
+=================================  ====================  ====================
+Straps                             VDD                   VSS
+=================================  ====================  ====================
+Every 5.4 um, strips and channels  1.5 and 2.25 um west  0.75 and 1.5 um east
+Every 5.4 um, over the slices      1.5 and 2.25 um west  1.5 and 2.25 um east
+Once over each slice               On the line           0.75 um west
+=================================  ====================  ====================
+
+In the channels the line stays free for the clock wires to the slices' clock
+pins. The M8 and M9 mesh and the bumps are those of release 1.4. The bumps
+were planned on a 40 um checkerboard, with a 30 um pitch as the fallback if
+the early IR run on the placed engine read above the engine's share, and
+both grades use the 30 um pitch. Each bump is given to sign-off as its pad,
+with a source point on every M9 strap under it.
+
+The static IR drop limit of 3% per rail is split as 0.5% for the slice and
+2.5% for the engine, because their drops add. Each macro is counted at
+2.25 mW, which is the 2 mW of the Mapocho-AGG Requirements at 800 MHz scaled
+to 900 MHz. The engine's drop is listed in the following table. With release
+1.4's grid the VDD drop at 900 MHz lies above the engine's share, so the M7
+straps were placed as above.
+
+====  ======================  ======================  ==============
+Rail  Release 1.4 grid,       Release 1.4 grid,       900 MHz grid
+      800 MHz (run R24)       900 MHz (run R26)       (run R26)
+====  ======================  ======================  ==============
+VDD   2.30%                   2.58%                   1.51%
+VSS   1.72%                   1.93%                   2.03%
+====  ======================  ======================  ==============
+
+The expected power at the typical corner at 900 MHz is about 63 mW for a
+slice and 510 mW for the engine with its eight slices. Sign-off's power check
+at TT reads 62.8 mW and 510 mW with release 1.4's grid (run R26), against
+56.0 mW and 455 mW at 800 MHz in release 1.4 (run R24). The power and the
+drops rest on the typical-only view of the macro, so they are estimates.
 
 10. Budgets
 ===========
@@ -830,20 +870,24 @@ becomes 30 um and the integration notes state it.
 The budgets are listed in the following table and derived in the sections
 after it.
 
-==================  ===========================================================================  =======
-Item                Budget                                                                       Section
-==================  ===========================================================================  =======
-Core clock          1.25 ns, setup uncertainty 40 ps, hold uncertainty 8 ps, 5% OCV              10.2
-Corners             Setup at SS 0.63 V 100 C, hold at SS and FF                                  10.2
-Latency             Slice 6 cycles of 7, engine 11 cycles of 14                                  10.2
-Accumulator loop    Four cycles, adder of at most three stages                                   10.3
-Macro read          218 ps clock to output, 240 ps with the 10% derate, setup 50 ps, hold 50 ps  10.4
-Slice ports, first  Inputs 0.50 ns max and 0.05 ns min, outputs 0.50 ns max and 0.00 ns min      10.5
-Cells               Slice 5,700 and top 13,000 at trial synthesis, settings 12,000 and 26,000    10.6
-Size check          1.5 times the locked setting, 18,000 and 39,000                              10.6
-SLVT                At most 32% of the cells at each level                                       10.6
-Utilization         Slice 53% of the placed design, die 6,650 to 6,950 um2                       7.1
-==================  ===========================================================================  =======
+===================  ===========================================================================  =======
+Item                 Budget                                                                       Section
+===================  ===========================================================================  =======
+Core clock           1.111 ns, setup uncertainty 40 ps, hold uncertainty 8 ps, 5% OCV             10.2
+Corners              Setup at SS 0.63 V 100 C, hold at SS and FF                                  10.2
+Latency              Slice 6 cycles of 7, engine 11 cycles of 14                                  10.2
+Accumulator loop     Four cycles, adder of at most three stages                                   10.3
+Macro read           218 ps clock to output, 240 ps with the 10% derate, 0.831 ns left            10.4
+Macro pins           Setup 50 ps, hold 50 ps                                                      10.4
+Slice ports, first   Inputs 0.50 ns max and 0.05 ns min, outputs 0.50 ns max and 0.00 ns min      10.5
+Slice ports, second  Inputs 0.35 ns max and 0.03 ns min, outputs 0.50 ns max and 0.00 ns min      10.5
+Slice ports, inside  0.721 ns for ``req_`` and 0.571 ns for ``rsp_`` with the second set          10.5
+Cells                Slice 5,700 and top 13,000 at trial synthesis, settings 12,000 and 26,000    10.6
+Size check           1.5 times the locked setting, 18,000 and 39,000                              10.6
+SLVT                 At most 32% of the cells at each level                                       10.6
+Utilization          Slice 53% of the placed design, die 6,650 to 7,300 um2                       7.1
+Speed grades         900 MHz in release 2.0, 800 MHz in release 1.4                               10.8
+===================  ===========================================================================  =======
 
 The engine's port delays are given in the Mapocho-AGG Interface
 Specification, section 6, the IR drop split in section 9 and the clock spread
@@ -852,12 +896,14 @@ in section 8.
 10.2 Clock and latency
 ----------------------
 
-The core clock, uncertainties, OCV and corners are those of the Mapocho-AGG
-Requirements. A slice request registered at S0 on edge t gives its result at
-S6 on edge t+6, which is 6 cycles against the limit of 7. A flit captured at
-T0 gives its result at T11, which is 11 cycles against the limit of 14. The
-workload runs of the benches measure both latencies, and their figures are
-recorded in the runs table.
+The uncertainties, OCV and corners are those of the Mapocho-AGG
+Requirements. The core clock is 1.111 ns in the 900 MHz grade, in place of
+the 1.25 ns of the requirements, which release 1.4 keeps (section 10.8). A
+slice request registered at S0 on edge t gives its result at S6 on edge t+6,
+which is 6 cycles against the limit of 7. A flit captured at T0 gives its
+result at T11, which is 11 cycles against the limit of 14. The workload runs
+of the benches measure both latencies, and their figures are recorded in the
+runs table.
 
 10.3 Accumulator loop
 ---------------------
@@ -877,10 +923,10 @@ and the loop could not close.
 The typical Liberty view gives 218 ps from clock to read data, which the 10%
 derate makes 240 ps. The read address is sampled at S1, and the read data pass
 through the bank multiplexer and the forwarding select into the operand
-register at S2. These leave 1.25 - 0.24 - 0.04 = 0.97 ns for the two
-multiplexers and the setup of the operand register. The macro needs 50 ps of
-setup and 50 ps of hold on its inputs, which are the S1 read address and the
-S6 write from R. These figures are estimates.
+register at S2. These leave 1.111 - 0.24 - 0.04 = 0.831 ns for the two
+multiplexers and the setup of the operand register (0.97 ns at 1.25 ns). The
+macro needs 50 ps of setup and 50 ps of hold on its inputs, which are the S1
+read address and the S6 write from R. These figures are estimates.
 
 10.5 Slice port budgets
 -----------------------
@@ -902,15 +948,15 @@ Ports     Constraint    Max      Min
 ``rsp_``  Output delay  0.50 ns  0.00 ns
 ========  ============  =======  =======
 
-With 0.50 ns outside the slice, each port path keeps 1.25 - 0.50 - 0.04 =
-0.71 ns inside it. The ``req_`` pins feed the S0 flops and the ``rsp_`` flops
-drive their pins without logic between, and the outside part of each path is
-as short, so the first set leaves slack on both sides. The minimum input delay
-of 0.05 ns is the least delay that the top must give from its clock to the
-``req_`` pins at FF. The minimum output delay of 0.00 ns leaves the hold of
-the collector register to the top. Flat timing with parasitics checks both
-sides within the 15 ps spread of section 8. The budgets are revised once,
-from flat timing of the routed levels.
+With 0.50 ns outside the slice, each port path keeps 1.111 - 0.50 - 0.04 =
+0.571 ns inside it (0.71 ns at 1.25 ns). The ``req_`` pins feed the S0 flops
+and the ``rsp_`` flops drive their pins without logic between, and the
+outside part of each path is as short, so the first set leaves slack on both
+sides. The minimum input delay of 0.05 ns is the least delay that the top
+must give from its clock to the ``req_`` pins at FF. The minimum output delay
+of 0.00 ns leaves the hold of the collector register to the top. Flat timing
+with parasitics checks both sides within the 15 ps spread of section 8. The
+budgets are revised once, from flat timing of the routed levels.
 
 Flat timing of the routed engine with the first set (run R07) measured, from
 the mean register clock arrival, the latest ``req_`` arrival at 0.26 ns at SS
@@ -929,6 +975,12 @@ Ports     Constraint    Max               Min               Reason
 ``rsp_``  Output delay  0.50 ns           0.00 ns           Unchanged. The measured 0.42
                                                             ns lies inside the maximum.
 ========  ============  ================  ================  ==============================
+
+The port delays are absolute, so the 900 MHz grade keeps the second set. At
+1.111 ns it leaves 1.111 - 0.35 - 0.04 = 0.721 ns inside the slice for
+``req_`` and 1.111 - 0.50 - 0.04 = 0.571 ns for ``rsp_``. Trial placement of
+the slice at 1.111 ns left +593.7 ps on the ``req_`` ports and +348.8 ps on
+the ``rsp_`` ports (run R25).
 
 ``core_rst_n`` and the scan ports keep their first budgets. The minimum
 output delay of ``rsp_`` does not cover the top: its outside part needs at
@@ -1052,9 +1104,10 @@ these bounds moved the mean by 33 ps). Pads of ``BUFx2_ASAP7_75t_R`` in
 front take back what the last stage gave beyond the lead, and a second pass
 takes up what gates that share a tap cost each other. The registers must
 stay within sign-off's window for port registers, which for ASAP7 is the
-larger of 5% of the period and 30 ps, 62.5 ps, at every corner. The next
-stage, the T1 data registers, then needs hold delay where the lead exceeds
-its own slack, which the class table of the release record counts.
+larger of 5% of the period and 30 ps (55.6 ps at 1.111 ns), at every
+corner. The next stage, the T1 data registers, then needs hold delay where
+the lead exceeds its own slack, which the class table of the release record
+counts.
 
 The ungated capture registers of the sideband and ``in_valid`` stay where
 the tree puts them. They launch the slot state's decision paths, the
@@ -1076,6 +1129,40 @@ into a fast buffer, which in release 1.2 called for a second round of hold
 cells on ``in_valid``. Hold repair never takes an endpoint's setup slack
 below zero, and the release record counts the hold cells on the engine's
 100 worst setup paths at SS.
+
+10.8 Speed grades
+-----------------
+
+Release 2.0 is the 900 MHz grade of the design. Release 1.4 (commit ea06a37)
+stays the 800 MHz grade, and each release is built from its own commit with
+its own limits. The 900 MHz grade shortens the core period of both levels
+from 1.25 ns to 1.111 ns and keeps every other target, the RTL, the register
+map and the revision (0x0102). Trial placement of both levels at 1.111 ns
+with release 1.4's RTL met timing at placement, with +63.4 ps at the slice
+and +118.5 ps at the engine (run R25), so the grade needed no change of RTL.
+Its RTL is frozen at commit 8729bb5.
+
+The budgets of both grades are listed in the following table. The macro read
+path and the time inside the slice on each port path lose the 0.139 ns that
+the period loses, and the power follows the clock. The accumulator loop
+counts cycles, and the port delays and the IR drop split are absolute, so
+both grades share them.
+
+=========================  =============================================  ================================================
+Budget                     800 MHz, release 1.4                           900 MHz, release 2.0
+=========================  =============================================  ================================================
+Core clock                 1.25 ns                                        1.111 ns
+Macro read path            1.25 - 0.24 - 0.04 = 0.97 ns                   1.111 - 0.24 - 0.04 = 0.831 ns
+Accumulator loop           Four registers, adder of at most three stages  Four registers, adder of at most three stages
+``req_`` budget            0.35 ns max, 0.03 ns min                       0.35 ns max, 0.03 ns min
+``req_`` inside the slice  1.25 - 0.35 - 0.04 = 0.86 ns                   1.111 - 0.35 - 0.04 = 0.721 ns
+``rsp_`` budget            0.50 ns max, 0.00 ns min                       0.50 ns max, 0.00 ns min
+``rsp_`` inside the slice  1.25 - 0.50 - 0.04 = 0.71 ns                   1.111 - 0.50 - 0.04 = 0.571 ns
+IR drop split              Slice 0.5%, engine 2.5%                        Slice 0.5%, engine 2.5%
+Macro power                2 mW a macro                                   2.25 mW a macro
+Power at TT                56.0 mW a slice, 455 mW the engine (run R24)   About 63 mW a slice, 510 mW the engine (run R26)
+Slice die                  6,650 to 6,950 um2                             6,650 to 7,300 um2
+=========================  =============================================  ================================================
 
 11. Verification and sign-off
 =============================

@@ -4,25 +4,34 @@ Mapocho-AGG is the in-network reduction engine of one quadrant of a collective
 switch ASIC. It takes BF16 contributions as a stream of 512-bit flits, adds
 the contributions of each group in FP32 slot by slot, and sends the BF16 sum
 on when the last member of the group has contributed, at one flit per cycle
-(410 Gb/s) at 800 MHz. It is built in ASAP7 as eight identical hardened slices
+(461 Gb/s) at 900 MHz. It is built in ASAP7 as eight identical hardened slices
 (`agg_slice`, eight 1R1W register-file macros each) in one column under the
 top `agg_engine`, which keeps the slot state, the group masks and the node of
 the configuration ring.
 
 <img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
 
-Release 1.4 is commit ea06a37. It specifies what every output of both
-levels holds in every cycle, valid or not, and after each reset, and what
-the register-file macros' pins hold while their enables are low, and both
-benches judge these rules in every cycle of every run. The new checks catch
-the five mutants of sign-off's draws that had survived every release, so
-both draws of record are caught in full. The RTL, the constraints and the
-layout scripts are those of release 1.3, and the routed layouts of both
-levels equal release 1.3's byte for byte. `make signoff` on a fresh clone of
-commit ea06a37, with `build/` empty and the locked limits beside the clone,
-gave SIGNOFF PASS under `--release` at `agg_slice` and then at `agg_engine`
-and passed every check of the project's own (run R24). The commits after
-ea06a37 change only records and documents.
+Release 2.0 is the 900 MHz speed grade, commit 28811ca. The core clock of
+both levels runs at 1.111 ns in place of 1.25 ns, and every other target,
+the RTL, the register map and the revision (0x0102) are those of release
+1.4. Trial placement at 1.111 ns met timing with release 1.4's RTL, so the
+grade is a layout job (run R25). The slice's router now reaches every
+register-file pin from its channel, the engine's M7 straps are placed from
+the slices' supply feed for the higher current, and a hold ECO on the routed
+engine pads the endpoints that its extraction reads short (run R26).
+**Release 2.0 is not signed off.** The slice gives SIGNOFF PASS. The engine
+gives SIGNOFF OPEN: its locked bench fails one check of the `length` run at
+the new clock, because the run assumes that both clocks repeat their phase
+every 20 ns, which holds only at 1.25 ns, and coverage, mutants and the
+gate-level runs stop on that run. These items stand in `tb/pending`, and under
+`--release` the engine fails. `make signoff` on a fresh clone of 28811ca, with `build/` empty and the
+lock beside it, gave SIGNOFF PASS at the slice, SIGNOFF FAIL at the engine
+on exactly those items, and passed every check of the project's own except
+that step (run R27). The commits after 28811ca change only records and
+documents.
+
+Release 1.4 (commit ea06a37) stays the 800 MHz release, signed off at both
+levels (run R24).
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -31,46 +40,49 @@ ea06a37 change only records and documents.
 | 1.2 | 6031e33 | Read-and-clear counter view and revision register by a metal-only ECO of release 1.1's routed engine, with 16 spare cells (runs R18 to R20) |
 | 1.3 | 97388c2 | Hold margins from correlation, ingress clock gates led, setup then hold repair, revision register on tie cells, spare groups at the register map (runs R21 to R23) |
 | 1.4 | ea06a37 | Every output's value in every cycle and after each reset specified and judged by both benches, every mutant of the draws of record caught, layouts unchanged (run R24) |
+| 2.0 | 28811ca | 900 MHz grade: core clock 1.111 ns, register-file pin access, engine grid for 900 MHz, hold ECO on the routed engine (runs R25 to R27) |
 
-Earlier releases stay buildable from their commits: `git checkout 97388c2
-&& make signoff` rebuilds release 1.3 (run R24 did so on this machine),
-`git checkout 6031e33 && make signoff` rebuilds release 1.2 (its own `make
-base` rebuilds release 1.1 inside it), and `git checkout cb82a4c && make
-signoff` rebuilds release 1.1. This release still rebuilds release 1.1
-with `make base`, because the check of room for a second register map
-change reads the nets of release 1.1's engine, on which release 1.2's patch
-was made.
+Each release is rebuilt from its own commit with its own limits. Release
+1.4's limits are those of its commit (1.25 ns), so it is rebuilt with `git
+checkout ea06a37 && make signoff` and no lock beside the clone, or with a
+lock made of that commit's own `signoff/*.limits.toml` and `tb/`: the
+900 MHz lock would fail its lock check. `git checkout 97388c2 && make
+signoff` rebuilds release 1.3, `git checkout 6031e33 && make signoff`
+release 1.2, and `git checkout cb82a4c && make signoff` release 1.1. This
+release still rebuilds release 1.1 with `make base`, because the check of
+room for a second register map change reads the nets of release 1.1's
+engine, on which release 1.2's patch was made.
 
 ## Targets and results
 
-The measured figures are those of the release run R24 on commit ea06a37.
-Its layouts equal those of run R23, so the hold cell counts that run R23
-read from them (`make hold-classes`) stand.
-Records are in `runs/`, and the runs table gives every run with its commit.
+The measured figures of release 2.0 come from the recording runs of run R26
+on commit 7d56e35, whose layouts the release commit keeps, and from the
+project's checks on those layouts. Release 1.4's figures at 800 MHz are
+those of run R24. Records are in `runs/`, and the runs table gives every run
+with its commit.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit at 900 MHz | Release 2.0, run R26 | Release 1.4 at 800 MHz, run R24 |
 |---|---|---|---|
-| Core clock at SS, slice | 1.25 ns, 5% OCV, 40 ps uncertainty; setup not below release 1.2's +44.9 ps | setup +76.1 ps, hold +7.0 ps at FF | R24, ea06a37 |
-| Core clock at SS, engine | 1.25 ns, 5% OCV, 40 ps uncertainty; setup at least +120 ps | setup +218.7 ps, hold +4.4 ps at FF, both modes | R24, ea06a37 |
-| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,899 in all (2,332 in release 1.2), 895 at the ingress (**missed**, 1,331 before; best trial 543 on release 1.2's netlist, run R22), 0 on the 100 worst setup paths | R23, 97388c2 (same layout in R24) |
-| Slice hold cells | reported | 154 (535 in release 1.2) | R23, 97388c2 (same layout in R24) |
-| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +256.0 ps, hold +10.1 ps, 0 untimed registers | R24, ea06a37 |
-| Clock spread between slices | below 15 ps | 2.9 ps at the pins, 3.2 ps between register means (SS) | R24, ea06a37 |
-| Throughput | 1.0 flit per cycle | 1.000 | R24, ea06a37 (engine bench `+test=workload`) |
-| Latency, slice port to port | at most 7 cycles | 6 | R24, ea06a37 (slice bench) |
-| Latency, engine pin to pin | at most 14 cycles | 11 | R24, ea06a37 (engine bench) |
-| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 6,950 um2 | 2.49 to 1, 53% placed, 6,911 um2 | R24, ea06a37 |
-| Channels between slices | at most 12 um | 10.8 um | R24, ea06a37 |
-| Scan chains 0 to 7 of the engine | within 5% of their mean | 1,700 flops each | R24, ea06a37 |
-| SLVT share | at most 32% | 0% at both levels | R24, ea06a37 |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.26%, engine 2.30%, 2.56% in all | R24, ea06a37 |
-| Power at TT (estimate) | -- | slice 56.0 mW, engine 455.3 mW with its slices | R24, ea06a37 |
-| Router violations, DRC | none | 0 and 0 at both levels | R24, ea06a37 |
-| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 15 groups, 1.8%, 19.2 um (slice); 49 groups, 1.90%, 23.1 um (engine), release 1.2's patch assigned twice with longest wires of 21.5 and 24.3 um | R24, ea06a37 |
-| Revision register | a new value by metal alone | 16 tie pairs reading 0x0102; 0x0103 found as one load moved between tie nets, no spare (run R21) | R21 and R24 |
-| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 (slice 16 of 20 and engine 29 of 30 in release 1.3) | R24, ea06a37 |
-| Coverage, lines and branches | 90% | 100% at both levels | R24, ea06a37 |
-| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,696 / 13,224 at synthesis, 7,208 / 22,133 placed | R24, ea06a37 |
+| Core clock at SS, slice | 1.111 ns (1.25 ns in 1.4), 5% OCV, 40 ps uncertainty | setup +67.0 ps, hold +3.6 ps at FF | setup +76.1 ps, hold +7.0 ps |
+| Core clock at SS, engine | 1.111 ns, both modes | setup +35.8 ps, hold +5.1 ps at FF | setup +218.7 ps, hold +4.4 ps |
+| Sign-off verdict under `--release` | SIGNOFF PASS at both levels | slice PASS; engine **OPEN**, bench items listed (`tb/pending`) | PASS at both levels |
+| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,699 in all, 732 at the ingress (**missed**), 38 of the 100 worst setup paths at SS pass hold cells (**missed**), all ingress paths with +235 ps or more | 1,899 in all, 895 at the ingress (missed), 0 on the worst paths (run R23) |
+| Slice hold cells | reported | 157 | 154 (run R23) |
+| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +153.8 ps, hold +8.5 ps, 0 untimed registers; whole design +35.7 ps at SS | worst boundary setup +256.0 ps, hold +10.1 ps, 0 untimed registers |
+| Clock spread between slices | below 15 ps | 3.8 ps at the pins, 4.0 ps between register means (SS) | 2.9 ps at the pins, 3.2 ps between register means (SS) |
+| Throughput | 1.0 flit per cycle | 1.000 (461 Gb/s) | 1.000 (410 Gb/s) |
+| Latency, slice port to port | at most 7 cycles | 6 | 6 |
+| Latency, engine pin to pin | at most 14 cycles | 11 | 11 |
+| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 7,300 um2 (6,950 in 1.4) | 2.49 to 1, 53% placed, 6,911 um2 | the same |
+| Channels between slices | at most 12 um | 10.8 um | 10.8 um |
+| SLVT share | at most 32% | 0% at both levels | 0% |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.29%, engine 2.03% (VSS; VDD 1.51%), 2.32% in all; 2.58% with release 1.4's grid | slice 0.26%, engine 2.30%, 2.56% in all |
+| Power at TT (estimate) | -- | slice 62.8 mW, engine 510.3 mW with its slices | slice 56.0 mW, engine 455.3 mW |
+| Router violations, DRC | none | 0 and 0 at both levels | the same |
+| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 14 groups, 1.73%, 23.3 um (slice); 47 groups, 1.87%, 22.8 um (engine); release 1.2's patch assigned twice, longest new wires 17.0 and 22.3 um | 1.8% and 1.90%, 19.2 and 23.1 um, release 1.2's patch assigned twice |
+| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 20 of 20; engine not measured (**open**, the check stops on the failing bench run) | 30 of 30 and 20 of 20 at both levels |
+| Coverage, lines and branches | 90% | slice 100%; engine not measured (**open**, same cause) | 100% at both levels |
+| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,732 / 13,237 at synthesis | 5,696 / 13,224 |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
@@ -92,21 +104,35 @@ and four-state reset checks on the routed netlists, the hold budget with its
 review, the class tables, the correlation of the flow's hold timing with
 sign-off's and the check of the worst setup paths (`make hold-classes`,
 `make hold-correlation`, `make register-arrivals`, `make
-worst-setup-paths`), and the whole sign-off of both levels at its release
-bars.
+worst-setup-paths`), the setup path classes (`make setup-classes`), the
+whole sign-off of the slice at its release bars, and every check of the
+engine's sign-off but the bench items below.
 
 Open or weak:
 
-- The ingress target of at most 530 hold cells is missed, at 895. Each
-  ingress bit needs about 25 ps of hold delay at FF with its register at the
-  mean, one HB cell at the least, and five of the eight ingress clock gates
-  could not be led without moving the mean of the whole tree. Three
-  attempts are recorded (runs R22 and R23).
-- The latest `in_data` registers of slices 0 and 2 are clocked 13.2 ps
-  after the mean at sign-off (run R23).
-- Global routing ends with 63 gcell edges over the 85% of the tracks that
-  the flow gives it, all with free tracks; the detailed router clears them
-  with no violation and DRC passes (run R23).
+- The engine is not signed off at 1.111 ns. The locked bench's `length`
+  run expects a read-and-clear at saturation to land on the same core edge
+  as a read 65,535 flits earlier at the same ring phase, which holds only
+  where both clocks repeat their phase every 20 ns (1.25 ns). At 1.111 ns it
+  lands one edge away (294 drops left, 293 expected, inside the run's own
+  bounds of 261 to 295). Coverage, the mutant draws and the gate-level runs
+  stop on that run, so the engine's mutant and coverage scores at 1.111 ns
+  are not measured; the same RTL and bench gave 30 of 30, 20 of 20 and 100%
+  at 1.25 ns (run R24). The items stand in `tb/pending` (run R26).
+- 38 of the engine's 100 worst setup paths at SS pass hold cells, against
+  the target of none. They are ingress paths from `in_valid` and `in_data`
+  with +235 ps of setup slack or more, whose hold cells hold the 0 ns minimum
+  input delay at FF; at 1.25 ns they lay outside the 100 worst (run R27).
+- The ingress target of at most 530 hold cells is missed, at 732 (895 in
+  release 1.4). Each ingress bit needs about 25 ps of hold delay at FF with
+  its register at the mean (runs R22, R23 and R27).
+- The `in_data` registers of T0 are clocked 28.7 to 1.9 ps before the mean
+  of the engine's registers at FF (13.2 ps after it at the latest in release
+  1.4), and the latest register of the T0 to T3 and T11 groups 10.3 ps after
+  it (run R27).
+- Global routing of the engine ends with 1 gcell edge over the share of
+  tracks that the flow gives it; the detailed router clears it with no
+  violation and DRC passes (run R26).
 - The slice's `rsp_` minimum output delay of 0.00 ns does not cover the
   engine's -0.036 ns, and the port arrival table flags the `core_rst_n`
   and scan port bounds, with `scan_out` in shift too. Every flagged
@@ -137,8 +163,8 @@ Open or weak:
   reset's offset from the access gives (run R24). The ring master's bookkeeping of lost counts (review rows R27
   to R30) belongs to the chip and is not tested here.
 - Power and IR drop are estimates. Each macro counts at its Liberty power
-  plus the 2 mW of the limits, about 6.4 mW, where the requirements assume
-  2 mW.
+  plus the 2.25 mW of the limits at 900 MHz, where the requirements assume
+  2 mW at 800 MHz.
 - The design has 58,709 cells in all levels against the first estimate of
   201,000. The planned size is corrected to the trial synthesis.
 - The ring of four engines is simulated at three phases of the ring clock
@@ -173,13 +199,14 @@ step.
 | `make eco` | The metal-only ECO route of the base engine, its GDS and hand-off views in `build/views/agg_engine_eco/` |
 | `make eco-paths`, `make engine-patch-picture` | The worst path through each used spare at SS and FF, and a picture of the patch area |
 | `make hold-classes`, `make hold-correlation` | Hold, upsized and repair cells by path class with area and TT power, and the flow's hold slack against sign-off's by class, from a sign-off run's outputs (`HOLD_SIGNOFF`) |
+| `make setup-classes` | Every endpoint's worst setup path at SS of both levels by path class, on the placed databases (with `SETUP_VIEW=signoff` on sign-off's layouts, which crashed the timer at the slice, run R27) |
 | `make register-arrivals`, `make worst-setup-paths` | Clock arrivals of the port and pipeline registers at FF, and the check that no hold cell lies on the engine's 100 worst setup paths at SS |
 
 To rebuild the release, clone it, leave `build/` empty (or link it to a
 folder of your own), place the locked limits beside the clone if
 the lock is to be compared, and run `make signoff`. On 8 threads of a
-15-core machine it took 38 min 1 s, and ended with `signoff: every step
-passed` (run R24).
+15-core machine it took 44 min 59 s and failed only in `signoff-engine`, on
+the listed bench items (run R27).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the benches of two and of four engines in series (the latter at three phases of the ring clock), the slice through placement with the checks of its constraints,
