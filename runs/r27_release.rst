@@ -65,6 +65,16 @@ on the extracted layout.
 
 The engine is not signed off: its mutants and coverage at 1.111 ns are
 not measured, and its bench fails one check of the ``length`` run (run R26).
+The bench of four engines in series fails its own start check at 1.111 ns
+at each of its three ring phases (537, 874 and 1,126 ps)::
+
+  MISS at 32.000 ns: start: bench error: ring phase 537 ps puts ring edge 600 on a core edge
+
+It refuses a phase that puts one of its first 1,111 ring edges on a core
+edge. The ring period of 4,000 ps and the core period of 1,111 ps share no
+factor, so every phase does, where at 1,250 ps most phases pass. The bench
+is locked, so it stays a listed miss, run by ``make sim-ring-four`` and
+taken out of ``make test``. The bench of two engines passes at 1.111 ns.
 ``make setup-classes SETUP_VIEW=signoff`` crashed the timer with a
 segmentation fault on the slice's sign-off layout, so the path classes of
 the routed levels were not tabled. The slice's port budgets were kept

@@ -119,6 +119,12 @@ Open or weak:
   stop on that run, so the engine's mutant and coverage scores at 1.111 ns
   are not measured; the same RTL and bench gave 30 of 30, 20 of 20 and 100%
   at 1.25 ns (run R24). The items stand in `tb/pending` (run R26).
+- The bench of four engines in series (`make sim-ring-four`) stops at its
+  own start check at 1.111 ns: it refuses a ring phase that puts any of its
+  first ring edges on a core edge, and with a ring period of 4,000 ps and a
+  core period of 1,111 ps, which share no factor, every phase does. The bench
+  is locked, so it stays as it is, a listed miss outside `make test` (run
+  R27). The bench of two engines in series passes at 1.111 ns.
 - 38 of the engine's 100 worst setup paths at SS pass hold cells, against
   the target of none. They are ingress paths from `in_valid` and `in_data`
   with +235 ps of setup slack or more, whose hold cells hold the 0 ns minimum
@@ -209,7 +215,7 @@ the lock is to be compared, and run `make signoff`. On 8 threads of a
 the listed bench items (run R27).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the benches of two and of four engines in series (the latter at three phases of the ring clock), the slice through placement with the checks of its constraints,
+levels, the bench of two engines in series, the slice through placement with the checks of its constraints,
 macros, supplies, floorplan, scan and spare groups and on to its routed views, from which
 the engine is built, equivalence of the placed slice and
 the synthesized engine with the RTL, `signoff run --early` at both levels,
