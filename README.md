@@ -92,9 +92,8 @@ both are estimates.
 Closed: the specification, interface specification, integration notes and
 review table (`doc/`), the protocol models (`make model`), the reference
 model, the RTL of both levels, the value of every output in every cycle and
-after each reset with both testbenches judging it in every cycle, and the
-benches of two and of four engines in series with mutants and
-coverage in CI, the constraints of both modes, synthesis, scan, clock trees,
+after each reset with both testbenches judging it in every cycle, the
+bench of two engines in series, mutants and coverage in CI, the constraints of both modes, synthesis, scan, clock trees,
 routing and GDS of both levels, the hand-off views with a standalone SDC per
 level and mode (`make views`, `make views-check`), spare cell groups in both
 levels with their check, the revision register on tie cells of its own,
@@ -173,8 +172,9 @@ Open or weak:
   2 mW at 800 MHz.
 - The design has 58,709 cells in all levels against the first estimate of
   201,000. The planned size is corrected to the trial synthesis.
-- The ring of four engines is simulated at three phases of the ring clock
-  against the core clock, in the simulator only, and not timed.
+- The ring of four engines was simulated at three phases of the ring clock
+  against the 1.25 ns core clock (release 1.4), in the simulator only, and is
+  not timed.
 
 ## Using it
 
