@@ -363,22 +363,120 @@ module agg_engine_tb_traffic_runs;
   // Packet length and out_last
   // ==========================================================================
   localparam int SATURATED_DROPS = 400;
+  localparam int PHASE_MARGIN    = 8;
 
-  // Both clocks repeat their phase every five ring edges (20 ns)
-  localparam int PHASE_RING_EDGES = 5;
-  localparam int APPLY_PHASE      = 0;
+  // ==========================================================================
+  // Phase of the two clocks
+  // ==========================================================================
+  // The phase of a ring edge is its distance from the core edges, taken from
+  // the edge times as simulated. The simulator's 1 ps step rounds each half
+  // period, so a core period of 1.111 ns runs at 1.112 ns.
+  longint core_first_ps  = -1;
+  longint core_last_ps   = -1;
+  longint core_period_ps = 0;
+  longint ring_last_ps   = -1;
+  longint ring_period_ps = 0;
+  logic   period_changed = 1'b0;
 
-  // The next access is sampled at a ring edge of the given phase
-  task automatic wait_ring_phase(input int phase);
-    do begin
-      @(negedge agg_engine_tb.ring_clk);
-    end while ((agg_engine_tb.ring.ring_edge + 1) % PHASE_RING_EDGES != phase);
+  always @(posedge agg_engine_tb.core_clk) begin
+    realtime now;
+    longint  now_ps;
+
+    // Taken through a variable, since one simulator rounds the time in a
+    // cast of $realtime to whole units
+    now    = $realtime;
+    now_ps = longint'(now * 1000.0);
+    if (core_last_ps >= 0) begin
+      if ((core_period_ps != 0) && (now_ps - core_last_ps != core_period_ps)) begin
+        period_changed = 1'b1;
+      end
+      core_period_ps = now_ps - core_last_ps;
+    end else begin
+      core_first_ps = now_ps;
+    end
+    core_last_ps = now_ps;
+  end
+
+  always @(posedge agg_engine_tb.ring_clk) begin
+    realtime now;
+    longint  now_ps;
+
+    now    = $realtime;
+    now_ps = longint'(now * 1000.0);
+    if (ring_last_ps >= 0) begin
+      if ((ring_period_ps != 0) && (now_ps - ring_last_ps != ring_period_ps)) begin
+        period_changed = 1'b1;
+      end
+      ring_period_ps = now_ps - ring_last_ps;
+    end
+    ring_last_ps = now_ps;
+  end
+
+  function automatic longint phase_ps(input real time_ns);
+    longint distance;
+
+    distance = longint'(time_ns * 1000.0) - core_first_ps;
+    return ((distance % core_period_ps) + core_period_ps) % core_period_ps;
+  endfunction
+
+  function automatic longint common_factor(input longint first, input longint second);
+    longint rest;
+
+    while (second != 0) begin
+      rest   = first % second;
+      first  = second;
+      second = rest;
+    end
+    return first;
+  endfunction
+
+  // Ring edges that share one phase are a whole number of common periods
+  // apart. The run picks the edge of its offset read so that an edge of the
+  // same phase falls a few ring edges after the core has sent the given
+  // count of length drops.
+  task automatic plan_phase(input longint drops, output longint edge_number, output longint phase_edges);
+    longint core_edges;
+    longint ahead_ps;
+    longint target;
+
+    if (period_changed || (core_period_ps == 0) || (ring_period_ps == 0)) begin
+      report_miss("bench error: no steady period measured on core_clk and ring_clk");
+      agg_engine_tb.finish_run();
+    end
+    phase_edges = core_period_ps / common_factor(core_period_ps, ring_period_ps);
+    $display("length: simulated periods %0d ps (core_clk) and %0d ps (ring_clk), phase repeats every %0d ring edges",
+             core_period_ps, ring_period_ps, phase_edges);
+    core_edges = drops - drops_sent[COUNTER_LENGTH];
+    ahead_ps   = core_last_ps + core_edges * core_period_ps - ring_last_ps;
+    target     = agg_engine_tb.ring.ring_edge + (ahead_ps + ring_period_ps - 1) / ring_period_ps + PHASE_MARGIN;
+
+    edge_number = agg_engine_tb.ring.ring_edge + 2;
+    edge_number = edge_number + (((target - edge_number) % phase_edges) + phase_edges) % phase_edges;
   endtask
 
-  task automatic expect_ring_phase(input int phase);
-    if (agg_engine_tb.ring.ring_edge % PHASE_RING_EDGES != phase) begin
-      report_miss($sformatf("bench error: access sampled at ring edge %0d, out of phase %0d",
-                            agg_engine_tb.ring.ring_edge, phase));
+  // The next access is sampled at the given ring edge
+  task automatic wait_ring_edge(input longint edge_number);
+    do begin
+      @(negedge agg_engine_tb.ring_clk);
+    end while (agg_engine_tb.ring.ring_edge + 1 < edge_number);
+  endtask
+
+  // The next access is sampled at a ring edge of the phase of the given
+  // edge. The run stops if none comes before the long packet ends.
+  task automatic wait_ring_phase(input longint edge_number, input longint phase_edges, input longint last_drop);
+    do begin
+      @(negedge agg_engine_tb.ring_clk);
+      if (drops_sent[COUNTER_LENGTH] >= last_drop) begin
+        report_miss("bench error: no ring edge of the offset's phase before the end of the long packet");
+        agg_engine_tb.finish_run();
+      end
+    end while (((agg_engine_tb.ring.ring_edge + 1 - edge_number) % phase_edges) != 0);
+  endtask
+
+  task automatic expect_ring_phase(input longint phase);
+    if (phase_ps(agg_engine_tb.ring.sampled_time) != phase) begin
+      report_miss($sformatf("bench error: access sampled at ring edge %0d, %0d ps after a core edge, not %0d ps",
+                            agg_engine_tb.ring.ring_edge, phase_ps(agg_engine_tb.ring.sampled_time), phase));
     end
   endtask
 
@@ -387,23 +485,28 @@ module agg_engine_tb_traffic_runs;
   // clocks. A plain read of the length counter in mid-packet, with a length
   // drop at every edge, shows that number: it returns the count of the
   // flits taken up to the edge offset after the sampling edge.
-  task automatic apply_offset(input int phase, output longint offset);
+  task automatic apply_offset(input longint edge_number, output longint offset, output longint phase);
     logic [15:0] value;
     longint      count;
     int          busy;
 
     busy = agg_engine_tb.ring.busy_answers;
-    wait_ring_phase(phase);
+    wait_ring_edge(edge_number);
     fork
       agg_engine_tb.ring.read_register(ADDRESS_COUNTERS + 8'(COUNTER_LENGTH), value);
       begin
         @(agg_engine_tb.ring.frame_sampled);
-        expect_ring_phase(phase);
+        if (agg_engine_tb.ring.ring_edge != edge_number) begin
+          report_miss($sformatf("bench error: access sampled at ring edge %0d, not %0d", agg_engine_tb.ring.ring_edge,
+                                edge_number));
+        end
+        phase = phase_ps(agg_engine_tb.ring.sampled_time);
         count = longint'(drop_counter[COUNTER_LENGTH]);
       end
     join
     offset = longint'(value) - count;
-    $display("length: a read sampled at ring phase %0d counts the flits up to %0d core edges later", phase, offset);
+    $display("length: a read sampled at ring edge %0d, %0d ps after a core edge, counts flits up to %0d edges later",
+             edge_number, phase, offset);
     if ((agg_engine_tb.ring.busy_answers != busy) || (offset < -LATENCY) || (offset > 4 * LATENCY)) begin
       report_miss($sformatf("bench error: no offset from a read of the length counter in mid-packet (%0d)", offset));
     end
@@ -418,6 +521,9 @@ module agg_engine_tb_traffic_runs;
     longint      answered;
     longint      offset;
     longint      exact;
+    longint      apply_edge;
+    longint      phase_edges;
+    longint      phase;
 
     group_of(5, 16'h0008);
     group_of(6, 16'h0003);
@@ -473,19 +579,22 @@ module agg_engine_tb_traffic_runs;
         while (drops_sent[COUNTER_LENGTH] < start + SATURATED_DROPS / 4) begin
           @(negedge agg_engine_tb.core_clk);
         end
-        apply_offset(APPLY_PHASE, offset);
+        plan_phase(start + 65535 + SATURATED_DROPS / 4, apply_edge, phase_edges);
+        apply_offset(apply_edge, offset, phase);
         while (drops_sent[COUNTER_LENGTH] < start + 65535 + SATURATED_DROPS / 4) begin
           @(negedge agg_engine_tb.core_clk);
         end
-        wait_ring_phase(APPLY_PHASE);
+        wait_ring_phase(apply_edge, phase_edges, start + 65535 + SATURATED_DROPS);
         fork
           agg_engine_tb.ring.read_register(ADDRESS_CLEARING + 8'(COUNTER_LENGTH), value);
           begin
             @(agg_engine_tb.ring.frame_sampled);
-            expect_ring_phase(APPLY_PHASE);
+            expect_ring_phase(phase);
             sent = drops_sent[COUNTER_LENGTH];
           end
         join
+        $display("length: read-and-clear sampled at ring edge %0d, %0d ps after a core edge",
+                 agg_engine_tb.ring.ring_edge, phase_ps(agg_engine_tb.ring.sampled_time));
         answered = drops_sent[COUNTER_LENGTH];
       end
     join

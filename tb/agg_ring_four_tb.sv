@@ -1343,21 +1343,90 @@ module agg_ring_four_tb;
   // Run
   // ==========================================================================
   // A ring edge on a core edge would leave the order of the two to the
-  // simulator
-  task automatic check_ring_phase();
-    int core_ps;
-    int ring_ps;
+  // simulator. The check takes the edge times as simulated, since the 1 ps
+  // step rounds each half period (1.111 ns runs at 1.112 ns), and tests
+  // every ring edge of one common period of the two clocks.
+  longint core_first_ps  = -1;
+  longint core_last_ps   = -1;
+  longint core_period_ps = 0;
+  longint ring_first_ps  = -1;
+  longint ring_last_ps   = -1;
+  longint ring_period_ps = 0;
+  logic   period_changed = 1'b0;
 
-    core_ps = int'(period_ns * 1000.0);
-    ring_ps = int'(RING_PERIOD_NS * 1000.0);
-    $display("start: first ring edge %0d ps after time 0", ring_phase_ps + ring_ps / 2);
-    for (int cycle = 0; cycle < core_ps; cycle++) begin
-      if ((ring_phase_ps + ring_ps / 2 + ring_ps * cycle - core_ps / 2) % core_ps == 0) begin
+  always @(posedge core_clk) begin
+    realtime now;
+    longint  now_ps;
+
+    // Taken through a variable, since one simulator rounds the time in a
+    // cast of $realtime to whole units
+    now    = $realtime;
+    now_ps = longint'(now * 1000.0);
+    if (core_last_ps >= 0) begin
+      if ((core_period_ps != 0) && (now_ps - core_last_ps != core_period_ps)) begin
+        period_changed = 1'b1;
+      end
+      core_period_ps = now_ps - core_last_ps;
+    end else begin
+      core_first_ps = now_ps;
+    end
+    core_last_ps = now_ps;
+  end
+
+  always @(posedge ring_clk) begin
+    realtime now;
+    longint  now_ps;
+
+    now    = $realtime;
+    now_ps = longint'(now * 1000.0);
+    if (ring_last_ps >= 0) begin
+      if ((ring_period_ps != 0) && (now_ps - ring_last_ps != ring_period_ps)) begin
+        period_changed = 1'b1;
+      end
+      ring_period_ps = now_ps - ring_last_ps;
+    end else begin
+      ring_first_ps = now_ps;
+    end
+    ring_last_ps = now_ps;
+  end
+
+  task automatic check_ring_phase();
+    longint first;
+    longint second;
+    longint rest;
+    longint phase_edges;
+    longint distance;
+    longint after_ps;
+    longint before_ps;
+
+    if (period_changed || (core_period_ps == 0) || (ring_period_ps == 0)) begin
+      report_miss("bench error: no steady period measured on core_clk and ring_clk");
+      return;
+    end
+    first  = core_period_ps;
+    second = ring_period_ps;
+    while (second != 0) begin
+      rest   = first % second;
+      first  = second;
+      second = rest;
+    end
+    phase_edges = core_period_ps / first;
+    $display("start: first ring edge %0d ps after time 0, simulated periods %0d ps (core_clk) and %0d ps (ring_clk)",
+             ring_first_ps, core_period_ps, ring_period_ps);
+    after_ps  = core_period_ps;
+    before_ps = core_period_ps;
+    for (longint cycle = 0; cycle < phase_edges; cycle++) begin
+      distance = (ring_first_ps + ring_period_ps * cycle - core_first_ps) % core_period_ps;
+      if (distance == 0) begin
         report_miss($sformatf("bench error: ring phase %0d ps puts ring edge %0d on a core edge", ring_phase_ps,
                               cycle));
-        break;
+        return;
       end
+      after_ps  = (distance < after_ps) ? distance : after_ps;
+      before_ps = (core_period_ps - distance < before_ps) ? core_period_ps - distance : before_ps;
     end
+    $display("start: over %0d ring edges, the nearest is %0d ps before and %0d ps after a core edge", phase_edges,
+             before_ps, after_ps);
   endtask
 
   task automatic run_four();
