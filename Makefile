@@ -876,11 +876,7 @@ sizes:
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test function early
-# The bench of four engines stops at its start check at 1.111 ns: its ring
-# period of 4,000 ps and the core period of 1,111 ps share no factor, so some
-# ring edge falls on a core edge whatever ring phase is given. It stays a
-# listed miss, run by make sim-ring-four (run R27), and out of this target.
-test: function sim-ring-series slice-place slice-placed-check slice-check equiv-slice equiv-engine early engine-place engine-check dft sizes
+test: function sim-ring-series sim-ring-four sim-ring-four-refused sim-length-late slice-place slice-placed-check slice-check equiv-slice equiv-engine early engine-place engine-check dft sizes
 
 function:
 	signoff run signoff/agg_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_slice_function
