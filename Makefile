@@ -680,7 +680,8 @@ worst-setup-paths:
 	  WSP_SPEF=$(HOLD_SIGNOFF)/agg_engine/parasitics/SS.spef WSP_SDC=constraints/agg_engine_func.sdc \
 	  WSP_CLOCK=core_clk WSP_COUNT=$(WSP_COUNT) WSP_CELLS='hold*' \
 	  $(OPENROAD) -no_init -exit scripts/worst_setup_paths.tcl > $(HOLD_DIR)/worst_setup_paths.log 2>&1; \
-	status=$$?; grep '^worst_setup_paths' $(HOLD_DIR)/worst_setup_paths.log | tail -n 6; exit $$status
+	status=$$?; grep '^worst_setup_paths: *[0-9.-]* ps' $(HOLD_DIR)/worst_setup_paths.log | head -n 5; \
+	grep -E '^worst_setup_paths: ([0-9]+ paths|FAIL|PASS)' $(HOLD_DIR)/worst_setup_paths.log; exit $$status
 
 # Clock arrivals of the engine's port and pipeline registers at FF on
 # sign-off's layout and parasitics, from the mean of its registers
