@@ -44,16 +44,27 @@ Spares, engine                        47 groups, 1.87%, 22.8 um           1.90%,
 Second register map change            twice, longest wires 17.0, 22.3 um  twice, 21.5 and 24.3 um
 ====================================  ==================================  ==================================
 
-The check of the worst setup paths fails::
+The check of the worst setup paths fails. Its listing, worst first, begins::
 
-  worst_setup_paths:    235.1 ps u_ingress.flit_valid$_SDFF_PP0_/D      hold7186 hold7187 hold9953
+  worst_setup_paths:     35.8 ps u_ingress.g_slice[0].u_gate.u_icg/ENA              hold7186 hold7187
+  worst_setup_paths:     46.9 ps u_ingress.g_slice[7].u_gate.u_icg/ENA              hold7186 hold7187
+  worst_setup_paths:     50.9 ps u_ingress.flit_rank[2]$_DFFE_PP_/D                 hold7186 hold7187 hold7184 hold9994
   worst_setup_paths: 100 paths of core_clk from 35.8 to 277.1 ps, 38 through hold cells
   worst_setup_paths: FAIL, 38 of the worst paths pass hold cells
 
 At 1.111 ns the ingress paths, which keep their 500 ps input delay, moved
-into the 100 worst. Their hold cells hold the 0 ns minimum input delay at
-FF and leave +235 ps of setup slack or more, so the miss costs no timing,
-but the target of none is missed and stays listed.
+into the 100 worst. The engine's worst setup path is one of them.
+``in_valid`` passes the two hold cells ``hold7186`` and ``hold7187``
+(HB3xp67 and BUFx2, 116.2 ps at SS), which every path from ``in_valid``
+shares, on its way to the enable of slice 0's ingress clock gate, and keeps
++35.8 ps. The 38 paths end at the ingress clock gates and the T0 sideband,
+valid and count registers, and two at T0 ``in_data`` registers (+275.1 ps
+and worse). Their hold cells hold the 0 ns minimum input delay at FF. The
+target of none is missed and stays listed.
+
+This paragraph was corrected after the release, in run R28. It first quoted
+the last lines of the make target's output, which began at the path of
++235.1 ps, and read that path as the worst through hold cells.
 
 The hold correlation (``make hold-correlation``) shows the engine's shift
 mode 9.3 ps more optimistic in the flow than in sign-off below 15 ps, over
