@@ -49,46 +49,23 @@ if {$estimated} {
 }
 
 # ----------------------------------------------------------------------------
-# Worst path of each endpoint
+# Path table
 # ----------------------------------------------------------------------------
-# Each point's increment is a cell delay where the point is a cell's output
-# and a wire delay where it is a load pin.
 proc clock_name {clock} {
   expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
-             -unique_paths_to_endpoint -sort_by_slack]
-if {![llength $paths]} {
-  fail "no setup path found"
-}
-
-set out [open $::env(SP_OUT).new w]
-puts $out "# db $::env(SP_DB)"
-puts $out "# parasitics $parasitics, constraints $::env(SP_SDC)"
-puts $out [join {kind slack_ps startpoint endpoint start_clock end_clock cells cell_ps wire_ps max_fanout start_ps through} \t]
-set through_patterns {}
-if {[info exists ::env(SP_THROUGH)]} {
-  set through_patterns $::env(SP_THROUGH)
-}
-set groups [list endpoint $paths]
-foreach pattern $through_patterns {
-  set pins [get_pins -quiet $pattern]
-  if {![llength $pins]} {
-    fail "SP_THROUGH pattern $pattern matches no pin"
-  }
-  lappend groups "through $pattern" [find_timing_paths -path_delay max -through $pins -group_path_count 1000 \
-                                       -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
-}
-
-set seen [dict create]
-set written 0
-foreach {kind list} $groups {
-  foreach path $list {
+# Each point's increment is a cell delay where the point is a cell's output
+# and a wire delay where it is a load pin. Each search's paths are written
+# before the next search runs, because find_timing_paths frees the paths of
+# the one before and the timer crashes on reading them.
+proc write_paths {out kind paths} {
+  set seen [dict create]
+  foreach path $paths {
     set endpoint [get_full_name [get_property $path endpoint]]
-    if {[dict exists $seen $kind,$endpoint]} continue
-    dict set seen $kind,$endpoint 1
-    incr written
+    if {[dict exists $seen $endpoint]} continue
+    dict set seen $endpoint 1
+    incr ::written
     set points   [get_property $path points]
     set previous ""
     set cells    0
@@ -127,7 +104,44 @@ foreach {kind list} $groups {
       [format %.1f [get_property [lindex $points 0] arrival]] [expr {[llength $through] ? [join $through ,] : "-"}]] \t]
   }
 }
+
+set out [open $::env(SP_OUT).new w]
+puts $out "# db $::env(SP_DB)"
+puts $out "# parasitics $parasitics, constraints $::env(SP_SDC)"
+puts $out [join {kind slack_ps startpoint endpoint start_clock end_clock cells cell_ps wire_ps max_fanout start_ps through} \t]
+set written 0
+
+# ----------------------------------------------------------------------------
+# Worst path of each endpoint
+# ----------------------------------------------------------------------------
+set paths [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+             -unique_paths_to_endpoint -sort_by_slack]
+if {![llength $paths]} {
+  fail "no setup path found"
+}
+set worst_ps [format %.1f [get_property [lindex $paths 0] slack]]
+set best_ps  [format %.1f [get_property [lindex $paths end] slack]]
+write_paths $out endpoint $paths
+
+# ----------------------------------------------------------------------------
+# Worst path of each endpoint behind a pin pattern
+# ----------------------------------------------------------------------------
+set through_patterns {}
+if {[info exists ::env(SP_THROUGH)]} {
+  set through_patterns $::env(SP_THROUGH)
+}
+foreach pattern $through_patterns {
+  set pins [get_pins -quiet $pattern]
+  if {![llength $pins]} {
+    fail "SP_THROUGH pattern $pattern matches no pin"
+  }
+  set paths [find_timing_paths -path_delay max -through $pins -group_path_count 1000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  if {![llength $paths]} {
+    fail "no setup path through $pattern"
+  }
+  write_paths $out "through $pattern" $paths
+}
 close $out
 file rename -force $::env(SP_OUT).new $::env(SP_OUT)
-puts "setup_paths: $written paths, endpoints from [format %.1f [get_property [lindex $paths 0] slack]] to\
-  [format %.1f [get_property [lindex $paths end] slack]] ps written to $::env(SP_OUT)"
+puts "setup_paths: $written paths, endpoints from $worst_ps to $best_ps ps written to $::env(SP_OUT)"
