@@ -19,7 +19,7 @@ provide and what the engine's views assume.
 Release 2.0 is the 900 MHz grade of the same design, with a core clock of
 1.111 ns. Its RTL, register map, ports and revision (0x0102) are those of
 release 1.4. Release 1.4 (commit ea06a37) stays the 800 MHz release, and each
-is built from its own commit with its own limits.
+is built from its own commit with its own limits and testbench.
 
 Figures that come from a layout or a sign-off run name that run, and the
 runs are recorded in the runs table.
@@ -585,8 +585,10 @@ every register holds its written value. A core reset of each engine alone
 gets core-in-reset answers from that engine and done answers from the
 others, and leaves its masks and counters cleared. The first access is
 taken at the fifth ring edge after a ring reset and at the third or fourth
-after the internal core reset ends. The bench runs in CI. Only the
-functional clocks and one phase between them were simulated.
+after the internal core reset ends. The bench runs in CI at 1.111 ns with
+ring phases of 537, 875 and 1,125 ps, whose nearest ring edges fall 3 ps
+before, 1 ps before and 1 ps after a core edge. Only the functional clocks
+were simulated.
 
 7. Scan
 =======
@@ -756,15 +758,13 @@ Setup slack is at SS and hold slack at FF, worst over both modes.
      - +67.0 ps
      - +3.6 ps
    * - ``agg_engine``
-     - SIGNOFF OPEN
+     - SIGNOFF PASS
      - +35.8 ps
      - +5.1 ps
 
-The figures are from runs R26 and R27, release 2.0 at 1.111 ns. The engine
-stays open on its bench's ``length`` run, whose phase assumption holds only
-at 1.25 ns, and on the coverage, mutant and gate-level checks that stop on
-it (run R26). Release 1.4 gave SIGNOFF PASS at both levels at 1.25 ns, with
-+76.1 ps and +218.7 ps of setup slack (run R24).
+The figures are from run R28, release 2.0 at 1.111 ns, whose layouts are
+those of runs R26 and R27. Release 1.4 gave SIGNOFF PASS at both levels at
+1.25 ns, with +76.1 ps and +218.7 ps of setup slack (run R24).
 
 10.3 Runs and gaps
 ------------------
@@ -782,23 +782,23 @@ model and both protocol models (``make model``) run on the RTL.
      - Run
    * - Sign-off of the slice
      - ``make signoff-slice``
-     - Run R27
+     - Run R28
    * - Sign-off of the engine
      - ``make signoff-engine``
-     - Run R27
+     - Run R28
    * - Flat timing of both levels at SS and FF in both modes
      - ``make flat``
-     - Run R27
+     - Run R28
    * - Scan shift through every chain, and no unknown control output after
        reset in a four-state simulation
      - ``make dft``
-     - Run R27
+     - Run R28
    * - Floorplan and scan targets and the spare groups of both routed levels
      - ``make final-checks``
-     - Run R27
+     - Run R28
    * - Views timed outside the project tree
      - ``make views-check``
-     - Run R27
+     - Run R28
 
 The following were not run:
 

@@ -1185,6 +1185,12 @@ records its pins at every edge, so that the bench also judges the read and
 write pins of section 5 while their enables are low. Values that the
 specification leaves free are not judged.
 
+Runs that depend on the phase of ``ring_clk`` against ``core_clk`` take it
+from the edge times as simulated. The simulator's 1 ps step rounds each half
+period, so a core period of 1.111 ns is simulated at 1.112 ns, whose phase
+against the 4 ns ring clock repeats every 139 ring edges (every 5 at
+1.25 ns).
+
 Sign-off runs at each level. The project's scripts cover scan shift
 through each chain, a four-state simulation in which no control output is
 unknown after reset, flat timing across both levels at both corners with the

@@ -62,4 +62,6 @@ R26    0ab39d7    ``agg_engine``  GDS, flow report     +51.2     0      -0.7    
 R26    7d56e35    ``agg_engine``  GDS, hold ECO        +35.8     0      +5.1     1         0      --
 R27    28811ca    ``agg_slice``   release, signed off  +67.0     0      +3.6     --        0      --
 R27    28811ca    ``agg_engine``  release, open        +35.8     0      +5.1     1         0      --
+R28    e47c05f    ``agg_slice``   release, signed off  +67.0     0      +3.6     --        0      --
+R28    e47c05f    ``agg_engine``  release, signed off  +35.8     0      +5.1     1         0      --
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========

@@ -11,24 +11,23 @@ the configuration ring.
 
 <img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
 
-Release 2.0 is the 900 MHz speed grade, commit 28811ca. The core clock of
-both levels runs at 1.111 ns in place of 1.25 ns, and every other target,
-the RTL, the register map and the revision (0x0102) are those of release
-1.4. Trial placement at 1.111 ns met timing with release 1.4's RTL, so the
-grade is a layout job (run R25). The slice's router now reaches every
-register-file pin from its channel, the engine's M7 straps are placed from
-the slices' supply feed for the higher current, and a hold ECO on the routed
-engine pads the endpoints that its extraction reads short (run R26).
-**Release 2.0 is not signed off.** The slice gives SIGNOFF PASS. The engine
-gives SIGNOFF OPEN: its locked bench fails one check of the `length` run at
-the new clock, because the run assumes that both clocks repeat their phase
-every 20 ns, which holds only at 1.25 ns, and coverage, mutants and the
-gate-level runs stop on that run. These items stand in `tb/pending`, and under
-`--release` the engine fails. `make signoff` on a fresh clone of 28811ca, with `build/` empty and the
-lock beside it, gave SIGNOFF PASS at the slice, SIGNOFF FAIL at the engine
-on exactly those items, and passed every check of the project's own except
-that step (run R27). The commits after 28811ca change only records and
-documents.
+Release 2.0 is the 900 MHz speed grade, commit e47c05f, signed off at both
+levels (run R28). The core clock of both levels runs at 1.111 ns in place of
+1.25 ns, and every other target, the RTL, the register map and the revision
+(0x0102) are those of release 1.4. Trial placement at 1.111 ns met timing
+with release 1.4's RTL, so the grade is a layout job (run R25). The slice's
+router now reaches every register-file pin from its channel, the engine's
+M7 straps are placed from the slices' supply feed for the higher current,
+and a hold ECO on the routed engine pads the endpoints that its extraction
+reads short (run R26). The engine bench's `length` run and the start check
+of the bench of four engines take the phase of the two clocks from the edge
+times as simulated, where they had assumed the repeat of 20 ns that holds
+only at 1.25 ns. The layouts, RTL and constraints are those of commit
+28811ca. `make signoff` on a fresh clone of e47c05f, with `build/` empty and
+the lock beside it, gave SIGNOFF PASS under `--release` at both levels, and
+every check of the project's own in it passed (run R28). The own targets
+for hold cells at the ingress and on the worst setup paths stay missed
+(see the open list).
 
 Release 1.4 (commit ea06a37) stays the 800 MHz release, signed off at both
 levels (run R24).
@@ -40,33 +39,36 @@ levels (run R24).
 | 1.2 | 6031e33 | Read-and-clear counter view and revision register by a metal-only ECO of release 1.1's routed engine, with 16 spare cells (runs R18 to R20) |
 | 1.3 | 97388c2 | Hold margins from correlation, ingress clock gates led, setup then hold repair, revision register on tie cells, spare groups at the register map (runs R21 to R23) |
 | 1.4 | ea06a37 | Every output's value in every cycle and after each reset specified and judged by both benches, every mutant of the draws of record caught, layouts unchanged (run R24) |
-| 2.0 | 28811ca | 900 MHz grade: core clock 1.111 ns, register-file pin access, engine grid for 900 MHz, hold ECO on the routed engine (runs R25 to R27) |
+| 2.0 | e47c05f | 900 MHz grade: core clock 1.111 ns, register-file pin access, engine grid for 900 MHz, hold ECO on the routed engine (layouts of 28811ca), the bench's clock phase from the simulated edges (runs R25 to R28) |
 
-Each release is rebuilt from its own commit with its own limits. Release
-1.4's limits are those of its commit (1.25 ns), so it is rebuilt with `git
-checkout ea06a37 && make signoff` and no lock beside the clone, or with a
-lock made of that commit's own `signoff/*.limits.toml` and `tb/`: the
-900 MHz lock would fail its lock check. `git checkout 97388c2 && make
-signoff` rebuilds release 1.3, `git checkout 6031e33 && make signoff`
-release 1.2, and `git checkout cb82a4c && make signoff` release 1.1. This
-release still rebuilds release 1.1 with `make base`, because the check of
-room for a second register map change reads the nets of release 1.1's
-engine, on which release 1.2's patch was made.
+Each release is rebuilt from its own commit with its own limits and bench.
+Release 2.0 is rebuilt with `git checkout e47c05f && make signoff`, with the
+900 MHz lock beside the clone or none. Release 1.4's limits and bench are
+those of its commit (1.25 ns, with the bench that counts five ring edges to
+a repeat of both clocks), so it is rebuilt with `git checkout ea06a37 &&
+make signoff` and no lock beside the clone, or with a lock made of that
+commit's own `signoff/*.limits.toml` and `tb/`: the 900 MHz lock would fail
+its lock check. `git checkout 97388c2 && make signoff` rebuilds release 1.3,
+`git checkout 6031e33 && make signoff` release 1.2, and `git checkout
+cb82a4c && make signoff` release 1.1. This release still rebuilds release
+1.1 with `make base`, because the check of room for a second register map
+change reads the nets of release 1.1's engine, on which release 1.2's patch
+was made.
 
 ## Targets and results
 
-The measured figures of release 2.0 come from the recording runs of run R26
-on commit 7d56e35, whose layouts the release commit keeps, and from the
-project's checks on those layouts. Release 1.4's figures at 800 MHz are
+The measured figures of release 2.0 come from the release run R28 on a
+fresh clone of e47c05f, whose layouts equal those of runs R26 and R27 byte
+for byte, and from the project's checks on those layouts. Release 1.4's figures at 800 MHz are
 those of run R24. Records are in `runs/`, and the runs table gives every run
 with its commit.
 
-| Target | Limit at 900 MHz | Release 2.0, run R26 | Release 1.4 at 800 MHz, run R24 |
+| Target | Limit at 900 MHz | Release 2.0, run R28 | Release 1.4 at 800 MHz, run R24 |
 |---|---|---|---|
 | Core clock at SS, slice | 1.111 ns (1.25 ns in 1.4), 5% OCV, 40 ps uncertainty | setup +67.0 ps, hold +3.6 ps at FF | setup +76.1 ps, hold +7.0 ps |
 | Core clock at SS, engine | 1.111 ns, both modes | setup +35.8 ps, hold +5.1 ps at FF | setup +218.7 ps, hold +4.4 ps |
-| Sign-off verdict under `--release` | SIGNOFF PASS at both levels | slice PASS; engine **OPEN**, bench items listed (`tb/pending`) | PASS at both levels |
-| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,699 in all, 732 at the ingress (**missed**), 38 of the 100 worst setup paths at SS pass hold cells (**missed**), all ingress paths with +235 ps or more | 1,899 in all, 895 at the ingress (missed), 0 on the worst paths (run R23) |
+| Sign-off verdict under `--release` | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels |
+| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,699 in all, 732 at the ingress (**missed**), 38 of the 100 worst setup paths at SS pass hold cells (**missed**), the worst path among them: `in_valid` to slice 0's ingress clock gate at +35.8 ps, through the two hold cells on `in_valid` (116.2 ps at SS) | 1,899 in all, 895 at the ingress (missed), 0 on the worst paths (run R23) |
 | Slice hold cells | reported | 157 | 154 (run R23) |
 | Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +153.8 ps, hold +8.5 ps, 0 untimed registers; whole design +35.7 ps at SS | worst boundary setup +256.0 ps, hold +10.1 ps, 0 untimed registers |
 | Clock spread between slices | below 15 ps | 3.8 ps at the pins, 4.0 ps between register means (SS) | 2.9 ps at the pins, 3.2 ps between register means (SS) |
@@ -80,8 +82,8 @@ with its commit.
 | Power at TT (estimate) | -- | slice 62.8 mW, engine 510.3 mW with its slices | slice 56.0 mW, engine 455.3 mW |
 | Router violations, DRC | none | 0 and 0 at both levels | the same |
 | Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 14 groups, 1.73%, 23.3 um (slice); 47 groups, 1.87%, 22.8 um (engine); release 1.2's patch assigned twice, longest new wires 17.0 and 22.3 um | 1.8% and 1.90%, 19.2 and 23.1 um, release 1.2's patch assigned twice |
-| Mutants | 26 of 30, and 70% of the control set | slice 30 of 30 and 20 of 20; engine not measured (**open**, the check stops on the failing bench run) | 30 of 30 and 20 of 20 at both levels |
-| Coverage, lines and branches | 90% | slice 100%; engine not measured (**open**, same cause) | 100% at both levels |
+| Mutants | 26 of 30, and 70% of the control set | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 at both levels |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
 | Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,732 / 13,237 at synthesis | 5,696 / 13,224 |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
@@ -103,31 +105,21 @@ and four-state reset checks on the routed netlists, the hold budget with its
 review, the class tables, the correlation of the flow's hold timing with
 sign-off's and the check of the worst setup paths (`make hold-classes`,
 `make hold-correlation`, `make register-arrivals`, `make
-worst-setup-paths`), the setup path classes (`make setup-classes`), the
-whole sign-off of the slice at its release bars, and every check of the
-engine's sign-off but the bench items below.
+worst-setup-paths`), the setup path classes of the trial and of the routed
+levels (`make setup-classes`, run R28), the bench of four engines at
+1.111 ns in CI, and the whole sign-off of both levels at their release bars
+at 1.111 ns (run R28).
 
 Open or weak:
 
-- The engine is not signed off at 1.111 ns. The locked bench's `length`
-  run expects a read-and-clear at saturation to land on the same core edge
-  as a read 65,535 flits earlier at the same ring phase, which holds only
-  where both clocks repeat their phase every 20 ns (1.25 ns). At 1.111 ns it
-  lands one edge away (294 drops left, 293 expected, inside the run's own
-  bounds of 261 to 295). Coverage, the mutant draws and the gate-level runs
-  stop on that run, so the engine's mutant and coverage scores at 1.111 ns
-  are not measured; the same RTL and bench gave 30 of 30, 20 of 20 and 100%
-  at 1.25 ns (run R24). The items stand in `tb/pending` (run R26).
-- The bench of four engines in series (`make sim-ring-four`) stops at its
-  own start check at 1.111 ns: it refuses a ring phase that puts any of its
-  first ring edges on a core edge, and with a ring period of 4,000 ps and a
-  core period of 1,111 ps, which share no factor, every phase does. The bench
-  is locked, so it stays as it is, a listed miss outside `make test` (run
-  R27). The bench of two engines in series passes at 1.111 ns.
 - 38 of the engine's 100 worst setup paths at SS pass hold cells, against
-  the target of none. They are ingress paths from `in_valid` and `in_data`
-  with +235 ps of setup slack or more, whose hold cells hold the 0 ns minimum
-  input delay at FF; at 1.25 ns they lay outside the 100 worst (run R27).
+  the target of none, and the worst setup path is one of them: `in_valid`
+  passes the two hold cells that every path from `in_valid` shares (116.2 ps
+  at SS) to the enable of slice 0's ingress clock gate, at +35.8 ps. The 38
+  are ingress paths from `in_valid`, the sideband and `in_data`, whose hold
+  cells hold the
+  0 ns minimum input delay at FF; at 1.25 ns they lay outside the 100 worst
+  (run R28, which corrects run R27's reading of the check).
 - The ingress target of at most 530 hold cells is missed, at 732 (895 in
   release 1.4). Each ingress bit needs about 25 ps of hold delay at FF with
   its register at the mean (runs R22, R23 and R27).
@@ -172,9 +164,10 @@ Open or weak:
   2 mW at 800 MHz.
 - The design has 58,709 cells in all levels against the first estimate of
   201,000. The planned size is corrected to the trial synthesis.
-- The ring of four engines was simulated at three phases of the ring clock
-  against the 1.25 ns core clock (release 1.4), in the simulator only, and is
-  not timed.
+- The ring of four engines is simulated at three phases of the ring clock
+  against the core clock, in the simulator only, and is not timed.
+- The core clock of 1.111 ns is simulated at 1.112 ns, since the
+  simulator's 1 ps step rounds each half period (run R28).
 
 ## Using it
 
@@ -194,7 +187,8 @@ step.
 | `make signoff` | `make views` (the slice and the engine), then the sign-off command with `--release` on the slice and then the engine, the floorplan, scan and spare targets on the routed layouts, the room for a second register map change, the scan and reset simulations, flat timing and the view check; fails if any of them fails |
 | `make flat` | Flat timing of both routed levels at SS and FF in both modes, with the per-instance hand-off report `build/flat/handoff.txt` |
 | `make port-arrivals` | Every slice port's arrival in flat timing beside its first and second budget |
-| `make sim` | Both benches, and the benches of two and of four engines with their ring nodes in series, in the four-state simulator |
+| `make sim` | Both benches, and the benches of two and of four engines with their ring nodes in series, in the four-state simulator at 1.111 ns (`SIM_PERIOD_NS=1.25` for the 800 MHz grade) |
+| `make sim-ring-four-refused`, `make sim-length-late` | The start check of the bench of four engines refusing a ring phase on a core edge, and the `length` run failing on a read-and-clear one core edge late |
 | `make model` | The reference model's test and both protocol models (needs rumur) |
 | `make dft` | Scan shift through every chain and the four-state reset check of both levels |
 | `make final-checks` | Floorplan and scan targets, bump sources and spare groups of both routed levels |
@@ -205,17 +199,17 @@ step.
 | `make eco` | The metal-only ECO route of the base engine, its GDS and hand-off views in `build/views/agg_engine_eco/` |
 | `make eco-paths`, `make engine-patch-picture` | The worst path through each used spare at SS and FF, and a picture of the patch area |
 | `make hold-classes`, `make hold-correlation` | Hold, upsized and repair cells by path class with area and TT power, and the flow's hold slack against sign-off's by class, from a sign-off run's outputs (`HOLD_SIGNOFF`) |
-| `make setup-classes` | Every endpoint's worst setup path at SS of both levels by path class, on the placed databases (with `SETUP_VIEW=signoff` on sign-off's layouts, which crashed the timer at the slice, run R27) |
+| `make setup-classes` | Every endpoint's worst setup path at SS of both levels by path class, on the placed databases (with `SETUP_VIEW=signoff` on sign-off's layouts and parasitics) |
 | `make register-arrivals`, `make worst-setup-paths` | Clock arrivals of the port and pipeline registers at FF, and the check that no hold cell lies on the engine's 100 worst setup paths at SS |
 
 To rebuild the release, clone it, leave `build/` empty (or link it to a
 folder of your own), place the locked limits beside the clone if
 the lock is to be compared, and run `make signoff`. On 8 threads of a
-15-core machine it took 44 min 59 s and failed only in `signoff-engine`, on
-the listed bench items (run R27).
+15-core machine it took 47 min 35 s, and every step passed (run R28).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the bench of two engines in series, the slice through placement with the checks of its constraints,
+levels, the benches of two and of four engines in series, the refused ring
+phase and the late read-and-clear, the slice through placement with the checks of its constraints,
 macros, supplies, floorplan, scan and spare groups and on to its routed views, from which
 the engine is built, equivalence of the placed slice and
 the synthesized engine with the RTL, `signoff run --early` at both levels,
