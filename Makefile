@@ -683,6 +683,27 @@ worst-setup-paths:
 	status=$$?; grep '^worst_setup_paths: *[0-9.-]* ps' $(HOLD_DIR)/worst_setup_paths.log | head -n 5; \
 	grep -E '^worst_setup_paths: ([0-9]+ paths|FAIL|PASS)' $(HOLD_DIR)/worst_setup_paths.log; exit $$status
 
+# Each ingress port's branches on sign-off's layout and parasitics: hold
+# slack at FF, setup slack at SS, and the hold cells on each path with their
+# delay at both corners
+INGRESS_PORTS = in_valid in_last in_slot* in_parity in_rank* in_group* in_data*
+ingress_corner = $(if $(filter FF,$(1)),min,max)
+
+$(HOLD_DIR)/ingress_%.tsv: FORCE
+	@mkdir -p $(HOLD_DIR)
+	IB_DB=$(HOLD_SIGNOFF)/agg_engine/layout/final.odb \
+	  IB_LIBS="$(strip $(call flat_libs,$*) $(SLICE_ROUTED_VIEWS)/agg_slice_$(shell echo $* | tr A-Z a-z).lib)" \
+	  IB_SPEF=$(HOLD_SIGNOFF)/agg_engine/parasitics/$*.spef IB_SDC=constraints/agg_engine_func.sdc \
+	  IB_DELAY=$(call ingress_corner,$*) IB_PORTS='$(INGRESS_PORTS)' IB_CELLS='hold*' IB_OUT=$@.new \
+	  $(OPENROAD) -no_init -exit scripts/ingress_branches.tcl > $(basename $@).log 2>&1 \
+	  || { tail -n 5 $(basename $@).log; echo "ingress-branches: $* did not run"; exit 1; }
+	mv $@.new $@
+
+.PHONY: ingress-branches
+ingress-branches: $(HOLD_DIR)/ingress_FF.tsv $(HOLD_DIR)/ingress_SS.tsv
+	$(PYTHON) scripts/ingress_branches.py --hold $(word 1,$^) --setup $(word 2,$^) > $(HOLD_DIR)/ingress_branches.rst
+	@cat $(HOLD_DIR)/ingress_branches.rst
+
 # Clock arrivals of the engine's port and pipeline registers at FF on
 # sign-off's layout and parasitics, from the mean of its registers
 ARRIVAL_GROUPS = "T0 in_data" "u_ingress.g_slice*.data*/CLK" "T0 sideband, in_valid" "u_ingress.flit_*/CLK" \
