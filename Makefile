@@ -57,9 +57,9 @@ SLICE_PLACE_FILES  = flow/agg_slice/config.mk flow/agg_slice/pins.tcl flow/agg_s
                      flow/common/save_floorplan.tcl flow/common/save_placement.tcl flow/common/report_placed.tcl \
                      flow/agg_slice/spares.tcl flow/common/spare_cells.tcl
 SLICE_CTS_FILES    = flow/agg_slice/clock_tree.mk flow/agg_slice/clock_prepare.tcl flow/agg_slice/clock_repair.tcl \
-                     constraints/agg_slice_layout.sdc
+                     constraints/agg_slice_layout.sdc flow/common/timing_repair.tcl flow/common/branch_hold.tcl
 SLICE_ROUTE_FILES  = flow/agg_slice/routing.mk flow/agg_slice/route_layers.tcl \
-                     flow/common/save_global_route.tcl flow/common/route_repair.tcl
+                     flow/common/save_global_route.tcl flow/common/route_repair.tcl flow/common/route_timing.tcl
 SLICE_FINISH_FILES = flow/agg_slice/finishing.mk flow/common/save_fill.tcl flow/common/report_final.tcl
 
 $(STAMPS)/slice_layout: FORCE
@@ -209,9 +209,9 @@ ENGINE_PLACE_FILES  = flow/agg_engine/config.mk flow/agg_engine/outline.tcl flow
                       flow/common/report_placed.tcl flow/agg_engine/spares.tcl flow/common/spare_cells.tcl \
                       flow/agg_engine/revision_ties.tcl
 ENGINE_CTS_FILES    = flow/agg_engine/clock_tree.mk flow/agg_engine/clock_prepare.tcl flow/agg_engine/clock_repair.tcl \
-                      constraints/agg_engine_layout.sdc
+                      constraints/agg_engine_layout.sdc flow/common/timing_repair.tcl flow/common/branch_hold.tcl
 ENGINE_ROUTE_FILES  = flow/agg_engine/routing.mk flow/agg_engine/route_layers.tcl flow/agg_engine/route_hold_eco.tcl \
-                      flow/common/save_global_route.tcl flow/common/route_repair.tcl
+                      flow/common/save_global_route.tcl flow/common/route_repair.tcl flow/common/route_timing.tcl
 ENGINE_FINISH_FILES = flow/agg_engine/finishing.mk flow/common/save_fill.tcl flow/agg_engine/supply_layers.tcl \
                       flow/agg_engine/report_final.tcl flow/common/report_final.tcl
 

@@ -29,3 +29,10 @@ export CLOCK_TREE_SDC         = $(PROJECT_ROOT)/constraints/agg_engine_layout.sd
 export SETUP_SLACK_MARGIN = 120
 export HOLD_SLACK_MARGIN  = 9
 
+# Hold pads of the in_ ports go on the branches that need them, ahead of
+# the general hold repair (run R29). Of the pins within the tolerance, in
+# ps, of the best setup slack on a path, the one nearest the port is padded.
+export BRANCH_HOLD_PORTS     = in_valid in_last in_slot* in_parity in_rank* in_group* in_data*
+export BRANCH_HOLD_CELLS     = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export BRANCH_HOLD_TOLERANCE = 10
+export BRANCH_HOLD_ROUNDS    = 12

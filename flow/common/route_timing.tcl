@@ -16,7 +16,7 @@ global_route -end_incremental
 
 # Setup, then hold
 estimate_parasitics -global_routing
-repair_setup_then_hold
+repair_setup_then_hold -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

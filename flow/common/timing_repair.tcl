@@ -1,7 +1,9 @@
 # ============================================================================
 # timing_repair.tcl : setup repair, then hold repair
 # ============================================================================
-# Sourced at the clock tree and at global routing of both levels. Setup
+# Sourced at the clock tree and at global routing of both levels. Where
+# BRANCH_HOLD_PORTS is set, the paths of those ports get their hold pads
+# first, on their own branches, and again after setup repair. Setup
 # repair takes on only the endpoints below SETUP_SLACK_MARGIN, with the
 # options of SETUP_REPAIR_ARGS. Hold repair comes after
 # it, with the HB delay cells freed for it alone, pads only the endpoints
@@ -10,9 +12,20 @@
 # into fast buffers and calls for a second round of hold cells. As plain
 # buffers the HB cells broke the slew limit at SS on the scan enable's tree.
 
-proc repair_setup_then_hold {} {
+source [file join [file dirname [info script]] branch_hold.tcl]
+
+# PARASITICS is the estimate_parasitics option of the stage
+proc repair_setup_then_hold {{parasitics -placement}} {
+  set branches [info exists ::env(BRANCH_HOLD_PORTS)]
+  if {$branches} {
+    branch_hold_pads $parasitics
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS) -verbose
 
+  # Setup repair sizes cells on the ports' paths too
+  if {$branches} {
+    branch_hold_pads $parasitics
+  }
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
