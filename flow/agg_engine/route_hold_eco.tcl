@@ -34,6 +34,16 @@ proc cell_places {block} {
 
 set before [cell_places $block]
 
+# The ingress hold cells were sized on global route estimates, which read
+# an ingress register's clock up to 29 ps later than extraction does, and
+# its hold up to 20 ps worse (run R29). They are sized again here, and every
+# path through them keeps the flow's hold margin.
+set trimmed {}
+if {[info exists ::env(BRANCH_HOLD_PORTS)]} {
+  source [file join [file dirname [info script]] .. common branch_hold.tcl]
+  set trimmed [branch_hold_trim $::env(HOLD_TRIM_MARGIN) $::env(HOLD_TRIM_GUARD)]
+}
+
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
@@ -51,12 +61,15 @@ utl::info FLW 970 "Hold ECO: [llength $changed] cells new or changed"
 # ----------------------------------------------------------------------------
 # Legalizing and routing again
 # ----------------------------------------------------------------------------
-if {[llength $changed]} {
+if {[llength $changed] || [llength $trimmed]} {
   global_route -start_incremental
   detailed_placement
 
   set after [cell_places $block]
   set nets [dict create]
+  foreach name $trimmed {
+    dict set nets $name [$block findNet $name]
+  }
   dict for {name place} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $place} {
       foreach iterm [[$block findInst $name] getITerms] {

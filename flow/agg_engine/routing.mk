@@ -15,3 +15,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold_eco.tcl
 # where sign-off times one corner a session.
 export HOLD_ECO_MARGIN = 4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
+
+# The ECO sizes the hold cells of the in_ ports to the extracted wires,
+# keeping the flow's hold margin. A cell is taken out only where its paths
+# keep the guard beyond that, in ps, because the net that it leaves is read
+# without its new wire until it is routed again.
+export HOLD_TRIM_MARGIN = $(HOLD_SLACK_MARGIN)
+export HOLD_TRIM_GUARD  = 3

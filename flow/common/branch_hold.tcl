@@ -1,18 +1,21 @@
 # ============================================================================
 # branch_hold.tcl : hold pads on the branches of listed input ports
 # ============================================================================
-# Sourced by timing_repair.tcl where BRANCH_HOLD_PORTS is set. The general
-# hold repair pads a path at the first driver where its cell fits, and a
-# port's own net has a single load, its port buffer, so a pad there delays
-# every branch behind it (run R29). Here each port's path that misses
-# HOLD_SLACK_MARGIN gets its pad in front of one input pin of that path. Of
+# Sourced by timing_repair.tcl where BRANCH_HOLD_PORTS is set, and by the
+# routed hold ECO. The general hold repair pads a path at the first driver
+# where its cell fits, and a port's own net has a single load, its port
+# buffer, so a pad there delays every branch behind it (run R29). Here each
+# port's path that misses the margin gets its pad in front of one input pin
+# of that path. Of
 # the pins whose setup slack lies within BRANCH_HOLD_TOLERANCE of the best
 # pin's, the one nearest the port is taken, so that a pad serves the most
 # endpoints that can pay for it. A pad grows one size of BRANCH_HOLD_CELLS a
 # round, the one nearest the endpoint first, and a second cell goes in
 # front of it once every pad on the path is at the largest.
 # Pads are then made one size smaller wherever every path through them
-# keeps the margin.
+# keeps the margin. On the routed layout's extracted parasitics the hold
+# cells of these paths are made smaller, or taken out, as far as every path
+# through them keeps the margin.
 
 proc branch_hold_estimate {} {
   estimate_parasitics {*}$::branch_hold_parasitics
@@ -26,10 +29,22 @@ proc branch_hold_cell {index} {
   get_lib_cells */[lindex $::env(BRANCH_HOLD_CELLS) $index]
 }
 
-# Worst hold path of each endpoint of the ports below the margin
+# Endpoints of the ports' paths
+proc branch_hold_endpoints {} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -from [get_ports $::env(BRANCH_HOLD_PORTS)] \
+                  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_property $path endpoint]
+  }
+  return $pins
+}
+
+# Worst hold path below the margin of each endpoint, from a port or a
+# register, such as a capture register's own output through its enable
+# multiplexer
 proc branch_hold_misses {} {
-  find_timing_paths -path_delay min -from [get_ports $::env(BRANCH_HOLD_PORTS)] -group_path_count 1000000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(HOLD_SLACK_MARGIN)
+  find_timing_paths -path_delay min -to $::branch_hold_endpoints -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::branch_hold_margin
 }
 
 # Input pins of a path with their setup slack, from the port on
@@ -61,8 +76,9 @@ proc branch_hold_insert {pin} {
   return $inst
 }
 
-proc branch_hold_pads {parasitics} {
+proc branch_hold_pads {parasitics margin} {
   set ::branch_hold_parasitics $parasitics
+  set ::branch_hold_margin $margin
   if {![info exists ::branch_hold_pads]} {
     set ::branch_hold_pads [dict create]
   }
@@ -75,6 +91,24 @@ proc branch_hold_pads {parasitics} {
   }
   set largest [expr {[llength $::env(BRANCH_HOLD_CELLS)] - 1}]
   branch_hold_estimate
+  set ::branch_hold_endpoints [branch_hold_endpoints]
+
+  # Setup repair mends the hold misses that its sizing makes, and hold
+  # repair pads, with hold cells in front of the endpoint, where the enable
+  # path passes them too. Those of this stage, not yet held, are taken out,
+  # and the pads below take their place.
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [branch_hold_cells] {
+    set inst [$block findInst $name]
+    if {![regexp {^hold[0-9]+$} $name] || [$inst isDoNotTouch]} continue
+    branch_hold_remove $name
+    incr removed
+  }
+  if {$removed} {
+    branch_hold_estimate
+  }
+  utl::info FLW 963 "Branch hold: $removed hold cells of the repairs taken out"
 
   # Grow
   set misses 0
@@ -119,7 +153,7 @@ proc branch_hold_pads {parasitics} {
       branch_hold_insert [get_pins $pin]
     }
     utl::info FLW 960 [format "Branch hold round %d: %d paths below %s ps, %d pads grown, %d new" \
-      $round $misses $::env(HOLD_SLACK_MARGIN) [dict size $grow] [dict size $new]]
+      $round $misses $margin [dict size $grow] [dict size $new]]
     branch_hold_estimate
   }
   set misses [llength [branch_hold_misses]]
@@ -132,7 +166,7 @@ proc branch_hold_pads {parasitics} {
       set inst [get_cells -quiet $pad]
       if {![llength $inst]} continue
       set size [branch_hold_size $inst]
-      if {$size > 0 && [get_property [get_pins $pad/Y] slack_min] > $::env(HOLD_SLACK_MARGIN)} {
+      if {$size > 0 && [get_property [get_pins $pad/Y] slack_min] > $margin} {
         replace_cell $inst [branch_hold_cell [expr {$size - 1}]]
         lappend smaller [list $inst $size]
       }
@@ -141,7 +175,7 @@ proc branch_hold_pads {parasitics} {
     set kept 0
     foreach entry $smaller {
       lassign $entry inst size
-      if {[get_property [get_pins [get_name $inst]/Y] slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+      if {[get_property [get_pins [get_name $inst]/Y] slack_min] < $margin} {
         replace_cell $inst [branch_hold_cell $size]
       } else {
         incr kept
@@ -158,5 +192,147 @@ proc branch_hold_pads {parasitics} {
     set_dont_touch $pads
   }
   utl::info FLW 961 [format "Branch hold: %d pads, %d made smaller, %d paths below %s ps" \
-    [llength $pads] $shrunk $misses $::env(HOLD_SLACK_MARGIN)]
+    [llength $pads] $shrunk $misses $margin]
+}
+
+# FF delay of a buffer on its worst hold path
+proc branch_hold_delay {name} {
+  set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y]] 0]
+  set input ""
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {$pin eq "$name/A"} {
+      set input [get_property $point arrival]
+    } elseif {$pin eq "$name/Y"} {
+      return [expr {[get_property $point arrival] - $input}]
+    }
+  }
+  error "no path through $name"
+}
+
+# Hold cells on the worst hold path from each port to each of its
+# endpoints, and on the worst path to each endpoint
+proc branch_hold_cells {} {
+  set paths [find_timing_paths -path_delay min -to [branch_hold_endpoints] -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach port [get_ports $::env(BRANCH_HOLD_PORTS)] {
+    lappend paths {*}[find_timing_paths -path_delay min -from $port -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+  }
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set name [get_name [get_cells -quiet -of_objects [get_property $point pin]]]
+      if {[string match hold* $name]} {
+        dict set cells $name 1
+      }
+    }
+  }
+  foreach inst [get_cells -quiet hold_branch*] {
+    dict set cells [get_name $inst] 1
+  }
+  dict keys $cells
+}
+
+# Takes out one buffer, and stops if anything else went with it
+proc branch_hold_remove {name} {
+  set block [ord::get_db_block]
+  set count [llength [$block getInsts]]
+  [$block findInst $name] setDoNotTouch 0
+  remove_buffers [list $name]
+  if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
+    error "taking out hold cell $name removed [expr {$count - [llength [$block getInsts]]}] cells"
+  }
+  if {[dict exists $::branch_hold_pads $name]} {
+    dict unset ::branch_hold_pads $name
+  }
+}
+
+# Sizes the ports' hold cells to the parasitics as read, without estimates;
+# returns the nets that lost a buffer
+proc branch_hold_trim {margin guard} {
+  set block [ord::get_db_block]
+  set ::branch_hold_pads [dict create]
+  set cells [branch_hold_cells]
+  foreach name $cells {
+    [$block findInst $name] setDoNotTouch 0
+  }
+
+  # Two cells in a row, where the estimates called for more than the
+  # largest: the one behind is made the largest, and the one in front is
+  # taken out where its paths can do without it
+  set largest [expr {[llength $::env(BRANCH_HOLD_CELLS)] - 1}]
+  set nets {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [branch_hold_size [get_cells $name]] < 0} continue
+    set behind {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [[$iterm getInst] getName]
+      if {$load ne $name && $load in $cells && [branch_hold_size [get_cells $load]] >= 0} {
+        lappend behind $load
+      }
+    }
+    if {[llength $behind] != 1} continue
+    replace_cell [get_cells [lindex $behind 0]] [branch_hold_cell $largest]
+    if {[get_property [get_pins $name/Y] slack_min] - [branch_hold_delay $name] >= $margin + $guard} {
+      set input [[$inst findITerm A] getNet]
+      branch_hold_remove $name
+      lappend nets [$input getName]
+    }
+  }
+  set left {}
+  foreach name $cells {
+    if {[$block findInst $name] ne "NULL"} {
+      lappend left $name
+    }
+  }
+  set cells $left
+  set merged [llength $nets]
+
+  set shrunk 0
+  for {set round 0} {$round < 4} {incr round} {
+    set smaller {}
+    foreach name $cells {
+      set inst [get_cells $name]
+      set size [branch_hold_size $inst]
+      if {$size > 0 && [get_property [get_pins $name/Y] slack_min] > $margin} {
+        replace_cell $inst [branch_hold_cell [expr {$size - 1}]]
+        lappend smaller [list $inst $size]
+      }
+    }
+    set kept 0
+    foreach entry $smaller {
+      lassign $entry inst size
+      if {[get_property [get_pins [get_name $inst]/Y] slack_min] < $margin} {
+        replace_cell $inst [branch_hold_cell $size]
+      } else {
+        incr kept
+      }
+    }
+    incr shrunk $kept
+    if {!$kept} break
+  }
+
+  # A cell that the paths through it can do without is taken out, one at a
+  # time, since the paths behind it may share it
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set size [branch_hold_size [get_cells $name]]
+    if {$size > 0} continue
+    set slack [get_property [get_pins $name/Y] slack_min]
+    if {$slack - [branch_hold_delay $name] < $margin + $guard} continue
+    set input [[$inst findITerm A] getNet]
+    branch_hold_remove $name
+    lappend nets [$input getName]
+  }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  utl::info FLW 962 [format "Branch hold on extracted wires: %d hold cells, %d pairs made one, %d made smaller, %d taken out" \
+    [llength $cells] $merged $shrunk [expr {[llength $nets] - $merged}]]
+  return $nets
 }

@@ -3,7 +3,7 @@
 # ============================================================================
 # Sourced at the clock tree and at global routing of both levels. Where
 # BRANCH_HOLD_PORTS is set, the paths of those ports get their hold pads
-# first, on their own branches, and again after setup repair. Setup
+# on their own branches, around setup repair. Setup
 # repair takes on only the endpoints below SETUP_SLACK_MARGIN, with the
 # options of SETUP_REPAIR_ARGS. Hold repair comes after
 # it, with the HB delay cells freed for it alone, pads only the endpoints
@@ -16,20 +16,27 @@ source [file join [file dirname [info script]] branch_hold.tcl]
 
 # PARASITICS is the estimate_parasitics option of the stage
 proc repair_setup_then_hold {{parasitics -placement}} {
+  # Before setup repair the ports' paths are padded only to meet hold, so
+  # that the repair mends none of them in its own way, and to the margin
+  # after it, since it sizes cells on their paths too
   set branches [info exists ::env(BRANCH_HOLD_PORTS)]
   if {$branches} {
-    branch_hold_pads $parasitics
+    branch_hold_pads $parasitics 0
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS) -verbose
-
-  # Setup repair sizes cells on the ports' paths too
   if {$branches} {
-    branch_hold_pads $parasitics
+    branch_hold_pads $parasitics $::env(HOLD_SLACK_MARGIN)
   }
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
   set_dont_use $delay_cells
+
+  # Hold repair pads a little beyond its margin on estimates, and then in
+  # front of the endpoint, so its cells on the ports' paths are replaced
+  if {$branches} {
+    branch_hold_pads $parasitics $::env(HOLD_SLACK_MARGIN)
+  }
 
   set held [get_cells -quiet hold*]
   if {[llength $held]} {
