@@ -1,19 +1,19 @@
 name,figure,value
 agg_engine,bench_flits_per_cycle,1
 agg_engine,bench_latency_cycles,11
-agg_engine,cell_area_um2,3067.05
+agg_engine,cell_area_um2,3052.03
 agg_engine,core_area_um2,84701.6
 agg_engine,die_area_um2,87697.9
 agg_engine,excepted_endpoints,192
 agg_engine,exceptions,10
-agg_engine,hold_slack_ns,0.005101
+agg_engine,hold_slack_ns,0.003247
 agg_engine,max_delays_ns,1.111
 agg_engine,period_ns,1.111
-agg_engine,power_mw,510.256
-agg_engine,setup_slack_ns,0.0358
+agg_engine,power_mw,510.214
+agg_engine,setup_slack_ns,0.121459
 agg_engine,synth_cells,13237
 agg_engine,timed_endpoints,20428
-agg_engine,wire_length_um,149619
+agg_engine,wire_length_um,151175
 agg_slice,bench_latency_cycles,6
 agg_slice,cell_area_um2,985.55
 agg_slice,core_area_um2,6154.16

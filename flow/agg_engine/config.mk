@@ -96,7 +96,7 @@ export SPARE_MAX_DISTANCE     = 25
 
 # Buffers of synthesis, repair and the clock trees by name, on which no
 # logic fix is made
-export SPARE_BUFFER_NAMES = (rebuffer|net|input|output|max_length|wire|load_slew|hold|split|delay|fanout)[0-9]+|(clkbuf|clkload|clock_balance|slice_clock)_?[0-9A-Za-z_]*
+export SPARE_BUFFER_NAMES = (rebuffer|net|input|output|max_length|wire|load_slew|hold|hold_branch|split|delay|fanout)[0-9]+|(clkbuf|clkload|clock_balance|slice_clock)_?[0-9A-Za-z_]*
 
 # ----------------------------------------------------------------------------
 # Revision ties
