@@ -886,7 +886,8 @@ Cells                Slice 5,700 and top 13,000 at trial synthesis, settings 12,
 Size check           1.5 times the locked setting, 18,000 and 39,000                              10.6
 SLVT                 At most 32% of the cells at each level                                       10.6
 Utilization          Slice 53% of the placed design, die 6,650 to 7,300 um2                       7.1
-Speed grades         900 MHz in release 2.0, 800 MHz in release 1.4                               10.8
+Ingress hold cells   None on the 100 worst setup paths, setup at least +100 ps at SS             10.7.4
+Speed grades         900 MHz in releases 2.0 and 2.1, 800 MHz in release 1.4                      10.8
 ===================  ===========================================================================  =======
 
 The engine's port delays are given in the Mapocho-AGG Interface
@@ -1123,12 +1124,50 @@ stated margin (120 ps at the engine, 60 ps at the slice, the targets plus
 what the flow's setup lies below sign-off's). At the slice it changes only
 the cells of those paths. At the engine, held so, it left +35.4 ps on the
 longest path, and with its full set of moves +211.1 ps for 0.07% more power
-at TT (run R22), so the engine keeps them. Hold repair pads only the endpoints below the hold margin. Its
-cells are then held, so that no later setup repair sizes a hold cell up
-into a fast buffer, which in release 1.2 called for a second round of hold
-cells on ``in_valid``. Hold repair never takes an endpoint's setup slack
-below zero, and the release record counts the hold cells on the engine's
-100 worst setup paths at SS.
+at TT (run R22), so the engine keeps them. Hold repair pads only the
+endpoints below the hold margin. Its cells are then held, so that no later
+setup repair sizes a hold cell up into a fast buffer, which in release 1.2
+called for a second round of hold cells on ``in_valid``. Hold repair never
+takes an endpoint's setup slack below zero. At the engine the paths of the
+``in_`` ports are padded on their own branches around these repairs
+(section 10.7.4).
+
+10.7.4 Ingress branches
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The general hold repair pads a path at the first driver where its cell
+fits. A port's net has one load, its port buffer, so in release 2.0 two
+cells on ``in_valid``'s net delayed every branch behind the buffer,
+among them the clock gate enables, which need no padding (bare hold slack
++83 to +144 ps at FF) and have the least setup slack of the ingress. The
+sideband registers were padded after their enable multiplexer, so the
+``in_valid`` path passed the data bit's cells too. The engine's worst setup
+path was then +35.8 ps, and 38 of its 100 worst passed hold cells (run R29).
+
+From release 2.1 every hold path into an endpoint of the ``in_`` ports that
+misses the margin is padded in front of one input pin of that path. Of the
+pins whose setup slack lies within 10 ps of the best pin's, the one nearest
+the port is taken. At the clock tree and at global routing the pads first
+meet 0 ps ahead of setup repair, then the margin after it, and again after
+hold repair, each time in place of the hold cells that those repairs put on
+these paths in the stage. The routed hold ECO then sizes them again on the
+extracted wires, because the global route estimate clocks the ingress
+registers up to 29 ps later than extraction does. The targets of release
+2.1 are listed in the following table, with the project's script that
+measures each.
+
+==============================  ===============================================  ===========================
+Target                          Limit                                            Measured by
+==============================  ===============================================  ===========================
+Worst setup paths of the        None of the 100 worst at SS passes a hold cell   ``make worst-setup-paths``
+engine
+Setup slack of the engine       At least +100 ps at SS in sign-off               Sign-off's ``slack`` check
+Hold slack                      Met at FF in both modes at both levels, with     Sign-off's ``slack`` check
+                                the margins of section 10.7.1
+Hold cells of the engine        At most 1,699 in all and 732 at the ingress,     ``make hold-classes``
+                                release 2.0's, and 530 at the ingress
+Slice layout                    Release 2.0's routed DEF, byte for byte          ``make signoff``
+==============================  ===============================================  ===========================
 
 10.8 Speed grades
 -----------------
@@ -1140,7 +1179,10 @@ from 1.25 ns to 1.111 ns and keeps every other target, the RTL, the register
 map and the revision (0x0102). Trial placement of both levels at 1.111 ns
 with release 1.4's RTL met timing at placement, with +63.4 ps at the slice
 and +118.5 ps at the engine (run R25), so the grade needed no change of RTL.
-Its RTL is frozen at commit 8729bb5.
+Its RTL is frozen at commit 8729bb5. Release 2.1 is the same grade, with
+release 2.0's RTL, constraints, limits and slice layout, and a new engine
+layout whose ingress hold cells stand on their own branches (section
+10.7.4).
 
 The budgets of both grades are listed in the following table. The macro read
 path and the time inside the slice on each port path lose the 0.139 ns that

@@ -127,3 +127,126 @@ bit's need at 2.5 ps of SS a ps would leave at least +340 ps. ``in_valid``
 into the sideband registers has +317 to +345 ps bare: it can pay for its
 own few ps, and not for the data bits' cells.
 
+2. Attempts
+===========
+
+Each attempt was built from the clock tree to GDS on release 2.0's
+placement, which stays byte for byte the same, on 8 threads, and timed by
+the sign-off command's ``parasitics``, ``slack``, ``clocks`` and
+``electrical`` checks. The router took under a minute and the flow from
+the clock tree about 5 min, so each idea was judged on its routed layout
+with sign-off's extraction rather than at global routing. The worst setup
+paths come from ``make worst-setup-paths`` and the ingress counts from
+``make ingress-branches`` on each trial's sign-off outputs. Trial t1 ran on
+commit 49eac29 and t5 on the flow of commit 276925c. t2 to t4 ran on states
+of the same scripts between those commits, and each step is described
+below. The figures are listed in the following table.
+
+=========  ==========  =======  ==================  ==========  ==========
+Trial      Setup, SS   Hold,    Of the 100 worst    Hold cells  Ingress
+                       FF       setup paths, with   of the      hold
+                                hold cells          engine      cells
+=========  ==========  =======  ==================  ==========  ==========
+R28 (2.0)  +35.8 ps    +5.1 ps  38                  1,699       732
+t1         +135.5 ps   +7.0 ps  5                   1,584       597
+t2         +131.1 ps   +3.7 ps  3                   1,556       611
+t3         +133.0 ps   +3.7 ps  2                   1,552       606
+t4         +121.5 ps   +3.2 ps  0                   1,560       584
+t5         +121.5 ps   +3.2 ps  0                   1,505       529
+=========  ==========  =======  ==================  ==========  ==========
+
+The engine's hold cells are counted by name in the routed DEF, and the
+ingress ones on the FF hold paths of the ``in_`` ports.
+
+2.1 Pads on the branches (t1)
+-----------------------------
+
+Cause: the stem and the merge of section 1. Change: ahead of the general
+hold repair, at the clock tree and again at global routing, every path
+from an ``in_`` port that misses the margin is padded in front of one input
+pin of that path (``flow/common/branch_hold.tcl``). Of the path's pins
+whose setup slack lies within 10 ps of the best pin's, the one nearest the
+port is taken, and the pad grows one HB size a round. ``in_valid``'s port
+net then carries no cell, and the data bits of the sideband are padded
+ahead of their multiplexer, on the port side of the port buffer::
+
+  in_rank[2] -> hold_branch4678/A (HB4xp67) -> input522/A -> _21351_/A2 (AO32)
+
+The five paths left among the 100 worst were these::
+
+  worst_setup_paths:    207.2 ps u_ingress.flit_slot[1]$_DFFE_PP_/D    hold6603
+  worst_setup_paths:    211.2 ps u_ingress.in_ready$_DFF_PN0_/D        hold_branch6586
+  worst_setup_paths:    269.7 ps u_ingress.flit_valid$_SDFF_PP0_/D     hold_branch4677
+  worst_setup_paths:    271.5 ps u_ingress.flit_head$_SDFF_PP0_/D      hold_branch4683
+  worst_setup_paths:    279.9 ps u_ingress.g_slice[3].data[39]$_DFF_P_/D hold_branch8735 hold_branch4596
+  worst_setup_paths: 100 paths of core_clk from 135.5 to 283.1 ps, 5 through hold cells
+
+``hold6603`` came from setup repair at global routing, which mends the
+hold misses that its sizing makes with a cell in front of the endpoint.
+The pads grown at global routing were too large. The flow read
+``flit_rank[2]`` at +20.0 ps after its repairs, and sign-off at +40.2 ps on
+the same cells, because the global route estimate clocked the register
+29.3 ps later and the reference register 9.4 ps later than extraction did::
+
+  flow, global route   ^ u_ingress.flit_rank[2]$_DFFE_PP_/CLK  294.0   slack 20.0
+  sign-off, FF         ^ u_ingress.flit_rank[2]$_DFFE_PP_/CLK  264.7   slack 40.2
+
+The sideband kept +30.8 to +41.1 ps at FF, and 62 pads had a second cell
+in front.
+
+2.2 Padding order and extracted sizes (t2)
+------------------------------------------
+
+Cause: pads grown before setup repair, which then sizes cells on the same
+paths, and sizes taken from estimates. Change: before setup repair the
+pads only meet hold (0 ps), and after it they meet the margin of 9 ps. The
+routed hold ECO then reads the extraction at both corners and makes each
+hold cell of the ports' paths one size smaller, round by round, while every
+path through it keeps 9 ps, and takes out a smallest cell whose paths keep
+3 ps more. Three paths were left::
+
+  worst_setup_paths:    205.8 ps u_ingress.flit_slot[1]$_DFFE_PP_/D    hold7577
+  worst_setup_paths:    210.1 ps u_ingress.flit_slot[3]$_DFFE_PP_/D    hold10082
+  worst_setup_paths:    218.2 ps u_ingress.hold_count[1]$_DFFE_PP_/D   hold_branch9959
+
+``hold_branch9959`` kept +47.8 ps on its path, but it was left out of the
+ECO's list, which took the hold cells of each endpoint's worst path only.
+``hold7577`` (HB1xp67, 14.5 ps) is needed by ``in_slot[1]``, whose path kept
++13.1 ps with it, and stands in front of the endpoint.
+
+2.3 Every path into the endpoints (t3, t4)
+------------------------------------------
+
+Cause: hold cells of the general repairs in front of the sideband
+endpoints. Change: the pads cover the worst hold path into each endpoint of
+the ports from any start, so also a capture register's own output through
+its enable multiplexer, and the hold cells that setup repair adds in the
+stage are taken out before the pads grow. The ECO's list holds every pad
+and the hold cells of the worst path from each port. In t3 two cells of
+the hold repair were left (``hold7577`` at the clock tree, ``hold10088`` at
+global routing, +209.3 and +214.0 ps), since it pads a little past its
+margin on estimates and, there too, in front of the endpoint. t4 takes out
+the hold repair's cells on these paths as well, after it, and pads again::
+
+  [INFO FLW-0963] Branch hold: 3 hold cells of the repairs taken out     (clock tree)
+  [INFO FLW-0963] Branch hold: 14 hold cells of the repairs taken out    (global routing)
+  worst_setup_paths: 100 paths of core_clk from 121.5 to 288.8 ps, 0 through hold cells
+  worst_setup_paths: PASS
+
+Setup fell from +133.0 to +121.5 ps, on ``in_valid`` to ``hold_count[0]``
+through three buffers of setup repair and four gates, with no hold cell.
+
+2.4 Pairs made one (t5)
+-----------------------
+
+Cause: 55 pads with a second cell in front, grown where the estimate asked
+more than the largest HB cell gives. The bare need of an ``in_data`` bit is
+at most 39.8 ps with the margin (t1), and an HB4xp67 gives about 41 ps at
+FF. Change: the ECO first makes the cell behind the largest and takes out
+the one in front where its paths keep the margin and the guard::
+
+  [INFO FLW-0962] Branch hold on extracted wires: 536 hold cells, 55 pairs made one, 287 made smaller, 7 taken out
+
+Timing is that of t4, and the ingress holds 529 hold cells on 530
+branches below the margin without padding.
+

@@ -10,7 +10,9 @@ on the scripts of commit cf14317 with the first chain order and one M7
 strap, as its record states, and run R21 on release 1.2's flow with the
 revision ties and spare groups of release 1.3 applied. The first R22 row
 ran on release 1.2's netlist. Overflow counts gcell edges over the share of
-tracks that the flow gives global routing, all with free tracks.
+tracks that the flow gives global routing, all with free tracks. Trials t2
+to t4 of run R29 ran on states of the scripts between its two commits, and
+their figures are in its record.
 
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
 Run    Commit     Level           Stage                WNS       TNS    Hold     Overflow  DRC    Area um2
@@ -64,4 +66,6 @@ R27    28811ca    ``agg_slice``   release, signed off  +67.0     0      +3.6    
 R27    28811ca    ``agg_engine``  release, open        +35.8     0      +5.1     1         0      --
 R28    e47c05f    ``agg_slice``   release, signed off  +67.0     0      +3.6     --        0      --
 R28    e47c05f    ``agg_engine``  release, signed off  +35.8     0      +5.1     1         0      --
+R29    49eac29    ``agg_engine``  GDS, trial t1        +135.5    0      +7.0     --        --     --
+R29    276925c    ``agg_engine``  GDS, trial t5        +121.5    0      +3.2     1         0      58,578
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========
