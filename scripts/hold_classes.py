@@ -144,7 +144,7 @@ def main():
             if name not in setup:
                 fail(f"upsized cell {name} is not in {args.setup}")
             cell, mode = setup[name], "func"
-        elif re.fullmatch(r"hold\d+", name):
+        elif re.fullmatch(r"hold(_branch)?\d+", name):
             kind = "hold"
             if not re.match(r"(HB|BUF)", master):
                 fail(f"hold cell {name} is {master}, not a buffer")

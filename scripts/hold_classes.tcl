@@ -128,7 +128,8 @@ set written 0
 foreach inst [sta::network_leaf_instances] {
   set name [string map {\\ {}} [get_full_name $inst]]
   set master [get_property $inst ref_name]
-  if {[regexp {^hold\d+$} $name]} {
+  # hold_branch cells are the ingress pads of flow/common/branch_hold.tcl
+  if {[regexp {^hold(_branch)?\d+$} $name]} {
     set kind hold
   } elseif {$delay eq "min"} {
     continue
