@@ -16,9 +16,10 @@ specified in the Mapocho-AGG Engine Specification and the ports in the
 Mapocho-AGG Interface Specification. These notes state what the chip must
 provide and what the engine's views assume.
 
-Release 2.0 is the 900 MHz grade of the same design, with a core clock of
-1.111 ns. Its RTL, register map, ports and revision (0x0102) are those of
-release 1.4. Release 1.4 (commit ea06a37) stays the 800 MHz release, and each
+Releases 2.0 and 2.1 are the 900 MHz grade of the same design, with a core
+clock of 1.111 ns. Their RTL, register map, ports and revision (0x0102) are
+those of release 1.4, and release 2.1 differs from 2.0 only in the engine's
+layout, whose ingress hold cells stand on their own branches. Release 1.4 (commit ea06a37) stays the 800 MHz release, and each
 is built from its own commit with its own limits and testbench.
 
 Figures that come from a layout or a sign-off run name that run, and the
@@ -759,11 +760,12 @@ Setup slack is at SS and hold slack at FF, worst over both modes.
      - +3.6 ps
    * - ``agg_engine``
      - SIGNOFF PASS
-     - +35.8 ps
-     - +5.1 ps
+     - +121.5 ps
+     - +3.2 ps
 
-The figures are from run R28, release 2.0 at 1.111 ns, whose layouts are
-those of runs R26 and R27. Release 1.4 gave SIGNOFF PASS at both levels at
+The figures are from run R30, release 2.1 at 1.111 ns, whose slice layout is
+release 2.0's. Release 2.0 gave +35.8 ps and +5.1 ps at the engine (run
+R28). Release 1.4 gave SIGNOFF PASS at both levels at
 1.25 ns, with +76.1 ps and +218.7 ps of setup slack (run R24).
 
 10.3 Runs and gaps
@@ -782,23 +784,23 @@ model and both protocol models (``make model``) run on the RTL.
      - Run
    * - Sign-off of the slice
      - ``make signoff-slice``
-     - Run R28
+     - Run R30
    * - Sign-off of the engine
      - ``make signoff-engine``
-     - Run R28
+     - Run R30
    * - Flat timing of both levels at SS and FF in both modes
      - ``make flat``
-     - Run R28
+     - Run R30
    * - Scan shift through every chain, and no unknown control output after
        reset in a four-state simulation
      - ``make dft``
-     - Run R28
+     - Run R30
    * - Floorplan and scan targets and the spare groups of both routed levels
      - ``make final-checks``
-     - Run R28
+     - Run R30
    * - Views timed outside the project tree
      - ``make views-check``
-     - Run R28
+     - Run R30
 
 The following were not run:
 

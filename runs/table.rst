@@ -68,4 +68,7 @@ R28    e47c05f    ``agg_slice``   release, signed off  +67.0     0      +3.6    
 R28    e47c05f    ``agg_engine``  release, signed off  +35.8     0      +5.1     1         0      --
 R29    49eac29    ``agg_engine``  GDS, trial t1        +135.5    0      +7.0     --        --     --
 R29    276925c    ``agg_engine``  GDS, trial t5        +121.5    0      +3.2     1         0      58,578
+R30    276925c    ``agg_engine``  release, failed      +121.5    0      +3.2     1         0      58,578
+R30    5842316    ``agg_slice``   release, signed off  +67.0     0      +3.6     --        0      --
+R30    5842316    ``agg_engine``  release, signed off  +121.5    0      +3.2     1         0      58,578
 =====  =========  ==============  ===================  ========  =====  =======  ========  =====  ==========

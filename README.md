@@ -11,26 +11,22 @@ the configuration ring.
 
 <img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
 
-Release 2.0 is the 900 MHz speed grade, commit e47c05f, signed off at both
-levels (run R28). The core clock of both levels runs at 1.111 ns in place of
-1.25 ns, and every other target, the RTL, the register map and the revision
-(0x0102) are those of release 1.4. Trial placement at 1.111 ns met timing
-with release 1.4's RTL, so the grade is a layout job (run R25). The slice's
-router now reaches every register-file pin from its channel, the engine's
-M7 straps are placed from the slices' supply feed for the higher current,
-and a hold ECO on the routed engine pads the endpoints that its extraction
-reads short (run R26). The engine bench's `length` run and the start check
-of the bench of four engines take the phase of the two clocks from the edge
-times as simulated, where they had assumed the repeat of 20 ns that holds
-only at 1.25 ns. The layouts, RTL and constraints are those of commit
-28811ca. `make signoff` on a fresh clone of e47c05f, with `build/` empty and
-the lock beside it, gave SIGNOFF PASS under `--release` at both levels, and
-every check of the project's own in it passed (run R28). The own targets
-for hold cells at the ingress and on the worst setup paths stay missed
-(see the open list).
+Release 2.1 is the 900 MHz speed grade, commit 5842316, signed off at both
+levels (run R30). It keeps release 2.0's RTL, constraints, limits, bench and
+slice layout, and lays out the engine again with its ingress hold cells on
+the branches that need them. In release 2.0 two hold cells on `in_valid`'s
+port net delayed every branch behind the port buffer, the clock gate
+enables among them, and the sideband's cells stood after the enable
+multiplexer, so 38 of the engine's 100 worst setup paths passed hold cells
+and the worst was +35.8 ps (runs R29 and R30). The engine now pads each hold
+path of the `in_` ports in front of its own input pin, in place of the
+cells that the general repairs put there, and sizes those cells again on
+the routed engine's extraction. None of the 100 worst setup paths passes a
+hold cell, setup is +121.5 ps at SS and the ingress holds 529 hold cells.
 
-Release 1.4 (commit ea06a37) stays the 800 MHz release, signed off at both
-levels (run R24).
+Release 2.0 (commit e47c05f, run R28) was the first 900 MHz release, with
+the same RTL and slice. Release 1.4 (commit ea06a37) stays the 800 MHz
+release, signed off at both levels (run R24).
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -40,10 +36,13 @@ levels (run R24).
 | 1.3 | 97388c2 | Hold margins from correlation, ingress clock gates led, setup then hold repair, revision register on tie cells, spare groups at the register map (runs R21 to R23) |
 | 1.4 | ea06a37 | Every output's value in every cycle and after each reset specified and judged by both benches, every mutant of the draws of record caught, layouts unchanged (run R24) |
 | 2.0 | e47c05f | 900 MHz grade: core clock 1.111 ns, register-file pin access, engine grid for 900 MHz, hold ECO on the routed engine (layouts of 28811ca), the bench's clock phase from the simulated edges (runs R25 to R28) |
+| 2.1 | 5842316 | Engine's ingress hold cells on their own branches and sized on the routed extraction, none on the 100 worst setup paths, setup +121.5 ps; RTL, bench, limits and slice of 2.0 (runs R29 and R30) |
 
 Each release is rebuilt from its own commit with its own limits and bench.
-Release 2.0 is rebuilt with `git checkout e47c05f && make signoff`, with the
-900 MHz lock beside the clone or none. Release 1.4's limits and bench are
+Release 2.1 is rebuilt with `git checkout 5842316 && make signoff` and
+release 2.0 with `git checkout e47c05f && make signoff`, each with the
+900 MHz lock beside the clone or none, since both share its limits and
+bench. Release 1.4's limits and bench are
 those of its commit (1.25 ns, with the bench that counts five ring edges to
 a repeat of both clocks), so it is rebuilt with `git checkout ea06a37 &&
 make signoff` and no lock beside the clone, or with a lock made of that
@@ -57,34 +56,35 @@ was made.
 
 ## Targets and results
 
-The measured figures of release 2.0 come from the release run R28 on a
-fresh clone of e47c05f, whose layouts equal those of runs R26 and R27 byte
-for byte, and from the project's checks on those layouts. Release 1.4's figures at 800 MHz are
-those of run R24. Records are in `runs/`, and the runs table gives every run
-with its commit.
+The measured figures of release 2.1 come from the release run R30 on a
+fresh clone of 5842316 and from the project's checks on its layouts, and
+those of release 2.0 from run R28. Release 1.4's figures at 800 MHz are in
+run R24. Records are in `runs/`, and the runs table gives every run with
+its commit.
 
-| Target | Limit at 900 MHz | Release 2.0, run R28 | Release 1.4 at 800 MHz, run R24 |
+| Target | Limit at 900 MHz | Release 2.1, run R30 | Release 2.0, run R28 |
 |---|---|---|---|
-| Core clock at SS, slice | 1.111 ns (1.25 ns in 1.4), 5% OCV, 40 ps uncertainty | setup +67.0 ps, hold +3.6 ps at FF | setup +76.1 ps, hold +7.0 ps |
-| Core clock at SS, engine | 1.111 ns, both modes | setup +35.8 ps, hold +5.1 ps at FF | setup +218.7 ps, hold +4.4 ps |
+| Core clock at SS, slice | 1.111 ns (1.25 ns in 1.4), 5% OCV, 40 ps uncertainty | setup +67.0 ps, hold +3.6 ps at FF (2.0's layout) | setup +67.0 ps, hold +3.6 ps |
+| Core clock at SS, engine | 1.111 ns, both modes; setup at least +100 ps from 2.1 | setup +121.5 ps, hold +3.2 ps at FF | setup +35.8 ps, hold +5.1 ps |
 | Sign-off verdict under `--release` | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels |
-| Engine hold cells | ingress (`in_` to first register) at most 530; none on the 100 worst setup paths at SS | 1,699 in all, 732 at the ingress (**missed**), 38 of the 100 worst setup paths at SS pass hold cells (**missed**), the worst path among them: `in_valid` to slice 0's ingress clock gate at +35.8 ps, through the two hold cells on `in_valid` (116.2 ps at SS) | 1,899 in all, 895 at the ingress (missed), 0 on the worst paths (run R23) |
-| Slice hold cells | reported | 157 | 154 (run R23) |
-| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +153.8 ps, hold +8.5 ps, 0 untimed registers; whole design +35.7 ps at SS | worst boundary setup +256.0 ps, hold +10.1 ps, 0 untimed registers |
-| Clock spread between slices | below 15 ps | 3.8 ps at the pins, 4.0 ps between register means (SS) | 2.9 ps at the pins, 3.2 ps between register means (SS) |
-| Throughput | 1.0 flit per cycle | 1.000 (461 Gb/s) | 1.000 (410 Gb/s) |
+| Engine's worst setup paths | none of the 100 worst at SS through a hold cell | 0 of 100 (+121.5 to +288.8 ps) | 38 of 100 (**missed**) |
+| Engine hold cells | at most 1,699 in all and 732 at the ingress (2.0's); ingress at most 530 | 1,505 (111.1 um2), 529 at the ingress (47.4 um2) | 1,699 (124.9 um2), 732 at the ingress (61.4 um2, **missed**) |
+| Slice hold cells | reported | 157 | 157 |
+| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +273.7 ps, hold +8.0 ps, 0 untimed registers; whole design +62.6 ps at SS | worst boundary setup +153.8 ps, hold +8.5 ps; whole design +35.7 ps |
+| Clock spread between slices | below 15 ps | 4.1 ps at the pins, 4.3 ps between register means (SS) | 3.8 ps and 4.0 ps |
+| Throughput | 1.0 flit per cycle | 1.000 (461 Gb/s) | 1.000 |
 | Latency, slice port to port | at most 7 cycles | 6 | 6 |
 | Latency, engine pin to pin | at most 14 cycles | 11 | 11 |
 | Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 7,300 um2 (6,950 in 1.4) | 2.49 to 1, 53% placed, 6,911 um2 | the same |
 | Channels between slices | at most 12 um | 10.8 um | 10.8 um |
 | SLVT share | at most 32% | 0% at both levels | 0% |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.29%, engine 2.03% (VSS; VDD 1.51%), 2.32% in all; 2.58% with release 1.4's grid | slice 0.26%, engine 2.30%, 2.56% in all |
-| Power at TT (estimate) | -- | slice 62.8 mW, engine 510.3 mW with its slices | slice 56.0 mW, engine 455.3 mW |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.29%, engine 2.03% (VSS; VDD 1.51%), 2.32% in all | the same |
+| Power at TT (estimate) | -- | slice 62.8 mW, engine 510.2 mW with its slices | slice 62.8 mW, engine 510.3 mW |
 | Router violations, DRC | none | 0 and 0 at both levels | the same |
-| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 14 groups, 1.73%, 23.3 um (slice); 47 groups, 1.87%, 22.8 um (engine); release 1.2's patch assigned twice, longest new wires 17.0 and 22.3 um | 1.8% and 1.90%, 19.2 and 23.1 um, release 1.2's patch assigned twice |
-| Mutants | 26 of 30, and 70% of the control set | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 at both levels |
+| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 14 groups, 1.73%, 23.3 um (slice); 47 groups, 1.88%, 22.8 um (engine); release 1.2's patch assigned twice | 1.73% and 1.87%, 23.3 and 22.8 um |
+| Mutants | 26 of 30, and 70% of the control set | 30 of 30 and 20 of 20 at both levels | the same |
 | Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
-| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,732 / 13,237 at synthesis | 5,696 / 13,224 |
+| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,732 / 13,237 at synthesis | the same |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
@@ -106,27 +106,27 @@ review, the class tables, the correlation of the flow's hold timing with
 sign-off's and the check of the worst setup paths (`make hold-classes`,
 `make hold-correlation`, `make register-arrivals`, `make
 worst-setup-paths`), the setup path classes of the trial and of the routed
-levels (`make setup-classes`, run R28), the bench of four engines at
-1.111 ns in CI, and the whole sign-off of both levels at their release bars
-at 1.111 ns (run R28).
+levels (`make setup-classes`, runs R28 and R30), the ingress branch table
+(`make ingress-branches`), the engine's ingress hold cells on their own
+branches with none on the 100 worst setup paths (runs R29 and R30), the
+bench of four engines at 1.111 ns in CI, and the whole sign-off of both
+levels at their release bars at 1.111 ns (run R30).
 
 Open or weak:
 
-- 38 of the engine's 100 worst setup paths at SS pass hold cells, against
-  the target of none, and the worst setup path is one of them: `in_valid`
-  passes the two hold cells that every path from `in_valid` shares (116.2 ps
-  at SS) to the enable of slice 0's ingress clock gate, at +35.8 ps. The 38
-  are ingress paths from `in_valid`, the sideband and `in_data`, whose hold
-  cells hold the
-  0 ns minimum input delay at FF; at 1.25 ns they lay outside the 100 worst
-  (run R28, which corrects run R27's reading of the check).
-- The ingress target of at most 530 hold cells is missed, at 732 (895 in
-  release 1.4). Each ingress bit needs about 25 ps of hold delay at FF with
-  its register at the mean (runs R22, R23 and R27).
-- The `in_data` registers of T0 are clocked 28.7 to 1.9 ps before the mean
-  of the engine's registers at FF (13.2 ps after it at the latest in release
-  1.4), and the latest register of the T0 to T3 and T11 groups 10.3 ps after
-  it (run R27).
+- The ingress hold cells are grown at global routing on estimates that
+  clock the ingress registers up to 29 ps later than extraction, and the
+  routed ECO sizes them again. The flow's own hold correlation at the
+  ingress is therefore not measured, and over the other classes its
+  largest optimism below 15 ps is 11.3 ps at a scan input, above the 9 ps
+  margin, which the routed ECO holds at +3.4 ps (run R30). One `in_data`
+  bit keeps two hold cells, and the tightest ingress endpoint reads +7.8 ps
+  at FF in sign-off.
+- The `in_data` registers of T0 are clocked 30.4 to 2.0 ps before the mean
+  of the engine's registers at FF, and the latest register of the T0 to T3
+  and T11 groups 12.2 ps after it (run R30).
+- The class table counts the ingress pads as hold cells from the commit
+  after 5842316; that commit's `make hold-classes` leaves them out.
 - Global routing of the engine ends with 1 gcell edge over the share of
   tracks that the flow gives it; the detailed router clears it with no
   violation and DRC passes (run R26).
@@ -201,11 +201,12 @@ step.
 | `make hold-classes`, `make hold-correlation` | Hold, upsized and repair cells by path class with area and TT power, and the flow's hold slack against sign-off's by class, from a sign-off run's outputs (`HOLD_SIGNOFF`) |
 | `make setup-classes` | Every endpoint's worst setup path at SS of both levels by path class, on the placed databases (with `SETUP_VIEW=signoff` on sign-off's layouts and parasitics) |
 | `make register-arrivals`, `make worst-setup-paths` | Clock arrivals of the port and pipeline registers at FF, and the check that no hold cell lies on the engine's 100 worst setup paths at SS |
+| `make ingress-branches` | Every endpoint of each `in_` port with its FF hold, SS setup and the hold cells on its paths, from a sign-off run's outputs |
 
 To rebuild the release, clone it, leave `build/` empty (or link it to a
 folder of your own), place the locked limits beside the clone if
 the lock is to be compared, and run `make signoff`. On 8 threads of a
-15-core machine it took 47 min 35 s, and every step passed (run R28).
+15-core machine it took 38 min 56 s, and every step passed (run R30).
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the benches of two and of four engines in series, the refused ring
