@@ -360,20 +360,20 @@ At the other edges it holds. A stage holds a flit or a request from the edge
 that registers it to the next edge, and the control and row registers of the
 slice are not gated.
 
-==========================  ======  ========================================================  ===========================================
-Register                    Level   Takes                                                     At an edge where
-==========================  ======  ========================================================  ===========================================
-T0 data                     Engine  ``in_data`` of the slice's field                          A flit is transferred
-T1 data, T2 data            Engine  The register before it                                    That register holds a flit
-T3 data, ``req_data``       Engine  T2 data                                                   T2 holds a flit that becomes a request
-Collector, ``out_data``     Engine  The slice's ``rsp_data``                                  The slice's ``rsp_valid`` is high
-S0 data and row, controls   Slice   ``req_data``, ``req_row``, ``req_accumulate``, ``req_emit``  Every edge
-S1 input                    Slice   S0 data, widened                                          S0 holds a request
-S2 operand and addend       Slice   Operand as in section 4.3, S1 input as addend             S1 holds a request
-S3, S4                      Slice   The adder stage of the register before it                 That register holds a request
-R                           Slice   S4, normalized and rounded to FP32                        S4 holds a request
-W                           Slice   R                                                         R holds a request
-==========================  ======  ========================================================  ===========================================
+==========================  ======  ============================================================  ===========================================
+Register                    Level   Takes                                                         At an edge where
+==========================  ======  ============================================================  ===========================================
+T0 data                     Engine  ``in_data`` of the slice's field                              A flit is transferred
+T1 data, T2 data            Engine  The register before it                                        That register holds a flit
+T3 data, ``req_data``       Engine  T2 data                                                       T2 holds a flit that becomes a request
+Collector, ``out_data``     Engine  The slice's ``rsp_data``                                      The slice's ``rsp_valid`` is high
+S0 data and row, controls   Slice   ``req_data``, ``req_row``, ``req_accumulate``, ``req_emit``   Every edge
+S1 input                    Slice   S0 data, widened                                              S0 holds a request
+S2 operand and addend       Slice   Operand as in section 4.3, S1 input as addend                 S1 holds a request
+S3, S4                      Slice   The adder stage of the register before it                     That register holds a request
+R                           Slice   S4, normalized and rounded to FP32                            S4 holds a request
+W                           Slice   R                                                             R holds a request
+==========================  ======  ============================================================  ===========================================
 
 Every gated register also takes its input at each edge of a reset (the
 internal core reset in the engine, an edge that samples ``core_rst_n`` low in
@@ -886,7 +886,7 @@ Cells                Slice 5,700 and top 13,000 at trial synthesis, settings 12,
 Size check           1.5 times the locked setting, 18,000 and 39,000                              10.6
 SLVT                 At most 32% of the cells at each level                                       10.6
 Utilization          Slice 53% of the placed design, die 6,650 to 7,300 um2                       7.1
-Ingress hold cells   None on the 100 worst setup paths, setup at least +100 ps at SS             10.7.4
+Ingress hold cells   None on the 100 worst setup paths, setup at least +100 ps at SS              10.7.4
 Speed grades         900 MHz in releases 2.0 and 2.1, 800 MHz in release 1.4                      10.8
 ===================  ===========================================================================  =======
 
