@@ -4,7 +4,12 @@
 package agg_pkg;
 
   // Sizing
+  // The 48-slot derivative is built with AGG_NUM_SLOTS set to 48.
+`ifdef AGG_NUM_SLOTS
+  localparam int NUM_SLOTS   = `AGG_NUM_SLOTS;
+`else
   localparam int NUM_SLOTS   = 32;
+`endif
   localparam int SLOT_BITS   = $clog2(NUM_SLOTS);
   localparam int ROW_BITS    = SLOT_BITS + 4;
   localparam int NUM_RANKS   = 16;

@@ -19,9 +19,17 @@ module agg_slice
 );
 
   localparam int          LANES         = 4;
-  localparam int          BANKS         = 4;
+  localparam int          SLOT_BANKS    = (NUM_SLOTS + 15) / 16;
+  localparam int          BANKS         = 2 * SLOT_BANKS;
+  localparam int          BANK_BITS     = ROW_BITS - 7;
   localparam int          MACROS        = 2 * BANKS;
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
+
+  // Bank code {copy, slot[5:4]} of a bank. Above 32 slots slot[5:4] takes
+  // the values 0 to 2 only, and a row with slot[5:4] = 3 reaches no macro.
+  function automatic logic [BANK_BITS-1:0] bank_code(input int bank);
+    return BANK_BITS'((bank / SLOT_BANKS) * 2 ** (BANK_BITS - 1) + bank % SLOT_BANKS);
+  endfunction
 
   logic                    reset;
 
@@ -30,14 +38,14 @@ module agg_slice
   logic                    s0_emit;
   logic [ROW_BITS-1:0]     s0_row;
   logic [63:0]             s0_data;
-  logic [1:0]              s0_bank;
+  logic [BANK_BITS-1:0]    s0_bank;
 
   logic                    s1_valid;
   logic                    s1_accumulate;
   logic                    s1_emit;
   logic [ROW_BITS-1:0]     s1_row;
   logic [LANES-1:0][15:0]  s1_input;
-  logic [1:0]              s1_bank;
+  logic [BANK_BITS-1:0]    s1_bank;
   logic                    s1_enable;
   logic                    s1_clock;
 
@@ -87,7 +95,7 @@ module agg_slice
   logic                    result_emit;
   logic [ROW_BITS-1:0]     result_row;
   logic [LANES-1:0][31:0]  result_sum;
-  logic [1:0]              result_bank;
+  logic [BANK_BITS-1:0]    result_bank;
   logic                    result_enable;
   logic                    result_clock;
 
@@ -203,11 +211,11 @@ module agg_slice
     s0_data <= req_data;
   end
 
-  assign s0_bank = s0_row[ROW_BITS-1 -: 2];
+  assign s0_bank = s0_row[ROW_BITS-1 -: BANK_BITS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      read_enable[bank] = s0_valid & s0_accumulate & (s0_bank == 2'(bank));
+      read_enable[bank] = s0_valid & s0_accumulate & (s0_bank == bank_code(bank));
     end
   end
 
@@ -220,11 +228,11 @@ module agg_slice
   // --------------------------------------------------------------------------
   // Register file banks
   // --------------------------------------------------------------------------
-  assign result_bank = result_row[ROW_BITS-1 -: 2];
+  assign result_bank = result_row[ROW_BITS-1 -: BANK_BITS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      write_enable[bank] = result_valid & (result_bank == 2'(bank));
+      write_enable[bank] = result_valid & (result_bank == bank_code(bank));
     end
   end
 
@@ -244,11 +252,24 @@ module agg_slice
   // S2 operand
   // --------------------------------------------------------------------------
   // Bank multiplexer
-  assign s1_bank = s1_row[ROW_BITS-1 -: 2];
+  assign s1_bank = s1_row[ROW_BITS-1 -: BANK_BITS];
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      stored[lane] = read_data[2 * s1_bank + lane / 2][32 * (lane % 2) +: 32];
+  if (SLOT_BANKS == 2) begin : g_four_banks
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        stored[lane] = read_data[2 * s1_bank + lane / 2][32 * (lane % 2) +: 32];
+      end
+    end
+  end else begin : g_more_banks
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        stored[lane] = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (s1_bank == bank_code(bank)) begin
+            stored[lane] = read_data[2 * bank + lane / 2][32 * (lane % 2) +: 32];
+          end
+        end
+      end
     end
   end
 
