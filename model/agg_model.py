@@ -260,6 +260,9 @@ class EngineModel:
         return Decision(True, accumulate, emit, slot, parity, group)
 
     def flit(self, data, last, slot, parity, rank, group):
+        # in_slot has slot_bits bits, so an index beyond them cannot be offered
+        if not 0 <= slot < 1 << self.slot_bits:
+            raise ValueError("slot %d does not fit in_slot of %d bits" % (slot, self.slot_bits))
         index = self.flit_index
         if index == 0:
             self.decision = self.decide(slot, parity, rank, group)

@@ -18,6 +18,7 @@ import agg_model as model
 REPOSITORY = os.path.dirname(MODEL_DIRECTORY)
 VECTOR_FILE = os.path.join(REPOSITORY, "tests", "cases", "slice_vectors.hex")
 SEED = 20240611
+DERIVATIVE_SLOTS = 48
 EVERY_LANE = sum(1 << (16 * lane) for lane in range(32))
 
 FP32_EDGES = [
@@ -256,8 +257,10 @@ class SliceTest(unittest.TestCase):
 # Engine
 # =============================================================================
 class EngineTest(unittest.TestCase):
+    num_slots = model.NUM_SLOTS
+
     def setUp(self):
-        self.engine = model.EngineModel()
+        self.engine = model.EngineModel(self.num_slots)
 
     def contribute(self, slot, parity, rank, group, values, engine=None):
         engine = engine or self.engine
@@ -468,6 +471,110 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(self.engine.register_read(0x00), 0)
         self.assertEqual(self.engine.register_read(0x84), 0)
         self.assertEqual(self.engine.register_read(model.REG_DUPLICATE_DROPS), 0)
+
+
+class DerivativeEngineTest(EngineTest):
+    num_slots = DERIVATIVE_SLOTS
+
+
+# =============================================================================
+# Slots beyond NUM_SLOTS
+# =============================================================================
+class SlotRangeTest(unittest.TestCase):
+    # Group 1 has ranks 0 to 2, group 3 rank 4 alone
+    GROUP = 1
+    MASK = 0x0007
+    SINGLE_GROUP = 3
+    SINGLE_RANK = 4
+
+    def setUp(self):
+        self.engine = model.EngineModel(DERIVATIVE_SLOTS)
+        self.engine.register_write(self.GROUP, self.MASK)
+        self.engine.register_write(self.SINGLE_GROUP, 1 << self.SINGLE_RANK)
+
+    def contribute(self, slot, parity, rank, group, values):
+        return self.engine.packet([value * EVERY_LANE for value in values], slot, parity, rank, group)
+
+    def counters(self):
+        return [self.engine.register_read(address) for address in model.COUNTER_ADDRESSES]
+
+    def slot_registers(self, slot):
+        return [self.engine.register_read(address) for address in
+                (model.REG_CLOSED_BASE + slot, model.REG_BITMAP_BASE + slot,
+                 model.REG_BITMAP_BASE + model.REG_MAP_SLOTS + slot)]
+
+    # Only the range counter may move, by one for each head
+    def assert_range_drop(self, slot, parity, rank, group, alias):
+        before = self.counters()
+        alias_before = self.slot_registers(alias)
+        self.assertEqual(self.contribute(slot, parity, rank, group, [0x3F80] * 4), [])
+        expected = before[:4] + [before[4] + 1]
+        self.assertEqual(self.counters(), expected, "head at slot %d" % slot)
+        self.assertEqual(self.slot_registers(alias), alias_before, "slot %d after a head at %d" % (alias, slot))
+        self.assertEqual(self.slot_registers(slot), [0, 0, 0])
+
+    def test_heads_at_the_edges(self):
+        results = self.contribute(47, 1, self.SINGLE_RANK, self.SINGLE_GROUP, [0x4000] * 2)
+        self.assertEqual([(result.slot, result.parity, result.data & 0xFFFF) for result in results],
+                         [(47, 1, 0x4000), (47, 1, 0x4000)])
+        self.assertEqual(self.slot_registers(47), [0x2, 0, 1 << self.SINGLE_RANK])
+        self.assert_range_drop(48, 1, self.SINGLE_RANK, self.SINGLE_GROUP, 16)
+        self.assert_range_drop(63, 0, 0, self.GROUP, 31)
+        self.assertEqual(self.counters(), [0, 0, 0, 0, 2])
+
+    def test_range_before_duplicate(self):
+        self.assertEqual(self.contribute(18, 0, 0, self.GROUP, [0x3F80] * 4), [])
+        self.assertEqual(self.slot_registers(18), [0, 0x0001, 0])
+        self.assert_range_drop(50, 0, 0, self.GROUP, 18)
+
+        # Slot 18 goes on with its own round and sum
+        self.contribute(18, 0, 1, self.GROUP, [0x4000] * 4)
+        results = self.contribute(18, 0, 2, self.GROUP, [0x4040] * 4)
+        self.assertEqual([result.data & 0xFFFF for result in results], [0x40C0] * 4)
+        self.assertEqual(self.counters(), [0, 0, 0, 0, 1])
+
+    def test_range_before_closed(self):
+        self.assertEqual(len(self.contribute(16, 0, self.SINGLE_RANK, self.SINGLE_GROUP, [0x3F80])), 1)
+        self.assertEqual(self.slot_registers(16), [0x1, 1 << self.SINGLE_RANK, 0])
+        self.assert_range_drop(48, 0, self.SINGLE_RANK, self.SINGLE_GROUP, 16)
+        self.assertEqual(self.contribute(16, 0, self.SINGLE_RANK, self.SINGLE_GROUP, [0x3F80]), [])
+        self.assertEqual(self.counters(), [1, 0, 0, 0, 1])
+
+    def test_range_before_member(self):
+        self.assert_range_drop(63, 0, 9, self.GROUP, 31)
+        self.contribute(31, 0, 9, self.GROUP, [0x3F80])
+        self.assertEqual(self.counters(), [0, 0, 1, 0, 1])
+
+    def test_range_before_completion(self):
+        self.contribute(19, 1, 0, self.GROUP, [0x3F80] * 4)
+        self.contribute(19, 1, 1, self.GROUP, [0x3F80] * 4)
+        self.assert_range_drop(51, 1, 2, self.GROUP, 19)
+        self.assertEqual(self.slot_registers(19), [0, 0, 0x0003])
+        self.assertEqual(len(self.contribute(19, 1, 2, self.GROUP, [0x3F80] * 4)), 4)
+        self.assertEqual(self.slot_registers(19), [0x2, 0, 0x0007])
+
+    def test_every_slot_beyond(self):
+        span = 1 << self.engine.slot_bits
+        for slot in range(DERIVATIVE_SLOTS, span):
+            self.contribute(slot - span // 2, 0, 0, self.GROUP, [0x3F80])
+            self.assert_range_drop(slot, 0, 0, self.GROUP, slot - span // 2)
+        self.assertEqual(self.counters(), [0, 0, 0, 0, span - DERIVATIVE_SLOTS])
+
+    def test_slot_clear_beyond(self):
+        self.contribute(18, 0, 0, self.GROUP, [0x3F80])
+        self.contribute(31, 1, 1, self.GROUP, [0x3F80])
+        for slot in (48, 50, 63):
+            self.engine.register_write(model.REG_SLOT_CLEAR, slot)
+        self.assertEqual(self.slot_registers(18), [0, 0x0001, 0])
+        self.assertEqual(self.slot_registers(31), [0, 0, 0x0002])
+
+    def test_slot_field_width(self):
+        with self.assertRaises(ValueError):
+            self.contribute(64, 0, 0, self.GROUP, [0x3F80])
+        with self.assertRaises(ValueError):
+            model.EngineModel().packet([0], 32, 0, 0, 0)
+        self.assertEqual(model.EngineModel().row(1, 31, 7), 0x1FF)
+        self.assertEqual(self.engine.row(1, 47, 7), 0x37F)
 
 
 if __name__ == "__main__":
