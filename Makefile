@@ -4,6 +4,19 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# ----------------------------------------------------------------------------
+# Product
+# ----------------------------------------------------------------------------
+# SLOTS = 48 builds the derivative's levels, agg_slice48 and agg_engine48,
+# from the same RTL with AGG_NUM_SLOTS defined. Their RTL and netlists keep
+# the module names agg_slice and agg_engine, which the testbench names, and
+# their hand-off views carry the level names.
+SLOTS        ?= 32
+LEVEL_SUFFIX  = $(filter-out 32,$(SLOTS))
+SLICE         = agg_slice$(LEVEL_SUFFIX)
+ENGINE        = agg_engine$(LEVEL_SUFFIX)
+RTL_DEFINES   = $(if $(LEVEL_SUFFIX),AGG_NUM_SLOTS=$(SLOTS))
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/engine.mk
@@ -19,7 +32,7 @@ PYTHON    ?= python3
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates: the
 # stamp file is rewritten only when the hash of its inputs moves.
-STAMPS = build/stamps
+STAMPS = build/stamps$(LEVEL_SUFFIX)
 FORCE:
 
 # $(call content_stamp,INPUTS)
@@ -32,12 +45,12 @@ endef
 # ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
-SLICE_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/agg_slice.json"))["files"]))')
-SLICE_WORK    = build/flow/agg_slice
-SLICE_RESULTS = $(SLICE_WORK)/results/asap7/agg_slice/base
+SLICE_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(SLICE).json"))["files"]))')
+SLICE_WORK    = build/flow/$(SLICE)
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/$(SLICE)/base
 # A fixed thread count keeps the layout the same from one machine to the next
 SLICE_CORES   = 8
-SLICE_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/agg_slice/config.mk \
+SLICE_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(SLICE)/config.mk \
                 WORK_HOME=$(CURDIR)/$(SLICE_WORK) NUM_CORES=$(SLICE_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
                 -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -52,7 +65,8 @@ $(STAMPS)/slice_synth: FORCE
 	$(call content_stamp,$(SLICE_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk)
 
 # Each stage of the layout reruns when its own settings and hooks change
-SLICE_PLACE_FILES  = flow/agg_slice/config.mk flow/agg_slice/pins.tcl flow/agg_slice/macros.tcl \
+SLICE_CONFIGS      = $(sort flow/agg_slice/config.mk flow/$(SLICE)/config.mk)
+SLICE_PLACE_FILES  = $(SLICE_CONFIGS) flow/agg_slice/pins.tcl flow/agg_slice/macros.tcl \
                      flow/agg_slice/pdn.tcl flow/agg_slice/scan_stitch.tcl flow/common/scan_swap.tcl \
                      flow/common/save_floorplan.tcl flow/common/save_placement.tcl flow/common/report_placed.tcl \
                      flow/agg_slice/spares.tcl flow/common/spare_cells.tcl
@@ -107,9 +121,9 @@ slice-placed-check: $(SLICE_RESULTS)/3_3_place_gp.def
 	grep -E '^(constraints|macros|supplies|check_placed):' $(SLICE_WORK)/check_placed.log
 
 slice-check: $(SLICE_RESULTS)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/3_place.def \
-	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS))
-	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/3_place.def --config flow/agg_slice/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --design $(SLICE) --def $(SLICE_RESULTS)/3_place.def \
+	  $(addprefix --config ,$(SLICE_CONFIGS)) --limits signoff/$(SLICE).limits.toml $(addprefix --lef ,$(SLICE_LEFS))
+	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/3_place.def $(addprefix --config ,$(SLICE_CONFIGS)) \
 	  $(addprefix --lef ,$(SLICE_LEFS))
 
 # Layout pictures of both levels, coloured by unit
@@ -118,7 +132,7 @@ PICTURE_DIR ?= doc/images
 slice-picture: $(SLICE_RESULTS)/3_place.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_slice --def $< $(addprefix --lef ,$(SLICE_LEFS)) \
-	  --png $(PICTURE_DIR)/agg_slice_placed.png
+	  --png $(PICTURE_DIR)/$(SLICE)_placed.png
 
 # ----------------------------------------------------------------------------
 # Slice : clock tree, routing, GDS and views
@@ -154,7 +168,7 @@ $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v: $(SLICE_RESULTS)/6_fina
 # session of its own, from the constraints without the port driver. Each
 # mode's constraints are then written whole, in OpenROAD, as an SDC that
 # stands alone.
-SLICE_ROUTED_VIEWS = build/views/agg_slice_routed
+SLICE_ROUTED_VIEWS = build/views/$(SLICE)_routed
 
 $(STAMPS)/slice_routed_views: FORCE
 	$(call content_stamp,flow/common/abstract.tcl flow/common/handoff_sdc.tcl $(SLICE_SDC))
@@ -183,7 +197,7 @@ slice-views: $(SLICE_ROUTED_VIEWS)/agg_slice.lef
 slice-routed-picture: $(SLICE_RESULTS)/6_final.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_slice --def $< $(addprefix --lef ,$(SLICE_LEFS)) --wires \
-	  --png $(PICTURE_DIR)/agg_slice_routed.png
+	  --png $(PICTURE_DIR)/$(SLICE)_routed.png
 
 # ----------------------------------------------------------------------------
 # Engine
@@ -202,7 +216,8 @@ $(ENGINE_WORK)/synth/agg_engine.v: $(STAMPS)/engine_synth $(SLICE_ROUTED_VIEWS)/
 	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc
 
 # Each stage of the layout reruns when its own settings and hooks change
-ENGINE_PLACE_FILES  = flow/agg_engine/config.mk flow/agg_engine/outline.tcl flow/agg_engine/column.tcl \
+ENGINE_CONFIGS      = $(sort flow/agg_engine/config.mk flow/$(ENGINE)/config.mk)
+ENGINE_PLACE_FILES  = $(ENGINE_CONFIGS) flow/agg_engine/outline.tcl flow/agg_engine/column.tcl \
                       flow/agg_engine/netlist.tcl flow/agg_engine/pins.tcl flow/agg_engine/macros.tcl \
                       flow/agg_engine/regions.tcl flow/agg_engine/pdn.tcl flow/agg_engine/bumps.tcl \
                       flow/agg_engine/scan_stitch.tcl flow/common/scan_swap.tcl flow/common/save_placement.tcl \
@@ -239,10 +254,10 @@ engine-synth: $(ENGINE_WORK)/synth/agg_engine.v
 engine-place: $(ENGINE_RESULTS)/3_place.def
 
 engine-check: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/6_final.def
-	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/3_place.def \
-	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
+	$(PYTHON) scripts/check_floorplan.py --design $(ENGINE) --def $(ENGINE_RESULTS)/3_place.def \
+	  $(addprefix --config ,$(ENGINE_CONFIGS)) --limits signoff/$(ENGINE).limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
 	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def
-	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/3_place.def --config flow/agg_engine/config.mk \
+	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/3_place.def $(addprefix --config ,$(ENGINE_CONFIGS)) \
 	  $(addprefix --lef ,$(ENGINE_LEFS))
 
 # The small picture merges cells closer than 1.2 um, because a cell is
@@ -250,9 +265,9 @@ engine-check: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/6_final.def
 engine-picture: $(ENGINE_RESULTS)/3_place.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) \
-	  --png $(PICTURE_DIR)/agg_engine_placed.png
+	  --png $(PICTURE_DIR)/$(ENGINE)_placed.png
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) \
-	  --scale 1.3 --text 16 --merge 0.6 --png $(PICTURE_DIR)/agg_engine_small.png
+	  --scale 1.3 --text 16 --merge 0.6 --png $(PICTURE_DIR)/$(ENGINE)_small.png
 
 # ----------------------------------------------------------------------------
 # Engine : clock tree, routing, GDS and views
@@ -286,7 +301,7 @@ $(ENGINE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.v: $(ENGINE_RESULTS)/6_f
 # Hand-off views of the routed engine, each corner's Liberty and parasitics
 # in a session of its own, from the constraints without the port driver,
 # then each mode's whole constraints as an SDC that stands alone
-ENGINE_VIEWS = build/views/agg_engine
+ENGINE_VIEWS = build/views/$(ENGINE)
 ENGINE_SDC   = constraints/agg_engine_common.sdc constraints/agg_engine_func.sdc constraints/agg_engine_shift.sdc
 
 $(STAMPS)/engine_views: FORCE
@@ -317,7 +332,7 @@ engine-views: $(ENGINE_VIEWS)/agg_engine.lef
 engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) --wires \
-	  --png $(PICTURE_DIR)/agg_engine_routed.png
+	  --png $(PICTURE_DIR)/$(ENGINE)_routed.png
 
 # Close-up of the patched engine with the spares that the patch uses. The
 # list is written with the patch, ahead of the route.
@@ -535,7 +550,7 @@ eco-second-run:
 # netlists and extracted parasitics of the slice and the engine. They are
 # not rebuilt here: the script fails on any that is missing.
 STA            ?= sta
-FLAT_DIR       ?= build/flat
+FLAT_DIR       ?= build/flat$(LEVEL_SUFFIX)
 FLAT_RUNS       = SS_func SS_shift FF_func FF_shift
 FLAT_EXTRA_SDC ?=
 
@@ -587,11 +602,14 @@ port-arrivals: $(FLAT_DIR)/summary.txt
 # ----------------------------------------------------------------------------
 # Both read a sign-off run's layout and parasitics in build/signoff/LEVEL,
 # and the flow's input netlist and global route database of the same build.
-HOLD_DIR     ?= build/hold
+HOLD_DIR     ?= build/hold$(LEVEL_SUFFIX)
 HOLD_SIGNOFF ?= build/signoff
-HOLD_LEVELS   = agg_slice agg_engine
-hold_flow     = $(if $(filter agg_slice,$(1)),$(SLICE_RESULTS),$(ENGINE_RESULTS))
-hold_view_lib = $(if $(filter agg_engine,$(1)),$(SLICE_ROUTED_VIEWS)/agg_slice_$(2).lib)
+HOLD_LEVELS   = $(SLICE) $(ENGINE)
+hold_flow     = $(if $(filter $(SLICE),$(1)),$(SLICE_RESULTS),$(ENGINE_RESULTS))
+hold_view_lib = $(if $(filter $(ENGINE),$(1)),$(SLICE_ROUTED_VIEWS)/agg_slice_$(2).lib)
+# Kind and constraints of a level, which the derivative shares with the product
+level_kind    = $(if $(filter $(SLICE),$(1)),agg_slice,agg_engine)
+level_sdc     = constraints/$(call level_kind,$(1))_$(2).sdc
 hold_level    = $(word 1,$(subst /, ,$*))
 hold_run      = $(word 2,$(subst /, ,$*))
 hold_word     = $(word $(1),$(subst _, ,$(hold_run)))
@@ -602,13 +620,13 @@ $(HOLD_DIR)/%.tsv: FORCE
 	HC_DB=$(HOLD_SIGNOFF)/$(hold_level)/layout/final.odb \
 	  HC_LIBS="$(strip $(call flat_libs,$(call hold_word,1)) $(call hold_view_lib,$(hold_level),$(shell echo $(call hold_word,1) | tr A-Z a-z)))" \
 	  HC_SPEF=$(HOLD_SIGNOFF)/$(hold_level)/parasitics/$(call hold_word,1).spef \
-	  HC_SDC=constraints/$(hold_level)_$(call hold_word,2).sdc HC_NETLIST=$(call hold_flow,$(hold_level))/1_2_yosys.v \
+	  HC_SDC=$(call level_sdc,$(hold_level),$(call hold_word,2)) HC_NETLIST=$(call hold_flow,$(hold_level))/1_2_yosys.v \
 	  HC_DELAY=$(call hold_word,3) HC_OUT=$@.new $(OPENROAD) -no_init -exit scripts/hold_classes.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 5 $(basename $@).log; echo "hold-classes: $* did not run"; exit 1; }
 	mv $@.new $@
 
 $(HOLD_DIR)/%/classes.rst: $(HOLD_DIR)/%/SS_func_max.tsv $(HOLD_DIR)/%/FF_func_min.tsv $(HOLD_DIR)/%/FF_shift_min.tsv
-	$(PYTHON) scripts/hold_classes.py --level $* --setup $(word 1,$^) --hold $(word 2,$^) --hold-shift $(word 3,$^) \
+	$(PYTHON) scripts/hold_classes.py --level $(call level_kind,$*) --setup $(word 1,$^) --hold $(word 2,$^) --hold-shift $(word 3,$^) \
 	  --netlist $(call hold_flow,$*)/1_2_yosys.v --power $(HOLD_SIGNOFF)/$*/power/instances.tsv \
 	  --csv $(HOLD_DIR)/$*/classes.csv --cells $(HOLD_DIR)/$*/cells.csv > $@.new
 	mv $@.new $@
@@ -631,7 +649,7 @@ $(HOLD_DIR)/%.txt: FORCE
 	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(if $(filter signoff,$(hold_view)),$(HOLD_SIGNOFF)/$(hold_level)/layout/final.odb,$(call hold_flow,$(hold_level))/5_1_grt.odb) \
 	  HOLD_SLOW_LIBS="$(if $(filter signoff,$(hold_view)),,$(strip $(call flat_libs,SS) $(call hold_view_lib,$(hold_level),ss)))" \
 	  HOLD_FAST_LIBS="$(strip $(call flat_libs,FF) $(call hold_view_lib,$(hold_level),ff))" \
-	  HOLD_SDC=constraints/$(hold_level)_$(hold_mode).sdc HOLD_PARASITICS=$(call hold_parasitics,$(hold_view)) \
+	  HOLD_SDC=$(call level_sdc,$(hold_level),$(hold_mode)) HOLD_PARASITICS=$(call hold_parasitics,$(hold_view)) \
 	  HOLD_OUT=$@.new $(if $(filter signoff,$(hold_view)),$(OPENROAD),$(FLOW_DB_READER)) -no_init -no_splash -threads 1 \
 	  -exit scripts/hold_correlation.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 5 $(basename $@).log; echo "hold-correlation: $* did not run"; exit 1; }
@@ -641,14 +659,14 @@ HOLD_VIEWS = $(foreach view,placement global_route signoff,$(foreach mode,func s
 
 .PHONY: hold-correlation
 hold-correlation: $(foreach level,$(HOLD_LEVELS),$(foreach view,$(HOLD_VIEWS),$(HOLD_DIR)/$(level)/$(view).txt))
-	@for level in $(HOLD_LEVELS); do $(PYTHON) scripts/hold_correlation.py $$level $(HOLD_DIR)/$$level --window 15 || exit 1; done
+	$(foreach level,$(HOLD_LEVELS),$(PYTHON) scripts/hold_correlation.py $(call level_kind,$(level)) $(HOLD_DIR)/$(level) --window 15 &&) true
 
 # Setup paths of each level at SS by class: every endpoint's worst path,
 # and the worst through the register files' read data, on the flow's placed
 # database (SETUP_VIEW = placement, ideal clocks) or on sign-off's layout and
 # parasitics (SETUP_VIEW = signoff). The table counts each class among the
 # 100 worst.
-SETUP_DIR  ?= build/setup
+SETUP_DIR  ?= build/setup$(LEVEL_SUFFIX)
 SETUP_VIEW ?= placement
 setup_db    = $(if $(filter signoff,$(SETUP_VIEW)),$(HOLD_SIGNOFF)/$(1)/layout/final.odb,$(call hold_flow,$(1))/3_place.odb)
 setup_reader = $(if $(filter signoff,$(SETUP_VIEW)),$(OPENROAD),$(FLOW_DB_READER))
@@ -656,16 +674,15 @@ setup_reader = $(if $(filter signoff,$(SETUP_VIEW)),$(OPENROAD),$(FLOW_DB_READER
 $(SETUP_DIR)/$(SETUP_VIEW)/%.tsv: FORCE
 	@mkdir -p $(dir $@)
 	PLATFORM_DIR=$(PLATFORM_DIR) SP_DB=$(call setup_db,$*) \
-	  SP_LIBS="$(strip $(call flat_libs,SS) $(call hold_view_lib,$*,ss))" SP_SDC=constraints/$*_func.sdc \
+	  SP_LIBS="$(strip $(call flat_libs,SS) $(call hold_view_lib,$*,ss))" SP_SDC=$(call level_sdc,$*,func) \
 	  SP_PARASITICS=$(if $(filter signoff,$(SETUP_VIEW)),$(HOLD_SIGNOFF)/$*/parasitics/SS.spef,placement) \
-	  SP_THROUGH='$(if $(filter agg_slice,$*),*/rdata_out*)' SP_OUT=$@ $(setup_reader) -no_init -no_splash -threads 1 -exit scripts/setup_paths.tcl \
+	  SP_THROUGH='$(if $(filter $(SLICE),$*),*/rdata_out*)' SP_OUT=$@ $(setup_reader) -no_init -no_splash -threads 1 -exit scripts/setup_paths.tcl \
 	  > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; echo "setup-classes: $* did not run"; exit 1; }
 
 .PHONY: setup-classes
 setup-classes: $(foreach level,$(HOLD_LEVELS),$(SETUP_DIR)/$(SETUP_VIEW)/$(level).tsv)
-	@for level in $(HOLD_LEVELS); do \
-	  $(PYTHON) scripts/setup_classes.py --level $$level --run "$(SETUP_VIEW)=$(SETUP_DIR)/$(SETUP_VIEW)/$$level.tsv" || exit 1; \
-	done
+	$(foreach level,$(HOLD_LEVELS),$(PYTHON) scripts/setup_classes.py --level $(call level_kind,$(level)) \
+	  --run "$(SETUP_VIEW)=$(SETUP_DIR)/$(SETUP_VIEW)/$(level).tsv" &&) true
 
 # The engine's worst setup paths at SS, one an endpoint, on sign-off's
 # layout and parasitics, must pass no hold cell. With WSP_COUNT raised far
@@ -675,9 +692,9 @@ WSP_COUNT ?= 100
 .PHONY: worst-setup-paths
 worst-setup-paths:
 	@mkdir -p $(HOLD_DIR)
-	@WSP_DB=$(HOLD_SIGNOFF)/agg_engine/layout/final.odb \
+	@WSP_DB=$(HOLD_SIGNOFF)/$(ENGINE)/layout/final.odb \
 	  WSP_LIBS="$(strip $(call flat_libs,SS) $(SLICE_ROUTED_VIEWS)/agg_slice_ss.lib)" \
-	  WSP_SPEF=$(HOLD_SIGNOFF)/agg_engine/parasitics/SS.spef WSP_SDC=constraints/agg_engine_func.sdc \
+	  WSP_SPEF=$(HOLD_SIGNOFF)/$(ENGINE)/parasitics/SS.spef WSP_SDC=constraints/agg_engine_func.sdc \
 	  WSP_CLOCK=core_clk WSP_COUNT=$(WSP_COUNT) WSP_CELLS='hold*' \
 	  $(OPENROAD) -no_init -exit scripts/worst_setup_paths.tcl > $(HOLD_DIR)/worst_setup_paths.log 2>&1; \
 	status=$$?; grep '^worst_setup_paths: *[0-9.-]* ps' $(HOLD_DIR)/worst_setup_paths.log | head -n 5; \
@@ -691,9 +708,9 @@ ingress_corner = $(if $(filter FF,$(1)),min,max)
 
 $(HOLD_DIR)/ingress_%.tsv: FORCE
 	@mkdir -p $(HOLD_DIR)
-	IB_DB=$(HOLD_SIGNOFF)/agg_engine/layout/final.odb \
+	IB_DB=$(HOLD_SIGNOFF)/$(ENGINE)/layout/final.odb \
 	  IB_LIBS="$(strip $(call flat_libs,$*) $(SLICE_ROUTED_VIEWS)/agg_slice_$(shell echo $* | tr A-Z a-z).lib)" \
-	  IB_SPEF=$(HOLD_SIGNOFF)/agg_engine/parasitics/$*.spef IB_SDC=constraints/agg_engine_func.sdc \
+	  IB_SPEF=$(HOLD_SIGNOFF)/$(ENGINE)/parasitics/$*.spef IB_SDC=constraints/agg_engine_func.sdc \
 	  IB_DELAY=$(call ingress_corner,$*) IB_PORTS='$(INGRESS_PORTS)' IB_CELLS='hold*' IB_OUT=$@.new \
 	  $(OPENROAD) -no_init -exit scripts/ingress_branches.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 5 $(basename $@).log; echo "ingress-branches: $* did not run"; exit 1; }
@@ -713,9 +730,9 @@ ARRIVAL_GROUPS = "T0 in_data" "u_ingress.g_slice*.data*/CLK" "T0 sideband, in_va
 .PHONY: register-arrivals
 register-arrivals:
 	@mkdir -p $(HOLD_DIR)
-	@RA_DB=$(HOLD_SIGNOFF)/agg_engine/layout/final.odb \
+	@RA_DB=$(HOLD_SIGNOFF)/$(ENGINE)/layout/final.odb \
 	  RA_LIBS="$(strip $(call flat_libs,FF) $(SLICE_ROUTED_VIEWS)/agg_slice_ff.lib)" \
-	  RA_SPEF=$(HOLD_SIGNOFF)/agg_engine/parasitics/FF.spef RA_SDC=constraints/agg_engine_func.sdc \
+	  RA_SPEF=$(HOLD_SIGNOFF)/$(ENGINE)/parasitics/FF.spef RA_SDC=constraints/agg_engine_func.sdc \
 	  RA_CLOCK=core_clk RA_GROUPS='$(ARRIVAL_GROUPS)' \
 	  $(OPENROAD) -no_init -exit scripts/register_arrivals.tcl > $(HOLD_DIR)/register_arrivals.log 2>&1; \
 	status=$$?; grep '^register_arrivals' $(HOLD_DIR)/register_arrivals.log; exit $$status
@@ -756,15 +773,15 @@ flat-bad:
 .PHONY: final-checks bump-sources
 final-checks: $(SLICE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
 	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py --design agg_slice --def $(SLICE_RESULTS)/6_final.def \
-	  --config flow/agg_slice/config.mk --limits signoff/agg_slice.limits.toml $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --design agg_engine --def $(ENGINE_RESULTS)/6_final.def \
-	  --config flow/agg_engine/config.mk --limits signoff/agg_engine.limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
+	$(PYTHON) scripts/check_floorplan.py --design $(SLICE) --def $(SLICE_RESULTS)/6_final.def \
+	  $(addprefix --config ,$(SLICE_CONFIGS)) --limits signoff/$(SLICE).limits.toml $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --design $(ENGINE) --def $(ENGINE_RESULTS)/6_final.def \
+	  $(addprefix --config ,$(ENGINE_CONFIGS)) --limits signoff/$(ENGINE).limits.toml $(addprefix --lef ,$(ENGINE_LEFS)) \
 	  --block-def agg_slice=$(SLICE_RESULTS)/6_final.def || status=1; \
-	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_RESULTS)/6_final.def --config signoff/agg_engine.toml --check || status=1; \
-	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/6_final.def --config flow/agg_slice/config.mk \
+	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_RESULTS)/6_final.def --config signoff/$(ENGINE).toml --check || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(SLICE_RESULTS)/6_final.def $(addprefix --config ,$(SLICE_CONFIGS)) \
 	  $(addprefix --lef ,$(SLICE_LEFS)) || status=1; \
-	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/6_final.def --config flow/agg_engine/config.mk \
+	$(PYTHON) scripts/check_spares.py --def $(ENGINE_RESULTS)/6_final.def $(addprefix --config ,$(ENGINE_CONFIGS)) \
 	  $(addprefix --lef ,$(ENGINE_LEFS)) || status=1; \
 	exit $$status
 
@@ -805,25 +822,53 @@ ties-check-bad: $(ENGINE_RESULTS)/3_place.def
 
 # Rewrites the sources from the routed engine after a change of the bumps
 bump-sources: $(ENGINE_RESULTS)/6_final.def
-	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/agg_engine.toml
+	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/$(ENGINE).toml
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the derivative
+# ----------------------------------------------------------------------------
+# The derivative's views are its levels' own with the cells agg_slice and
+# agg_engine renamed to the level names, so that both products can sit in
+# one library. The product's views are handed off as they are built.
+HANDOFF_DIR = build/handoff
+
+ifeq ($(LEVEL_SUFFIX),)
+HANDOFF_SLICE_VIEWS  = $(SLICE_ROUTED_VIEWS)
+HANDOFF_ENGINE_VIEWS = $(ENGINE_VIEWS)
+else
+HANDOFF_SLICE_VIEWS  = $(HANDOFF_DIR)/$(SLICE)
+HANDOFF_ENGINE_VIEWS = $(HANDOFF_DIR)/$(ENGINE)
+HANDOFF_RENAMES      = --rename agg_slice=$(SLICE) --rename agg_engine=$(ENGINE)
+
+$(HANDOFF_SLICE_VIEWS)/$(SLICE).gds: $(SLICE_ROUTED_VIEWS)/agg_slice.lef scripts/rename_views.py
+	$(PYTHON) scripts/rename_views.py --source $(SLICE_ROUTED_VIEWS) --stem agg_slice --target $(@D) \
+	  --name $(SLICE) $(HANDOFF_RENAMES)
+
+$(HANDOFF_ENGINE_VIEWS)/$(ENGINE).gds: $(ENGINE_VIEWS)/agg_engine.lef scripts/rename_views.py
+	$(PYTHON) scripts/rename_views.py --source $(ENGINE_VIEWS) --stem agg_engine --target $(@D) \
+	  --name $(ENGINE) $(HANDOFF_RENAMES)
+endif
+
+.PHONY: handoff
+handoff: $(HANDOFF_SLICE_VIEWS)/$(SLICE).gds $(HANDOFF_ENGINE_VIEWS)/$(ENGINE).gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views check
 # ----------------------------------------------------------------------------
-# Each level's views are copied out of the checkout and timed in OpenROAD
-# with the kit's files alone, in a session for each mode. They are not
-# rebuilt here: the check fails on any that is missing.
+# Each level's hand-off views are copied out of the checkout and timed in
+# OpenROAD with the kit's files alone, in a session for each mode. They are
+# not rebuilt here: the check fails on any that is missing.
 VIEWS_CHECK_DIR = build/views_check
 
 .PHONY: views-check views-check-bad
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
-	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_slice $(SLICE_ROUTED_VIEWS) \
-	  > $(VIEWS_CHECK_DIR)/agg_slice.log 2>&1 || status=1; \
-	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh agg_engine $(ENGINE_VIEWS) \
-	  agg_slice=$(SLICE_ROUTED_VIEWS) > $(VIEWS_CHECK_DIR)/agg_engine.log 2>&1 || status=1; \
-	grep -h '^views:' $(VIEWS_CHECK_DIR)/agg_slice.log $(VIEWS_CHECK_DIR)/agg_engine.log; \
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh $(SLICE) $(HANDOFF_SLICE_VIEWS) \
+	  > $(VIEWS_CHECK_DIR)/$(SLICE).log 2>&1 || status=1; \
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_views.sh $(ENGINE) $(HANDOFF_ENGINE_VIEWS) \
+	  $(SLICE)=$(HANDOFF_SLICE_VIEWS) > $(VIEWS_CHECK_DIR)/$(ENGINE).log 2>&1 || status=1; \
+	grep -h '^views:' $(VIEWS_CHECK_DIR)/$(SLICE).log $(VIEWS_CHECK_DIR)/$(ENGINE).log; \
 	exit $$status
 
 # The slice's views with every clock gate stopped in shift. The check must
@@ -848,32 +893,63 @@ views-check-bad:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Builds both levels to GDS and their views, then runs the sign-off command
-# at its release bars, under which nothing may stand open, on the slice and
-# on the engine, and the project's own checks. Every step runs, and the
-# target fails if any of them fails.
-SIGNOFF_STEPS = signoff-slice signoff-engine final-checks eco-second dft-release flat views-check
+# Builds both levels of each product to GDS and their views, then runs the
+# sign-off command at its release bars, under which nothing may stand open,
+# on the slice and on the engine, and the project's own checks. Every step
+# runs, and the target fails if any of them fails. The second change of
+# release 1.2 concerns the 32-slot product alone.
+PRODUCT_SLOTS = 32 48
+LEVEL_STEPS   = signoff-slice signoff-engine final-checks $(if $(LEVEL_SUFFIX),sim-range48-gates,eco-second release-21) \
+                dft-release flat views-check
 
-.PHONY: views signoff $(SIGNOFF_STEPS)
-views: slice-views engine-views
+.PHONY: views signoff signoff-levels signoff-slice signoff-engine final-checks release-21 dft-release
+views: slice-views engine-views handoff
 
-signoff: views
+signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for slots in $(PRODUCT_SLOTS); do \
+	  $(MAKE) --no-print-directory SLOTS=$$slots signoff-levels || failed="$$failed $$slots"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed slots"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-levels: views
+	@failed=""; \
+	for step in $(LEVEL_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed in$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff: $(SLICE) and $(ENGINE) failed in$$failed"; exit 1; fi; \
+	echo "signoff: every step of $(SLICE) and $(ENGINE) passed"
 
 # Scan shift and the four-state reset check on the released netlists
 dft-release: $(ENGINE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory dft DFT_ENGINE_BASE=$(ENGINE_RESULTS)
 
 signoff-slice: slice-views
-	signoff run signoff/agg_slice.toml --release -j $(NUM_CORES) --out build/signoff/agg_slice
+	signoff run signoff/$(SLICE).toml --release -j $(NUM_CORES) --out build/signoff/$(SLICE)
 
 signoff-engine: engine-views
-	signoff run signoff/agg_engine.toml --release -j $(NUM_CORES) --out build/signoff/agg_engine
+	signoff run signoff/$(ENGINE).toml --release -j $(NUM_CORES) --out build/signoff/$(ENGINE)
+
+# ----------------------------------------------------------------------------
+# Release 2.1 of the 32-slot product
+# ----------------------------------------------------------------------------
+# Every RTL change of the 48-slot derivative is switched by NUM_SLOTS, so the
+# product's synthesized netlists and routed DEFs must equal those of release
+# 2.1 (run R30) byte for byte.
+RELEASE_21 = f929bff790d433a8f3b6717cc3491c03aaff318a21ec0895579f885a146b073e=build/flow/agg_slice/synth/agg_slice.v \
+             e11e70dde4fca61f93284bd570fc77261eb4c33372d4f9022435d6c25e6798c4=build/flow_engine/agg_engine/synth/agg_engine.v \
+             e7753d1905ec38f43832b08c998bcab8af04f8d4891860e8ca9232d044247711=build/flow/agg_slice/results/asap7/agg_slice/base/6_final.def \
+             c68293d486225b1cff5ce1ba382164e27e1bd090972e8c97552e949fd63f404c=build/flow_engine/agg_engine/results/asap7/agg_engine/base/6_final.def
+
+release-21:
+	@status=0; \
+	for entry in $(RELEASE_21); do \
+	  echo "$${entry%%=*}  $${entry#*=}" | sha256sum --check --quiet > /dev/null 2>&1 \
+	    && echo "release-21: $${entry#*=} equals release 2.1's" \
+	    || { echo "release-21: FAIL, $${entry#*=} differs from release 2.1's or is missing"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Slot counts
@@ -886,9 +962,7 @@ ENGINE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.l
 sizes:
 	@mkdir -p build/elab
 	@for slots in 24 48; do \
-	  sed "s/NUM_SLOTS   = 32;/NUM_SLOTS   = $$slots;/" rtl/agg_pkg.sv > build/elab/agg_pkg_$$slots.sv; \
-	  grep -q "NUM_SLOTS   = $$slots;" build/elab/agg_pkg_$$slots.sv || { echo "sizes: NUM_SLOTS not found in rtl/agg_pkg.sv"; exit 1; }; \
-	  verilator --lint-only -Wno-fatal -Wno-SPECIFYIGN --top-module agg_engine build/elab/agg_pkg_$$slots.sv $(ENGINE_RTL) \
+	  verilator --lint-only -Wno-fatal -Wno-SPECIFYIGN --top-module agg_engine -DAGG_NUM_SLOTS=$$slots rtl/agg_pkg.sv $(ENGINE_RTL) \
 	    tb/models/fakeregfile_128x64.sv $(KIT_CELL_MODELS) > build/elab/lint_$$slots.log 2>&1 \
 	    || { grep '%Error' build/elab/lint_$$slots.log | head; echo "sizes: $$slots slots FAIL"; exit 1; }; \
 	  echo "sizes: agg_engine elaborates at $$slots slots"; \
@@ -898,15 +972,24 @@ sizes:
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test function early
-test: function sim-ring-series sim-ring-four sim-ring-four-refused sim-length-late slice-place slice-placed-check slice-check equiv-slice equiv-engine early engine-place engine-check dft sizes
+# The 48-slot derivative runs its function checks and the early sign-off at
+# both levels, and its slice through placement with the floorplan and spare
+# checks.
+.PHONY: test-derivative
+test: function sim-ring-series sim-ring-four sim-ring-four-refused sim-length-late slice-place slice-placed-check slice-check equiv-slice equiv-engine early engine-place engine-check dft sizes test-derivative
+
+test-derivative:
+	$(MAKE) --no-print-directory SLOTS=48 function slice-place slice-placed-check slice-check early sim-range48 sim-range48-bad
+
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 function:
-	signoff run signoff/agg_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_slice_function
-	signoff run signoff/agg_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_engine_function
+	signoff run signoff/$(SLICE).toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out build/signoff/ci_$(SLICE)_function
+	signoff run signoff/$(ENGINE).toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out build/signoff/ci_$(ENGINE)_function
 
 early: $(SLICE_RESULTS)/3_place.def $(ENGINE_WORK)/synth/agg_engine.v
-	signoff run signoff/agg_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(NUM_CORES) --out build/signoff/ci_slice_early
-	signoff run signoff/agg_engine.toml --early $(ENGINE_WORK)/synth/agg_engine.v -j $(NUM_CORES) --out build/signoff/ci_engine_early
+	signoff run signoff/$(SLICE).toml --early $(SLICE_RESULTS)/3_place.def -j $(NUM_CORES) --out build/signoff/ci_$(SLICE)_early
+	signoff run signoff/$(ENGINE).toml --early $(ENGINE_WORK)/synth/agg_engine.v -j $(NUM_CORES) --out build/signoff/ci_$(ENGINE)_early
 
 # ----------------------------------------------------------------------------
 # Simulation and models

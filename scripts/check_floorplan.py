@@ -4,7 +4,7 @@
 # ============================================================================
 """Holds a placed DEF and the layout settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py --design agg_slice --def PLACED.def --config flow/agg_slice/config.mk
+Usage: check_floorplan.py --design agg_slice --def PLACED.def --config flow/agg_slice/config.mk [--config ..]
                           --limits signoff/agg_slice.limits.toml --lef A.lef [--lef B.lef ..]
 
 Exit status 0 when every check passes, 1 when one fails or an input is missing or unreadable.
@@ -53,6 +53,11 @@ TARGETS = {
         "channel_max_um": 12.0,
     },
 }
+
+# The derivative keeps the product's slice height and grows east, so its
+# aspect follows from 53% utilization with twelve macros
+TARGETS["agg_slice48"] = dict(TARGETS["agg_slice"], aspect=(3.3, 3.6))
+TARGETS["agg_engine48"] = TARGETS["agg_engine"]
 
 
 # ----------------------------------------------------------------------------
@@ -446,7 +451,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="layout settings; later files override")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--block-def", action="append", default=[], metavar="MASTER=DEF",
@@ -455,7 +460,9 @@ def main():
 
     try:
         target = TARGETS[arguments.design]
-        settings = read_make_settings(arguments.config)
+        settings = {}
+        for path in arguments.config:
+            settings.update(read_make_settings(path))
         limits = tomllib.loads(Path(arguments.limits).read_text())
         sizes = read_lef_sizes(arguments.lef)
         design = read_def(arguments.def_file)
@@ -476,7 +483,7 @@ def main():
     check_thresholds(report, design)
     check_pins(report, design, target)
     check_layers(report, design, settings, limits)
-    if arguments.design == "agg_slice":
+    if arguments.design.startswith("agg_slice"):
         check_slice_macros(report, design, sizes, settings, core)
     else:
         check_engine_macros(report, design, sizes, target)

@@ -116,13 +116,15 @@ def check_ties(report, design, sizes, lef_pins, net_of, pattern, bits, distance_
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="layout settings; later files override")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--used", help="spares put to work by a metal-only change")
     arguments = parser.parse_args()
 
     try:
-        settings = read_make_settings(arguments.config)
+        settings = {}
+        for path in arguments.config:
+            settings.update(read_make_settings(path))
         mix = Counter(settings["SPARE_CELLS"].split())
         tie_master = settings["SPARE_TIE_CELL"]
         planned_groups = int(settings["SPARE_GROUPS"])

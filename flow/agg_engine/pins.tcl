@@ -102,8 +102,28 @@ set middle [expr {$::env(ENGINE_SLICES) / 2}]
 set upper_slice [lindex [slice_origin $middle] 1]
 set centre [expr {$upper_slice - 0.5 * $::env(ENGINE_CHANNEL)}]
 
-centre_pins [ports_like {core_clk core_rst_n in_valid in_ready in_last in_slot* in_parity in_rank* in_group*}] west $centre $pin_pitch
-centre_pins [ports_like {out_valid out_last out_slot* out_parity out_group*}] east $centre $pin_pitch
+# Slot bits above the product's five follow the last pin of the group, so
+# that a wider slot field moves no pin of the product.
+proc control_pins {patterns side centre pitch} {
+  set names [ports_like $patterns]
+  set extra [lsearch -all -inline -regexp $names {_slot\[([5-9]|[1-9][0-9])\]$}]
+  set kept  [lsearch -all -inline -not -regexp $names {_slot\[([5-9]|[1-9][0-9])\]$}]
+  centre_pins $kept $side $centre $pitch
+  set next [expr {$centre + 0.5 * ([llength $kept] + 1) * $pitch}]
+  foreach name $extra {
+    put_pin $name $side $next
+    set next [expr {$next + $pitch}]
+  }
+}
+
+control_pins {core_clk core_rst_n in_valid in_ready in_last in_slot* in_parity in_rank* in_group*} west $centre $pin_pitch
+control_pins {out_valid out_last out_slot* out_parity out_group*} east $centre $pin_pitch
+
+# North and south pins span the product's width from the west edge, which
+# ENGINE_PIN_SPAN keeps for a wider engine.
+if {[info exists ::env(ENGINE_PIN_SPAN)]} {
+  set die_ux [expr {$die_lx + $::env(ENGINE_PIN_SPAN)}]
+}
 
 # ----------------------------------------------------------------------------
 # North : configuration ring

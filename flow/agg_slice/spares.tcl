@@ -11,10 +11,21 @@ set spare_sites {
   {lane_1      x 1 {{^g_lane\[1\]\.}}}
   {lane_2      x 1 {{^g_lane\[2\]\.}}}
   {lane_3      x 1 {{^g_lane\[3\]\.}}}
-  {bank_0      y 1 {{pins:^g_macro\[[01]\]\.}}}
-  {bank_1      y 1 {{pins:^g_macro\[[23]\]\.}}}
-  {bank_2      y 1 {{pins:^g_macro\[[45]\]\.}}}
-  {bank_3      y 1 {{pins:^g_macro\[[67]\]\.}}}
+}
+
+# One site for each macro pair
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+for {set bank 0} {$bank < $macro_count / 2} {incr bank} {
+  set pins [format {pins:^g_macro\[(%d|%d)\]\.} [expr {2 * $bank}] [expr {2 * $bank + 1}]]
+  lappend spare_sites [list bank_$bank y 1 [list $pins]]
+}
+
+lappend spare_sites {*}{
   {request     y 2 {{^s0_data} {^s1_input}}}
   {forwarding  x 1 {{^s2_operand} {^s2_addend} {^written_sum}}}
   {control     y 1 {{^s[0-4]_(valid|row|emit|accumulate)} {^(result|written)_(valid|row|emit)} {^u_gate_}}}

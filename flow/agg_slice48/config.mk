@@ -1,0 +1,27 @@
+# ============================================================================
+# config.mk : layout settings of the 48-slot slice
+# ============================================================================
+# The product slice's settings and hooks, with the derivative's name,
+# outline and spare groups.
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../agg_slice/config.mk)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NICKNAME = agg_slice48
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow/agg_slice48
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The product's height and margins, grown east for twelve macros: 3,150 sites
+# by 184 rows, 53% of the routed design's 4,470 um2 of macros and cells.
+# Six pairs leave pin channels of 7.63 um, which routed clean (run R31).
+export CORE_AREA = 2.052 2.16 172.152 51.84
+export DIE_AREA  = 0 0 174.204 54.0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Two more pairs of macros, so two more channel groups
+export SPARE_GROUPS = 16
