@@ -7,15 +7,15 @@ endif
 
 POPPY       ?= /usr/local/bin/poppy
 PYTHON      ?= python3
-DFT_DIR     ?= build/dft
+DFT_DIR     ?= build/dft$(LEVEL_SUFFIX)
 DFT_TIMEOUT ?= 1200
 
 # ----------------------------------------------------------------------------
 # Netlists and models
 # ----------------------------------------------------------------------------
 # The newest layout netlist of each level: routed if there is one, else placed
-DFT_SLICE_BASE     ?= build/flow/agg_slice/results/asap7/agg_slice/base
-DFT_ENGINE_BASE    ?= build/flow_engine/agg_engine/results/asap7/agg_engine/base
+DFT_SLICE_BASE     ?= build/flow/$(SLICE)/results/asap7/$(SLICE)/base
+DFT_ENGINE_BASE    ?= build/flow_engine/$(ENGINE)/results/asap7/$(ENGINE)/base
 DFT_SLICE_NETLIST  ?= $(firstword $(wildcard $(DFT_SLICE_BASE)/6_final.v) $(DFT_SLICE_BASE)/3_place.v)
 DFT_ENGINE_NETLIST ?= $(firstword $(wildcard $(DFT_ENGINE_BASE)/6_final.v) $(DFT_ENGINE_BASE)/3_place.v)
 
@@ -26,12 +26,14 @@ DFT_MACRO_MODELS = tb/models/fakeregfile_128x64.sv
 DFT_COPY_OPTIONS = $(addprefix --cells ,$(DFT_CELL_MODELS) $(DFT_MACRO_MODELS)) \
                    --equivalent _ASAP7_75t_L=_ASAP7_75t_R --register-delay 0.05
 
-DFT_NETLIST_SIM = -nospecify --timescale 1ns/1ps $(DFT_CELL_MODELS) $(DFT_MACRO_MODELS)
+# The derivative's slot count reaches the package through its define
+DFT_DEFINES     = $(addprefix -D,$(RTL_DEFINES))
+DFT_NETLIST_SIM = -nospecify --timescale 1ns/1ps $(DFT_DEFINES) $(DFT_CELL_MODELS) $(DFT_MACRO_MODELS)
 
 # RTL as synthesis reads it, with the kit models of its clock gate and ties
 dft_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-DFT_SLICE_RTL  ?= $(call dft_files,designs/agg_slice.json)
-DFT_ENGINE_RTL ?= $(call dft_files,designs/agg_engine.json)
+DFT_SLICE_RTL  ?= $(call dft_files,designs/$(SLICE).json)
+DFT_ENGINE_RTL ?= $(call dft_files,designs/$(ENGINE).json)
 DFT_RTL_CELLS   = $(DFT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(DFT_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                   $(DFT_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
@@ -86,7 +88,7 @@ scan-engine:
 .PHONY: xcheck-slice xcheck-engine
 xcheck-slice:
 	$(call dft_sim,xcheck-slice RTL,$(DFT_DIR)/xcheck_slice/rtl.log,XCHECK PASS, \
-	  $(DFT_SLICE_RTL) $(DFT_RTL_CELLS) $(DFT_MACRO_MODELS) tb/agg_slice_xcheck_tb.sv --top agg_slice_xcheck_tb)
+	  $(DFT_DEFINES) $(DFT_SLICE_RTL) $(DFT_RTL_CELLS) $(DFT_MACRO_MODELS) tb/agg_slice_xcheck_tb.sv --top agg_slice_xcheck_tb)
 	$(call dft_netlist_ready,$(DFT_SLICE_NETLIST))
 	@echo "xcheck-slice: $(DFT_SLICE_NETLIST)"
 	$(PYTHON) scripts/netlist_sim.py --netlist $(DFT_SLICE_NETLIST) $(DFT_COPY_OPTIONS) \
@@ -97,7 +99,7 @@ xcheck-slice:
 
 xcheck-engine:
 	$(call dft_sim,xcheck-engine RTL,$(DFT_DIR)/xcheck_engine/rtl.log,XCHECK PASS, \
-	  $(DFT_ENGINE_RTL) $(DFT_RTL_CELLS) $(DFT_MACRO_MODELS) tb/agg_engine_xcheck_tb.sv --top agg_engine_xcheck_tb)
+	  $(DFT_DEFINES) $(DFT_ENGINE_RTL) $(DFT_RTL_CELLS) $(DFT_MACRO_MODELS) tb/agg_engine_xcheck_tb.sv --top agg_engine_xcheck_tb)
 	$(call dft_netlist_ready,$(DFT_ENGINE_NETLIST))
 	$(call dft_netlist_ready,$(DFT_SLICE_NETLIST))
 	@echo "xcheck-engine: $(DFT_ENGINE_NETLIST) with $(DFT_SLICE_NETLIST)"

@@ -6,14 +6,14 @@
 # ----------------------------------------------------------------------------
 # Paths
 # ----------------------------------------------------------------------------
-ENGINE_WORK    ?= $(CURDIR)/build/flow_engine/agg_engine
-ENGINE_RESULTS  = $(ENGINE_WORK)/results/asap7/agg_engine/base
-ENGINE_CONFIG  ?= $(CURDIR)/flow/agg_engine/config.mk
+ENGINE_WORK    ?= $(CURDIR)/build/flow_engine/$(ENGINE)
+ENGINE_RESULTS  = $(ENGINE_WORK)/results/asap7/$(ENGINE)/base
+ENGINE_CONFIG  ?= $(CURDIR)/flow/$(ENGINE)/config.mk
 # A fixed thread count keeps the layout the same from one machine to the next
 ENGINE_CORES    = 8
 
 # Slice views come from the routed slice (the Makefile's slice-views)
-SLICE_VIEWS    ?= $(CURDIR)/build/views/agg_slice_routed
+SLICE_VIEWS    ?= $(CURDIR)/build/views/$(SLICE)_routed
 
 ENGINE_FILES = rtl/agg_pkg.sv rtl/agg_sync.sv rtl/agg_reset_sync.sv rtl/agg_reset_stretch.sv \
                rtl/agg_clock_gate.sv rtl/agg_ingress.sv rtl/agg_slot_state.sv rtl/agg_revision.sv \
@@ -29,6 +29,7 @@ ENGINE_SYNTH_LIBS = $(SYNTH_MACRO_LIBS) $(SLICE_VIEWS)/agg_slice_ss.lib
 # $(call synthesize_engine,NETLIST,REPORT_PREFIX)
 synthesize_engine = PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS='$(ENGINE_CORES)' \
   SYNTH_VT='$(SYNTH_VT)' SYNTH_MACRO_LIBS='$(ENGINE_SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_DEFINES='$(RTL_DEFINES)' \
   $(GATESYN) tools/synth.tcl agg_engine constraints/agg_engine_func.sdc $(1) $(2) $(ENGINE_FILES)
 
 # ----------------------------------------------------------------------------

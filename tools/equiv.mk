@@ -6,7 +6,7 @@ include tools/tools.mk
 endif
 
 EQCHECK      ?= /usr/local/bin/eqcheck
-EQUIV_DIR    ?= build/equiv
+EQUIV_DIR    ?= build/equiv$(LEVEL_SUFFIX)
 EQUIV_BUDGET ?= 300
 
 # ----------------------------------------------------------------------------
@@ -39,7 +39,7 @@ define equiv_check
 @test -s $(3) || { echo "equiv: netlist $(3) is missing or empty"; exit 1; }
 rm -rf $(2)/in $(2)/out $(2)/job.yaml
 mkdir -p $(2)/in $(2)/out
-$(GATESYN) ref --top $(call design_field,$(1),top) $(addprefix --lib ,$(EQUIV_LIBS)) $(4) \
+$(GATESYN) ref --top $(call design_field,$(1),top) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -D,$(RTL_DEFINES)) $(4) \
   -o $(2)/in/reference.v --findings $(2)/out/reference.findings \
   $(call design_field,$(1),files) > $(2)/out/reference.log 2>&1 \
   || { cat $(2)/out/reference.log; exit 1; }
@@ -64,7 +64,7 @@ endef
 # ----------------------------------------------------------------------------
 # Scan flops and chains come in at layout: scan_en is held low, and scan_out
 # is taken off both sides, as the RTL ties it low.
-EQUIV_SLICE_DEF     ?= build/flow/agg_slice/results/asap7/agg_slice/base/3_3_place_gp.def
+EQUIV_SLICE_DEF     ?= build/flow/$(SLICE)/results/asap7/$(SLICE)/base/3_3_place_gp.def
 EQUIV_SLICE_NETLIST ?= $(EQUIV_DIR)/agg_slice/placed/agg_slice.v
 
 # Written again on every run, so that no netlist of an earlier layout is checked
@@ -77,7 +77,7 @@ $(EQUIV_DIR)/agg_slice/placed/agg_slice.v: $(EQUIV_SLICE_DEF) equiv-always
 	mv $@.part $@
 
 equiv-slice: $(EQUIV_SLICE_NETLIST)
-	$(call equiv_check,designs/agg_slice.json,$(EQUIV_DIR)/agg_slice,$(EQUIV_SLICE_NETLIST), \
+	$(call equiv_check,designs/$(SLICE).json,$(EQUIV_DIR)/agg_slice,$(EQUIV_SLICE_NETLIST), \
 	  --remove-port scan_out, \
 	  --remove-port scan_out $(foreach cell,$(EQUIV_PHYSICAL),--drop-cell '$(cell)'), \
 	  --constant 'scan_en: 0')
@@ -89,5 +89,5 @@ equiv-slice: $(EQUIV_SLICE_NETLIST)
 EQUIV_ENGINE_NETLIST ?= $(ENGINE_WORK)/synth/agg_engine.v
 
 equiv-engine: $(EQUIV_ENGINE_NETLIST)
-	$(call equiv_check,designs/agg_engine.json,$(EQUIV_DIR)/agg_engine,$(EQUIV_ENGINE_NETLIST), \
+	$(call equiv_check,designs/$(ENGINE).json,$(EQUIV_DIR)/agg_engine,$(EQUIV_ENGINE_NETLIST), \
 	  --blackbox agg_slice,,)

@@ -37,7 +37,11 @@ set_keep_registers
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-read_rtl -top $top {*}$sources
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Both ties of every revision bit stay, the one that the bit does not read
