@@ -25,12 +25,18 @@ for {set bank 0} {$bank < $macro_count / 2} {incr bank} {
   lappend spare_sites [list bank_$bank y 1 [list $pins]]
 }
 
+# Groups at the request and at the response registers, two each unless the
+# level sets fewer
+set port_groups 2
+if {[info exists ::env(SPARE_PORT_GROUPS)]} {
+  set port_groups $::env(SPARE_PORT_GROUPS)
+}
+lappend spare_sites [list request y $port_groups {{^s0_data} {^s1_input}}]
 lappend spare_sites {*}{
-  {request     y 2 {{^s0_data} {^s1_input}}}
   {forwarding  x 1 {{^s2_operand} {^s2_addend} {^written_sum}}}
   {control     y 1 {{^s[0-4]_(valid|row|emit|accumulate)} {^(result|written)_(valid|row|emit)} {^u_gate_}}}
-  {response    y 2 {{^rsp_}}}
 }
+lappend spare_sites [list response y $port_groups {{^rsp_}}]
 source [file dirname [info script]]/../common/spare_cells.tcl
 
 source [file dirname [info script]]/../common/save_placement.tcl

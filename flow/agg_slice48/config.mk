@@ -23,5 +23,8 @@ export DIE_AREA  = 0 0 174.204 54.0
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Two more pairs of macros, so two more channel groups
-export SPARE_GROUPS = 16
+# Two more pairs of macros, so two more channel groups, and one group at the
+# request and one at the response registers in place of two, which keeps
+# the spares within 2% of the cell area on the wider slice
+export SPARE_GROUPS      = 14
+export SPARE_PORT_GROUPS = 1

@@ -1,21 +1,6 @@
 # ============================================================================
 # branch_hold.tcl : hold pads on the branches of listed input ports
 # ============================================================================
-# Sourced by timing_repair.tcl where BRANCH_HOLD_PORTS is set, and by the
-# routed hold ECO. The general hold repair pads a path at the first driver
-# where its cell fits, and a port's own net has a single load, its port
-# buffer, so a pad there delays every branch behind it (run R29). Here each
-# port's path that misses the margin gets its pad in front of one input pin
-# of that path. Of
-# the pins whose setup slack lies within BRANCH_HOLD_TOLERANCE of the best
-# pin's, the one nearest the port is taken, so that a pad serves the most
-# endpoints that can pay for it. A pad grows one size of BRANCH_HOLD_CELLS a
-# round, the one nearest the endpoint first, and a second cell goes in
-# front of it once every pad on the path is at the largest.
-# Pads are then made one size smaller wherever every path through them
-# keeps the margin. On the routed layout's extracted parasitics the hold
-# cells of these paths are made smaller, or taken out, as far as every path
-# through them keeps the margin.
 
 proc branch_hold_estimate {} {
   estimate_parasitics {*}$::branch_hold_parasitics
@@ -60,6 +45,9 @@ proc branch_hold_pins {path} {
   return $pins
 }
 
+# Of the pins within BRANCH_HOLD_TOLERANCE of the best setup slack, the one
+# nearest the port, so that a pad serves the most endpoints that can pay for
+# it
 proc branch_hold_pick {pins} {
   set best [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
   foreach entry $pins {
@@ -248,8 +236,8 @@ proc branch_hold_remove {name} {
   }
 }
 
-# Sizes the ports' hold cells to the parasitics as read, without estimates;
-# returns the nets that lost a buffer
+# Sizes the ports' hold cells on the parasitics as read, and returns the
+# nets that lost a buffer
 proc branch_hold_trim {margin guard} {
   set block [ord::get_db_block]
   set ::branch_hold_pads [dict create]
