@@ -27,49 +27,23 @@
     "sync": true
   },
   "bench": {
-    "top": "agg_engine_tb",
+    "top": "agg_slice48_tb",
     "files": [
-      "rtl/agg_sync.sv",
-      "rtl/agg_reset_sync.sv",
-      "rtl/agg_reset_stretch.sv",
-      "rtl/agg_ring_node.sv",
-      "rtl/agg_ring_crossing.sv",
-      "rtl/agg_ring.sv",
-      "rtl/agg_ingress.sv",
-      "rtl/agg_slot_state.sv",
-      "rtl/agg_revision.sv",
-      "rtl/agg_registers.sv",
-      "rtl/agg_dispatch.sv",
-      "rtl/agg_collector.sv",
-      "rtl/agg_engine.sv",
       "tb/agg_engine_tb_float.sv",
-      "tb/agg_engine_tb_model.sv",
-      "tb/agg_engine_tb_traffic.sv",
-      "tb/agg_engine_tb_monitor.sv",
-      "tb/agg_engine_tb_driver.sv",
-      "tb/agg_engine_tb_ring_master.sv",
-      "tb/agg_engine_tb_traffic_runs.sv",
-      "tb/agg_engine_tb_ring_runs.sv",
-      "tb/agg_engine_tb_reset_runs.sv",
-      "tb/agg_engine_tb.sv"
+      "tb/agg_slice48_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_slice_0",
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=flip",
-      "+test=handover",
-      "+test=mask_change",
-      "+test=short_packets",
-      "+test=length",
-      "+test=nan",
-      "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=handshake_reset",
-      "+test=arith"
+      "+test=forwarding",
+      "+test=banks",
+      "+test=unused_banks",
+      "+test=reset",
+      "+test=special",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
