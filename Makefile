@@ -132,7 +132,7 @@ PICTURE_DIR ?= doc/images
 slice-picture: $(SLICE_RESULTS)/3_place.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_slice --def $< $(addprefix --lef ,$(SLICE_LEFS)) \
-	  --png $(PICTURE_DIR)/$(SLICE)_placed.png
+	  --name $(SLICE) --png $(PICTURE_DIR)/$(SLICE)_placed.png
 
 # ----------------------------------------------------------------------------
 # Slice : clock tree, routing, GDS and views
@@ -197,7 +197,7 @@ slice-views: $(SLICE_ROUTED_VIEWS)/agg_slice.lef
 slice-routed-picture: $(SLICE_RESULTS)/6_final.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_slice --def $< $(addprefix --lef ,$(SLICE_LEFS)) --wires \
-	  --png $(PICTURE_DIR)/$(SLICE)_routed.png
+	  --name $(SLICE) --png $(PICTURE_DIR)/$(SLICE)_routed.png
 
 # ----------------------------------------------------------------------------
 # Engine
@@ -265,9 +265,9 @@ engine-check: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/6_final.def
 engine-picture: $(ENGINE_RESULTS)/3_place.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) \
-	  --png $(PICTURE_DIR)/$(ENGINE)_placed.png
+	  --name $(ENGINE) --png $(PICTURE_DIR)/$(ENGINE)_placed.png
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) \
-	  --scale 1.3 --text 16 --merge 0.6 --png $(PICTURE_DIR)/$(ENGINE)_small.png
+	  --scale 1.3 --text 16 --merge 0.6 --name $(ENGINE) --png $(PICTURE_DIR)/$(ENGINE)_small.png
 
 # ----------------------------------------------------------------------------
 # Engine : clock tree, routing, GDS and views
@@ -332,7 +332,7 @@ engine-views: $(ENGINE_VIEWS)/agg_engine.lef
 engine-routed-picture: $(ENGINE_RESULTS)/6_final.def
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --level agg_engine --def $< $(addprefix --lef ,$(ENGINE_LEFS)) --wires \
-	  --png $(PICTURE_DIR)/$(ENGINE)_routed.png
+	  --name $(ENGINE) --png $(PICTURE_DIR)/$(ENGINE)_routed.png
 
 # Close-up of the patched engine with the spares that the patch uses. The
 # list is written with the patch, ahead of the route.

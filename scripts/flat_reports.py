@@ -546,7 +546,7 @@ def main():
     parser.add_argument("tables", nargs="+", type=Path)
     parser.add_argument("--handoff", type=Path)
     parser.add_argument("--arrivals", type=Path)
-    parser.add_argument("--budgets", type=Path, default=Path("signoff/agg_slice.toml"))
+    parser.add_argument("--budgets", type=Path, default=Path("signoff/agg_slice_common.toml"))
     arguments = parser.parse_args()
     if not arguments.handoff and not arguments.arrivals:
         parser.error("give --handoff, --arrivals or both")

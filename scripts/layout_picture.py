@@ -242,6 +242,7 @@ def main():
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="draw only this area, in microns")
     parser.add_argument("--highlight", help="instances to mark with their nets, one a line")
+    parser.add_argument("--name", help="name of the level in the legend, if not that of --level")
     arguments = parser.parse_args()
     level = LEVELS[arguments.level]
     order = [name for name, *_ in level["units"]] + [UNASSIGNED[0]]
@@ -457,7 +458,7 @@ def main():
         entries = [(name, colour) for name, colour in entries if name in shown]
     if highlight:
         entries.append(HIGHLIGHT)
-    lines = [f"{arguments.level} {'routed' if arguments.wires else 'placed'}"]
+    lines = [f"{arguments.name or arguments.level} {'routed' if arguments.wires else 'placed'}"]
     if arguments.wires:
         lines.append("cells and wires")
     if window:

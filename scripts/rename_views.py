@@ -8,7 +8,9 @@ Usage: rename_views.py --source DIR --stem agg_slice --target DIR --name agg_sli
                        --rename agg_slice=agg_slice48 [--rename ..]
 
 Text views (LEF, Liberty, netlist, SPEF, SDC) have each listed module name
-replaced as a whole word, and the GDS has the cells of those names renamed.
+replaced as a whole word, with the Liberty library names of the corners
+(NAME_ss, NAME_tt, NAME_ff), and the GDS has the cells of those names
+renamed.
 Exit status 1 when a view is missing or does not name its own cell.
 """
 
@@ -48,7 +50,7 @@ def main():
             fail(f"{path} is missing")
         text = path.read_text()
         for old, new in pairs:
-            text, count = re.subn(rf"\b{re.escape(old)}\b", new, text)
+            text, count = re.subn(rf"\b{re.escape(old)}(_ss|_tt|_ff)?\b", rf"{new}\1", text)
             if old == arguments.stem and count == 0:
                 fail(f"{path} does not name {old}")
         (target / f"{arguments.name}{suffix}").write_text(text)
