@@ -422,7 +422,9 @@ module agg_slice48_tb;
     stage_valid[0] = (req_valid === 1'b1) && !reset_low;
 
     if (reset_low) begin
-      checking = 1'b1;
+      // Checks start at the second edge of the first reset, since the first
+      // one samples the macro pins that the unknown start state set.
+      checking = checking || (last_reset_edge == edge_count - 1);
       for (int back = 1; back < LATENCY; back++) begin
         flight[history_slot(edge_count - back)].alive = 1'b0;
       end

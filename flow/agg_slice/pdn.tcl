@@ -31,9 +31,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ----------------------------------------------------------------------------
 # The halo, as wide as the keep-out of the rows, keeps the core straps clear
-# of the pin edge.
-define_pdn_grid -name macro -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+# of the pin edge. MACRO_GRID_HALO (left, bottom, right, top) may narrow it
+# below the macros, where no pin lies, so that the core straps reach the
+# rails of the top row under the macro row.
+set macro_halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+if {[info exists ::env(MACRO_GRID_HALO)]} {
+  set macro_halo $::env(MACRO_GRID_HALO)
+}
+define_pdn_grid -name macro -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo $macro_halo
 
 add_pdn_stripe -grid macro -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 

@@ -20,6 +20,12 @@ export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow/agg_slice48
 export CORE_AREA = 2.052 2.16 172.152 51.84
 export DIE_AREA  = 0 0 174.204 54.0
 
+# The top row under the macro row had its rails fed only from the core
+# straps beside the macros, which stopped at the 2 um halo: the VSS drop
+# read 0.61% at a clock buffer where two pairs meet (run R32). The core
+# straps now run up to the macros' south edge.
+export MACRO_GRID_HALO = 2 0 2 2
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
