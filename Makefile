@@ -899,8 +899,8 @@ views-check-bad:
 # runs, and the target fails if any of them fails. The second change of
 # release 1.2 concerns the 32-slot product alone.
 PRODUCT_SLOTS = 32 48
-LEVEL_STEPS   = signoff-slice signoff-engine final-checks $(if $(LEVEL_SUFFIX),sim-range48-gates,eco-second release-21) \
-                dft-release flat views-check
+LEVEL_STEPS   = signoff-slice signoff-engine worst-setup-paths final-checks \
+                $(if $(LEVEL_SUFFIX),sim-range48-gates,eco-second release-21) dft-release flat views-check
 
 .PHONY: views signoff signoff-levels signoff-slice signoff-engine final-checks release-21 dft-release
 views: slice-views engine-views handoff

@@ -21,7 +21,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
+# SLICE_M6_PITCH halves the pitch of the M6 straps in the 48-slot slice,
+# whose larger current the engine feeds through these straps (plan,
+# section 13.6).
+set m6_pitch 4.320
+if {[info exists ::env(SLICE_M6_PITCH)]} {
+  set m6_pitch $::env(SLICE_M6_PITCH)
+}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.160
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

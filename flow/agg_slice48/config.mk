@@ -26,6 +26,13 @@ export DIE_AREA  = 0 0 174.204 54.0
 # straps now run up to the macros' south edge.
 export MACRO_GRID_HALO = 2 0 2 2
 
+# Sign-off ties each slice's supply pin to one node on its middle line, from
+# which the current runs along the M6 straps to the engine's M7 straps. With
+# 46% more current than the product's slice, the engine's VSS drop read
+# 2.98% at the slices (run R32), 15.8 mV of it between the node and the
+# engine's mesh, so the slice has twice the M6 straps.
+export SLICE_M6_PITCH = 2.160
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
