@@ -14,3 +14,10 @@ export ENGINE_PIN_SPAN = 164.376
 # The channels' result controls run 46 um further east, which took the
 # product's 14 stray spare groups and left logic 24.7 um from every group
 export SPARE_STRAY_GROUPS = 18
+
+# A scan enable buffer in front of 41 slot state flops read 350 ps of slew
+# on the extracted wires against the 320 ps limit (run R32). The flow's
+# timer saw no slew on that constant net, so slews are repaired again after
+# setup and hold repair at global routing, with scan_en free and a margin
+# of 15%.
+export ROUTE_SLEW_MARGIN = 15
