@@ -35,6 +35,16 @@ Mapocho-AGG Requirements and that section. The fixes are in the flow
 scripts and the layout constraints, and the rows name the runs that cover
 them.
 
+Findings R41 to R45 are those of the review of the 48-slot derivative in
+the Mapocho-AGG Plan Review, where they are numbered R14 to R18. The review
+was given the Mapocho-AGG Requirements and the derivative's section of the
+Mapocho-AGG Implementation Plan alone. The fixes are in the Mapocho-AGG
+Engine Specification, section 13, and the Mapocho-AGG Integration Notes,
+section 11, and a section that these rows name alone is one of the Engine
+Specification. The rows name the runs that cover them. Run R31 records the
+derivative's first synthesis, floorplan and global route, and run R32 its
+sign-off.
+
 Each finding has the severity given when it was found. The table names what
 covers it: testbench runs by their ``+test`` name, the reference model and
 the Murphi models of ``make model`` by test or case, make targets, sign-off
@@ -556,3 +566,87 @@ The findings are listed in the following table.
        correlation covers the shift mode for the scan class.
      - Sign-off hold at FF in shift mode (run R23), ``make dft`` with the
        scan shift through every chain.
+   * - R41
+     - The planned slice is 175.8 um wide against the product's 127.98 um,
+       and the engine grows to about 214.2 um. With the west edge kept, the
+       east edge and its ``out_`` pins move about 49.8 um east, and
+       ``in_slot[5]`` and ``out_slot[5]`` are new pins, so the derivative
+       does not drop into the product's place with the chip's wiring
+       unchanged.
+     - Serious
+     - The west edge, the ingress, ring and scan pins and the column height
+       stay, and the ring and scan pins keep their product positions. The
+       built engine is 210.6 by 533.52 um with the product's 2.16 um
+       margins, and its east edge and ``out_`` pins move 46.224 um east. The
+       two new pins stand one pin pitch beyond their mid-column groups, so
+       no product pin moves. These are stated as changes to the chip
+       floorplan (section 13.5, and Integration Notes, section 11.2).
+     - ``make final-checks SLOTS=48`` on the routed engine (pin sides,
+       channels and the column). The derivative's section of the
+       integration notes beside the product's. Runs R31 and R32.
+   * - R42
+     - In the product a 5-bit slot cannot reach 32, so the range check is
+       constant and no test has exercised it. In the derivative a head for
+       slot 50 indexes a 48-entry table. If the decision reads that state
+       before the range check, the RTL gives unknowns and synthesis may
+       alias slot 50 to slot 18, which moves the duplicate counter beside
+       the range counter.
+     - Moderate
+     - The range check has priority over the member, closed and duplicate
+       checks, and no other counter moves. The read tables are padded to 64
+       entries with zeros. The specification states that the derivative is
+       the first build in which the check is live (sections 3.4 and 13.2,
+       and Interface Specification, section 8.6).
+     - ``make sim-range48`` in both simulators on the RTL and
+       ``make sim-range48-gates`` on the synthesized netlists, with heads at
+       slots 47, 48, 50, 51 and 63 while the slots that a truncated index
+       would reach hold the same rank's bit, a closed copy or the rest of
+       the round. ``make sim-range48-bad``, in which each of three copies of
+       the slot state with a check that has lost its range gate must fail
+       with the miss of its counter. The three targets pass. Coverage, to
+       which the range testbench counts as an extra bench of
+       ``agg_engine48``'s sign-off.
+   * - R43
+     - At the fixed height a pair's pin channel is the core width over six,
+       less two macros and two halos. A taller slice at the same width
+       leaves it at 7.9 um, or narrows it to 6.7 um at 53% utilization. The
+       product's 10.25 um needs a core 185.8 um wide (die 10,256 um2),
+       above the first die area window of 10,000 um2.
+     - Moderate
+     - Each pair's 292 signal pins are counted against the tracks of its
+       channel, and the first global route decided the outline. The slice
+       keeps 53% with a core of 170.10 um and channels of 7.63 um (about
+       123 free M5 and 211 M3 tracks). Global routing left 5 gcell edges
+       over capacity, none vertical, and detailed routing no violation. The
+       wider fallback at about 49% is not taken. The die of 9,407 um2 lies
+       inside the locked 9,000 to 10,400 um2 (section 13.5).
+     - Run R31, with the global route at the planned and the chosen width.
+       The floorplan check holding 53% (``make final-checks SLOTS=48``).
+   * - R44
+     - A timing fix of the 48 to 1 slot state read in the shared module, or
+       the six-bank decode in place of ``req_row[8:7]``, changes the
+       product's synthesized engine or slice, so release 2.1 no longer
+       describes what make builds.
+     - Moderate
+     - Every RTL change for the derivative is derived from ``NUM_SLOTS``,
+       such as the generate on the bank count. The product's synthesized
+       netlists and routed DEFs must equal release 2.1's byte for byte
+       (sections 13.1 and 13.8).
+     - ``make release-21`` against the hashes of run R30, which passed on
+       the rebuilt product after every script change of the derivative.
+   * - R45
+     - The plan ruled out a register after the macro as breaking the
+       accumulator loop. With the read data registered, the operand is taken
+       at S3 and R loaded at S6. An accumulate four cycles behind takes R one
+       edge after it is loaded and one five behind takes W, so the loop
+       closes. One six behind reads on the write edge and needs W delayed by
+       one cycle. The cost is one source and one cycle, 7 of 7 at the slice
+       and 12 of 14 at the engine.
+     - Minor
+     - The specification stated this pipeline as the fallback for a 6 to 1
+       read that missed at SS. Placed timing met the read at +78.2 ps and
+       the T1 read at +135.6 ps, so the fallback is not taken, and the
+       latencies stay 6 and 11 cycles (section 13.4).
+     - The placed timing of run R31. The derivative's own slice testbench,
+       with forwarding at four to seven cycles in every used bank
+       (``+test=forwarding``) and its latency figure (section 13.8).

@@ -22,6 +22,9 @@ those of release 1.4, and release 2.1 differs from 2.0 only in the engine's
 layout, whose ingress hold cells stand on their own branches. Release 1.4 (commit ea06a37) stays the 800 MHz release, and each
 is built from its own commit with its own limits and testbench.
 
+The 48-slot derivative ``agg_engine48`` is built from the same RTL, and the
+changes that it asks of the chip are given in section 11.
+
 Figures that come from a layout or a sign-off run name that run, and the
 runs are recorded in the runs table.
 
@@ -815,3 +818,129 @@ The following were not run:
   the cells' pins without extracting devices, and the kit has no antenna
   rules.
 * Equivalence and the RTL check with ``scan_en`` at 1.
+
+11. Derivative with 48 slots
+============================
+
+11.1 Design
+-----------
+
+``agg_engine48`` is the 48-slot derivative of the engine. It contains eight
+``agg_slice48`` slices, each with twelve ``fakeregfile_128x64`` macros, 96
+in the engine. Its function, register map, clocks, port budgets and pin
+order are the product's, and ``in_slot`` and ``out_slot`` are one bit wider.
+The function and sizes of the derivative are given in the Mapocho-AGG Engine
+Specification, section 13.
+
+It is built from the same checkout with ``SLOTS=48``. Its RTL and the
+netlists of the build keep the module names ``agg_slice`` and
+``agg_engine``, because the locked testbench instantiates them by those
+names. ``make SLOTS=48 handoff``, which ``make SLOTS=48 views`` includes,
+writes the hand-off views to ``build/handoff/agg_slice48`` and
+``build/handoff/agg_engine48`` with the cells renamed to the level names, in
+the file names and inside every view. The folders hold the files of
+section 9 with NAME the level's name: GDS, LEF, Liberty at SS, TT and FF,
+the routed netlist, SPEF at each corner and the SDC of each mode. The
+engine's views instantiate ``agg_slice48``, so both products can sit in one
+library. ``make SLOTS=48 views-check`` times these renamed views outside the
+project tree.
+
+11.2 Chip floorplan
+-------------------
+
+The derivative keeps the product's column and grows its slices to the east.
+The engine's width is made of margins of 2.16 um, a west strip of
+22.032 um, the slice of 174.204 um and an east strip of 10 um, rounded up to
+whole sites (run R31). The changes to the chip floorplan are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - ``agg_engine``
+     - ``agg_engine48``
+   * - Footprint
+     - 164.376 um by 533.52 um (section 2.1)
+     - 210.6 um by 533.52 um (112,359 um2)
+   * - West edge, ``in_`` pins, core clock and reset
+     - As in section 2.3
+     - Unchanged
+   * - East edge and ``out_`` pins
+     - As in section 2.3
+     - 46.224 um further east, every pin at its product height
+   * - New pins
+     - None
+     - ``in_slot[5]`` on the west edge, 0.432 um north of ``in_group[3]``,
+       and ``out_slot[5]`` on the east edge, 0.432 um north of
+       ``out_group[3]``
+   * - Signal pins
+     - 1,142, of which 17 ingress control and 12 egress control
+     - 1,144, of which 18 ingress control and 13 egress control
+   * - Ring pins
+     - As in section 2.3
+     - At their product positions, laid over the product's 164.376 um from
+       the west edge, so the ring clock and reset are centred 82.188 um from
+       the west edge and no longer at the middle of the edge
+   * - Scan pins
+     - As in section 2.3
+     - At their product positions, chain k in the k-th ninth of the
+       product's width and ``scan_en`` at 82.188 um
+   * - Column height, slice pitch and channels
+     - 533.52 um, 64.8 um and 10.8 um
+     - Unchanged
+   * - Bumps
+     - 5 by 18 checkerboard at a 30 um pitch
+     - The checkerboard extended over the wider die, at the positions of
+       the derivative's own layout
+
+The two new pins stand one pin pitch beyond the last pin of their
+mid-column groups, so no product pin moves. The plan's estimate of about
+214.2 um, with a shift of 49.8 um, assumed margins of 3.2 um. The built
+engine keeps the product's margins, and the figures above replace that
+estimate. The slice keeps 53% utilization on a die of 174.204 by 54.0 um,
+and the wider fallback outline is not taken (run R31).
+
+11.3 Power
+----------
+
+The 96 macros count at 2.25 mW each, 216 mW against the product's 144 mW.
+The IR drop keeps the split of 0.5% for the slice and 2.5% for the engine.
+The engine's M7 straps, its M8 and M9 mesh and its bumps cover the wider
+die. The sign-off configuration of the derivative takes its bump sources
+from its own routed layout, and ``make SLOTS=48 final-checks`` fails if they
+differ from it. The chip must therefore put a VDD or VSS bump at each of
+those positions, or analyse the engine's drop again with its own bump map.
+The drop of each level and the power at the typical corner are given in the
+Mapocho-AGG Engine Specification, section 13.6 (run R32). They are
+estimates, as section 10.1 states.
+
+11.4 Sign-off figures
+---------------------
+
+The derivative's first synthesis, floorplan and global route are recorded
+in run R31, and its sign-off in run R32. The sign-off figures are listed in
+the following table. Setup slack is at SS and hold slack at FF, worst over
+both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Setup slack
+     - Hold slack
+   * - ``agg_slice48``
+     - +38.5 ps
+     - +4.1 ps
+   * - ``agg_engine48``
+     - +116.0 ps
+     - +7.9 ps
+
+The checks of section 10.3 run on the derivative with ``SLOTS=48``, and
+``make signoff`` runs them for both products. For the derivative it also
+runs the range testbench on the synthesized netlists
+(``make sim-range48-gates``), and for the product the second metal-only
+change and the release 2.1 check. What section 10.3 lists as not run holds
+for the derivative as well.

@@ -16,6 +16,11 @@ ports is specified in the Mapocho-AGG Engine Specification, section 3.
 Widths are given with S for ``SLOT_BITS``, which is ``$clog2(NUM_SLOTS)``, and
 with R for ``ROW_BITS``, which is S + 4. With 32 slots S is 5 and R is 9.
 
+The 48-slot derivative, ``agg_engine48`` with eight ``agg_slice48``
+instances, has the same ports, registers and timing, with the widths given
+in sections 2 and 3. Its function is specified in the Mapocho-AGG Engine
+Specification, section 13.
+
 2. Engine ports
 ===============
 
@@ -51,6 +56,11 @@ Port                Dir  Width  Edge              Clock         Description
 ``scan_out``        out  9      South             Per chain     Chain outputs, as ``scan_in``
 ==================  ===  =====  ================  ============  =========================================================================
 
+In ``agg_engine48`` S is 6, so ``in_slot`` and ``out_slot`` have 6 bits.
+``in_slot[5]`` and ``out_slot[5]`` are its only new pins, at mid-column on
+the west and east edges with the rest of their sideband, and every other
+port has the width of the table.
+
 Element i of a slice's 64 bits is bits 16i+15 to 16i of that slice's field,
 so BF16 element j of the flit is ``in_data[16j+15:16j]``, in ``out_data`` the
 same. The sideband (``in_last`` aside) must be constant over a packet, and the
@@ -84,6 +94,9 @@ Port                Dir  Width  Edge           Clock         Description
 ``scan_out``        out  4      South          ``core_clk``  Four chains, 0 in the RTL
 ==================  ===  =====  =============  ============  =============================================
 
+In ``agg_slice48`` R is 10, and ``req_row`` is {copy, slot[5:0], flit
+index[2:0]}. Every other port has the width of the table.
+
 The request fields are decoded as listed in the following table.
 ``req_accumulate``, ``req_emit``, ``req_row`` and ``req_data`` are ignored
 while ``req_valid`` is low.
@@ -100,6 +113,13 @@ while ``req_valid`` is low.
 
 A request without ``req_emit`` gives no ``rsp_valid``, but its sum still
 reaches ``rsp_data`` (section 7.1).
+
+In ``agg_slice48`` the rows whose slot[5:4] is 3 (slots 48 to 63) are held
+by no macro, and a request for such a row enables no macro for a read or a
+write. An accumulate onto such a row therefore gives an undefined sum, and a
+write gives its input as for any other row. ``rsp_valid`` follows
+``req_emit`` as for any other row, and no macro changes. The engine never
+sends such a row (section 8.6).
 
 4. Ring frames
 ==============
@@ -593,3 +613,26 @@ Core reset, slice            Requests in flight are lost, and the macro contents
 Core reset after a transfer  A flit taken at the last edge before the reset is lost, and no flit is taken at the next edge
 Ring reset                   No effect on ``in_`` or ``out_``
 ===========================  ==================================================================================================================
+
+8.6 Slots out of range
+----------------------
+
+In ``agg_engine48`` a 6-bit ``in_slot`` can name slots 48 to 63, which do
+not exist. The outcomes are listed in the following table. The range check
+comes first among the drop reasons of the Mapocho-AGG Engine Specification,
+section 3.4. In ``agg_engine`` a 5-bit ``in_slot`` cannot exceed 31, so
+0x1C stays 0.
+
+=================================================  ===============================================================================================
+Requests                                           Outcome
+=================================================  ===============================================================================================
+Head with ``in_slot`` from 48 to 63                Dropped, and 0x1C counts 1. No other counter moves, whatever the mask, the copy and the bitmap
+Flits after such a head                            Dropped with it. Flits from index 8 are also counted at 0x1B
+Result of such a packet                            None. ``out_valid`` stays low for its flits, and no request reaches the slices
+Such a head and the slots that it would alias      Slots ``in_slot`` - 32 and ``in_slot`` - 48 (18 and 2 for slot 50) are neither read into the
+                                                   decision nor changed, also when they hold the same rank's bit in the same copy, a closed
+                                                   copy or the rest of the round
+Head with ``in_slot`` 47                           Checked and taken as at any other slot
+Slot clear of a slot from 48 to 63                 Ignored (section 5)
+Closed flags and bitmaps of slots 48 to 63         Read 0 (section 5)
+=================================================  ===============================================================================================

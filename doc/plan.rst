@@ -22,7 +22,9 @@ which are four BF16 lanes, and keeps its 128-bit FP32 segment of each row in
 eight ``fakeregfile_128x64`` macros. The top keeps the slot state and the
 group masks in flops, contains the node of the configuration ring, and carries
 requests to the slices and results away from them. The engine takes one flit
-per core cycle, which is 461 Gb/s at 900 MHz and 410 Gb/s at 800 MHz.
+per core cycle, which is 461 Gb/s at 900 MHz and 410 Gb/s at 800 MHz. A
+derivative with 48 slots, ``agg_engine48`` with eight ``agg_slice48`` slices
+of twelve macros each, is built from the same RTL (section 13).
 
 The names in the following table are fixed, because the sign-off limits use
 them.
@@ -441,7 +443,8 @@ of the old word, so a missing forward shows in any simulator.
 The Liberty view of the macro is typical only. The figures that rest on it
 are estimates, and sign-off derates the macro by 10%. ``NUM_SLOTS`` from 24
 to 32 keeps eight macros in a slice. More slots would need more macros than
-the 64 of the engine, so the design is planned at 32 slots.
+the 64 of the engine, so the design is planned at 32 slots. The derivative
+of section 13 takes 48 slots with twelve macros a slice.
 
 6. Clocks, resets and modes
 ===========================
@@ -1248,8 +1251,10 @@ recorded in the runs table.
 
 Both Murphi models are checked by rumur with deadlock detection on stuck
 states, and the C that it generates is compiled with ``-O2 -mcx16``. The
-command ``make model`` first runs the 27 tests of the reference model, which
-pass in 3.6 s, and then each model with a limit of five minutes. The results
+command ``make model`` first runs the 53 tests of the reference model, which
+pass in about 4 s. They are the 27 tests of the product, its 18 engine tests
+again at 48 slots and 8 tests of the slot range of section 13.2. Each
+Murphi model then runs with a limit of five minutes. The results
 on a host of 15 threads are listed in the following table. A pass means that
 no error was found, that every cover was hit and that the liveness property
 holds.
@@ -1474,3 +1479,350 @@ The reference model works per flit in arrival order and has no cycle timing,
 so the engine testbench takes latency, ``in_ready`` and the ring from this
 specification. Its FP32 cross-check depends on the host's arithmetic keeping
 subnormals, which its fixed cases check independently.
+
+13. Derivative with 48 slots
+============================
+
+13.1 Design
+-----------
+
+The derivative keeps 48 slots in flight, the top of the range that the
+Mapocho-AGG Requirements accept, for chips that run more reductions at once.
+It is built from the same RTL and checkout as the product, in the 900 MHz
+grade, with the same function, pipelines, clocks, modes, port budgets and
+targets. The slot fields are one bit wider, and each slice holds twelve
+macros in a wider outline. The product does not change (section 13.8).
+
+The names in the following table are fixed, because the derivative's
+sign-off limits use them.
+
+==============  ==============================================================================
+Item            Names
+==============  ==============================================================================
+Levels          ``agg_slice48`` (instances ``u_slice_0`` to ``u_slice_7``), ``agg_engine48``
+Clocks          ``core_clk`` (1.111 ns), ``ring_clk`` (4.0 ns)
+Modes           ``func``, ``shift``
+Port prefixes   As the product (section 2)
+Sizing define   ``AGG_NUM_SLOTS``, which sets ``NUM_SLOTS`` in ``agg_pkg`` to 48
+Bench figures   ``FIGURE flits_per_cycle``, ``FIGURE latency_cycles``
+==============  ==============================================================================
+
+The level names are those of the derivative's hand-off views, so that both
+products can sit in one library. The RTL and the netlists of the build keep
+the module names ``agg_slice`` and ``agg_engine``, because the locked
+testbench instantiates the design by those names. The views are renamed to
+the level names when they are handed off (Mapocho-AGG Integration Notes,
+section 11.1).
+
+Every difference in the RTL is derived from ``NUM_SLOTS``. The slice has
+``SLOT_BANKS`` = (``NUM_SLOTS`` + 15) / 16 banks for each copy, and a
+generate on the bank count selects the bank decode and the read multiplexer
+(section 13.3), so the product elaborates to the same logic as before.
+
+The sizes that change are listed in the following table.
+
+====================  =======  ==========  ===================================================
+Quantity              Product  Derivative  Derivation
+====================  =======  ==========  ===================================================
+``NUM_SLOTS``         32       48          Set by ``AGG_NUM_SLOTS``
+``SLOT_BITS`` (S)     5        6           ``$clog2(NUM_SLOTS)``
+``ROW_BITS``          9        10          S + 4, for the row {copy, slot, flit index}
+Slot state flops      1,088    1,632       Slots by 2 copies by 17 bits (bitmap and closed flag)
+Slot state read, T1   32 to 1  48 to 1     Read tables padded with zeros to 2^S entries
+Rows in a slice       512      768         2 copies by the slots by 8 flits, 128 bits each
+Banks in a slice      4        6           Two macros a bank, 16 slots of one copy
+Macros in a slice     8        12          Two for each bank
+Macros in the engine  64       96          Eight slices
+Bank multiplexer      4 to 1   6 to 1      One input for each bank
+====================  =======  ==========  ===================================================
+
+13.2 Ports and slot range
+-------------------------
+
+``in_slot`` and ``out_slot`` have 6 bits, and ``req_row`` has 10 bits,
+{copy, slot[5:0], flit index[2:0]}. ``in_slot[5]`` and ``out_slot[5]`` are
+new pins at mid-column, each placed after the last pin of its sideband
+group (section 13.5). Every other port keeps its width. The register map is
+laid out for 64 slots and serves 48 at the same addresses.
+
+A head whose ``in_slot`` is 48 to 63 is dropped and counted as out of range
+(0x1C) only. The range check comes first in the order of section 3.4, ahead
+of the member, closed and duplicate checks, so no other counter moves. The
+T1 read tables are padded to 64 entries with zeros, so slots 48 to 63 never
+alias a used slot. The state of a slot that a truncated index would reach
+(slot 18 or slot 2 for slot 50) is never read into a decision. In the
+product a 5-bit slot cannot exceed 31 and the range check is constant, so
+the derivative is the first build in which it is live. Its tests send heads
+at slot 47 and at slots 48, 50, 51 and 63. The latter are sent while the
+slots that a truncated index would reach hold state that would decide the
+head, such as the same rank's bit in the same copy, a closed copy or every
+other member of the round (section 13.8).
+
+13.3 Memories
+-------------
+
+Each slice holds 768 rows of 128 bits, which are two copies of 48 slots of
+eight flits. Twelve ``fakeregfile_128x64`` macros form six banks of two. The
+bank code is {copy, slot[5:4]}, which is ``req_row[9:7]``, and the address
+within the bank is ``req_row[6:0]``, which is {slot[3:0], flit index}.
+slot[5:4] takes the values 0 to 2, so codes 3 and 7 are unused. The bank
+codes are listed in the following table.
+
+=========  ====  ========  ====  ==========
+Bank code  Copy  Slots     Bank  Macros
+=========  ====  ========  ====  ==========
+0          0     0 to 15   0     0 and 1
+1          0     16 to 31  1     2 and 3
+2          0     32 to 47  2     4 and 5
+3          0     48 to 63  None  None
+4          1     0 to 15   3     6 and 7
+5          1     16 to 31  4     8 and 9
+6          1     32 to 47  5     10 and 11
+7          1     48 to 63  None  None
+=========  ====  ========  ====  ==========
+
+Macro 2b holds lanes 0 and 1 of bank b and macro 2b+1 lanes 2 and 3, as in
+section 5. A row whose slot[5:4] is 3 reaches no macro. Its read data are
+undefined and its write is dropped. The engine never sends such a row,
+because it drops every head at slots 48 to 63. The bank multiplexer in front
+of the operand register becomes 6 to 1, and the rest of section 5 stands,
+including the typical-only Liberty view and its 10% derate.
+
+13.4 Pipelines and timing
+-------------------------
+
+The pipelines of section 4 stand, with latencies of 6 cycles at the slice
+and 11 at the engine, and the accumulator loop of section 10.3 is unchanged.
+The macro read takes 240 ps of derated clock to output. The
+1.111 - 0.24 - 0.04 = 0.831 ns that the cycle leaves must hold the wire from
+the bank to the operand register, the 6 to 1 multiplexer and the forwarding
+select. The operand and forwarding logic is therefore placed under the middle
+of the macro row, which puts the farthest bank about 85 um away. In the top,
+T1 reads the 1,632 slot state flops through a 48 to 1 multiplexer.
+
+Placed timing at SS, with ideal clocks, scan flops, clock gates, OCV and
+the 40 ps setup uncertainty, met both paths with margin (run R31). The
+slacks are listed in the following table.
+
+================  ===================================================================  =========
+Level             Path                                                                 Slack
+================  ===================================================================  =========
+``agg_slice48``   Macro read through the 6 to 1 multiplexer into the operand register  +78.2 ps
+``agg_slice48``   Worst path of the level, in the adder                                +43.4 ps
+``agg_engine48``  T1 read of the slot state through the 48 to 1 multiplexer            +135.6 ps
+================  ===================================================================  =========
+
+No RTL timing fix was needed. The fallback that was held in reserve for a
+read that missed at SS, a register on the macro's read data, is not taken.
+It would have loaded the operand at S3 and R at S6, needed W delayed by one
+cycle as a third forwarding source, and raised the latency to 7 cycles at
+the slice and 12 at the engine.
+
+13.5 Floorplan
+--------------
+
+The derivative keeps the product's column. The slice die is 54.0 um high at
+a pitch of 64.8 um, the channels between slices are 10.8 um wide, the engine
+die is 533.52 um high and every product pin of the engine stays at its
+product height. The slice grows to the east. Its twelve macros stand along
+the north edge as six face-to-face pairs, the west macro MY and the east
+macro R0, as in section 7.1. The slice outline of run R31 is derived in the
+following table.
+
+=====================  ==================  ==========================================================
+Quantity               Value               Derivation
+=====================  ==================  ==========================================================
+Macro area             3,371 um2           12 macros of 8.36 by 33.6 um
+Cell area, placed      1,063 um2           5,867 synthesized cells with scan flops and repair
+Core                   170.10 x 49.68 um   3,150 sites of 0.054 um by 184 rows of 0.27 um
+Core area              8,451 um2           Placed at 52.4%, routed at 52.8%
+Aspect ratio           3.42 to 1           170.10 um over 49.68 um
+Die                    174.204 x 54.0 um   The product's margins of 2.052 um and 2.16 um
+Die area               9,407 um2           Inside the locked window of 9,000 to 10,400 um2
+Pin channel of a pair  7.63 um             170.10 / 6, less two macros of 8.36 um and two halos of
+                                           2 um, against 10.25 um in the product
+=====================  ==================  ==========================================================
+
+The Mapocho-AGG Implementation Plan sized the core at about 171.7 um from
+an estimate of 1,150 um2 of placed cells. The placed cells took 1,063 um2,
+and at a core of 171.72 um the placed design filled 52.0%, under the 52 to
+54% that the floorplan check of the project holds at placement. The core was
+therefore narrowed to 170.10 um, and the figures above replace the estimates
+of the plan.
+
+The 2.5 to 1 aspect of the Mapocho-AGG Requirements belongs to the product,
+and the derivative's outline follows from the column that it must fit. At
+the fixed height the pin channel is the core width over six, less two
+macros and two halos, so only a wider slice widens it.
+
+Each macro has 210 signal pins on M4 (64 read data, 64 write data, 64 write
+mask, 14 address, and 4 enables and clocks). A pair brings 420 into its
+channel, of which the 128 mask pins are tied, so 292 carry signals. The
+vertical tracks of a channel are its width over the track pitch of the kit's
+technology LEF (0.048 um on M5, 0.036 um on M3), rounded down. The M5 straps,
+a VDD and VSS pair of 0.120 um every 2.16 um, keep the kit's 0.072 um spacing
+to wide metal, so each pair blocks 10 of the 45 M5 tracks in its 2.16 um. The
+tracks are listed in the following table against the pins (run R31).
+
+=================================  ===============  =================
+Tracks                             7.63 um channel  10.25 um, product
+=================================  ===============  =================
+M5 at 0.048 um                     158              213
+M5 less the straps                 About 123        About 165
+M3 at 0.036 um                     211              284
+M3 and M5 less the straps          About 334        About 449
+Signal pins of a pair              292              292
+=================================  ===============  =================
+
+The first global route decided the outline. At 170.10 um it left 5 gcell
+edges over capacity, none of them vertical, so the pin channels route, and
+detailed routing ended with no violation (run R31). The slice therefore
+stays at 53% utilization. The wider fallback at about 49% with the
+product's 10.25 um channels is not taken.
+
+The engine's width is the sum of its margins, the west strip, the slice and
+the east strip, rounded up to whole sites of 0.054 um. The parts are listed
+in the following table.
+
+===========  ===================  ===========================================================
+Quantity     Value                Derivation
+===========  ===================  ===========================================================
+Margins      2.16 um              As in the product, on each side
+West strip   22.032 um            As in the product
+Slice        174.204 um           The slice die above
+East strip   10 um                As in the product
+Engine die   210.6 x 533.52 um    2 x 2.16 + 22.032 + 174.204 + 10 = 210.556 um, rounded up
+                                  to 3,900 sites, against 164.376 um in the product
+===========  ===================  ===========================================================
+
+The east edge and the ``out_`` pins therefore move 46.224 um east, the width
+that the slice gains. The west edge, the ``in_`` pins, the core clock and
+reset, the ring pins and the scan pins stay where the chip has them. The
+engine lays its ring pins (north) and scan pins (south) over the product's
+164.376 um from the west edge (``ENGINE_PIN_SPAN`` in the layout settings),
+so they keep their product positions. ``in_slot[5]`` and ``out_slot[5]``
+stand one pin pitch (0.432 um) beyond the last pin of their mid-column
+groups, ``in_group[3]`` on the west and ``out_group[3]`` on the east, so no
+product pin moves. The plan's estimate of about 214.2 um and a shift of
+49.8 um assumed margins of 3.2 um, and the built figures above replace it.
+The chip's floorplan must give each engine 210.6 by 533.52 um, as the
+Mapocho-AGG Integration Notes, section 11.2, state.
+
+The spare groups follow section 7.3. The slice has a group at the pin
+channel of each of its six macro pairs, and one group in place of two at
+each of the request and response registers (``SPARE_PORT_GROUPS``), to keep
+the spares within the 1 to 2% of the cell area of section 7.3. The groups are
+listed in the following table against the product's.
+
+======  ======================================  ========  ==========
+Level   Site                                    Product   Derivative
+======  ======================================  ========  ==========
+Slice   Each of the four FP32 lanes             4         4
+Slice   Pin channel of each macro pair          4         6
+Slice   Request registers on the west edge      2         1
+Slice   Operand and forwarding registers        1         1
+Slice   Row and valid controls                  1         1
+Slice   Response registers on the east edge     2         1
+Slice   Stray logic                             up to 4   up to 4
+Engine  Planned sites of section 7.3            37        37
+Engine  Stray logic                             up to 14  up to 18
+======  ======================================  ========  ==========
+
+13.6 Power and IR drop
+----------------------
+
+The 96 macros count at 2.25 mW each, 216 mW against the product's 144 mW.
+The plan estimated the power at the typical corner at about 75 mW for a
+slice and about 610 mW for the engine. IR drop keeps the split of 0.5% for
+the slice and 2.5% for the engine. The engine's M7 straps over the slices,
+its M8 and M9 mesh and its bump checkerboard extend over the wider die, and
+the bump sources of the derivative's sign-off configuration are written from
+its routed layout. Two changes of the slice's grid serve the derivative
+alone. The macro grid has no halo below the macros, so that the core's M5
+straps reach the rails of the row under the macro row, and the M6 straps
+stand at 2.16 um in place of 4.32 um. Sign-off feeds each slice from one
+node on its middle line over those straps, and with the product's pitch the
+slices' 46% larger current left the engine's VSS drop at 2.98% (run R32).
+Sign-off's figures are listed in the following table (run R33). Like the
+product's, they rest on the typical-only macro view, so they are estimates.
+
+================  ===========  ================  ==================
+Level             Share        IR drop, worst    Power at TT
+                               rail
+================  ===========  ================  ==================
+``agg_slice48``   0.5%         0.48% (VDD)       92.0 mW
+``agg_engine48``  2.5%         2.12% (VSS)       744.0 mW
+================  ===========  ================  ==================
+
+13.7 Budgets and sizes
+----------------------
+
+The derivative's limits are those of the 900 MHz grade, with the differences
+listed in the following table beside the product's last release.
+
+=====================  ============================================  ================================================
+Item                   Product, release 2.1 (run R30)                Derivative
+=====================  ============================================  ================================================
+Cells at synthesis     5,732 in the slice, 13,237 in the top         5,867 and 15,753 (run R31), against estimates of
+                                                                     about 6,300 and 16,000
+Cells settings         12,000 and 26,000                             13,000 and 32,000, twice the estimates
+Size check             18,000 and 39,000                             19,500 and 48,000, 1.5 times the settings
+Slice outline          Section 7.1                                   Section 13.5, locked at 9,000 to 10,400 um2
+Engine die             164.376 x 533.52 um                           210.6 x 533.52 um
+Macro power            144 mW                                        216 mW
+Power and IR drop      Section 9                                     Section 13.6
+=====================  ============================================  ================================================
+
+The other targets are the product's. Latency is at most 7 cycles at the
+slice and 14 at the engine, throughput is 1.0 flit per cycle (461 Gb/s at
+900 MHz), channels are at most 12 um wide and SLVT cells at most 32% of
+each level. The slice routes on M1 to M6, and the engine on M1 to M7 with M8
+and M9 for power.
+
+The slice ports start from the product's second budget set (section 10.5),
+to which the derivative's slice is closed. Flat timing of the derivative may
+revise them once, with each port's budget before and after and the reason.
+Each instance's worst boundary slack must be non-negative at SS and FF in
+both modes under the one constraint set. Flat timing of run R33 gives a
+worst boundary setup slack of +275.2 ps and a worst boundary hold slack of
++11.8 ps over the eight instances, and a spread of clock arrivals between
+slices of 1.5 ps against the 15 ps of section 8. No boundary misses, so
+the budgets are not revised. The routed engine carries 1,757 hold cells in
+all, 548 of them at the ingress, against 1,505 and 529 in the product.
+
+13.8 Verification
+-----------------
+
+The locked engine, series and four-engine testbenches run unchanged with the
+48-slot package (``make sim48``). The locked slice testbench cannot serve 48
+slots, because it fixes eight macros and a two-bit bank field, so the
+derivative's slice has a testbench of its own, ``tb/agg_slice48_tb.sv``,
+written from this specification and run by the slice's sign-off. It judges
+every response and the pins of all twelve macros at every edge, and its runs
+cover forwarding at distances of four to seven cycles in every used bank,
+requests to the rows of slots 48 to 63, resets in mid-traffic, random
+traffic and the workload with its ``FIGURE latency_cycles``.
+
+The range testbench ``tb/agg_range_tb.sv`` sends the heads of section 13.2
+and checks the counters, the state of every slot involved and the result
+flits. It runs in both simulators on the RTL (``make sim-range48``) and on
+the synthesized netlists of both levels (``make sim-range48-gates``).
+``make sim-range48-bad`` runs it on three copies of the slot state, in each
+of which one of the member, closed and duplicate checks has lost its range
+gate, and each copy must fail with the miss of its own counter. The range
+testbench is also an extra bench of ``agg_engine48``'s sign-off, so it
+counts toward coverage and mutants outside a release run. The reference
+model runs every engine test again at 48 slots, with eight tests of the slot
+range (section 12.1).
+
+``make release-21`` checks that the product's synthesized slice and engine
+netlists and routed DEFs equal those of release 2.1 byte for byte, against
+the hashes of run R30. It passed on the rebuilt product after every script
+change of the derivative.
+
+Mutants, coverage, scan shift, the four-state reset check, flat timing per
+instance, the spare groups, the hand-off views and the floorplan and scan
+checks (``make final-checks SLOTS=48``) apply to the derivative as to the
+product, and ``make signoff`` runs them for both products. The derivative's
+first synthesis, floorplan and global route are recorded in run R31 and its
+sign-off in run R32.
