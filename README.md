@@ -9,20 +9,34 @@ on when the last member of the group has contributed, at one flit per cycle
 top `agg_engine`, which keeps the slot state, the group masks and the node of
 the configuration ring.
 
-<img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
+The same RTL also builds a derivative with 48 slots in flight in place of
+32, for chips that run more reductions at once: `agg_engine48` with eight
+`agg_slice48` slices of twelve macros each, at the same 900 MHz grade. Its
+slices grow east in the product's column, so its engine is 210.6 by
+533.52 um against the product's 164.376 by 533.52 um, with every product
+pin at its product height (specification section 13, integration notes
+section 11).
 
-Release 2.1 is the 900 MHz speed grade, commit 5842316, signed off at both
-levels (run R30). It keeps release 2.0's RTL, constraints, limits, bench and
-slice layout, and lays out the engine again with its ingress hold cells on
-the branches that need them. In release 2.0 two hold cells on `in_valid`'s
-port net delayed every branch behind the port buffer, the clock gate
-enables among them, and the sideband's cells stood after the enable
-multiplexer, so 38 of the engine's 100 worst setup paths passed hold cells
-and the worst was +35.8 ps (runs R29 and R30). The engine now pads each hold
-path of the `in_` ports in front of its own input pin, in place of the
-cells that the general repairs put there, and sizes those cells again on
-the routed engine's extraction. None of the 100 worst setup paths passes a
-hold cell, setup is +121.5 ps at SS and the ingress holds 529 hold cells.
+<img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400"> <img src="doc/images/agg_engine48_small.png" alt="agg_engine48 placed, cells by unit" height="400">
+
+Release 2.2, commit 80179ae, adds the 48-slot derivative, with SIGNOFF PASS
+under `--release` at all four levels (run R33). One project target of the
+derivative is missed: 6 of its engine's 100 worst setup paths pass an
+ingress hold pad, and the item stands in `signoff/pending`. Every RTL change of the derivative is
+switched by `NUM_SLOTS`, and the product's synthesized netlists and routed
+DEFs equal release 2.1's byte for byte (`make release-21`). The derivative
+keeps the product's pipelines, latencies, clocks, modes, port budgets and
+targets. Its slice has six banks of two macros and a 6 to 1 read, its slot
+state 1,632 flops read through a 48 to 1 multiplexer, and a head with a
+slot of 48 to 63 is dropped and counted as out of range alone (runs R31 and
+R32).
+
+Release 2.1 is the 900 MHz speed grade of the product, commit 5842316,
+signed off at both levels (run R30). It keeps release 2.0's RTL,
+constraints, limits, bench and slice layout, and lays out the engine again
+with its ingress hold cells on the branches that need them, so that none
+of the engine's 100 worst setup paths passes a hold cell (runs R29 and
+R30).
 
 Release 2.0 (commit e47c05f, run R28) was the first 900 MHz release, with
 the same RTL and slice. Release 1.4 (commit ea06a37) stays the 800 MHz
@@ -37,12 +51,17 @@ release, signed off at both levels (run R24).
 | 1.4 | ea06a37 | Every output's value in every cycle and after each reset specified and judged by both benches, every mutant of the draws of record caught, layouts unchanged (run R24) |
 | 2.0 | e47c05f | 900 MHz grade: core clock 1.111 ns, register-file pin access, engine grid for 900 MHz, hold ECO on the routed engine (layouts of 28811ca), the bench's clock phase from the simulated edges (runs R25 to R28) |
 | 2.1 | 5842316 | Engine's ingress hold cells on their own branches and sized on the routed extraction, none on the 100 worst setup paths, setup +121.5 ps; RTL, bench, limits and slice of 2.0 (runs R29 and R30) |
+| 2.2 | 80179ae | The 48-slot derivative `agg_slice48` and `agg_engine48` from the same RTL, signed off at its two levels beside the unchanged product, with its slice bench, the slot range bench and hand-off views under its own names; 6 of its engine's 100 worst setup paths pass an ingress pad (runs R31 to R33) |
 
 Each release is rebuilt from its own commit with its own limits and bench.
-Release 2.1 is rebuilt with `git checkout 5842316 && make signoff` and
-release 2.0 with `git checkout e47c05f && make signoff`, each with the
-900 MHz lock beside the clone or none, since both share its limits and
-bench. Release 1.4's limits and bench are
+Release 2.2 is rebuilt with `git checkout 80179ae && make signoff`, which
+builds and signs off both products, with the lock of the 900 MHz grade and
+the derivative beside the clone or none. Release 2.1 is rebuilt with
+`git checkout 5842316 && make signoff` and release 2.0 with `git checkout
+e47c05f && make signoff`, which build the 32-slot product alone. Their
+commits hold no limits of the derivative, so the lock beside the clone must
+be the 900 MHz lock without `agg_slice48.limits.toml` and
+`agg_engine48.limits.toml`, or none. Release 1.4's limits and bench are
 those of its commit (1.25 ns, with the bench that counts five ring edges to
 a repeat of both clocks), so it is rebuilt with `git checkout ea06a37 &&
 make signoff` and no lock beside the clone, or with a lock made of that
@@ -56,35 +75,37 @@ was made.
 
 ## Targets and results
 
-The measured figures of release 2.1 come from the release run R30 on a
-fresh clone of 5842316 and from the project's checks on its layouts, and
-those of release 2.0 from run R28. Release 1.4's figures at 800 MHz are in
-run R24. Records are in `runs/`, and the runs table gives every run with
-its commit.
+The measured figures of the product come from its release run R30 on a
+fresh clone of 5842316, whose layouts release 2.2 keeps, and those of the
+48-slot derivative from the release run R33 and the project's checks on its
+layouts (runs R32 and R33). Release 2.0's figures are in run R28 and release
+1.4's at 800 MHz in run R24. Records are in `runs/`, and the runs table
+gives every run with its commit.
 
-| Target | Limit at 900 MHz | Release 2.1, run R30 | Release 2.0, run R28 |
+| Target | Limit at 900 MHz | Product, release 2.1 (run R30) | 48-slot derivative, release 2.2 (run R33) |
 |---|---|---|---|
-| Core clock at SS, slice | 1.111 ns (1.25 ns in 1.4), 5% OCV, 40 ps uncertainty | setup +67.0 ps, hold +3.6 ps at FF (2.0's layout) | setup +67.0 ps, hold +3.6 ps |
-| Core clock at SS, engine | 1.111 ns, both modes; setup at least +100 ps from 2.1 | setup +121.5 ps, hold +3.2 ps at FF | setup +35.8 ps, hold +5.1 ps |
-| Sign-off verdict under `--release` | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels |
-| Engine's worst setup paths | none of the 100 worst at SS through a hold cell | 0 of 100 (+121.5 to +288.8 ps) | 38 of 100 (**missed**) |
-| Engine hold cells | at most 1,699 in all and 732 at the ingress (2.0's); ingress at most 530 | 1,505 (111.1 um2), 529 at the ingress (47.4 um2) | 1,699 (124.9 um2), 732 at the ingress (61.4 um2, **missed**) |
-| Slice hold cells | reported | 157 | 157 |
-| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +273.7 ps, hold +8.0 ps, 0 untimed registers; whole design +62.6 ps at SS | worst boundary setup +153.8 ps, hold +8.5 ps; whole design +35.7 ps |
-| Clock spread between slices | below 15 ps | 4.1 ps at the pins, 4.3 ps between register means (SS) | 3.8 ps and 4.0 ps |
-| Throughput | 1.0 flit per cycle | 1.000 (461 Gb/s) | 1.000 |
+| Core clock at SS, slice | 1.111 ns (1.25 ns in 1.4), 5% OCV, 40 ps uncertainty | setup +67.0 ps, hold +3.6 ps at FF | setup +38.5 ps, hold +4.1 ps at FF |
+| Core clock at SS, engine | 1.111 ns, both modes; setup at least +100 ps from 2.1 | setup +121.5 ps, hold +3.2 ps at FF | setup +115.9 ps, hold +7.9 ps at FF |
+| Sign-off verdict under `--release` | SIGNOFF PASS at every level | PASS at both levels | PASS at both levels |
+| Engine's worst setup paths | none of the 100 worst at SS through a hold cell | 0 of 100 (+121.5 to +288.8 ps) | 6 of 100 through the pad of `in_last` (+115.9 to +263.7 ps, **missed**) |
+| Engine hold cells | ingress at most 530 in the product; reported by class | 1,505 (111.1 um2), 529 at the ingress (47.4 um2) | 1,757 (137.7 um2), 548 at the ingress (48.6 um2) |
+| Slice hold cells | reported | 157 | 218 |
+| Flat timing, both levels, SS and FF, both modes | every instance's boundary slack non-negative, one constraint set, every register clocked | worst boundary setup +273.7 ps, hold +8.0 ps, 0 untimed registers; whole design +62.6 ps at SS | worst boundary setup +275.2 ps, hold +11.8 ps, 0 untimed registers; whole design +35.1 ps at SS |
+| Clock spread between slices | below 15 ps | 4.1 ps at the pins, 4.3 ps between register means (SS) | 1.5 ps and 1.5 ps |
+| Throughput | 1.0 flit per cycle | 1.000 (461 Gb/s) | 1.000 (461 Gb/s) |
 | Latency, slice port to port | at most 7 cycles | 6 | 6 |
 | Latency, engine pin to pin | at most 14 cycles | 11 | 11 |
-| Slice outline | about 2.5 to 1, 53% utilization, die 6,650 to 7,300 um2 (6,950 in 1.4) | 2.49 to 1, 53% placed, 6,911 um2 | the same |
+| Slice outline | product: about 2.5 to 1, 53% utilization, die 6,650 to 7,300 um2; derivative: the product's height, 53%, die 9,000 to 10,400 um2 | 2.49 to 1, 53% placed, 6,911 um2 | 3.42 to 1 at the core, 52.8% routed, 174.204 by 54.0 um, 9,407 um2 |
+| Engine outline | -- | 164.376 by 533.52 um | 210.6 by 533.52 um, every product pin at its product height |
 | Channels between slices | at most 12 um | 10.8 um | 10.8 um |
-| SLVT share | at most 32% | 0% at both levels | 0% |
-| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.29%, engine 2.03% (VSS; VDD 1.51%), 2.32% in all | the same |
-| Power at TT (estimate) | -- | slice 62.8 mW, engine 510.2 mW with its slices | slice 62.8 mW, engine 510.3 mW |
-| Router violations, DRC | none | 0 and 0 at both levels | the same |
-| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map | 14 groups, 1.73%, 23.3 um (slice); 47 groups, 1.88%, 22.8 um (engine); release 1.2's patch assigned twice | 1.73% and 1.87%, 23.3 and 22.8 um |
-| Mutants | 26 of 30, and 70% of the control set | 30 of 30 and 20 of 20 at both levels | the same |
+| SLVT share | at most 32% | 0% at both levels | 0% at both levels |
+| Static IR drop | slice 0.5%, engine 2.5%, 3% in all | slice 0.29%, engine 2.03% (VSS; VDD 1.51%), 2.32% in all | slice 0.48% (VDD; VSS 0.25%), engine 2.12% (VSS; VDD 1.70%), 2.60% in all |
+| Power at TT (estimate) | plan: 75 and 610 mW for the derivative | slice 62.8 mW, engine 510.2 mW with its slices | slice 92.0 mW, engine 744.0 mW with its slices |
+| Router violations, DRC | none | 0 and 0 at both levels | 0 and 0 at both levels |
+| Spare cells | 1 to 2% of the cells, every logic cell within 25 um of a group; room for two changes of release 1.2's size at the register map (product) | 14 groups, 1.73%, 23.3 um (slice); 47 groups, 1.88%, 22.8 um (engine); release 1.2's patch assigned twice | 16 groups, 1.88%, 21.1 um (slice); 53 groups, 1.82%, 22.8 um (engine) |
+| Mutants | 26 of 30, and 70% of the control set | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 at both levels |
 | Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
-| Cells, slice / engine's own | 12,000 / 26,000 settings (x1.5) | 5,732 / 13,237 at synthesis | the same |
+| Cells, slice / engine's own | product 12,000 / 26,000 settings, derivative 13,000 / 32,000 (x1.5) | 5,732 / 13,237 at synthesis | 5,855 / 15,429 (sign-off's count; 5,867 / 15,753 at the first synthesis, run R31) |
 
 Power and IR drop rest on the register-file macro's typical-only view, so
 both are estimates.
@@ -112,7 +133,34 @@ branches with none on the 100 worst setup paths (runs R29 and R30), the
 bench of four engines at 1.111 ns in CI, and the whole sign-off of both
 levels at their release bars at 1.111 ns (run R30).
 
+Closed for the 48-slot derivative (runs R31 to R33): its specification
+sections, the RTL switched by `NUM_SLOTS` with the product's netlists and
+routed DEFs unchanged, the reference model at 48 slots, the locked engine,
+series and four-engine benches at 48 slots, a slice bench of its own, the
+slot range bench in RTL and on netlists with its failing copies, the
+outline at 53% with 7.63 um pin channels, the full flow and hand-off views
+of both levels under their own names, and the whole sign-off of both
+levels at their release bars beside the product.
+
 Open or weak:
+
+- The locked slice bench cannot serve 48 slots, because it fixes eight
+  macros and a two-bit bank field. The derivative's slice is judged by a
+  bench of its own, written from the specification, and the locked engine
+  bench covers the slices of the 48-slot engine. The derivative's RTL and
+  build netlists keep the module names `agg_slice` and `agg_engine`, which
+  the locked benches instantiate; only its hand-off views carry the names
+  `agg_slice48` and `agg_engine48`.
+- The slot range bench counts toward coverage and mutants of
+  `agg_engine48` as an extra bench, which a release run leaves out; the
+  locked engine bench sends only one head out of range (slot 48), with no
+  aliased state.
+- The derivative's slice drop reads 0.48% on VDD against its share of
+  0.5%, since its M6 straps were doubled for the engine's share (run R32).
+- The derivative's engine repairs slews a second time at global routing
+  with the case analysis of `scan_en` lifted, because the flow's timer saw
+  no slew on the constant scan enable tree that sign-off judges (run R32).
+  The product's engine is built without that step, as in release 2.1.
 
 - The ingress hold cells are grown at global routing on estimates that
   clock the ingress registers up to 29 ps later than extraction, and the
@@ -181,10 +229,14 @@ step.
 | Command | What it does |
 |---|---|
 | `make test` | The test command of CI (below) |
+| `make SLOTS=48 TARGET` | Any target below on the 48-slot derivative, `agg_slice48` and `agg_engine48`, in build folders of their own |
 | `make slice-place`, `make engine-place` | Synthesis and layout of each level through detailed placement |
 | `make views` | Both levels to GDS and their hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner, a standalone SDC a mode) in `build/views/` |
 | `make views-check` | Each level's views timed in a fresh OpenROAD session outside the checkout |
-| `make signoff` | `make views` (the slice and the engine), then the sign-off command with `--release` on the slice and then the engine, the floorplan, scan and spare targets on the routed layouts, the room for a second register map change, the scan and reset simulations, flat timing and the view check; fails if any of them fails |
+| `make signoff` | For each product, `make views` (the slice and the engine), then the sign-off command with `--release` on the slice and then the engine, the check of the engine's 100 worst setup paths, the floorplan, scan and spare targets on the routed layouts, the scan and reset simulations, flat timing and the view check; for the product also the room for a second register map change and `make release-21`, for the derivative the slot range bench on its netlists; fails if any of them fails |
+| `make release-21` | The 32-slot product's synthesized netlists and routed DEFs against release 2.1's, byte for byte |
+| `make SLOTS=48 handoff` | The derivative's hand-off views under the names `agg_slice48` and `agg_engine48` in `build/handoff/` |
+| `make sim48`, `make sim-range48`, `make sim-range48-bad`, `make sim-range48-gates` | The locked engine, series and four-engine benches at 48 slots; the slot range bench in both simulators, on three copies of the slot state whose range check loses its priority (each must fail), and on the derivative's synthesized netlists |
 | `make flat` | Flat timing of both routed levels at SS and FF in both modes, with the per-instance hand-off report `build/flat/handoff.txt` |
 | `make port-arrivals` | Every slice port's arrival in flat timing beside its first and second budget |
 | `make sim` | Both benches, and the benches of two and of four engines with their ring nodes in series, in the four-state simulator at 1.111 ns (`SIM_PERIOD_NS=1.25` for the 800 MHz grade) |
@@ -206,16 +258,21 @@ step.
 To rebuild the release, clone it, leave `build/` empty (or link it to a
 folder of your own), place the locked limits beside the clone if
 the lock is to be compared, and run `make signoff`. On 8 threads of a
-15-core machine it took 38 min 56 s, and every step passed (run R30).
+15-core machine it took 101 min 6 s for both products (run R33), with
+SIGNOFF PASS at all four levels and every step passed except the
+derivative's check of its engine's 100 worst setup paths.
 
-`make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the benches of two and of four engines in series, the refused ring
+`make test` runs `signoff run --only lock,design,bench,coverage,mutants` at the
+four levels, the benches of two and of four engines in series, the refused ring
 phase and the late read-and-clear, the slice through placement with the checks of its constraints,
 macros, supplies, floorplan, scan and spare groups and on to its routed views, from which
 the engine is built, equivalence of the placed slice and
 the synthesized engine with the RTL, `signoff run --early` at both levels,
 the engine through placement with its floorplan and spare checks, the scan and reset
-simulations, and an elaboration of the RTL at 24 and 48 slots.
+simulations, an elaboration of the RTL at 24 and 48 slots, and for the
+derivative the slice through placement with its floorplan, placement and
+spare checks, `signoff run --early` at both of its levels, and the slot
+range bench with its three failing copies.
 
 ## Layout of the repository
 
