@@ -155,6 +155,10 @@ Open or weak:
   `agg_engine48` as an extra bench, which a release run leaves out; the
   locked engine bench sends only one head out of range (slot 48), with no
   aliased state.
+- The interface specification (section 8.5) leaves the register file's
+  rows undefined after a core reset, while the specification (section 3.8)
+  keeps them. The derivative's slice bench follows the specification, and
+  the two documents are not yet reconciled.
 - The derivative's slice drop reads 0.48% on VDD against its share of
   0.5%, since its M6 straps were doubled for the engine's share (run R32).
 - The derivative's engine repairs slews a second time at global routing
