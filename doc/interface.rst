@@ -608,8 +608,10 @@ The outcome of each reset against traffic is listed in the following table.
 ===========================  ==================================================================================================================
 Reset                        Outcome
 ===========================  ==================================================================================================================
-Core reset, engine           Flits and results in flight are lost. A result being sent stops without ``out_last``, and the receiver discards it
-Core reset, slice            Requests in flight are lost, and the macro contents are not defined afterwards
+Core reset, engine           Flits and results in flight are lost, although a request already in a slice can still write its row (next row).
+                             A result being sent stops without ``out_last``, and the receiver discards it
+Core reset, slice            Results in flight are lost. The rows of the register file are kept or written as the Mapocho-AGG Engine
+                             Specification, section 3.8, states
 Core reset after a transfer  A flit taken at the last edge before the reset is lost, and no flit is taken at the next edge
 Ring reset                   No effect on ``in_`` or ``out_``
 ===========================  ==================================================================================================================

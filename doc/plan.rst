@@ -245,11 +245,24 @@ cycles, which is its length for a pulse at the pin that ends before the next
 core edge, and the ring side always sees it. ``in_ready`` is cleared
 asynchronously as soon as ``core_rst_n`` falls and rises on the edge that
 releases the internal reset. Flits and results in flight are lost, and
-the macro contents are left as they are. The ring keeps running. The node
-answers core in reset to each access that it takes while it sees the core in
-reset, and abandons with the same answer an access whose acknowledge it has
-not seen. The core side accepts a new request only after it has seen the
+the rows of the register file are kept or written as the next paragraph
+states. The ring keeps running. The node answers core in reset to each
+access that it takes while it sees the core in reset, and abandons with the
+same answer an access whose acknowledge it has not seen. The core side accepts a new request only after it has seen the
 request low, so an access is not replayed.
+
+A core reset clears no row of the register file. A slice request sampled at
+edge t writes its whole row, with its sum in all four lanes, at edge t+6 if
+the slice samples ``core_rst_n`` high at edges t+1 to t+5. This write is
+made also when edge t+6 is the first edge that samples ``core_rst_n`` low,
+and only the request's result is then lost. A request for which any of the
+edges t+1 to t+5 samples ``core_rst_n`` low writes nothing, and neither does
+a request that the slice samples in reset. Every other row keeps its
+contents. After the reset each row therefore holds what the requests sampled
+at least six edges before the first reset edge left in it, and an accumulate
+at the first edge after the reset reads it from the macro. The edges are
+those of the slice, whose ``core_rst_n`` in the engine is the registered copy
+of section 6.3.
 
 A ring reset alone stops the ring node. The node ignores frames, drives
 ``ring_out_valid`` low and drops its request to the core. The core keeps

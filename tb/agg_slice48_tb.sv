@@ -22,6 +22,9 @@ module agg_slice48_tb;
   localparam int SPECIAL_COUNT   = 24;
   localparam int ACTIVE          = 12;
   localparam int REQUESTS        = 6000;
+  localparam int BURST_MAX       = 8;
+
+  localparam logic [63:0] PROBE_DATA = 64'h8000_8000_8000_8000;
 
   // Reset pin changes
   localparam int AFTER_EDGE  = 0;
@@ -540,6 +543,86 @@ module agg_slice48_tb;
   end
 
   // ==========================================================================
+  // Rows after a reset
+  // ==========================================================================
+  // These rows follow the reset rule alone, apart from the model. A request
+  // sampled at edge t writes its row at edge t+6 when edges t+1 to t+5
+  // sample core_rst_n high, and writes nothing otherwise.
+  typedef struct {
+    int                     request_edge;
+    int                     reset_edge;
+    logic [ROW_BITS-1:0]    row;
+    logic [LANES-1:0][31:0] sum;
+    bit                     on_reset_edge;
+    bit                     lost_request;
+  } readback_t;
+
+  logic [LANES-1:0][31:0] rule_sum           [ROWS];
+  bit                     rule_on_reset_edge [ROWS];
+  bit                     rule_lost_request  [ROWS];
+  readback_t              readbacks          [$];
+  int                     rows_read_back;
+  int                     rows_wrong;
+  int                     rows_written_on_reset;
+  int                     rows_with_lost_request;
+
+  function automatic void note_readback(input logic [ROW_BITS-1:0] row, input int request_edge,
+                                        input int reset_edge);
+    readback_t entry;
+
+    entry.request_edge  = request_edge;
+    entry.reset_edge    = reset_edge;
+    entry.row           = row;
+    entry.sum           = rule_sum[row];
+    entry.on_reset_edge = rule_on_reset_edge[row];
+    entry.lost_request  = rule_lost_request[row];
+    readbacks.push_back(entry);
+  endfunction
+
+  function automatic string row_fate(input readback_t entry);
+    if (entry.on_reset_edge) begin
+      return entry.lost_request ? "written at the first reset edge, a later request lost" :
+                                  "written at the first reset edge";
+    end
+    return entry.lost_request ? "kept, its request in flight lost" : "kept";
+  endfunction
+
+  // These misses have a report limit of their own, because a fault that
+  // shows at the macro pins fills the common one long before the rows are
+  // read back.
+  function automatic void fail_row(input string message);
+    errors++;
+    rows_wrong++;
+    if (rows_wrong <= REPORT_LIMIT) begin
+      $display("MISS at edge %0d: %s", edge_count, message);
+    end
+  endfunction
+
+  // Each read-back is an accumulate of -0.0 with emit, so its response is
+  // the row rounded to BF16.
+  always @(negedge core_clk) begin : readback_check
+    readback_t due;
+
+    while ((readbacks.size() > 0) && (readbacks[0].request_edge + LATENCY <= edge_count)) begin
+      due = readbacks.pop_front();
+      if (due.request_edge + LATENCY != edge_count) begin
+        fail($sformatf("read-back of row 0x%03h from edge %0d was not judged", due.row, due.request_edge));
+      end else if ((rsp_valid !== 1'b1) || (rsp_data !== rounded(due.sum))) begin
+        fail_row($sformatf("row 0x%03h after the reset at edge %0d reads %016h with rsp_valid %b, %s",
+                           due.row, due.reset_edge, rsp_data, rsp_valid,
+                           $sformatf("the reset rule gives %016h (%s)", rounded(due.sum), row_fate(due))));
+      end
+      rows_read_back++;
+      if (due.on_reset_edge) begin
+        rows_written_on_reset++;
+      end
+      if (due.lost_request) begin
+        rows_with_lost_request++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Request driver
   // ==========================================================================
   int                  last_use      [ROWS];
@@ -596,7 +679,7 @@ module agg_slice48_tb;
 
   // Reads a row back without changing it, because x + (-0.0) is x.
   task automatic probe(input logic [ROW_BITS-1:0] row);
-    send(1'b1, 1'b1, row, 64'h8000_8000_8000_8000);
+    send(1'b1, 1'b1, row, PROBE_DATA);
   endtask
 
   task automatic drain();
@@ -1096,6 +1179,8 @@ module agg_slice48_tb;
       idle($urandom_range(3, 1));
     end
 
+    run_reset_rows(hot);
+
     drain();
     foreach (hot[index]) begin
       probe(hot[index]);
@@ -1107,6 +1192,142 @@ module agg_slice48_tb;
     end
     if (first_requests_checked < 14) begin
       fail($sformatf("only %0d first requests after a reset had a defined result", first_requests_checked));
+    end
+  endtask
+
+  // Every row of the set is written, then each episode sends a burst up to
+  // the reset and reads every row back after it.
+  task automatic run_reset_rows(input logic [ROW_BITS-1:0] rows[$]);
+    int          lengths        [12] = '{1, 1, 2, 3, 4, 5, 6, 7, 9, 17, 1, 5};
+    int          assert_styles  [12] = '{AFTER_EDGE, NEGEDGE, OFF_EDGE, BEFORE_EDGE, AFTER_EDGE, NEGEDGE,
+                                         OFF_EDGE, BEFORE_EDGE, AFTER_EDGE, NEGEDGE, BEFORE_EDGE, OFF_EDGE};
+    int          release_styles [12] = '{BEFORE_EDGE, AFTER_EDGE, NEGEDGE, OFF_EDGE, OFF_EDGE, BEFORE_EDGE,
+                                         AFTER_EDGE, NEGEDGE, NEGEDGE, OFF_EDGE, AFTER_EDGE, BEFORE_EDGE};
+    logic [63:0] data;
+
+    drain();
+    foreach (rows[index]) begin
+      data = random_data(MIX_NORMAL);
+      send(1'b0, 1'($urandom), rows[index], data);
+      rule_sum[rows[index]] = lane_sums({LANES{FP32_NEGATIVE_ZERO}}, data);
+    end
+
+    for (int episode = 0; episode < 12; episode++) begin
+      reset_rows_episode(rows, lengths[episode], assert_styles[episode], release_styles[episode], episode % 2 == 0);
+    end
+    drain();
+
+    $display("rows after a reset: %0d read back, %0d against the reset rule, %0d written at the first reset edge, %s",
+             rows_read_back, rows_wrong, rows_written_on_reset,
+             $sformatf("%0d with a request lost", rows_with_lost_request));
+    if (rows_read_back != 12 * rows.size()) begin
+      fail($sformatf("%0d rows read back after a reset, expected %0d", rows_read_back, 12 * rows.size()));
+    end
+    if ((rows_written_on_reset < 4) || (rows_with_lost_request < 24)) begin
+      fail("too few rows written at the first reset edge or with a lost request were read back");
+    end
+  endtask
+
+  // Some rows of the burst come again four edges later, and a gap may leave
+  // R empty when the reset asserts. The row read back at the first edge
+  // after the reset is the one that R wrote at the reset edge, or else one
+  // whose request was lost.
+  task automatic reset_rows_episode(input logic [ROW_BITS-1:0] rows[$], input int length, input int assert_style,
+                                    input int release_style, input bit first_written);
+    logic [ROW_BITS-1:0] order            [$];
+    logic [ROW_BITS-1:0] burst_row        [BURST_MAX];
+    bit                  burst_accumulate [BURST_MAX];
+    logic [63:0]         burst_data       [BURST_MAX];
+    int                  burst_edge       [BURST_MAX];
+    logic [ROW_BITS-1:0] row;
+    logic [ROW_BITS-1:0] first_row;
+    int                  burst_length;
+    int                  gap;
+    int                  first_low;
+    int                  first_high;
+    bit                  found;
+
+    drain();
+    foreach (rows[index]) begin
+      rule_on_reset_edge[rows[index]] = 1'b0;
+      rule_lost_request[rows[index]]  = 1'b0;
+    end
+
+    // Burst
+    order = rows;
+    order.shuffle();
+    burst_length = $urandom_range(BURST_MAX, 5);
+    gap          = ($urandom_range(2) == 0) ? $urandom_range(burst_length - 1, 1) : -1;
+    for (int index = 0; index < burst_length; index++) begin
+      if (index == gap) begin
+        idle();
+      end
+      row = order[index];
+      if ((index >= MIN_DISTANCE) && ($urandom_range(1) == 0)) begin
+        row = burst_row[index - MIN_DISTANCE];
+      end
+      burst_row[index]        = row;
+      burst_accumulate[index] = $urandom_range(3) != 0;
+      burst_data[index]       = random_data(MIX_NORMAL);
+      send(burst_accumulate[index], 1'($urandom), row, burst_data[index]);
+      burst_edge[index] = last_use[row];
+    end
+
+    // Rows by the rule
+    first_low  = edge_count + 2;
+    first_high = first_low + length;
+    for (int index = 0; index < burst_length; index++) begin
+      row = burst_row[index];
+      if (burst_edge[index] <= first_low - LATENCY) begin
+        rule_sum[row] = lane_sums(burst_accumulate[index] ? rule_sum[row] : {LANES{FP32_NEGATIVE_ZERO}},
+                                  burst_data[index]);
+        rule_on_reset_edge[row] = (burst_edge[index] == first_low - LATENCY);
+      end else begin
+        rule_lost_request[row] = 1'b1;
+      end
+    end
+
+    // Reset, with requests to the same rows while it is asserted
+    schedule_reset(1'b0, first_low, assert_style);
+    schedule_reset(1'b1, first_high, release_style);
+    repeat (length) begin
+      @(negedge core_clk);
+      drive(1'b1, 1'($urandom), 1'($urandom), rows[$urandom_range(rows.size() - 1)], random_data(MIX_WIDE));
+    end
+
+    // Read-back at the first edge after the reset
+    found = 1'b0;
+    for (int index = 0; index < burst_length; index++) begin
+      row = burst_row[index];
+      if (!found && row_free(row, first_high) &&
+          (first_written ? rule_on_reset_edge[row] : (rule_lost_request[row] && !rule_on_reset_edge[row]))) begin
+        first_row = row;
+        found     = 1'b1;
+      end
+    end
+    if (!found) begin
+      do begin
+        first_row = rows[$urandom_range(rows.size() - 1)];
+      end while (!row_free(first_row, first_high));
+    end
+    @(negedge core_clk);
+    if (edge_count + 1 != first_high) begin
+      fail("testbench lost the edge count of a reset");
+    end
+    last_use[first_row] = first_high;
+    sent_requests++;
+    drive(1'b1, 1'b1, 1'b1, first_row, PROBE_DATA);
+    note_readback(first_row, first_high, first_low);
+
+    // Every other row
+    foreach (rows[index]) begin
+      if (rows[index] != first_row) begin
+        probe(rows[index]);
+        note_readback(rows[index], last_use[rows[index]], first_low);
+      end
+    end
+    if (first_high_edge != first_high) begin
+      fail($sformatf("reset released at edge %0d, testbench expected %0d", first_high_edge, first_high));
     end
   endtask
 
@@ -1409,6 +1630,16 @@ module agg_slice48_tb;
     sent_requests          = 0;
     macro_reads_checked    = 0;
     macro_writes_checked   = 0;
+    rows_read_back         = 0;
+    rows_wrong             = 0;
+    rows_written_on_reset  = 0;
+    rows_with_lost_request = 0;
+    readbacks.delete();
+    for (int row = 0; row < ROWS; row++) begin
+      rule_sum[row]           = '0;
+      rule_on_reset_edge[row] = 1'b0;
+      rule_lost_request[row]  = 1'b0;
+    end
 
     fork
       forever #(period_ns / 2.0) core_clk = ~core_clk;
