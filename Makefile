@@ -346,9 +346,9 @@ engine-patch-picture: $(ECO_RESULTS)/6_final.def
 	  --png $(PICTURE_DIR)/agg_engine_eco_patch.png
 
 # Each bad input must make the picture script fail with its own message: a
-# missing DEF, the engine with its ring node renamed, the slice without its
-# nets, a placed DEF drawn as routed, a window beside the die and a highlight
-# list that names a missing instance
+# missing DEF, the engine with its ring node renamed, the engine with its
+# scan pins renamed, the slice without its nets, a placed DEF drawn as routed,
+# a window beside the die and a highlight list that names a missing instance
 PICTURE_BAD_DIR ?= build/picture_bad
 
 # $(call picture_fails,OPTIONS,MESSAGE)
@@ -362,11 +362,13 @@ endef
 picture-bad: $(ENGINE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.def
 	@mkdir -p $(PICTURE_BAD_DIR)
 	sed 's/u_ring\./u_loop./g' $(ENGINE_RESULTS)/3_place.def > $(PICTURE_BAD_DIR)/no_ring_node.def
+	sed 's/scan_/test_/g' $(ENGINE_RESULTS)/3_place.def > $(PICTURE_BAD_DIR)/no_scan_pins.def
 	awk '/^NETS/ {skip = 1; print "NETS 0 ;"} /^END NETS/ {skip = 0} !skip' $(SLICE_RESULTS)/3_place.def \
 	  > $(PICTURE_BAD_DIR)/no_nets.def
 	printf '# spares\nspare_g99_nand2_7 NAND2x1_ASAP7_75t_R\n' > $(PICTURE_BAD_DIR)/missing_spare.txt
 	$(call picture_fails,--level agg_slice --def $(PICTURE_BAD_DIR)/missing.def,.*missing.def is missing)
 	$(call picture_fails,--level agg_engine --def $(PICTURE_BAD_DIR)/no_ring_node.def,no cell of the unit ring node)
+	$(call picture_fails,--level agg_engine --def $(PICTURE_BAD_DIR)/no_scan_pins.def,no port or block pin of the unit scan)
 	$(call picture_fails,--level agg_slice --def $(PICTURE_BAD_DIR)/no_nets.def,.* of the cells have no unit)
 	$(call picture_fails,--level agg_slice --def $(SLICE_RESULTS)/3_place.def --wires,no routed wires)
 	$(call picture_fails,--level agg_engine --def $(ENGINE_RESULTS)/3_place.def \

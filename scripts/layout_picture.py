@@ -20,6 +20,11 @@ from check_floorplan import read_def, unescape  # noqa: E402
 # Rules are tried in order and the first match wins. Registers, clock gates,
 # macros and the cells of the clock trees keep such names. Every other cell
 # gets its unit from its connections (see assign_by_connection).
+#
+# The engine's scan ports run straight to the slices' scan pins in the RTL,
+# and the buffers that the flow puts on them reach no named cell. Such cells
+# and wires take the unit of the ports and block pins that a pin rule names
+# (see assign_by_pins).
 LEVELS = {
     "agg_engine": {
         "units": [
@@ -31,7 +36,12 @@ LEVELS = {
             ("register map",     "#9c755f", True,     r"^u_registers\."),
             ("ring node",        "#e15759", True,     r"^u_ring\."),
             ("clock and reset",  "#edc948", True,     r"^(clkbuf_|slice_clock_|clock_balance|u_core_reset_)"),
+            ("scan",             "#76b7b2", False,    None),
             ("spares",           "#000000", False,    r"^spare_g\d+_"),
+        ],
+        "pins": [
+            # unit               rule
+            ("scan",             r"^scan_(in|out|en)\b"),
         ],
         "block":  "agg_slice",
         "clock":  "clock and reset",
@@ -135,7 +145,7 @@ def read_wires(path):
 # Units
 # ----------------------------------------------------------------------------
 def assign_by_name(cells, units):
-    rules = [(name, re.compile(rule)) for name, _, _, rule in units]
+    rules = [(name, re.compile(rule)) for name, _, _, rule in units if rule]
     unit = {}
     for cell in cells:
         for name, rule in rules:
@@ -177,6 +187,43 @@ def assign_by_connection(cells, unit, drivers, loads, order):
                 break
             unit.update(found)
             open_cells = [cell for cell in open_cells if cell not in found]
+    return open_cells
+
+
+def pin_units(nets, blocks, rules):
+    """Units of the ports and block pins on each net that a pin rule names."""
+    rules = [(name, re.compile(rule)) for name, rule in rules]
+    units = defaultdict(Counter)
+    for net, ends in nets.items():
+        for instance, pin in ends:
+            if instance == "PIN" or instance in blocks:
+                name = next((name for name, rule in rules if rule.search(pin)), None)
+                if name:
+                    units[net][name] += 1
+    return units
+
+
+def assign_by_pins(open_cells, unit, nets_of, members, pins, order):
+    """Gives each cell still open the unit of the named ports and block pins
+    on its nets, and then of the cells that this gave a unit, round by round,
+    so that a chain of buffers from a port to a block pin takes the pins'
+    unit. Cells that the other rules placed count for nothing here. Returns
+    the cells left without a unit."""
+    found_here = set()
+    while open_cells:
+        found = {}
+        for cell in open_cells:
+            count = Counter()
+            for net in nets_of[cell]:
+                count.update(pins.get(net, {}))
+                count.update(unit[other] for other in members[net] if other in found_here)
+            if count:
+                found[cell] = majority(count, order)
+        if not found:
+            break
+        unit.update(found)
+        found_here.update(found)
+        open_cells = [cell for cell in open_cells if cell not in found]
     return open_cells
 
 
@@ -319,6 +366,16 @@ def main():
     named = Counter(unit.values())
     outside = sorted(name for name in cells if name not in unit and re.search(r"[.$]", name))
     open_cells = assign_by_connection(cells, unit, drivers, loads, order)
+
+    # Cells left between named ports and block pins
+    pins = pin_units(design["nets"], blocks, level.get("pins", []))
+    nets_of = defaultdict(list)
+    members = defaultdict(list)
+    for net in set(drivers) | set(loads):
+        for cell in drivers.get(net, []) + loads.get(net, []):
+            nets_of[cell].append(net)
+            members[net].append(cell)
+    open_cells = assign_by_pins(open_cells, unit, nets_of, members, pins, order)
     counts = Counter(unit.values())
 
     # Share of each unit
@@ -331,6 +388,9 @@ def main():
               f"{100.0 * counts[name] / total:>6.2f}%")
         if required and not named[name]:
             failures.append(f"no cell of the unit {name}")
+    for name, _ in level.get("pins", []):
+        if not any(name in found for found in pins.values()):
+            failures.append(f"no port or block pin of the unit {name}")
     if outside:
         failures.append(f"{len(outside)} hierarchical names match no rule, such as {outside[0]}")
     share = 100.0 * len(open_cells) / total
@@ -413,6 +473,7 @@ def main():
         for net, segments in wires.items():
             count = Counter(unit[cell] for cell in drivers.get(net, []) if cell in unit)
             count = count or Counter(unit[cell] for cell in loads.get(net, []) if cell in unit)
+            count = count or pins.get(net, Counter())
             name = level["clock"] if net in clocks else (majority(count, order) or UNASSIGNED[0])
             for start, end in segments:
                 wire_edges[name].insert(db.Edge(db.Point(*start), db.Point(*end)))
