@@ -151,10 +151,10 @@ proc balance_gap {scene} {
 # ENGINE_INGRESS_LEAD ps or more ahead of the mean at the fast corner. A
 # stage further up than the leaf's own input must have its driver within
 # ENGINE_LEAD_REACH um, and pads in front take back what the last stage gave
-# beyond the lead. The ungated capture registers of the sideband and
-# in_valid stay where the tree puts them: they launch the slot state's
-# decision paths, the engine's longest, and a buffer of their own clocked
-# them later at SS while it led them at FF.
+# beyond the lead. The ungated capture registers of the sideband, in_valid
+# and in_last stay where the tree puts them unless ENGINE_UNGATED_LEAD is
+# set: they launch the slot state's decision paths, the engine's longest,
+# and a pad of their own clocked them later at SS while it led them at FF.
 proc remove_clock_buffer {name} {
   set inst   [[ord::get_db_block] findInst $name]
   set input  [[$inst findITerm A] getNet]
@@ -253,6 +253,51 @@ foreach cell [get_fanout -from [get_ports in_*] -endpoints_only -only_cells] {
   dict lappend capture_groups [expr {$gate eq "" ? "" : [$gate getName]}] [$inst getName]/CLK
 }
 
+# Ungated capture registers moved to a buffer of their own, fed from the
+# net in front of the leaf that clocks most of them; returns its input pin.
+# A leaf left without loads is removed.
+proc ungated_clock_buffer {sinks} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set leaves {}
+  set sum_x 0
+  set sum_y 0
+  foreach name $sinks {
+    set iterm [$block findITerm $name]
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+    dict incr leaves [[$iterm getNet] getName]
+  }
+  set leaf_net [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+  set feed [[[[[$block findNet $leaf_net] getFirstOutput] getInst] findITerm A] getNet]
+
+  set name ingress_control_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ENGINE_SLICE_TREE_BUFFER)] $name]
+  set net  [odb::dbNet_create $block ingress_control_clock]
+  $net setSigType CLOCK
+  set count [llength $sinks]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  foreach sink $sinks {
+    set iterm [$block findITerm $sink]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::clock_buffers $name
+
+  foreach old [dict keys $leaves] {
+    set old_net [$block findNet $old]
+    if {[llength [$old_net getITerms]] == 1} {
+      remove_clock_buffer [[[$old_net getFirstOutput] getInst] getName]
+    }
+  }
+  estimate_parasitics -placement
+  return $name/A
+}
+
 set fast_mean   [mean_clock_arrival core_clk fast]
 set lead_inputs {}
 set ::pad_count 0
@@ -262,14 +307,18 @@ dict for {gate sinks} $capture_groups {
     dict set lead_inputs $gate $gate/CLK
   }
 }
+if {[info exists ::env(ENGINE_UNGATED_LEAD)] && [dict exists $capture_groups ""]} {
+  dict set lead_inputs "" [ungated_clock_buffer [dict get $capture_groups ""]]
+}
 
 # Groups that share a tap slow each other down, so a second pass takes up
 # what the later groups cost the earlier ones.
 set lead_taps {}
 foreach pass {1 2} {
   dict for {gate sinks} $capture_groups {
-    if {$gate eq ""} continue
-    dict lappend lead_taps $gate {*}[lead_clock_input [dict get $lead_inputs $gate] $sinks $::env(ENGINE_INGRESS_LEAD) [expr {$pass == 1}]]
+    if {![dict exists $lead_inputs $gate]} continue
+    set lead [expr {$gate eq "" ? $::env(ENGINE_UNGATED_LEAD) : $::env(ENGINE_INGRESS_LEAD)}]
+    dict lappend lead_taps $gate {*}[lead_clock_input [dict get $lead_inputs $gate] $sinks $lead [expr {$pass == 1}]]
   }
 }
 set lead_rows {}

@@ -21,3 +21,12 @@ export SPARE_STRAY_GROUPS = 18
 # setup and hold repair at global routing, with scan_en free and a margin
 # of 15%.
 export ROUTE_SLEW_MARGIN = 15
+
+# The 48-slot tree clocked the ingress flow control registers (next_index,
+# hold_count, in_ready) 14 ps after the mean at FF, one buffer deeper than
+# the product, and in_last's pad for them cost 77 ps at SS (run R34). The
+# ungated capture registers get a clock buffer of their own, led this many
+# ps ahead of the mean at the fast corner. A lead of 35.6 ps at FF read
+# 70 ps at SS, past the port register window of 55.6 ps, and 16 ps at FF
+# is the least that leaves next_index without a pad.
+export ENGINE_UNGATED_LEAD = 20
