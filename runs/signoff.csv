@@ -16,19 +16,19 @@ agg_engine,timed_endpoints,20428
 agg_engine,wire_length_um,151175
 agg_engine48,bench_flits_per_cycle,1
 agg_engine48,bench_latency_cycles,11
-agg_engine48,cell_area_um2,3531.83
+agg_engine48,cell_area_um2,3536.7
 agg_engine48,core_area_um2,109163
 agg_engine48,die_area_um2,112359
 agg_engine48,excepted_endpoints,192
 agg_engine48,exceptions,10
-agg_engine48,hold_slack_ns,0.008125
+agg_engine48,hold_slack_ns,0.00753
 agg_engine48,max_delays_ns,1.111
 agg_engine48,period_ns,1.111
-agg_engine48,power_mw,743.972
-agg_engine48,setup_slack_ns,0.116292
+agg_engine48,power_mw,743.992
+agg_engine48,setup_slack_ns,0.128174
 agg_engine48,synth_cells,15429
 agg_engine48,timed_endpoints,22708
-agg_engine48,wire_length_um,166589
+agg_engine48,wire_length_um,167676
 agg_slice,bench_latency_cycles,6
 agg_slice,cell_area_um2,985.55
 agg_slice,core_area_um2,6154.16
