@@ -1115,7 +1115,7 @@ built, each of these gates is fed from further up its branch, one stage at
 a time, until the latest register behind it is clocked at least 5 ps before
 the mean at the fast corner. A stage above the leaf's own input is taken
 only where its driver stands within 40 um, and a stage that moves the mean
-of all registers by more than 1 ps is taken back, because the gate's pin
+of all registers by more than 4 ps is taken back, because the gate's pin
 and wire then load a net that clocks much of the engine (a trial without
 these bounds moved the mean by 33 ps). Pads of ``BUFx2_ASAP7_75t_R`` in
 front take back what the last stage gave beyond the lead, and a second pass
@@ -1127,9 +1127,10 @@ the lead exceeds its own slack, which the class table of the release record
 counts.
 
 The ungated capture registers of the sideband and ``in_valid`` stay where
-the tree puts them. They launch the slot state's decision paths, the
-engine's longest, and a clock buffer of their own, fed from further up,
-led them at FF but clocked them later at SS in a trial (run R22).
+the tree puts them in the product. They launch the slot state's decision
+paths, the engine's longest, and a clock buffer of their own, fed from
+further up, led them at FF but clocked them later at SS in a trial (run
+R22). The 48-slot engine leads them, as section 13.4 states.
 
 10.7.3 Repair order
 ~~~~~~~~~~~~~~~~~~~
@@ -1631,6 +1632,21 @@ It would have loaded the operand at S3 and R at S6, needed W delayed by one
 cycle as a third forwarding source, and raised the latency to 7 cycles at
 the slice and 12 at the engine.
 
+The deeper clock tree over the slot state puts the 29 ungated capture
+registers of the ``in_`` ports (``flit_*``, ``next_index``, ``hold_count``
+and ``in_ready``) one buffer further from the pin than in the product, 14
+ps after the mean at FF. The bare hold of ``in_last`` into ``next_index``
+then reads -21 ps, and a pad of the 30 ps that it needs at FF costs about 77
+ps at SS, which put those paths among the engine's 100 worst (run R33). The
+48-slot engine therefore gives these registers a clock buffer of their own
+(``ENGINE_UNGATED_LEAD``), whose input climbs the tree as in section 10.7.2
+until they are clocked 20 ps ahead of the mean at FF. The lead roughly
+doubles at SS, so it is bounded above by the window of 55.6 ps for port
+registers (about 27 ps at FF) and below by the 16 ps that leaves
+``next_index`` without a pad. The branches of ``in_last`` then need no hold
+cell, and the engine's worst setup slack rises from +115.9 to +128.2 ps
+(run R34).
+
 13.5 Floorplan
 --------------
 
@@ -1720,6 +1736,13 @@ product pin moves. The plan's estimate of about 214.2 um and a shift of
 49.8 um assumed margins of 3.2 um, and the built figures above replace it.
 The chip's floorplan must give each engine 210.6 by 533.52 um, as the
 Mapocho-AGG Integration Notes, section 11.2, state.
+
+The routed 48-slot engine is shown in the following picture, with its
+cells and wires coloured by unit (run R35).
+
+.. image:: images/agg_engine48_routed.png
+   :width: 60%
+   :alt: agg_engine48 routed, cells and wires by unit
 
 The spare groups follow section 7.3. The slice has a group at the pin
 channel of each of its six macro pairs, and one group in place of two at

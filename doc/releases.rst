@@ -432,11 +432,12 @@ following:
   ``agg_engine48`` as an extra bench, which a release run leaves out. The
   locked engine bench sends only one head out of range (slot 48), with no
   aliased state.
-* The Mapocho-AGG Interface Specification (section 8.5) leaves the
-  register file's rows undefined after a core reset, while the Mapocho-AGG
-  Engine Specification (section 3.8) keeps them. The derivative's slice
-  bench follows the specification, and the two documents are not yet
-  reconciled.
+* The register file's rows after a core reset are stated once, in the
+  Mapocho-AGG Engine Specification (section 3.8), and only the derivative's
+  slice bench reads them back against that rule. The locked product slice
+  bench marks the row of the request sampled six edges before the reset as
+  undefined, so it accepts the stated outcome but does not check that
+  row's contents.
 * The derivative's slice drop reads 0.48% on VDD against its share of
   0.5%, since its M6 straps were doubled for the engine's share (run R32).
 * The derivative's engine repairs slews a second time at global routing

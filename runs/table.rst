@@ -13,7 +13,9 @@ ran on release 1.2's netlist. Overflow counts gcell edges over the share of
 tracks that the flow gives global routing, all with free tracks. Trials t2
 to t4 of run R29 ran on states of the scripts between its two commits, and
 their figures are in its record. Runs R31 and R32 ran on the derivative's
-scripts as they stood before the commit named, which holds them.
+scripts as they stood before the commit named, which holds them. Trial t1 of
+run R34 ran with a lead of 25 ps and the buffer named like its net, as its
+record states.
 
 ===  =======  ================  ===================  ======  ===  =====  ========  ===  ========
 Run  Commit   Level             Stage                WNS     TNS  Hold   Overflow  DRC  Area um2
@@ -83,4 +85,6 @@ R33  80179ae  ``agg_slice``     release, signed off  +67.0   0    +3.6   --     
 R33  80179ae  ``agg_engine``    release, signed off  +121.5  0    +3.2   1         0    58,578
 R33  80179ae  ``agg_slice48``   release, signed off  +38.5   0    +4.1   3         0    --
 R33  80179ae  ``agg_engine48``  release, signed off  +115.9  0    +7.9   --        0    --
+R34  17dcb0c  ``agg_engine48``  GDS, trial t1        +125.5  0    +5.7   --        --   --
+R34  17dcb0c  ``agg_engine48``  GDS, trial t2        +128.2  0    +7.5   --        --   --
 ===  =======  ================  ===================  ======  ===  =====  ========  ===  ========

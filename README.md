@@ -78,8 +78,8 @@ Open or weak, each given in full in Mapocho-AGG Releases, section 7:
   (run R33, `signoff/pending`)
 - the locked slice bench cannot serve 48 slots, so the derivative's slice
   has a bench of its own
-- the interface specification and the specification differ on the register
-  file's rows after a core reset
+- the locked product slice bench does not check the row that a request
+  six edges ahead of a core reset writes
 - the derivative's slice drop reads 0.48% on VDD against its 0.5% share
   (run R32)
 - the flow's hold correlation at the ingress is not measured (run R30)
