@@ -920,9 +920,10 @@ estimates, as section 10.1 states.
 ---------------------
 
 The derivative's first synthesis, floorplan and global route are recorded
-in run R31, and its sign-off in run R32. The sign-off figures are listed in
-the following table. Setup slack is at SS and hold slack at FF, worst over
-both modes.
+in run R31, its first sign-off in run R32, and the ingress clock lead of its
+engine in run R34. The sign-off figures of release 2.3 (run R35) are listed
+in the following table. Setup slack is at SS and hold slack at FF, worst
+over both modes.
 
 .. list-table::
    :header-rows: 1
@@ -935,8 +936,8 @@ both modes.
      - +38.5 ps
      - +4.1 ps
    * - ``agg_engine48``
-     - +116.0 ps
-     - +7.9 ps
+     - +128.2 ps
+     - +7.5 ps
 
 The checks of section 10.3 run on the derivative with ``SLOTS=48``, and
 ``make signoff`` runs them for both products. For the derivative it also

@@ -1779,8 +1779,9 @@ straps reach the rails of the row under the macro row, and the M6 straps
 stand at 2.16 um in place of 4.32 um. Sign-off feeds each slice from one
 node on its middle line over those straps, and with the product's pitch the
 slices' 46% larger current left the engine's VSS drop at 2.98% (run R32).
-Sign-off's figures are listed in the following table (run R33). Like the
-product's, they rest on the typical-only macro view, so they are estimates.
+Sign-off's figures are listed in the following table (runs R33 and R35).
+Like the product's, they rest on the typical-only macro view, so they are
+estimates.
 
 ================  ===========  ================  ==================
 Level             Share        IR drop, worst    Power at TT
@@ -1819,12 +1820,12 @@ The slice ports start from the product's second budget set (section 10.5),
 to which the derivative's slice is closed. Flat timing of the derivative may
 revise them once, with each port's budget before and after and the reason.
 Each instance's worst boundary slack must be non-negative at SS and FF in
-both modes under the one constraint set. Flat timing of run R33 gives a
-worst boundary setup slack of +275.2 ps and a worst boundary hold slack of
-+11.8 ps over the eight instances, and a spread of clock arrivals between
-slices of 1.5 ps against the 15 ps of section 8. No boundary misses, so
-the budgets are not revised. The routed engine carries 1,757 hold cells in
-all, 548 of them at the ingress, against 1,505 and 529 in the product.
+both modes under the one constraint set. Flat timing of run R35 gives a
+worst boundary setup slack of +265.1 ps and a worst boundary hold slack of
++11.9 ps over the eight instances, and a spread of clock arrivals between
+slices of 1.7 ps against the 15 ps of section 8. No boundary misses, so
+the budgets are not revised. The routed engine carries 1,815 hold cells in
+all, 528 of them at the ingress, against 1,505 and 529 in the product.
 
 13.8 Verification
 -----------------

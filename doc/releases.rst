@@ -8,10 +8,11 @@ Mapocho-AGG Releases
 Mapocho-AGG is released from commits of the main branch, and each release
 is signed off by a release run of ``make signoff`` on a fresh clone. A
 release keeps the layouts of the one before wherever its change does not
-reach them. Release 2.2 (commit 80179ae, run R33) is the current release.
-It adds the 48-slot derivative ``agg_slice48`` and ``agg_engine48`` beside
-the 32-slot product ``agg_slice`` and ``agg_engine``, whose netlists and
-routed DEFs are those of release 2.1.
+reach them. Release 2.3 (commit 6c20c02, run R35) is the current release.
+It signs off the 48-slot derivative ``agg_slice48`` and ``agg_engine48`` of
+release 2.2 with every project step passed, beside the 32-slot product
+``agg_slice`` and ``agg_engine``, whose netlists and routed DEFs are those
+of release 2.1.
 
 The releases are listed in the following table, one row each, with the core
 clock of their grade and the runs that made them.
@@ -82,30 +83,36 @@ clock of their grade and the runs that made them.
        with its slice bench, the slot range bench and hand-off views under
        its own names. Six of its engine's 100 worst setup paths pass an
        ingress pad.
+   * - 2.3
+     - 6c20c02
+     - 1.111 ns
+     - R34 and R35
+     - The 48-slot engine's ungated ingress capture registers led on a
+       clock buffer of their own, so no hold cell lies on its 100 worst
+       setup paths. The register file's rows after a core reset stated
+       once, a short README and this document.
 
-2. Release 2.2
+2. Release 2.3
 ==============
 
 2.1 Content
 -----------
 
-Release 2.2 adds the 48-slot derivative and gives SIGNOFF PASS under
-``--release`` at all four levels (run R33). One project target of the
-derivative is missed, because 6 of its engine's 100 worst setup paths pass
-an ingress hold pad, and the item stands in ``signoff/pending``. The
-derivative's check of those paths is the one step of the release run that
-failed, so ``make signoff`` fails at 48 slots.
+Release 2.3 gives SIGNOFF PASS under ``--release`` at all four levels, and
+every project step of ``make signoff`` passed at both products (run R35).
+The 48-slot engine's tree had put the ungated capture registers of the
+``in_`` ports one buffer deeper than in the product, 14 ps after the mean at
+FF, and the pad that ``in_last`` then needed put 6 of the engine's 100
+worst setup paths through a hold cell (run R33). These registers now have a
+clock buffer of their own, led 20 ps ahead of the mean at FF (Mapocho-AGG
+Engine Specification, section 13.4, and run R34). None of the 100 worst
+setup paths passes a hold cell, engine setup rises from +115.9 to
++128.2 ps, and the ingress holds 528 hold cells against 548. The
+specification states the register file's rows after a core reset once
+(section 3.8), and the derivative's slice bench reads them back.
 
-Every RTL change of the derivative is switched by ``NUM_SLOTS``, and the
-product's synthesized netlists and routed DEFs equal release 2.1's byte for
-byte (``make release-21``). The derivative keeps the product's pipelines,
-latencies, clocks, modes, port budgets and targets. Its slice has six banks
-of two macros and a 6 to 1 read, and its slot state has 1,632 flops read
-through a 48 to 1 multiplexer. A head with a slot of 48 to 63 is dropped and
-counted as out of range alone (runs R31 and R32). The derivative's engine is
-210.6 by 533.52 um against the product's 164.376 by 533.52 um, with every
-product pin at its product height (Mapocho-AGG Engine Specification,
-section 13, and Mapocho-AGG Integration Notes, section 11).
+The product's netlists and routed DEFs stay those of release 2.1 (``make
+release-21``), and release 2.2's content is given in section 3.1.
 
 2.2 Figures
 -----------
@@ -113,9 +120,10 @@ section 13, and Mapocho-AGG Integration Notes, section 11).
 The targets and the main results of both products stand in the project's
 README. The following table gives the further figures of each product in
 the release, one column per product and release. The product's figures come from its
-release run R30 on a fresh clone of 5842316, whose layouts release 2.2
-keeps. The derivative's come from the release run R33 and the project's
-checks on its layouts (runs R32 and R33). Power and IR drop rest on the
+release run R30 on a fresh clone of 5842316, whose layouts release 2.3
+keeps. The derivative's come from the release runs R33 and R35 and the
+project's checks on their layouts (runs R32 to R35). Figures that release
+2.3 does not change are given once. Power and IR drop rest on the
 register-file macro's typical-only view, so both are estimates.
 
 .. list-table::
@@ -124,13 +132,14 @@ register-file macro's typical-only view, so both are estimates.
 
    * - Figure
      - Product, release 2.1 layouts (run R30)
-     - Derivative, release 2.2 (run R33)
+     - Derivative, release 2.3 (run R35), with release 2.2's (run R33) where it differs
    * - Engine's 100 worst setup paths at SS
      - +121.5 to +288.8 ps
-     - +115.9 to +263.7 ps
+     - +128.2 to +284.7 ps, none through a hold cell (2.2: +115.9 to +263.7 ps,
+       6 through a hold cell)
    * - Engine hold cells, all and at the ingress
      - 1,505 (111.1 um2), 529 (47.4 um2)
-     - 1,757 (137.7 um2), 548 (48.6 um2)
+     - 1,815 (138.7 um2), 528 (46.6 um2) (2.2: 1,757 and 548)
    * - Slice hold cells
      - 157
      - 218
@@ -140,7 +149,7 @@ register-file macro's typical-only view, so both are estimates.
    * - Clock spread between slices at SS, at the pins and between register
        means
      - 4.1 ps and 4.3 ps
-     - 1.5 ps and 1.5 ps
+     - 1.7 ps and 1.9 ps (2.2: 1.5 ps and 1.5 ps)
    * - Slice die, limit
      - 6,650 to 7,300 um2
      - 9,000 to 10,400 um2, at the product's height
@@ -161,7 +170,7 @@ register-file macro's typical-only view, so both are estimates.
      - 16 groups, 1.88%, farthest logic cell 21.1 um
    * - Spare groups, engine
      - 47 groups, 1.88%, farthest logic cell 22.8 um
-     - 53 groups, 1.82%, farthest logic cell 22.8 um
+     - 53 groups, 1.82%, farthest logic cell 23.8 um (2.2: 22.8 um)
    * - Room for two changes of release 1.2's size at the register map
      - Release 1.2's patch assigned twice
      - Not checked for the derivative
@@ -173,7 +182,27 @@ register-file macro's typical-only view, so both are estimates.
 3. Earlier releases
 ===================
 
-3.1 Release 2.1
+3.1 Release 2.2
+---------------
+
+Release 2.2 (commit 80179ae, run R33) added the 48-slot derivative and
+gave SIGNOFF PASS under ``--release`` at all four levels. One project
+target of the derivative was missed, because 6 of its engine's 100 worst
+setup paths passed an ingress hold pad, so ``make signoff`` failed at 48
+slots in that check alone.
+
+Every RTL change of the derivative is switched by ``NUM_SLOTS``, and the
+product's synthesized netlists and routed DEFs equal release 2.1's byte for
+byte (``make release-21``). The derivative keeps the product's pipelines,
+latencies, clocks, modes, port budgets and targets. Its slice has six banks
+of two macros and a 6 to 1 read, and its slot state has 1,632 flops read
+through a 48 to 1 multiplexer. A head with a slot of 48 to 63 is dropped and
+counted as out of range alone (runs R31 and R32). The derivative's engine is
+210.6 by 533.52 um against the product's 164.376 by 533.52 um, with every
+product pin at its product height (Mapocho-AGG Engine Specification,
+section 13, and Mapocho-AGG Integration Notes, section 11).
+
+3.2 Release 2.1
 ---------------
 
 Release 2.1 is the 900 MHz speed grade of the product at commit 5842316,
@@ -182,14 +211,14 @@ constraints, limits, bench and slice layout, and lays out the engine again
 with its ingress hold cells on the branches that need them. None of the
 engine's 100 worst setup paths passes a hold cell (runs R29 and R30).
 
-3.2 Release 2.0
+3.3 Release 2.0
 ---------------
 
 Release 2.0 (commit e47c05f, run R28) was the first 900 MHz release, with
 the RTL and slice layout that release 2.1 keeps. Its figures are recorded in
 run R28.
 
-3.3 Release 1.4
+3.4 Release 1.4
 ---------------
 
 Release 1.4 (commit ea06a37) stays the 800 MHz release, at a core clock of
@@ -204,9 +233,9 @@ Each release is rebuilt from its own commit with its own limits and bench.
 To rebuild it, the release commit is cloned, ``build/`` is left empty (or
 linked to a folder of its own), the locked limits are placed beside the
 clone if the lock is to be compared, and ``make signoff`` is run. On
-8 threads of a 15-core machine release 2.2 took 101 min 6 s for both
-products (run R33), with SIGNOFF PASS at all four levels and every step
-passed except the derivative's check of its engine's 100 worst setup paths.
+8 threads of a 15-core machine release 2.3 took 98 min 56 s for both
+products (run R35), with SIGNOFF PASS at all four levels and every step
+passed. Release 2.2 took 101 min 6 s (run R33).
 
 The command of each release and the lock that may stand beside its clone
 are listed in the following table.
@@ -218,10 +247,14 @@ are listed in the following table.
    * - Release
      - Command
      - Lock beside the clone
-   * - 2.2
-     - ``git checkout 80179ae && make signoff``
+   * - 2.3
+     - ``git checkout 6c20c02 && make signoff``
      - The lock of the 900 MHz grade and the derivative, or none. The run
        builds and signs off both products.
+   * - 2.2
+     - ``git checkout 80179ae && make signoff``
+     - As for release 2.3. The derivative's check of its engine's worst
+       setup paths fails.
    * - 2.1
      - ``git checkout 5842316 && make signoff``
      - The 900 MHz lock without ``agg_slice48.limits.toml`` and
@@ -362,7 +395,7 @@ derivative, in build folders of its own.
 -----------
 
 The following items of the 32-slot product are closed at release 2.1
-(run R30), and release 2.2 keeps them:
+(run R30), and releases 2.2 and 2.3 keep them:
 
 * The specification, interface specification, integration notes and review
   table, the protocol models (``make model``) and the reference model.
@@ -394,8 +427,8 @@ The following items of the 32-slot product are closed at release 2.1
 6.2 Derivative
 --------------
 
-The following items of the 48-slot derivative are closed at release 2.2
-(runs R31 to R33):
+The following items of the 48-slot derivative are closed at releases 2.2
+and 2.3 (runs R31 to R35):
 
 * Its sections of the specification.
 * The RTL switched by ``NUM_SLOTS``, with the product's netlists and routed
@@ -408,6 +441,13 @@ The following items of the 48-slot derivative are closed at release 2.2
 * The full flow and hand-off views of both levels under their own names.
 * The whole sign-off of both levels at their release bars beside the
   product.
+* No hold cell on the engine's 100 worst setup paths, with the ungated
+  ingress capture registers led on a clock buffer of their own (runs R34
+  and R35, release 2.3).
+* Every project step of ``make signoff`` (run R35, release 2.3).
+* The register file's rows after a core reset, stated once in the
+  specification and read back by the derivative's slice bench (release
+  2.3).
 
 7. Open and weak items
 ======================
@@ -415,12 +455,14 @@ The following items of the 48-slot derivative are closed at release 2.2
 7.1 Derivative
 --------------
 
-The open and weak items of the 48-slot derivative at release 2.2 are the
+The open and weak items of the 48-slot derivative at release 2.3 are the
 following:
 
-* Six of ``agg_engine48``'s 100 worst setup paths at SS pass the ingress
-  pad of ``in_last``, so the engine misses that project target, and the
-  item stands in ``signoff/pending`` (run R33).
+* The ingress lead of ``agg_engine48`` moves its hold delay onto the
+  paths that the 29 led registers launch, so the engine's register to
+  register class holds 490 hold cells against 422 in release 2.2, and 1,815
+  in all against 1,757 (run R35). The lead is bounded by the window for
+  port registers, 47.2 ps of 55.6 ps at SS.
 * The locked slice bench cannot serve 48 slots, because it fixes eight
   macros and a two-bit bank field. The derivative's slice is judged by a
   bench of its own, written from the specification, and the locked engine

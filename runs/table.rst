@@ -87,4 +87,8 @@ R33  80179ae  ``agg_slice48``   release, signed off  +38.5   0    +4.1   3      
 R33  80179ae  ``agg_engine48``  release, signed off  +115.9  0    +7.9   --        0    --
 R34  17dcb0c  ``agg_engine48``  GDS, trial t1        +125.5  0    +5.7   --        --   --
 R34  17dcb0c  ``agg_engine48``  GDS, trial t2        +128.2  0    +7.5   --        --   --
+R35  6c20c02  ``agg_slice``     release, signed off  +67.0   0    +3.6   --        0    --
+R35  6c20c02  ``agg_engine``    release, signed off  +121.5  0    +3.2   --        0    --
+R35  6c20c02  ``agg_slice48``   release, signed off  +38.5   0    +4.1   --        0    --
+R35  6c20c02  ``agg_engine48``  release, signed off  +128.2  0    +7.5   --        0    --
 ===  =======  ================  ===================  ======  ===  =====  ========  ===  ========

@@ -19,29 +19,29 @@ section 13, and Mapocho-AGG Integration Notes, section 11).
 
 <img src="doc/images/agg_engine_small.png" alt="agg_engine placed, cells by unit" height="400">
 
-Release 2.2, commit 80179ae, adds the derivative beside the unchanged
-product, with SIGNOFF PASS under `--release` at all four levels (run R33).
-One project target of the derivative is missed, because 6 of its engine's
-100 worst setup paths pass an ingress hold pad. That check fails
-`make signoff` at 48 slots, and the item stands in `signoff/pending`. Every
-release, its rebuild, all commands and the full open list are given in
+Release 2.3, commit 6c20c02, signs off both products: SIGNOFF PASS under
+`--release` at all four levels, and every project step of `make signoff`
+passed (run R35). It completes the derivative of release 2.2, whose
+engine now clocks its ingress flow control registers ahead of the mean so
+that no hold pad lies on its 100 worst setup paths. Every release, its
+rebuild, all commands and the full open list are given in
 [Mapocho-AGG Releases](doc/releases.rst).
 
 ## Targets and results
 
 The targets at 900 MHz are listed below against each product's release run.
 The product's figures come from run R30 on commit 5842316, whose layouts
-release 2.2 keeps, and the derivative's from run R33.
+release 2.3 keeps, and the derivative's from run R35.
 
-| Target | Limit | Product, 2.1 layouts (R30) | Derivative, 2.2 (R33) |
+| Target | Limit | Product, 2.1 layouts (R30) | Derivative, 2.3 (R35) |
 |---|---|---|---|
 | Slice setup at SS, hold at FF | 1.111 ns, 5% OCV, 40 ps uncertainty | +67.0 ps, +3.6 ps | +38.5 ps, +4.1 ps |
-| Engine setup at SS, hold at FF | 1.111 ns, setup at least +100 ps | +121.5 ps, +3.2 ps | +115.9 ps, +7.9 ps |
+| Engine setup at SS, hold at FF | 1.111 ns, setup at least +100 ps | +121.5 ps, +3.2 ps | +128.2 ps, +7.5 ps |
 | Sign-off under `--release` | SIGNOFF PASS at every level | PASS, both levels | PASS, both levels |
-| Engine's 100 worst setup paths at SS | none through a hold cell | 0 | 6 through the pad of `in_last`, **missed** |
-| Engine's ingress hold cells | at most 530 (product) | 529 of 1,505 | 548 of 1,757 |
-| Flat timing, SS and FF, both modes | every boundary non-negative, one constraint set, every register clocked | setup +273.7 ps, hold +8.0 ps, 0 untimed | +275.2 ps, +11.8 ps, 0 untimed |
-| Clock spread between slices | below 15 ps | 4.1 ps | 1.5 ps |
+| Engine's 100 worst setup paths at SS | none through a hold cell | 0 | 0 |
+| Engine's ingress hold cells | at most 530 (product), 548 (derivative) | 529 of 1,505 | 528 of 1,815 |
+| Flat timing, SS and FF, both modes | every boundary non-negative, one constraint set, every register clocked | setup +273.7 ps, hold +8.0 ps, 0 untimed | +265.1 ps, +11.9 ps, 0 untimed |
+| Clock spread between slices | below 15 ps | 4.1 ps | 1.7 ps |
 | Throughput | 1.0 flit per cycle | 1.000 | 1.000 |
 | Latency, slice and engine | at most 7 and 14 cycles | 6 and 11 | 6 and 11 |
 | Slice outline | about 2.5 to 1 (derivative: product's height), 53% | 2.49 to 1, 53%, 6,911 um2 | 3.42 to 1, 52.8%, 9,407 um2 |
@@ -50,7 +50,7 @@ release 2.2 keeps, and the derivative's from run R33.
 | Static IR drop, slice, engine, sum | 0.5%, 2.5%, 3% | 0.29%, 2.03%, 2.32% | 0.48%, 2.12%, 2.60% |
 | Power at TT, slice and engine | derivative's plan 75 and 610 mW | 62.8 and 510.2 mW | 92.0 and 744.0 mW |
 | Router violations, DRC | none | 0, 0 | 0, 0 |
-| Spare cells, slice and engine | 1 to 2%, each logic cell within 25 um | 1.73% and 1.88%, within 23.3 um | 1.88% and 1.82%, within 22.8 um |
+| Spare cells, slice and engine | 1 to 2%, each logic cell within 25 um | 1.73% and 1.88%, within 23.3 um | 1.88% and 1.82%, within 23.8 um |
 | Mutants, coverage | 26 of 30 and 70% of the control set, 90% | 30 of 30, 20 of 20, 100% | 30 of 30, 20 of 20, 100% |
 | Cells, slice and engine's own | 12,000 and 26,000 (derivative 13,000 and 32,000) | 5,732 and 13,237 | 5,855 and 15,429 |
 
@@ -59,7 +59,7 @@ both are estimates.
 
 ## Status
 
-The status is that of commit 80179ae. Its figures come from run R33, and
+The status is that of commit 6c20c02. Its figures come from run R35, and
 those of the product's layouts from run R30 on commit 5842316.
 
 Closed:
@@ -70,12 +70,15 @@ Closed:
   and 100% coverage
 - synthesis, scan, layout, GDS and hand-off views of all four levels
 - flat timing across both levels, scan shift and the four-state reset check
-- SIGNOFF PASS under `--release` at all four levels
+- SIGNOFF PASS under `--release` at all four levels, with every project
+  step passed (run R35)
+- no hold cell on the 100 worst setup paths of either engine (runs R34
+  and R35)
+- the register file's rows after a core reset, stated once in the
+  specification and read back by the derivative's slice bench
 
 Open or weak, each given in full in Mapocho-AGG Releases, section 7:
 
-- 6 of the derivative engine's 100 worst setup paths pass an ingress pad
-  (run R33, `signoff/pending`)
 - the locked slice bench cannot serve 48 slots, so the derivative's slice
   has a bench of its own
 - the locked product slice bench does not check the row that a request
@@ -115,10 +118,10 @@ sign-off command with `--release` on each slice and engine, and then the
 project's checks of the layouts, flat timing and the views. It fails if any
 step fails. `make SLOTS=48 TARGET` runs a target on the derivative.
 
-To rebuild release 2.2, clone commit 80179ae, leave `build/` empty (or link
+To rebuild release 2.3, clone commit 6c20c02, leave `build/` empty (or link
 it to a folder of your own), place the locked limits beside the clone if
 the lock is to be compared, and run `make signoff`. On 8 threads of a
-15-core machine it took 101 min 6 s for both products (run R33).
+15-core machine it took 98 min 56 s for both products (run R35).
 
 ## Layout of the repository
 
@@ -131,6 +134,6 @@ the lock is to be compared, and run `make signoff`. On 8 threads of a
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Layout settings and hook scripts |
 | `scripts/` | The project's own checks and pictures |
-| `signoff/` | Sign-off configurations, locked limits, pending items |
+| `signoff/` | Sign-off configurations and locked limits |
 | `runs/` | Runs table and records |
 | `tools/` | All that names the synthesis, layout, simulation and equivalence tools |
