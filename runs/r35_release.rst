@@ -65,6 +65,13 @@ Mutants, coverage                             30 of 30, 20 of 20, 100%   30 of 3
 Engine cell area, wire length                 3,531.8 um2, 166,589 um    3,536.7 um2, 167,676 um
 ============================================  =========================  =========================
 
+The routed engine is shown in the following picture, with its cells and
+wires coloured by unit, the chain heads of the scan included.
+
+.. image:: ../doc/images/agg_engine48_routed.png
+   :width: 50%
+   :alt: agg_engine48 routed, release 2.3
+
 The worst boundary of flat timing is ``scan_in`` of ``u_slice_7`` in the
 functional mode at SS both times, and it fell by 10 ps with the engine's
 new layout. Every instance's worst boundary
