@@ -372,10 +372,9 @@ can take it from any source and with any phase. Accesses cross to the core
 through a four-phase request and acknowledge, each synchronized by two
 flops. The crossing paths are bounded inside the engine to one core period
 without clock latency and have no hold check. No port path crosses between
-the clocks, so the chip needs no exception at the engine's ports. The
-crossing was simulated without error with the core period from 0.25 to 2.4
-times the ring period (Mapocho-AGG Interface Specification, section 8.4), and
-both modes lie in that range.
+the clocks, so the chip needs no exception at the engine's ports. The range
+of clock periods for which the crossing is specified is given in the
+Mapocho-AGG Interface Specification, section 8.4.
 
 5. Resets
 =========
@@ -518,16 +517,16 @@ None       h from 4 to 15      The access returns unanswered with h - 4
 6.2 Accesses
 ------------
 
-The master keeps at most one access outstanding for each engine, so up to
-four can be in flight on the ring, and two register accesses never meet in
-one engine. Every access that a node takes is answered by exactly one
-response. A busy or core-in-reset answer leaves in the output slot of the
-access. At the functional clocks a done answer leaves 5 to 7 ring cycles
-after the access was sampled, in the first output slot that no forwarded
-frame needs. A node is busy until its done answer has left and it has seen
-the crossing's acknowledge low, so an access sent right after a done answer
-is answered busy and the master repeats it. Responses of different engines
-reach the master in any order.
+The master keeps at most one access outstanding for each engine, so up to four
+can be in flight on the ring, and two register accesses never meet in one
+engine. Every access that a node takes is answered by exactly one response. A
+busy or core-in-reset answer leaves in the output slot of the access. At the
+functional clocks a done answer leaves 5 to 7 ring cycles after the access was
+sampled, in the first output slot that no forwarded frame needs. A node is
+busy until its done answer has left and it has seen the crossing's acknowledge
+low, so an access sent right after a done answer can be answered busy and the
+master repeats it. Responses of different engines reach the master in any
+order.
 
 6.3 Registers and sender rules
 ------------------------------

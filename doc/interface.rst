@@ -173,18 +173,24 @@ node on consecutive ring cycles are answered in their own slots. The first is
 taken and the others are answered busy, so of 16 writes sent back to back one
 is answered done and 15 busy.
 
-The node is busy from taking an access until its done answer has been sent
-and it has seen the acknowledge of the crossing low. At the func clocks the
-acknowledge is seen low one or two ring cycles after the done answer, so an
-access in the slot right behind the done answer is answered busy. A master
-that sends its next access at once after a done answer must therefore expect
-a busy answer, and it then repeats the access.
-
 The time from taking an access to its done answer is not fixed, because it
 includes two synchronizers in each direction and the wait for a core cycle
-without a head in the T0 or T1 registers. At the func clocks the done answer
-leaves 5 to 7 ring cycles after the access was sampled, when the output slot
-is free.
+without a head in the T0 or T1 registers. The done answer is ready at a ring
+edge more than 5 core periods plus 3 ring periods, and at most 8 core periods
+plus 4 ring periods, after the edge that sampled the access. It leaves at that
+edge if the output slot is free, and otherwise at the first later edge whose
+slot is free. These bounds hold over the clock range of section 8.4. At the
+func clocks the done answer leaves 5 to 7 ring cycles after the access was
+sampled, when the output slot is free.
+
+The node is busy from taking an access until its done answer has been sent
+and it has seen the acknowledge of the crossing low. An access sampled after
+the done answer has left, and more than 3 core periods plus 1 ring period
+after the edge at which the done answer was ready, is taken. At the func
+clocks this is less than two ring periods, so only an access in the slot
+right behind a done answer that left as soon as it was ready is answered
+busy. A master that sends its next access at once after a done answer must
+therefore expect a busy answer, and it then repeats the access.
 
 A response leaves the answering node with hop count 0, and each later node
 decrements it. With the master placed before engine 0 on a ring of four
@@ -200,11 +206,11 @@ following table. The reset values are those after a core reset, and a ring
 reset leaves the registers as they are. Bits that the table does not name
 read 0.
 
-==============  ===============================  ==============  ======  =========================================================================
+==============  ===============================  ==============  ======  ======================================================================================
 Address         Register                         Access          Reset   Data
-==============  ===============================  ==============  ======  =========================================================================
+==============  ===============================  ==============  ======  ======================================================================================
 0x00 + g        Mask of group g, g from 0 to 15  Read, write     0x0000  Bit r is set when rank r is a member
-0x10            Slot clear                       Write           None    Bits 5:0 give the slot, ignored if not below ``NUM_SLOTS``, reads 0
+0x10            Slot clear                       Write           None    Bits 5:0 give the slot, ignored if not below ``NUM_SLOTS``, bits 15:6 ignored, reads 0
 0x18            Closed drops                     Read, clear     0x0000  Packets dropped because their copy was closed
 0x19            Duplicate drops                  Read, clear     0x0000  Packets dropped because their rank bit was set
 0x1A            Not-a-member drops               Read, clear     0x0000  Packets dropped because their rank is not in the mask
@@ -215,7 +221,7 @@ Address         Register                         Access          Reset   Data
 0x40 + s        Closed flags of slot s           Read            0x0000  Bit 0 copy 0 closed, bit 1 copy 1 closed, 0 for s not below ``NUM_SLOTS``
 0x80 + 64c + s  Bitmap of copy c of slot s       Read            0x0000  Bit r set when rank r has contributed, 0 for s not below ``NUM_SLOTS``
 Other           None                             None            None    A write has no effect and a read returns 0
-==============  ===============================  ==============  ======  =========================================================================
+==============  ===============================  ==============  ======  ======================================================================================
 
 A slot clear opens both copies of the slot with empty bitmaps. Each drop
 counter can be accessed at two addresses. At 0x18 + i a read leaves the
@@ -383,17 +389,17 @@ section 5 of that document.
 
 The behaviour of each port in reset is listed in the following table.
 
-==================  ================================================================  =======================================================
-Ports               During a core reset                                               During a ring reset
-==================  ================================================================  =======================================================
-``in_ready``        Low as soon as ``core_rst_n`` falls, without waiting for an edge  Not affected
-``in_`` inputs      Not taken                                                         Not affected
-``out_valid``       Low from the second core edge after ``core_rst_n`` falls          Not affected
-``ring_in_``        Forwarded and taken as usual, accesses answered core in reset     Ignored
-``ring_out_valid``  Not affected                                                      Low from the first ring edge after ``ring_rst_n`` falls
-``req_``            Ignored at each edge that samples ``core_rst_n`` low              Not affected
-``rsp_valid``       Low from the first edge that samples ``core_rst_n`` low           Not affected
-==================  ================================================================  =======================================================
+==================  ============================================================================================  =======================================================
+Ports               During a core reset                                                                           During a ring reset
+==================  ============================================================================================  =======================================================
+``in_ready``        Low as soon as ``core_rst_n`` falls, without waiting for an edge                              Not affected
+``in_`` inputs      Not taken                                                                                     Not affected
+``out_valid``       Low from the second core edge after ``core_rst_n`` falls, and as between resets at the first  Not affected
+``ring_in_``        Forwarded and taken as usual, accesses answered core in reset                                 Ignored
+``ring_out_valid``  Not affected                                                                                  Low from the first ring edge after ``ring_rst_n`` falls
+``req_``            Ignored at each edge that samples ``core_rst_n`` low                                          Not affected
+``rsp_valid``       Low from the first edge that samples ``core_rst_n`` low                                       Not affected
+==================  ============================================================================================  =======================================================
 
 The internal core reset is asserted at the first core edge after
 ``core_rst_n`` falls and released at the 16th core edge after its synchronizer
@@ -407,11 +413,13 @@ first flit after a core reset is taken at the first edge with ``in_valid`` and
 been written since the reset. The slice takes a request at the first edge that
 samples ``core_rst_n`` high.
 
-The first access after a core reset must be sampled after the ring has seen
-the release. The node sees the internal reset through a synchronizer, and its
-indication clears at the third or fourth ring edge after the internal reset
-ends. An access sampled earlier is answered core in reset and must be sent
-again. An access sampled from then on is taken and answered done.
+The node sees the internal reset through a synchronizer. Its indication sets
+at the third or fourth ring edge after the internal reset begins, and clears
+at the third or fourth after it ends. An access sampled while the indication
+is set is answered core in reset and must be sent again. The first access
+after a core reset must therefore be sampled after the ring has seen the
+release, and an access sampled from the edge that clears the indication is
+taken and answered done.
 
 After a ring reset the master sends no frame for four ring cycles after
 ``ring_rst_n`` rises, counting the first rising edge of ``ring_clk`` after the
@@ -421,9 +429,14 @@ crossing show the state of the core only from edge 5. An access sampled at
 edge 5 or later is taken, unless the node still sees high the acknowledge of
 an access from before the reset. The node then answers busy until it sees the
 acknowledge low, so that a late acknowledge is not taken for the answer to a
-new access. An access that the core copied before the reset and is still
-completing does not make the node busy, and the new access waits in the
-crossing until the core has finished the old one.
+new access. That acknowledge is low within 3 core periods of the first ring
+edge after ``ring_rst_n`` falls, so such a busy answer can come only at edge
+5, and only where 3 core periods are longer than 2 ring periods, as they are
+near the end of the clock range of section 8.4. At the func clocks it never
+comes, and every access sampled from edge 5 on is taken. An access that the
+core copied before the reset and is still completing does not make the node
+busy, and the new access waits in the crossing until the core has finished the
+old one.
 
 If ``ring_rst_n`` is low from time zero, so that no falling edge is seen,
 ``ring_out_valid`` is unknown in a four-state simulation until the second edge
@@ -484,7 +497,7 @@ The outcomes where frames meet at one node are listed in the following table.
 Requests                                              Outcome
 ====================================================  ===========================================================================
 Two accesses for one node on consecutive ring cycles  The first is taken, the second is answered busy in its own slot
-A done answer and an access in the next slot          The access is answered busy, because the acknowledge is not yet seen low
+A done answer and an access in the next slot          Answered busy if the answer left as soon as it was ready (section 4)
 An access while the node sees the core in reset       Answered core in reset in its own slot, also while the node is busy
 A pending answer and forwarded frames                 The forwarded frames keep their slots, and the answer waits for a free slot
 Responses of different engines                        Reach the master in any order, each identified by its hop count
@@ -591,14 +604,16 @@ or knows where they are not, by the following rules.
    reads 0 therefore shows a core reset since the previous poll, and all five
    counters of that engine are taken as having lost counts.
 
-The crossing was run without error with the core period from 0.25 to 2.4
-times the ring period. In functional mode the core period is 0.28 times the
-ring period at 900 MHz, where the 4.0 ns ring period is 3.6 core periods of
-1.111 ns, and 0.31 times at 800 MHz. In shift mode both clocks run at 10 ns,
-a ratio of 1. At 3.2 times (core 4.0 ns, ring 1.25 ns) a ring reset a few
-core cycles before the core completes a long access lets that late
-acknowledge answer the next access, with the old read data, and the new
-access is not made. Neither mode is near that ratio.
+The crossing is specified for a core period of at least 0.25 times and less
+than 1.0 times the ring period. Both func clocks lie in that range, at 0.28
+times at 900 MHz, where the 4.0 ns ring period is 3.6 core periods of
+1.111 ns, and at 0.31 times at 800 MHz. Shift mode runs both clocks at 10 ns,
+a ratio of 1, but it only shifts the scan chains and makes no ring access.
+From a ratio of 1 upward, a ring reset during an access can let that access's
+late acknowledge answer the next access with the old read data, and the next
+access is then made late or not at all. At a ratio of exactly 1 this needs
+core edges that fall together with the ring edges or just after them. Above 1,
+the node can also see the end of a core reset after the fourth ring edge.
 
 8.5 Resets and traffic
 ----------------------

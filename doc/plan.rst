@@ -317,7 +317,7 @@ Edge       Unit        Action
 T0         Ingress     Flit data registered beside each slice, control and sideband at mid-column, flit index counted
 T1         Slot state  Head reads the bitmap and closed flag of its copy and the mask of its group
 T2         Slot state  Decision registered and state written, for a head only
-T3         Dispatch    Request registered beside the west edge of each slice
+T3         Dispatch    Request registered beside the west edge of each slice, drop counters incremented
 T4 to T10  Slice       Slice edges S0 to S6
 T11        Collector   Result registered beside the east edge of each slice, driving ``out_``
 =========  ==========  ==============================================================================================
